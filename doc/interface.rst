@@ -1,0 +1,928 @@
+Arkab-RME interface specification
+=================================
+
+Arkab-RME is the remote-memory endpoint of one socket link. It owns a 32 KB
+slice of the socket's synchronization memory and serves it to local agents
+through a 256-bit AXI5 slave and to remote sockets through a 256-bit credited
+flit interface. Local requests aimed at other sockets leave on the same flit
+interface as request packets. The control and status registers are reached
+through a 32-bit AXI4-Lite port on a divided clock.
+
+This note gives what is seen at the ports and registers of ``rme_top``, so that
+a testbench written from it, together with the reference model in ``model/``,
+can check every transfer. Sizes, floorplan and budgets are in the plan.
+
+Ports
+-----
+
+Every port is timed against ``clk`` except the ``csr_*`` ports, which are timed
+against ``reg_clk``. Inputs are sampled and outputs change only at rising
+edges of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 65
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous at the pin
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - Register-domain reset, active low, asynchronous at the pin
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also forces every clock gate open
+   * - ``test_mode``
+     - in
+     - 1
+     - Bypasses the reset synchronizers so that the pins drive the resets
+   * - ``scan_in``
+     - in
+     - 24
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 24
+     - Scan chain outputs
+   * - ``reg_phase``
+     - out
+     - 1
+     - High in the ``clk`` cycle that ends with a rising edge of ``reg_clk``
+   * - ``flit_rx_valid``
+     - in
+     - 1
+     - A flit from the link controller is present
+   * - ``flit_rx_vc``
+     - in
+     - 1
+     - Virtual channel of the received flit (0 request, 1 response)
+   * - ``flit_rx_hdr``
+     - in
+     - 40
+     - Header of the received flit
+   * - ``flit_rx_strb``
+     - in
+     - 32
+     - Byte strobes of the received flit (request channel only)
+   * - ``flit_rx_data``
+     - in
+     - 256
+     - Data of the received flit
+   * - ``flit_rx_credit``
+     - out
+     - 2
+     - One pulse per freed receive buffer entry, bit 0 request and bit 1
+       response channel
+   * - ``flit_tx_valid``
+     - out
+     - 1
+     - A flit to the link controller is present
+   * - ``flit_tx_vc``
+     - out
+     - 1
+     - Virtual channel of the transmitted flit
+   * - ``flit_tx_hdr``
+     - out
+     - 40
+     - Header of the transmitted flit
+   * - ``flit_tx_strb``
+     - out
+     - 32
+     - Byte strobes of the transmitted flit
+   * - ``flit_tx_data``
+     - out
+     - 256
+     - Data of the transmitted flit
+   * - ``flit_tx_credit``
+     - in
+     - 2
+     - One pulse per freed controller buffer entry, bit 0 request and bit 1
+       response channel
+   * - ``flit_ready``
+     - out
+     - 1
+     - Low while the link logic is in reset
+   * - ``axi_awid``, ``axi_awaddr``, ``axi_awlen``, ``axi_awsize``,
+       ``axi_awburst``, ``axi_awatop``
+     - in
+     - 4, 32, 8, 3, 2, 6
+     - AXI5 write address
+   * - ``axi_awvalid`` / ``axi_awready``
+     - in / out
+     - 1
+     - Write address handshake
+   * - ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``
+     - in
+     - 256, 32, 1
+     - Write data
+   * - ``axi_wvalid`` / ``axi_wready``
+     - in / out
+     - 1
+     - Write data handshake
+   * - ``axi_bid``, ``axi_bresp``
+     - out
+     - 4, 2
+     - Write response
+   * - ``axi_bvalid`` / ``axi_bready``
+     - out / in
+     - 1
+     - Write response handshake
+   * - ``axi_arid``, ``axi_araddr``, ``axi_arlen``, ``axi_arsize``,
+       ``axi_arburst``
+     - in
+     - 4, 32, 8, 3, 2
+     - Read address
+   * - ``axi_arvalid`` / ``axi_arready``
+     - in / out
+     - 1
+     - Read address handshake
+   * - ``axi_rid``, ``axi_rdata``, ``axi_rresp``, ``axi_rlast``
+     - out
+     - 4, 256, 2, 1
+     - Read data, also the old value of an atomic
+   * - ``axi_rvalid`` / ``axi_rready``
+     - out / in
+     - 1
+     - Read data handshake
+   * - ``csr_awaddr``
+     - in
+     - 8
+     - Register write address
+   * - ``csr_awvalid`` / ``csr_awready``
+     - in / out
+     - 1
+     - Register write address handshake
+   * - ``csr_wdata``, ``csr_wstrb``
+     - in
+     - 32, 4
+     - Register write data
+   * - ``csr_wvalid`` / ``csr_wready``
+     - in / out
+     - 1
+     - Register write data handshake
+   * - ``csr_bresp``
+     - out
+     - 2
+     - Register write response
+   * - ``csr_bvalid`` / ``csr_bready``
+     - out / in
+     - 1
+     - Register write response handshake
+   * - ``csr_araddr``
+     - in
+     - 8
+     - Register read address
+   * - ``csr_arvalid`` / ``csr_arready``
+     - in / out
+     - 1
+     - Register read address handshake
+   * - ``csr_rdata``, ``csr_rresp``
+     - out
+     - 32, 2
+     - Register read data
+   * - ``csr_rvalid`` / ``csr_rready``
+     - out / in
+     - 1
+     - Register read data handshake
+
+The AXI5 port has no lock, cache, protection, QoS or user signals, so
+exclusive accesses are not supported. No input port reaches an output port
+without a register in between.
+
+Response codes are the AXI ones on every interface: 0 OKAY, 2 SLVERR and
+3 DECERR. An error response always carries zero data.
+
+Address map
+-----------
+
+The socket's synchronization memory is four slices of 32 KB, one per socket.
+An AXI5 address is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Meaning
+   * - [31:17]
+     - Must be zero. Any other value gives DECERR for that beat, with no access
+   * - [16:15]
+     - Socket. ``CTRL.SOCKET_ID`` selects this endpoint's own slice
+   * - [14:5]
+     - Word index within the slice (1,024 words of 32 bytes)
+   * - [4:0]
+     - Byte offset within the word
+
+A beat to the own socket goes to the local banks. A beat to any other socket
+leaves as a request packet on the flit interface. The destination socket of
+every beat of a burst is decided when the burst's address is accepted, with
+the ``SOCKET_ID`` of that cycle. Software changes ``SOCKET_ID`` only while
+``ENABLE`` is 0 and no AXI5 request is outstanding.
+
+Word index ``i`` is held in bank ``i[1:0] ^ i[3:2] ^ i[5:4] ^ i[7:6] ^ i[9:8]``
+at row ``i[9:2]``. The mapping is one to one, so the index is recovered as
+``row << 2 | (bank ^ row[1:0] ^ row[3:2] ^ row[5:4] ^ row[7:6])``. For every
+power-of-two stride of 1 to 256 words, each group of four accesses that starts
+at a multiple of four strides from word 0 touches all four banks. A few values
+for checking:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word index
+     - Bank
+     - Row
+   * - 0x000
+     - 0
+     - 0x00
+   * - 0x004
+     - 1
+     - 0x01
+   * - 0x006
+     - 3
+     - 0x01
+   * - 0x155
+     - 1
+     - 0x55
+   * - 0x300
+     - 3
+     - 0xC0
+   * - 0x3FF
+     - 3
+     - 0xFF
+
+Byte ``b`` of a word is data bit ``8b`` to ``8b+7`` on every 256-bit bus. A
+bank word is four 64-bit lanes, one per SRAM, with bytes 0 to 7 in lane 0.
+
+Memory requests
+---------------
+
+Each beat of an AXI5 burst, and each request packet from a remote socket,
+becomes one request to one word. Requests carry a command, and atomics carry a
+function, an operand size and an offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - cmd
+     - Name
+     - Effect and response
+   * - 0
+     - READ
+     - Returns the whole 32-byte word
+   * - 1
+     - WRITE
+     - Writes the bytes whose strobe is set and returns an acknowledge with
+       zero data. All strobes zero is legal and changes nothing
+   * - 2
+     - ATOMIC
+     - Applies the function below to the operand bytes and returns the whole
+       old word
+   * - 3
+     - reserved
+     - SLVERR, no access
+
+Function, size and offset matter only for atomics. In READ and WRITE requests
+these fields are free and the receiver ignores them, as it ignores the data
+and strobes of a READ.
+
+Atomic operations
+-----------------
+
+The atomic functions follow TLAtomicAutomata (rocket-chip, package
+``uncore.tilelink2``), with compare-and-swap added from AXI5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 22 60
+
+   * - atop
+     - Name
+     - AXI5 ``AWATOP``
+     - New operand value
+   * - 0
+     - ADD
+     - ``0bTT0000``
+     - ``old + operand``, wrapping at the operand size
+   * - 1
+     - CLR
+     - ``0bTT0001``
+     - ``old & ~operand``
+   * - 2
+     - EOR
+     - ``0bTT0010``
+     - ``old ^ operand``
+   * - 3
+     - SET
+     - ``0bTT0011``
+     - ``old | operand``
+   * - 4
+     - SMAX
+     - ``0bTT0100``
+     - the larger, compared as signed
+   * - 5
+     - SMIN
+     - ``0bTT0101``
+     - the smaller, compared as signed
+   * - 6
+     - UMAX
+     - ``0bTT0110``
+     - the larger, compared as unsigned
+   * - 7
+     - UMIN
+     - ``0bTT0111``
+     - the smaller, compared as unsigned
+   * - 8
+     - SWAP
+     - ``0b110000``
+     - ``operand``
+   * - 9
+     - CAS
+     - ``0b110001``
+     - the swap value if ``old`` equals the compare value, else ``old``
+   * - 10 to 15
+     - reserved
+     - none
+     - SLVERR, no access
+
+In the ``AWATOP`` column ``TT`` is ``01`` for AtomicStore and ``10`` for
+AtomicLoad. The two differ only in their responses. Bit 3 selects big-endian
+operation, which is refused.
+
+Operands
+~~~~~~~~
+
+``size`` is log2 of the operand width, 0 to 3 for 1 to 8 bytes. ``offset`` is
+the byte offset of the operand in the word and must be a multiple of the
+operand width. The operand is taken from the data bus at ``offset``, and bytes
+of the bus outside the operand are ignored. A misaligned operand, or a size
+above 3, gives SLVERR with no access.
+
+For CAS, ``size`` is the width of the compare value and of the swap value
+(the AXI transfer is twice as wide), and ``offset`` is ``AWADDR[4:0]``. The
+compare value lies on the bus at ``offset`` and the swap value at
+``offset ^ (1 << size)``, both inside one naturally aligned region of twice
+the width. The swap value is written at ``offset``.
+
+Logical functions
+~~~~~~~~~~~~~~~~~
+
+Each bit of the result is looked up in a 4-entry table, indexed by the operand
+bit and the old bit. The table is written as a 4-bit constant whose bit
+``2 * operand + old`` is the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Table
+     - operand 0, old 0
+     - operand 0, old 1
+     - operand 1, old 0
+     - operand 1, old 1
+   * - AND (not reachable from AXI)
+     - 0x8
+     - 0
+     - 0
+     - 0
+     - 1
+   * - SET (OR)
+     - 0xE
+     - 0
+     - 1
+     - 1
+     - 1
+   * - EOR (XOR)
+     - 0x6
+     - 0
+     - 1
+     - 1
+     - 0
+   * - SWAP
+     - 0xC
+     - 0
+     - 0
+     - 1
+     - 1
+   * - CLR
+     - 0x2
+     - 0
+     - 1
+     - 0
+     - 0
+
+Arithmetic functions
+~~~~~~~~~~~~~~~~~~~~
+
+ADD, SMAX, SMIN, UMAX and UMIN work on the operand bytes only. Both the
+operand and the old value are masked to the operand bytes and sign-extended
+from the operand's top bit to the top of the word, as in TLAtomicAutomata.
+Sign extension keeps the order of both signed and unsigned values, so a single
+256-bit comparison serves all four min and max functions. The sum of ADD is
+written back only within the operand bytes, so it wraps at the operand size
+and no carry reaches a neighbouring byte. When the two values are equal, min
+and max return that value.
+
+Results
+~~~~~~~
+
+Every atomic, and CAS whether it matches or not, returns the whole old word.
+Only the operand bytes can change in memory.
+
+Examples, checked by the model's tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Size
+     - Offset
+     - Old
+     - Operand
+     - New
+   * - SMAX
+     - 1 byte
+     - 0
+     - 0x80
+     - 0x7F
+     - 0x7F
+   * - UMAX
+     - 1 byte
+     - 0
+     - 0x80
+     - 0x7F
+     - 0x80
+   * - ADD
+     - 2 bytes
+     - 6
+     - 0xFFFF
+     - 0x0001
+     - 0x0000, byte 8 unchanged
+   * - CAS
+     - 8 bytes
+     - 8
+     - 0x1122334455667788
+     - compare 0x1122334455667789
+     - unchanged, old word returned
+   * - CAS
+     - 4 bytes
+     - 4
+     - 0xCAFEF00D
+     - compare 0xCAFEF00D, swap at offset 0
+     - the swap value at offset 4
+
+Writes
+~~~~~~
+
+A write whose strobes are all set or all clear within each 64-bit lane writes
+those lanes' SRAMs directly. Any other write, and every atomic, is a
+read-modify-write and takes a lock on the word. Both kinds give the same
+result at the ports.
+
+AXI5 slave
+----------
+
+The slave has 4-bit IDs and a 256-bit data bus. It accepts new write and read
+addresses only while ``CTRL.ENABLE`` is 1. Bursts already accepted complete
+whatever ``ENABLE`` is, and the write data of an accepted burst is always
+taken.
+
+Bursts
+~~~~~~
+
+INCR bursts of any length (``AxLEN`` 0 to 255) and any size up to the bus
+width (``AxSIZE`` 0 to 5) are served. Beat ``k`` of a burst addresses
+``start`` for ``k = 0`` and ``align(start, 2^AxSIZE) + k * 2^AxSIZE`` after
+that, as in AXI. Each beat is one request to the word that holds its address.
+
+- A write beat writes the bytes set in ``WSTRB``. The slave does not mask the
+  strobes with the beat's address, so the master's strobes decide.
+- A read beat returns the whole 32-byte word, so a narrow read finds its
+  bytes on their usual lanes.
+- FIXED and WRAP bursts, and ``AxSIZE`` 6 or 7, are answered SLVERR on every
+  beat with no access. The write data is still taken.
+- A beat whose address has a nonzero bit in [31:17] is answered DECERR with no
+  access. The other beats of the burst are served.
+
+A read burst returns one R beat per address beat, with ``RLAST`` on the last.
+A write burst returns one B after all its beats have completed, with the worst
+status of its beats (DECERR over SLVERR over OKAY). Bursts of 256 beats
+complete in both directions.
+
+``WREADY`` may wait for the write address of its burst.
+
+Atomics
+~~~~~~~
+
+An atomic is a write address with ``AWATOP`` nonzero and one W beat. It is
+checked in the following order.
+
+1. An address with a nonzero bit in [31:17] gives DECERR.
+2. The following give SLVERR: big-endian (``AWATOP[3]`` set in AtomicStore or
+   AtomicLoad), a reserved ``AWATOP`` (``0b11`` with a low part other than
+   ``0000`` or ``0001``), ``AWLEN`` not 0, a size outside 1 to 8 bytes (CAS:
+   2 to 16 bytes), a misaligned address, and a FIXED burst. WRAP is accepted
+   only for AtomicCompare, because AXI asks for it when the compare value lies
+   in the upper half.
+
+A rejected atomic makes no access. Its W beats (``AWLEN + 1`` of them) are all
+taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Responses
+   * - AtomicStore
+     - one B
+   * - AtomicLoad, AtomicSwap, AtomicCompare
+     - one B and one R beat with ``RID = AWID`` and ``RLAST`` set, carrying
+       the old word
+
+Rejected atomics give the same responses, with the error status on each and
+zero read data. The order of the B and the R of one atomic is free. The
+master's ``WSTRB`` for an atomic should mark the operand bytes. The endpoint
+does not check it and takes the operand from the address and size.
+
+Response order
+~~~~~~~~~~~~~~
+
+Every beat takes an entry in a 128-entry reorder buffer when it is issued.
+Beats are issued in order within the write stream (W beats, in AW order) and
+within the read stream (AR order), and the two streams interleave freely. A
+burst longer than the free entries issues its later beats as entries are
+freed, so it completes without needing 256 entries at once.
+
+- R beats are returned in order per ``ARID``, and B responses in order per
+  ``AWID``.
+- The order between different IDs, and between reads and writes, is free.
+- An atomic's R carries ``AWID``. The master must not reuse an atomic's
+  ``AWID`` while it is outstanding, as AXI requires, so it meets no order
+  rule of its own.
+
+Two requests to one word from this port are performed in their issue order,
+whatever their IDs, because the local request path is a single queue to each
+bank. A read issued after a write to the same word may overtake it unless the
+master waits for the write's B, as in AXI.
+
+Flit interface
+--------------
+
+The flit interface carries one flit per cycle in each direction. It has no
+ready signal. Flow control is by credits, one per receive buffer entry, kept
+separately for the request channel (VC 0) and the response channel (VC 1).
+Every packet is one flit.
+
+Credits
+~~~~~~~
+
+- The endpoint has 8 receive buffer entries per channel. It pulses
+  ``flit_rx_credit[vc]`` once for each entry it frees.
+- The link controller sends a flit on a channel only while it holds a credit
+  for it. A flit sent without a credit is a protocol error, and the
+  endpoint's behaviour after it is not specified.
+- The endpoint's transmit credit counters are zero after reset. It sends on a
+  channel only while it holds a credit for it, and gains one for each pulse of
+  ``flit_tx_credit[vc]``.
+- A channel without credits never blocks the other channel.
+
+Transmitter
+~~~~~~~~~~~
+
+Request packets (local requests to other sockets) and response packets
+(answers to remote requests) share ``flit_tx_*``. Each channel keeps its own
+order. When both channels have a flit and a credit in one cycle, the response
+goes first, so responses never wait for requests. A request packet waits
+while responses are sent in consecutive cycles, which happens only while
+remote requests arrive at one per cycle.
+
+Request packets
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Header bits
+     - Field
+     - Content
+   * - [1:0]
+     - cmd
+     - READ, WRITE or ATOMIC
+   * - [5:2]
+     - atop
+     - Atomic function, free for READ and WRITE
+   * - [7:6]
+     - size
+     - Operand size, free for READ and WRITE
+   * - [12:8]
+     - offset
+     - Operand offset (CAS: of the compare value), free for READ and WRITE
+   * - [22:13]
+     - index
+     - Word index within the destination slice
+   * - [24:23]
+     - destination
+     - Destination socket, address bits [16:15]
+   * - [26:25]
+     - source
+     - This endpoint's ``SOCKET_ID``
+   * - [33:27]
+     - tag
+     - The requester's reorder buffer entry
+   * - [39:34]
+     - none
+     - Zero
+
+The data of a WRITE or ATOMIC packet is the AXI write data beat as received,
+with operands on their byte lanes. Its strobes are the beat's write strobes,
+or for an atomic the operand bytes (CAS: the compare and swap bytes). The data
+and strobes of a READ packet are free.
+
+Response packets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Header bits
+     - Field
+     - Content
+   * - [1:0]
+     - status
+     - Response code
+   * - [3:2]
+     - destination
+     - The requester's socket (the request's source field)
+   * - [10:4]
+     - tag
+     - The request's tag, unchanged
+   * - [39:11]
+     - none
+     - Zero
+
+The data is the whole word for a READ, the old word for an ATOMIC, and zero for
+a WRITE acknowledge or an error. The strobes of a response packet are free and
+ignored.
+
+Receiving
+~~~~~~~~~
+
+An incoming request packet is served from this endpoint's slice whatever its
+destination field holds, because the link controller routes by destination.
+Its answer goes back as a response packet with the request's source and tag.
+Request packets are served whatever ``CTRL.ENABLE`` is.
+
+An incoming response packet completes the reorder buffer entry named by its
+tag. A response whose entry is not waiting for a remote response is discarded,
+and its receive buffer entry is still freed.
+
+Control and status registers
+----------------------------
+
+The registers are 32 bits wide at byte addresses ``csr_*addr[7:0]``. Address
+bits [1:0] are ignored. The register block runs on ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 7 13 58
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x524D4501
+     - Identification
+   * - 0x04
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE, AXI5 requests are accepted only when 1. [5:4] SOCKET_ID,
+       the socket that owns this slice. Other bits read 0
+   * - 0x08
+     - STATUS
+     - RO
+     - none
+     - [0] ``flit_ready``. [1] core reset done (the synchronized ``rst_n`` is
+       released). Other bits read 0
+   * - 0x10
+     - LOCAL_REQS
+     - RO
+     - 0
+     - Requests taken on the local request path into the banks
+   * - 0x14
+     - REMOTE_REQS
+     - RO
+     - 0
+     - Requests taken from remote sockets into the banks
+   * - 0x18
+     - ATOMICS
+     - RO
+     - 0
+     - Requests with cmd ATOMIC taken on either path
+   * - 0x1C
+     - ERRORS
+     - RO
+     - 0
+     - Bank responses on either response lane with a status other than OKAY
+
+- The counters are 32 bits, wrap, and count in the core domain. They are
+  cleared by the core reset and read 0 while it is asserted. Error responses
+  made by the AXI5 slave itself (DECERR, and the SLVERR of a rejected burst or
+  atomic) never reach the banks and are not counted.
+- A write to CTRL changes its fields only where ``csr_wstrb[0]`` is set.
+  Writes to RO registers are ignored and answered OKAY.
+- Any other offset reads 0 with SLVERR, and a write to it is ignored with
+  SLVERR.
+- Write address and data may arrive in either order or together. One write
+  and one read can be in progress at a time, and they complete in either
+  order. A read of CTRL in the same ``reg_clk`` cycle as a write to it may
+  return the old or the new value.
+
+Clocks and resets
+-----------------
+
+``reg_clk`` is ``clk`` divided by two in the top, by a clock gate that opens
+for every other ``clk`` cycle, so each ``reg_clk`` rising edge is also a
+``clk`` rising edge. ``reg_phase`` tells the AXI4-Lite master, which runs on
+``clk``, which ``clk`` edges are ``reg_clk`` edges. Crossings between the two
+clocks are timed within one ``clk`` cycle.
+
+Both resets are asserted asynchronously at the pins and pass two-flop
+synchronizers on ``clk``. Every flop behind them has a synchronous reset. An
+assertion or a release at a pin reaches the ports within 5 ``clk`` cycles
+(two synchronizer stages, the partition's reset register and the port's own
+register). ``test_mode`` bypasses the synchronizers.
+
+Divider
+~~~~~~~
+
+- ``reg_clk`` keeps dividing, without a break, through a core-only or a
+  register-only reset.
+- The divider's phase is reset, with the gate held open so that ``reg_clk``
+  runs at the ``clk`` rate, only while both resets are asserted. This gives the
+  register domain clock edges during a joint power-up reset. Dividing starts
+  when either reset is released.
+- A register-only reset is stretched in the ``clk`` domain so that it covers
+  at least two ``reg_clk`` rising edges.
+- ``reg_phase`` is defined from the first cycle after the joint reset. While
+  both resets are asserted its value is not checked.
+- In scan shift, ``scan_en`` holds the gate open and ``reg_clk`` equals ``clk``.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - What
+     - Core reset alone (``rst_n``)
+     - Register reset alone (``reg_rst_n``)
+   * - Requests in flight
+     - Every request inside the endpoint is dropped. AXI5 requests already
+       accepted get no response, so the AXI5 master must be reset with the
+       core domain. Remote requests taken from the flit interface get no
+       response packet
+     - Not affected. Accepted AXI5 bursts complete
+   * - Ports that stop
+     - ``flit_ready`` low, ``axi_awready``, ``axi_wready`` and
+       ``axi_arready`` low, ``axi_bvalid``, ``axi_rvalid``, ``flit_tx_valid``
+       and ``flit_rx_credit`` low
+     - ``csr_awready``, ``csr_wready`` and ``csr_arready`` low,
+       ``csr_bvalid`` and ``csr_rvalid`` low. A register access in progress is
+       dropped, so the AXI4-Lite master must be reset with the register
+       domain
+   * - Registers
+     - CTRL keeps its value. STATUS reads 0. The counters read 0
+     - Every register returns to its reset value. ENABLE is cleared, so the
+       AXI5 slave stops accepting new addresses until software sets it again,
+       and SOCKET_ID returns to 0
+   * - Credits
+     - Receive and transmit credits restart as below
+     - Not affected
+   * - ``reg_clk``
+     - Keeps dividing
+     - Keeps dividing
+
+No port accepts a transfer while the logic behind it is in reset. The link
+controller sees ``flit_ready`` low and must zero both its credit counts for the
+endpoint and send nothing until ``flit_ready`` is high again. Flits taken in
+the few cycles between the assertion at the pin and the fall of
+``flit_ready`` are dropped with everything else.
+
+When the core reset ends, ``flit_ready`` rises and the endpoint returns its
+whole receive credit. ``flit_rx_credit`` is ``2'b11`` in 8 consecutive cycles,
+beginning in the cycle in which ``flit_ready`` is first high or at most two
+cycles later. The controller then returns its own credits on
+``flit_tx_credit``. A flit sent in the first cycle in which the controller
+holds a credit, and an AXI5 address presented while ``axi_awready`` or
+``axi_arready`` first rises, are served normally. The same holds for the
+AXI4-Lite port in the first ``reg_clk`` cycle after a register reset.
+
+Where requests meet
+-------------------
+
+The following lists every place where two requests can meet on one address or
+resource, with the outcome or a statement that the order is free. Memory
+results are always those of some single order of the requests to each word,
+in which each request path keeps its own issue order.
+
+Two lanes on one bank
+   The top carries local and remote requests on two lanes. Each bank takes at
+   most one lane per cycle, and the lanes alternate when both want the same
+   bank. Which of two requests on different lanes reaches a bank first is free.
+
+Local and remote requests to one word
+   They are performed in their order of arrival at the bank, and each is
+   performed exactly once. The order between the lanes is free. A testbench
+   checks that the returned old values and the final word agree with the model
+   applied in some order that keeps each lane's issue order.
+
+Requests from one path to one bank
+   Arrive and are performed in issue order.
+
+Held requests
+   A request to a word that is owned by a read-modify-write in flight, or that
+   already has held requests, is held in the bank's lock table. Held requests
+   to one word are performed in their arrival order. When the owner writes the
+   word back, the oldest held request to it is performed next, using the
+   written value. A request that writes becomes the new owner.
+
+Held requests and new requests
+   Held requests to words without an owner are accepted before the request in
+   the bank's input register, oldest first. Once such a held request has waited
+   16 cycles, counted from the cycle in which it became the oldest held request
+   to a word without an owner, the bank accepts nothing else, replays
+   included, until it is accepted. This bounds the wait
+   of a full-lane store behind atomics to other words. When the lock table is
+   full, a request that would be held waits in the input register, and owners
+   free entries within three cycles.
+
+SRAM port
+   The four SRAMs of a bank share one address and act as one single-port
+   memory. A write-back always has the port at its fixed cycle, and every
+   other request is accepted only when the port is free for it. The outcome at the ports is
+   the order above, and only the timing changes.
+
+Response lanes
+   Each bank keeps one response queue per lane and accepts a request only when
+   its lane's queue has a free slot. Between banks the lanes are granted round
+   robin. The order of responses from different banks is free.
+
+Reorder buffer
+   Local responses are written to the reorder buffer in the cycle they arrive.
+   A remote response that arrives in the same cycle waits in the response
+   channel's receive buffer. The order of return to the AXI5 master is the
+   per-ID order above.
+
+Flit transmitter
+   Shared by request and response packets. A response goes before a request
+   that is ready in the same cycle, as described under Transmitter.
+
+Register access
+   One write and one read at a time, as described under the registers.
+
+Core-only reset across the link
+-------------------------------
+
+A core-only reset of one endpoint while its peers keep running is not
+recovered by the endpoint alone in this version. Two faults remain.
+
+- A response to a request issued before the reset can arrive after it and fill
+  a reorder buffer entry that has been allocated again, so the new request
+  completes with old data.
+- A peer's request taken before the reset is dropped and never answered, so
+  the peer waits for ever.
+
+Until a later version adds the handshake below, the chip must reset all
+endpoints of a link together.
+
+The handshake a later version must implement:
+
+- After ``flit_ready`` rises, the reset endpoint sends a reset notice to each
+  peer and issues no new remote requests until that peer's acknowledgement
+  has arrived.
+- Responses that reach the reset endpoint before a peer's acknowledgement are
+  discarded.
+- A peer that receives the reset notice completes each of its outstanding
+  requests to the reset endpoint with SLVERR, discards any later response from
+  that endpoint to requests issued before the notice, and then sends its
+  acknowledgement.

@@ -1,0 +1,765 @@
+Arkab-RME plan
+==============
+
+Arkab-RME is the remote-memory endpoint of one socket link. It holds a 32 KB
+slice of the socket's synchronization memory, serves it to local agents over a
+256-bit AXI5 slave and to remote sockets over a 256-bit credited flit link at
+one flit per cycle each way (272 Gb/s), and forwards local requests for other
+sockets over the same link. It is built in ASAP7 at 941 ps (1.0625 GHz) as a
+top ``rme_top`` with two hardened partitions: ``rme_link`` once as ``u_link``
+and ``rme_bank`` four times as ``u_bank0`` to ``u_bank3``.
+
+This plan is the specification of the structure, the floorplan and the
+clocking, with the sizes and margins derived from them. Behaviour at the ports
+and registers is specified in the interface specification. Figures marked as
+planning estimates come from the planned cell counts and from the
+library and macro views, and are replaced by measured ones as runs produce
+them. Measured figures are kept in ``runs/``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 18 12
+
+   * - Level
+     - Units
+     - Memories
+     - Cells (plan)
+   * - ``rme_link``
+     - AXI5 slave and address decode, burst split, request packetizer, flit
+       transmitter (two virtual channels with credits), flit receiver and
+       depacketizer, reorder buffer with per-ID response return, crossbar port
+       queues
+     - 4 x ``fakeregfile_128x64`` (1R1W), used as 128 entries of 256 bits
+     - 20,000
+   * - ``rme_bank``
+     - input queue with credit return, lock table (``LOCK_ENTRIES``, 16 by
+       default, 8 to 32 allowed), accept logic and SRAM scheduler, atomic unit,
+       one output queue per response lane with announce
+     - 4 x ``fakeram_256x64`` (1RW), used as 256 words of 256 bits
+     - 21,000 each
+   * - ``rme_top``
+     - request crossbar (2x4: ingress queues and arbiter at the west end, one
+       station per bank), response crossbar (4x2: arbiter at the west end, one
+       station per bank), spine, AXI4-Lite registers, clock divider, reset
+       synchronizers
+     - none
+     - 12,000
+
+The total is about 116,000 cells and 20 macros. Local requests to the own
+slice leave ``u_link`` on the local request port, and requests from remote
+sockets on the remote request port. The top carries each on its own lane to
+the banks and brings the responses back on two response lanes. Local responses
+fill the reorder buffer entry reserved when the request was issued. Remote
+responses become response packets.
+
+Floorplan
+---------
+
+The die is a strip of about 5:1 with the tensor-cluster row along its north
+edge and the HBM controller row along its south edge. ``u_link`` abuts the
+west edge, which carries the flit interface, and the four banks follow it
+eastward in order.
+
+::
+
+   north edge: axi_* pins within x < 118 um                tensor-cluster row
+   +----------------------------------------------------------------------+
+   | north band (14 um): ingress queues, 2x4 arbiter, request lanes,      |
+   | stations                                                             |
+   +-------+--+-----------+--+-----------+--+-----------+--+--------------+
+   | u_link|ch| u_bank0   |ch| u_bank1   |ch| u_bank2   |ch| u_bank3      |
+   | 90x95 |  | 127 x 95  |  | 127 x 95  |  | 127 x 95  |  | 127 x 95     |
+   +-------+--+-----------+--+-----------+--+-----------+--+--------------+
+   | south band (14 um): response lanes, stations, response arbiter,      |
+   | registers, clock divider, clock entry                                |
+   +----------------------------------------------------------------------+
+   west edge: flit_*      south edge: csr_*, reg_phase, clk, resets, scan_*
+                                                          HBM controller row
+
+Outline
+~~~~~~~
+
+- Width: 2 um margin, ``u_link`` 90 um, four 10 um channels, four banks of
+  127 um and a 2 um margin, 642 um in all.
+- Height: 2 um margin, the 14 um north band, the 95 um partitions, the 14 um
+  south band and a 2 um margin, 127 um in all. The aspect ratio is 5.06.
+- Channels between partitions are 10 um, inside the 12 um limit.
+- In x, ``u_link`` spans 2 to 92 um and bank ``k`` starts at
+  ``102 + 137 k`` um. The west end of both bands (queues, arbiters and the
+  register block) lies above and below channel 0 and the east part of
+  ``u_link``.
+
+Partition areas
+~~~~~~~~~~~~~~~
+
+Utilization is counted as standard cells plus macros over the core area, at
+53% in each partition. The planning figure is 0.17 um2 a cell, which allows for
+a bank in which a quarter of the cells are scan flops (``SDFHx1``, 0.36 um2)
+and the rest average 0.105 um2. The lock table alone holds about 4,800 bits at
+16 entries. ``fakeram_256x64`` is 16.72 x 42.00 um (702 um2) and
+``fakeregfile_128x64`` is 8.36 x 33.60 um (281 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area
+     - Macro area
+     - Needed at 53%
+     - Outline
+     - Utilization
+   * - ``rme_bank``
+     - 21,000
+     - 3,570 um2
+     - 2,809 um2
+     - 12,036 um2
+     - 127 x 95 um
+     - 52.9%
+   * - ``rme_link``
+     - 20,000
+     - 3,400 um2
+     - 1,124 um2
+     - 8,535 um2
+     - 90 x 95 um
+     - 52.9%
+   * - ``rme_top``
+     - 12,000
+     - 2,040 um2
+     - none
+     - no limit
+     - bands and channels, 21,776 um2
+     - 9.4%
+
+These are planning estimates. The first synthesis replaces the cell area,
+``LOCK_ENTRIES`` is then set from it within 8 to 32, and only then is the
+outline frozen. If the bank grows, the partitions grow taller rather than the
+die longer, because the SRAM stack uses 84 um of the 95.
+
+Macros
+~~~~~~
+
+The macros have their pins on M4 along one 42 um edge and block M1 to M4.
+
+- In each bank the four SRAMs stand in two columns of two (84 um high),
+  against the west core edge mirrored (MY) and against the east core edge
+  unmirrored (R0), so that every pin faces the 93.6 um of logic between the
+  columns. Requests enter on the bank's north edge and responses leave on its
+  south edge, so data flows straight down through the logic.
+- In ``u_link`` the four register files stand side by side against the north
+  edge (33.4 um wide, 33.6 um deep), under the AXI5 read data path.
+
+Pins
+~~~~
+
+Partition pins on the north and south edges are on M5 (48 nm pitch) and those
+on the west and east edges on M4 (48 nm pitch). We plan one pin for every two
+tracks, to leave access for the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signals
+     - Pins
+     - Usable length
+     - Tracks
+     - Share of tracks
+     - Length at two tracks a pin
+   * - bank north
+     - ``req_*``, ``req_credit``
+     - 321
+     - 93.6 um
+     - 1,949
+     - 16%
+     - 30.8 um
+   * - bank south
+     - ``rsp_l_*``, ``rsp_r_*``, announce, grant, clock, reset, scan
+     - 549
+     - 93.6 um
+     - 1,949
+     - 28%
+     - 52.7 um
+   * - link west
+     - ``flit_*``
+     - 665
+     - 95 um
+     - 1,979
+     - 34%
+     - 63.8 um
+   * - link north
+     - ``axi_*``
+     - 672
+     - 90 um
+     - 1,875
+     - 36%
+     - 64.5 um
+   * - link east
+     - ``lreq_*``, ``rreq_*`` and their credits
+     - 644
+     - 95 um
+     - 1,979
+     - 33%
+     - 61.8 um
+   * - link south
+     - ``lrsp_*``, ``rrsp_*``, ``rrsp_credit``, configuration, clock, reset,
+       scan
+     - 551
+     - 90 um
+     - 1,875
+     - 29%
+     - 52.9 um
+
+Bank pins lie only over the logic between the SRAM columns. On the die, the
+672 AXI5 pins need 64.5 um of the north edge at two M5 tracks a pin, inside
+the 118 um by the NoC router. The 665 flit pins face ``u_link``'s west pins
+directly. The south edge carries 152 pins (AXI4-Lite 98, ``reg_phase``, five
+clock, reset and mode pins, and 48 scan pins) and the east edge none.
+
+Spine wires
+~~~~~~~~~~~
+
+Every lane runs the whole length of the strip, so the vertical cut just east of
+``u_link`` carries the most horizontal wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Demand
+     - Wires
+   * - Two request lanes (one-hot bank valid, row, command, function, size,
+       offset, tag, strobes, data)
+     - 2 x 322
+   * - Two response lanes (tag, status, data)
+     - 2 x 267
+   * - Controls per bank (input credit, two announces, two grants)
+     - 4 x 5
+   * - Total
+     - 1,198
+
+Partitions route only up to M5, so the top crosses them on M6 and M7 and uses
+all layers up to M7 in the bands and channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Tracks
+   * - M6 over the 95 um partitions (64 nm pitch), less 15% for the supply via
+       stacks
+     - 1,262
+   * - M6 in the two bands
+     - 2 x 219
+   * - M4 in the two bands, counted at half for the bands' own logic
+     - 2 x 146
+   * - Total
+     - 1,992
+
+Demand is 60% of supply. Global routing must confirm it before detailed
+routing (measured: see runs).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Name
+     - Source and use
+     - ``func``
+     - ``scan_shift``
+   * - ``clk``
+     - core clock port, every flop outside the register block
+     - 941 ps
+     - 10 ns
+   * - ``reg_clk``
+     - ``clk`` through a clock gate (``rme_clock_gate``) in the south band,
+       enabled every other cycle. Clocks only the AXI4-Lite registers
+     - 1,882 ps
+     - equals ``clk``, gate held open by ``scan_en``
+   * - ``rst_n``
+     - core reset, two-flop synchronizer (``rme_reset_sync``), then one
+       register per partition
+     - active low
+     - held inactive
+   * - ``reg_rst_n``
+     - register reset, two-flop synchronizer, stretched to two ``reg_clk``
+       edges
+     - active low
+     - held inactive
+   * - ``test_mode``
+     - bypasses the reset synchronizers
+     - 0
+     - 1
+   * - ``scan_en``
+     - scan shift enable and clock gate override
+     - 0
+     - 1
+
+- Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV
+  derates everywhere. Setup is signed off at SS, 0.63 V, 100 C and hold also
+  at FF.
+- Every flop has a synchronous reset, because no ASAP7 scan flop has an
+  asynchronous one.
+- The divider's phase is reset, with the gate held open, only while both
+  synchronized resets are asserted, so ``reg_clk`` keeps dividing through a
+  reset of either domain alone. ``reg_phase`` is a ``clk`` register, high in
+  the cycle that ends with a ``reg_clk`` rising edge.
+- Crossings between ``clk`` and ``reg_clk`` are timed within one ``clk``
+  period, since every ``reg_clk`` edge is a ``clk`` edge. No exception is set
+  on them.
+- Full scan: every flop but the synchronizers' first stages is a scan flop.
+  Chains are stitched by location after global placement, four per bank, four
+  in ``u_link`` and four in the top, 24 in all.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge. The top's trunk runs along the
+south band and up the channels, with branches to each partition's clock pin at
+the middle of its south edge and to the top's leaf clusters in both bands. The
+registers at the two ends of every spine span must stay within 30 ps of each
+other. SRAM clock pins are fed about 50 ps ahead of the flops that drive them,
+so that the macros' 50 ps hold is met without delay cells.
+
+Latency
+-------
+
+Every spine signal spans exactly one cycle. It is launched from a register at
+one end and captured by a register at the other, whatever the bank's distance,
+so the uncontended latency is the same for all four banks by construction.
+The request station at bank ``k`` is a register in the north band right above
+the bank's request pins. It is the bank's input register, and the bank's lock
+lookup and accept work from its ``req_*`` pins (or from the head of its own
+input queue).
+
+Uncontended read, counted in ``clk`` edges after the request leaves
+``u_link``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register reached
+   * - 1
+     - head of the top's ingress queue at the west end
+   * - 2
+     - lane launch register, after the 2x4 arbitration
+   * - 3
+     - station register at bank ``k``, the bank's input register
+   * - 4
+     - SRAM address and enables latched, lock lookup and accept done in the
+       cycle before, announce register
+   * - 5
+     - bank response register (read data), announce registered at the response
+       arbiter
+   * - 6
+     - grant register at the station
+   * - 7
+     - ``u_link``'s response input queue
+
+Seven cycles against the limit of 10. A register added later goes on the
+common path at the west end, never on the path to one bank, to keep the
+latency equal. Measured per bank: see runs.
+
+Credit loops
+------------
+
+A credited buffer sustains one transfer per cycle only if it holds at least as
+many entries as its loop has cycles. Every buffer below passes a transfer
+straight through when it is empty, so the latency above is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 8 8 48
+
+   * - Loop
+     - Buffer
+     - Depth
+     - Cycles
+     - Path (edges)
+   * - ``u_link`` to the top, per request port
+     - top ingress queue (``lreq``, ``rreq``)
+     - 4
+     - 4
+     - request launched at 0, queue head at 1, entry freed as the request moves
+       to the lane launch register at 2, credit pulse registered at 2,
+       ``u_link``'s counter at 3, next launch on that credit at 4
+   * - top to bank
+     - bank input queue
+     - 4
+     - 4
+     - lane launch at 2 takes the credit, station at 3, accepted in cycle 3,
+       ``req_credit`` registered at 4 and again at the west end at 5,
+       arbitration in cycle 5 loads the launch register at 6
+   * - bank response queue, per lane
+     - bank output queue
+     - 4
+     - 4
+     - accepted in A with a slot reserved, announce at the end of A, at the
+       arbiter at the end of A+1, grant at the station at the end of A+2, queue
+       advanced at the end of A+3, slot free for a request accepted in A+4
+   * - lane R to ``u_link``
+     - remote response queue
+     - 4
+     - 4
+     - grant registered at g, response captured at g+1 and freed in that cycle,
+       ``rrsp_credit`` registered at g+2 and at the arbiter at g+3, next grant
+       registered at g+4
+   * - lane L to ``u_link``
+     - reorder buffer entry
+     - none
+     - none
+     - no credit, because each local response fills the entry reserved at issue
+       and ``u_link`` takes one every cycle
+   * - link controller to ``u_link``, per channel
+     - flit receive buffer
+     - 8
+     - 1 + controller
+     - flit captured at r and freed in that cycle at the earliest, credit pulse
+       registered at r+1. The flit sent on that credit must be captured by
+       r+8, so the controller may take up to 7 cycles from the pulse
+   * - ``u_link`` to link controller, per channel
+     - controller buffers
+     - controller's own
+     - not ours
+     - transmit counters start at zero and are filled by ``flit_tx_credit``
+   * - AXI5 and remote requests
+     - reorder buffer
+     - 128
+     - round trip
+     - one entry per beat from issue to return, which covers a remote round
+       trip of up to 128 cycles at one request per cycle
+
+Bank pipeline
+-------------
+
+The SRAMs latch their inputs at the clock edge that ends a cycle. A request
+accepted in cycle A has its read latched at the end of A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Cycle
+     - Work
+     - SRAM port at the end
+     - Lock
+   * - A
+     - lock lookup and accept from the input register, read address latched
+     - read (or a full-lane store's write)
+     - owner entry taken by an atomic or partial write
+   * - A+1
+     - read data out of the SRAM, registered, announce on ``rsp_ann_*``
+     - free for others
+     -
+   * - A+2
+     - atomic unit computes the new word into the write-back register,
+       response register valid
+     - free for others
+     -
+   * - A+3
+     - write latched from the write-back register, written word copied to the
+       bypass register, replay accepted
+     - write
+     - owner entry released
+   * - A+4
+     - the replayed request takes the bypass register as its read data
+     -
+     - replayed request owns the word if it writes
+
+- A request to a word that is owned, or that has older held requests, is moved
+  into a free lock entry as a held request, in arrival order for that word.
+  Otherwise it is accepted when the SRAM port is free at the end of A and its
+  lane's output queue has a slot. An atomic or partial write becomes the word's
+  owner.
+- Replay. In A+3 the oldest held request to the released word, or a new
+  request to it in the input register when none is held, is accepted without a
+  read if it needs the old word (a read, an atomic or a partial write). A
+  full-lane store cannot use the port in A+3, so it and every later held
+  request to a word without an owner are accepted in order, one per cycle,
+  through the normal accept rule.
+- Starvation. Held requests to words without an owner are accepted before the
+  input register, oldest first. Once one has waited 16 cycles, counted from the
+  cycle in which it became the oldest held request to a word without an owner,
+  nothing else is accepted, replays included, until it is. Without this rule a
+  held full-lane store never finds the port free while atomics chain on three
+  other words, because their write-backs and replays take the port every cycle.
+- The response (read data, old value or write acknowledge) is ready two cycles
+  after acceptance for every kind of request, so the announce timing is fixed.
+- Lock entries hold the whole request (about 300 bits), which makes
+  ``LOCK_ENTRIES`` the bank's area parameter. When every entry is taken, a
+  request that would be held waits in the input register, and owners' write-
+  backs free entries within three cycles.
+
+Throughput. Each atomic takes two port cycles. At 0.9 remote atomics per cycle
+spread over four banks, a bank sees 0.225 atomics per cycle and its port is
+busy 45% of the time. A stream to one bank alone is limited to 0.5 atomics per
+cycle. A chain to one word runs at one atomic every 3 cycles (replay in A+3),
+against the required 4. The target is measured on distinct words in
+increasing order and on uniformly random distinct words.
+
+The link messages and this pipeline are model-checked by ``make model``,
+described with their limits in the protocol models note.
+
+Timing budgets
+--------------
+
+Spine spans
+~~~~~~~~~~~
+
+A spine signal launched at one end and captured at the other has the whole
+cycle, less clock-to-output, setup, uncertainty, skew and derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+     - Source
+   * - Period
+     - 941
+     - specification
+   * - Clock-to-output
+     - 120
+     - ``SDFHx1`` RVT, slow library, 40 ps clock slew, 5.8 fF, with 5% late
+       derate
+   * - Setup
+     - 35
+     - same cell and table
+   * - Uncertainty
+     - 28
+     - specification
+   * - Skew between the span's end registers
+     - 30
+     - clock plan
+   * - Left for logic and wire
+     - 728
+     -
+
+Repeated M6 is planned at 0.61 ps/um, or 0.64 ps/um with the 5% derate. This
+is a planning estimate that the first global route and timing run replace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span (worst bank, ``u_bank3``)
+     - Length
+     - Wire
+     - Logic
+     - Slack
+   * - lane launch register to station register
+     - 470 um
+     - 301 ps
+     - 20 ps (lane select)
+     - 407 ps
+   * - bank ``req_credit`` and announce registers to the west end
+     - 475 um
+     - 305 ps
+     - none
+     - 423 ps
+   * - response arbiter at the west end to grant register at the station
+     - 470 um
+     - 301 ps
+     - 80 ps (round robin)
+     - 347 ps
+   * - bank response register through the station merge to ``u_link``
+     - 500 um
+     - 320 ps
+     - 60 ps (AND-OR of four stations)
+     - 348 ps
+
+Top ports
+~~~~~~~~~
+
+The input and output delays of the top's ports are the specification's:
+``flit_*`` 376 ps and ``axi_*`` 470 ps against ``clk``, and ``csr_*`` 847 ps
+against ``reg_clk``. ``reg_phase`` is timed against ``clk`` at 470 ps, like
+the AXI5 port of the same master. Scan ports are timed in ``scan_shift`` only,
+at 3.0 ns of the 10 ns period. No input reaches an output without a register,
+because 376 ps on both sides of the flit port, or 470 ps on both sides of the
+AXI5 port, leave no time for logic between them.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Each partition's port budgets are derived from the top's spans. An input
+delay is the part of the cycle spent outside the partition before the pin:
+clock-to-output of the launching register, the top's wire and logic, and the
+skew. An output delay is the part spent outside after the pin: the top's wire
+and logic, setup of the capturing register, and the skew. The partition's own
+constraints add the 28 ps uncertainty. Each figure below is the derived sum
+rounded up, and the budgets are written with the pin order.
+
+.. list-table:: ``rme_bank`` (``func``)
+   :header-rows: 1
+   :widths: 28 10 44 18
+
+   * - Ports
+     - Dir
+     - Outside the bank
+     - Delay
+   * - ``req_*``
+     - in
+     - station register 120, 15 um 10, skew 30
+     - 160 ps
+   * - ``rsp_gnt_l``, ``rsp_gnt_r``
+     - in
+     - grant register at the station 120, 15 um 10, skew 30
+     - 160 ps
+   * - ``rst_n``
+     - in
+     - partition reset register near the clock pin 120, wire 10, skew 30
+     - 200 ps
+   * - ``req_credit``, ``rsp_ann_l``, ``rsp_ann_r``
+     - out
+     - 475 um to the west end 305, setup 35, skew 30
+     - 380 ps
+   * - ``rsp_l_*``, ``rsp_r_*``
+     - out
+     - station merge 60, 500 um 320, setup 35, skew 30
+     - 460 ps
+
+The bank keeps 753 ps from its request pins to the SRAM inputs for the lock
+lookup, the accept and the SRAM's setup, which is the path that the SLVT cap bears on.
+
+.. list-table:: ``rme_link`` (``func``)
+   :header-rows: 1
+   :widths: 28 10 44 18
+
+   * - Ports
+     - Dir
+     - Outside ``u_link``
+     - Delay
+   * - ``flit_rx_*``, ``flit_tx_credit``
+     - in
+     - top port 376, a few um of wire
+     - 380 ps
+   * - ``flit_tx_*``, ``flit_rx_credit``, ``flit_ready``
+     - out
+     - top port 376, a few um of wire
+     - 380 ps
+   * - ``axi_*``
+     - in and out
+     - top port 470, 16 um across the north band 10
+     - 480 ps
+   * - ``lreq_*``, ``rreq_*``, ``rrsp_credit``
+     - out
+     - 30 um to the west end 20, setup 35, skew 30
+     - 100 ps
+   * - ``lreq_credit``, ``rreq_credit``
+     - in
+     - credit register at the west end 120, 30 um 20, skew 30
+     - 180 ps
+   * - ``lrsp_*``, ``rrsp_*``
+     - in
+     - bank response register 120, station merge 60, 500 um 320, skew 30
+     - 540 ps
+   * - ``cfg_enable``, ``cfg_socket_id``
+     - in
+     - CTRL register on ``reg_clk`` 120, clock gate 30, 50 um 32, skew 30
+     - 240 ps
+   * - ``rst_n``
+     - in
+     - partition reset register 120, wire 10, skew 30
+     - 200 ps
+
+Scan ports of both partitions are budgeted at 3.0 ns in ``scan_shift``. In
+``func`` the scan enable is held at 0.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At the 0.7 V nominal supply
+   * - ``rme_top`` (bumps to partition pins and the top's cells)
+     - 2.5%
+     - 17.5 mV
+   * - each partition (its M5 supply pins to its cells and macros)
+     - 0.5%
+     - 3.5 mV
+
+A partition fed over all its M5 pins drops little, while the top carries every
+SRAM column's current from the bumps, so the top takes the larger share.
+
+- Macro power is taken as 2.0 mW per ``fakeram_256x64`` and 1.5 mW per
+  ``fakeregfile_128x64``, 38 mW for the 20 macros. Logic power comes from the
+  sustained workload's activity (measured: see runs).
+- Two facing SRAM columns of neighbouring banks draw 8 mW in a strip of
+  43 x 84 um, or 2.2 W/mm2 before logic. M8 and M9 are therefore strengthened
+  over the channels between banks.
+- M8 and M9 carry the top's grid, fed at bumps on a 50 um pitch for each rail,
+  each bump over the straps under its pad. Partitions take their supply on M5.
+
+Cell mix
+--------
+
+At most 25% of the cells at every level are SLVT. RVT and LVT carry the rest.
+The bank's lock lookup and accept is the path most likely to need SLVT, and the
+753 ps it keeps inside the bank is set to allow it within the cap.
+
+Figures from runs
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Plan
+     - Measured
+   * - Bank cells and area at ``LOCK_ENTRIES`` 16
+     - 53% utilization
+     - 21,000 cells, 12,036 um2 (estimate)
+     - measured: see runs
+   * - Link cells and area
+     - 53% utilization
+     - 20,000 cells, 8,535 um2 (estimate)
+     - measured: see runs
+   * - Top cells
+     -
+     - 12,000 (estimate)
+     - measured: see runs
+   * - SLVT share per level
+     - 25%
+     -
+     - measured: see runs
+   * - Setup and hold slack per level, mode and corner
+     - 0 ps
+     -
+     - measured: see runs
+   * - Spine global route overflow
+     - 0
+     - 60% of tracks
+     - measured: see runs
+   * - Uncontended read latency per bank
+     - 10 cycles, equal
+     - 7 cycles
+     - measured: see runs
+   * - ``remote_atomics_per_cycle``
+     - at least 0.9
+     -
+     - measured: see runs
+   * - ``chain_cycles_per_atomic``
+     - at most 4
+     - 3
+     - measured: see runs
+   * - ``read_latency_spread_cycles``
+     - 0
+     - 0
+     - measured: see runs
+   * - Static IR drop, top and each partition
+     - 2.5% and 0.5%
+     -
+     - measured: see runs
