@@ -1,0 +1,407 @@
+// Link partition: AXI5 slave, request routing, flit link and reorder buffer.
+module rme_link
+  import rme_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic [3:0]         scan_in,
+  output logic [3:0]         scan_out,
+
+  // CONFIGURATION
+  input  logic               cfg_enable,
+  input  logic [1:0]         cfg_socket_id,
+
+  // FLIT RECEIVE
+  input  logic               flit_rx_valid,
+  input  logic               flit_rx_vc,
+  input  logic [HDR_W-1:0]   flit_rx_hdr,
+  input  logic [STRB_W-1:0]  flit_rx_strb,
+  input  logic [DATA_W-1:0]  flit_rx_data,
+  output logic [1:0]         flit_rx_credit,
+
+  // FLIT TRANSMIT
+  output logic               flit_tx_valid,
+  output logic               flit_tx_vc,
+  output logic [HDR_W-1:0]   flit_tx_hdr,
+  output logic [STRB_W-1:0]  flit_tx_strb,
+  output logic [DATA_W-1:0]  flit_tx_data,
+  input  logic [1:0]         flit_tx_credit,
+  output logic               flit_ready,
+
+  // AXI WRITE ADDRESS
+  input  logic [3:0]         axi_awid,
+  input  logic [31:0]        axi_awaddr,
+  input  logic [7:0]         axi_awlen,
+  input  logic [2:0]         axi_awsize,
+  input  logic [1:0]         axi_awburst,
+  input  logic [5:0]         axi_awatop,
+  input  logic               axi_awvalid,
+  output logic               axi_awready,
+
+  // AXI WRITE DATA
+  input  logic [DATA_W-1:0]  axi_wdata,
+  input  logic [STRB_W-1:0]  axi_wstrb,
+  input  logic               axi_wlast,
+  input  logic               axi_wvalid,
+  output logic               axi_wready,
+
+  // AXI WRITE RESPONSE
+  output logic [3:0]         axi_bid,
+  output logic [1:0]         axi_bresp,
+  output logic               axi_bvalid,
+  input  logic               axi_bready,
+
+  // AXI READ ADDRESS
+  input  logic [3:0]         axi_arid,
+  input  logic [31:0]        axi_araddr,
+  input  logic [7:0]         axi_arlen,
+  input  logic [2:0]         axi_arsize,
+  input  logic [1:0]         axi_arburst,
+  input  logic               axi_arvalid,
+  output logic               axi_arready,
+
+  // AXI READ DATA
+  output logic [3:0]         axi_rid,
+  output logic [DATA_W-1:0]  axi_rdata,
+  output logic [1:0]         axi_rresp,
+  output logic               axi_rlast,
+  output logic               axi_rvalid,
+  input  logic               axi_rready,
+
+  // LOCAL REQUEST PORT
+  output logic               lreq_valid,
+  output logic [1:0]         lreq_bank,
+  output logic [ROW_W-1:0]   lreq_row,
+  output logic [1:0]         lreq_cmd,
+  output logic [3:0]         lreq_atop,
+  output logic [1:0]         lreq_size,
+  output logic [4:0]         lreq_offset,
+  output logic [TAG_W-1:0]   lreq_tag,
+  output logic [STRB_W-1:0]  lreq_strb,
+  output logic [DATA_W-1:0]  lreq_data,
+  input  logic               lreq_credit,
+
+  // REMOTE REQUEST PORT
+  output logic               rreq_valid,
+  output logic [1:0]         rreq_bank,
+  output logic [ROW_W-1:0]   rreq_row,
+  output logic [1:0]         rreq_cmd,
+  output logic [3:0]         rreq_atop,
+  output logic [1:0]         rreq_size,
+  output logic [4:0]         rreq_offset,
+  output logic [TAG_W-1:0]   rreq_tag,
+  output logic [STRB_W-1:0]  rreq_strb,
+  output logic [DATA_W-1:0]  rreq_data,
+  input  logic               rreq_credit,
+
+  // LOCAL RESPONSE PORT
+  input  logic               lrsp_valid,
+  input  logic [TAG_W-1:0]   lrsp_tag,
+  input  logic [1:0]         lrsp_status,
+  input  logic [DATA_W-1:0]  lrsp_data,
+
+  // REMOTE RESPONSE PORT
+  input  logic               rrsp_valid,
+  input  logic [TAG_W-1:0]   rrsp_tag,
+  input  logic [1:0]         rrsp_status,
+  input  logic [DATA_W-1:0]  rrsp_data,
+  output logic               rrsp_credit
+);
+
+  // Scan chains are stitched after placement.
+  assign scan_out = 4'b0000;
+
+  // CONFIGURATION
+  logic [1:0] socket_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      socket_id <= 2'd0;
+    end else begin
+      socket_id <= cfg_socket_id;
+    end
+  end
+
+  // AXI FRONT END
+  logic               beat_valid;
+  logic               beat_take;
+  logic [1:0]         beat_cmd;
+  logic [3:0]         beat_atop;
+  logic [1:0]         beat_size;
+  logic [4:0]         beat_offset;
+  logic [INDEX_W-1:0] beat_index;
+  logic [1:0]         beat_socket;
+  logic [STRB_W-1:0]  beat_strb;
+  logic [DATA_W-1:0]  beat_data;
+  logic [3:0]         beat_id;
+  logic               beat_last;
+  logic               beat_has_r;
+  logic               beat_has_b;
+  logic [1:0]         beat_error;
+
+  rme_link_axi_slave u_axi_slave (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_enable  (cfg_enable),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awatop  (axi_awatop),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .beat_valid  (beat_valid),
+    .beat_take   (beat_take),
+    .beat_cmd    (beat_cmd),
+    .beat_atop   (beat_atop),
+    .beat_size   (beat_size),
+    .beat_offset (beat_offset),
+    .beat_index  (beat_index),
+    .beat_socket (beat_socket),
+    .beat_strb   (beat_strb),
+    .beat_data   (beat_data),
+    .beat_id     (beat_id),
+    .beat_last   (beat_last),
+    .beat_has_r  (beat_has_r),
+    .beat_has_b  (beat_has_b),
+    .beat_error  (beat_error)
+  );
+
+  // ISSUE
+  // Every beat takes a reorder buffer entry. A beat answered with an error goes no further,
+  // the others go to the local request port or to the packetizer.
+  logic             rob_ready;
+  logic [ROB_W-1:0] rob_index;
+  logic             local_ready;
+  logic             packet_ready;
+
+  wire beat_access = beat_error == RESP_OKAY;
+  wire beat_local = beat_socket == socket_id;
+  wire target_ready = !beat_access | (beat_local ? local_ready : packet_ready);
+
+  assign beat_take = beat_valid & rob_ready & target_ready;
+
+  wire local_push = beat_take & beat_access & beat_local;
+  wire packet_push = beat_take & beat_access & !beat_local;
+
+  // LOCAL REQUESTS
+  rme_link_request_port u_lreq_port (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (local_push),
+    .push_bank   (bank_of(beat_index)),
+    .push_row    (row_of(beat_index)),
+    .push_cmd    (beat_cmd),
+    .push_atop   (beat_atop),
+    .push_size   (beat_size),
+    .push_offset (beat_offset),
+    .push_tag    ({socket_id, rob_index}),
+    .push_strb   (beat_strb),
+    .push_data   (beat_data),
+    .ready       (local_ready),
+    .port_valid  (lreq_valid),
+    .port_bank   (lreq_bank),
+    .port_row    (lreq_row),
+    .port_cmd    (lreq_cmd),
+    .port_atop   (lreq_atop),
+    .port_size   (lreq_size),
+    .port_offset (lreq_offset),
+    .port_tag    (lreq_tag),
+    .port_strb   (lreq_strb),
+    .port_data   (lreq_data),
+    .port_credit (lreq_credit)
+  );
+
+  // REQUEST PACKETS
+  logic              request_packet_valid;
+  logic [HDR_W-1:0]  request_packet_hdr;
+  logic [STRB_W-1:0] request_packet_strb;
+  logic [DATA_W-1:0] request_packet_data;
+  logic              request_packet_take;
+
+  rme_link_packetizer u_packetizer (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .push             (packet_push),
+    .push_cmd         (beat_cmd),
+    .push_atop        (beat_atop),
+    .push_size        (beat_size),
+    .push_offset      (beat_offset),
+    .push_index       (beat_index),
+    .push_destination (beat_socket),
+    .push_source      (socket_id),
+    .push_tag         (rob_index),
+    .push_strb        (beat_strb),
+    .push_data        (beat_data),
+    .ready            (packet_ready),
+    .packet_valid     (request_packet_valid),
+    .packet_hdr       (request_packet_hdr),
+    .packet_strb      (request_packet_strb),
+    .packet_data      (request_packet_data),
+    .packet_take      (request_packet_take)
+  );
+
+  // RESPONSE PACKETS
+  logic              response_packet_valid;
+  logic [HDR_W-1:0]  response_packet_hdr;
+  logic [DATA_W-1:0] response_packet_data;
+  logic              response_packet_take;
+
+  rme_link_rrsp_queue u_rrsp_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rrsp_valid   (rrsp_valid),
+    .rrsp_tag     (rrsp_tag),
+    .rrsp_status  (rrsp_status),
+    .rrsp_data    (rrsp_data),
+    .rrsp_credit  (rrsp_credit),
+    .packet_valid (response_packet_valid),
+    .packet_hdr   (response_packet_hdr),
+    .packet_data  (response_packet_data),
+    .packet_take  (response_packet_take)
+  );
+
+  // FLIT TRANSMIT
+  rme_link_flit_tx u_flit_tx (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .flit_tx_valid  (flit_tx_valid),
+    .flit_tx_vc     (flit_tx_vc),
+    .flit_tx_hdr    (flit_tx_hdr),
+    .flit_tx_strb   (flit_tx_strb),
+    .flit_tx_data   (flit_tx_data),
+    .flit_tx_credit (flit_tx_credit),
+    .request_valid  (request_packet_valid),
+    .request_hdr    (request_packet_hdr),
+    .request_strb   (request_packet_strb),
+    .request_data   (request_packet_data),
+    .request_take   (request_packet_take),
+    .response_valid (response_packet_valid),
+    .response_hdr   (response_packet_hdr),
+    .response_data  (response_packet_data),
+    .response_take  (response_packet_take)
+  );
+
+  // FLIT RECEIVE
+  logic               remote_request_valid;
+  logic               remote_request_take;
+  logic [1:0]         remote_request_cmd;
+  logic [3:0]         remote_request_atop;
+  logic [1:0]         remote_request_size;
+  logic [4:0]         remote_request_offset;
+  logic [INDEX_W-1:0] remote_request_index;
+  logic [TAG_W-1:0]   remote_request_tag;
+  logic [STRB_W-1:0]  remote_request_strb;
+  logic [DATA_W-1:0]  remote_request_data;
+  logic               remote_response_valid;
+  logic               remote_response_take;
+  logic [ROB_W-1:0]   remote_response_tag;
+  logic [1:0]         remote_response_status;
+  logic [DATA_W-1:0]  remote_response_data;
+
+  rme_link_flit_rx u_flit_rx (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .flit_rx_valid   (flit_rx_valid),
+    .flit_rx_vc      (flit_rx_vc),
+    .flit_rx_hdr     (flit_rx_hdr),
+    .flit_rx_strb    (flit_rx_strb),
+    .flit_rx_data    (flit_rx_data),
+    .flit_rx_credit  (flit_rx_credit),
+    .flit_ready      (flit_ready),
+    .request_valid   (remote_request_valid),
+    .request_take    (remote_request_take),
+    .request_cmd     (remote_request_cmd),
+    .request_atop    (remote_request_atop),
+    .request_size    (remote_request_size),
+    .request_offset  (remote_request_offset),
+    .request_index   (remote_request_index),
+    .request_tag     (remote_request_tag),
+    .request_strb    (remote_request_strb),
+    .request_data    (remote_request_data),
+    .response_valid  (remote_response_valid),
+    .response_take   (remote_response_take),
+    .response_tag    (remote_response_tag),
+    .response_status (remote_response_status),
+    .response_data   (remote_response_data)
+  );
+
+  // REMOTE REQUESTS
+  logic remote_port_ready;
+
+  assign remote_request_take = remote_request_valid & remote_port_ready;
+
+  rme_link_request_port u_rreq_port (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (remote_request_take),
+    .push_bank   (bank_of(remote_request_index)),
+    .push_row    (row_of(remote_request_index)),
+    .push_cmd    (remote_request_cmd),
+    .push_atop   (remote_request_atop),
+    .push_size   (remote_request_size),
+    .push_offset (remote_request_offset),
+    .push_tag    (remote_request_tag),
+    .push_strb   (remote_request_strb),
+    .push_data   (remote_request_data),
+    .ready       (remote_port_ready),
+    .port_valid  (rreq_valid),
+    .port_bank   (rreq_bank),
+    .port_row    (rreq_row),
+    .port_cmd    (rreq_cmd),
+    .port_atop   (rreq_atop),
+    .port_size   (rreq_size),
+    .port_offset (rreq_offset),
+    .port_tag    (rreq_tag),
+    .port_strb   (rreq_strb),
+    .port_data   (rreq_data),
+    .port_credit (rreq_credit)
+  );
+
+  // REORDER BUFFER
+  rme_link_rob u_rob (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .alloc_valid   (beat_take),
+    .alloc_id      (beat_id),
+    .alloc_last    (beat_last),
+    .alloc_has_r   (beat_has_r),
+    .alloc_has_b   (beat_has_b),
+    .alloc_error   (beat_error),
+    .alloc_ready   (rob_ready),
+    .alloc_index   (rob_index),
+    .lrsp_valid    (lrsp_valid),
+    .lrsp_tag      (lrsp_tag),
+    .lrsp_status   (lrsp_status),
+    .lrsp_data     (lrsp_data),
+    .remote_valid  (remote_response_valid),
+    .remote_tag    (remote_response_tag),
+    .remote_status (remote_response_status),
+    .remote_data   (remote_response_data),
+    .remote_take   (remote_response_take),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready)
+  );
+
+endmodule

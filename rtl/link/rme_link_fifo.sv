@@ -1,0 +1,53 @@
+// Synchronous FIFO with registered occupancy for the link partition's buffers.
+module rme_link_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic                       not_empty,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]     entries [DEPTH];
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0]   count_next;
+
+  assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
+  assign head = entries[read_pointer];
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      not_empty <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + POINTER_W'(1);
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + POINTER_W'(1);
+      end
+      count <= count_next;
+      not_empty <= count_next != '0;
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,318 @@
+// Reorder buffer: entry allocation, response fill and in-order R and B return.
+module rme_link_rob
+  import rme_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // ALLOCATION
+  input  logic               alloc_valid,
+  input  logic [3:0]         alloc_id,
+  input  logic               alloc_last,
+  input  logic               alloc_has_r,
+  input  logic               alloc_has_b,
+  input  logic [1:0]         alloc_error,
+  output logic               alloc_ready,
+  output logic [ROB_W-1:0]   alloc_index,
+
+  // LOCAL RESPONSES
+  input  logic               lrsp_valid,
+  input  logic [TAG_W-1:0]   lrsp_tag,
+  input  logic [1:0]         lrsp_status,
+  input  logic [DATA_W-1:0]  lrsp_data,
+
+  // REMOTE RESPONSES
+  input  logic               remote_valid,
+  input  logic [ROB_W-1:0]   remote_tag,
+  input  logic [1:0]         remote_status,
+  input  logic [DATA_W-1:0]  remote_data,
+  output logic               remote_take,
+
+  // AXI READ DATA
+  output logic [3:0]         axi_rid,
+  output logic [DATA_W-1:0]  axi_rdata,
+  output logic [1:0]         axi_rresp,
+  output logic               axi_rlast,
+  output logic               axi_rvalid,
+  input  logic               axi_rready,
+
+  // AXI WRITE RESPONSE
+  output logic [3:0]         axi_bid,
+  output logic [1:0]         axi_bresp,
+  output logic               axi_bvalid,
+  input  logic               axi_bready
+);
+
+  localparam int ENTRIES = 1 << ROB_W;
+
+  // ENTRY STATE
+  logic [ENTRIES-1:0] waiting;                  // response outstanding
+  logic [ENTRIES-1:0] entry_has_r;
+  logic [ENTRIES-1:0] entry_has_b;
+  logic [ENTRIES-1:0] entry_last;
+  logic [ENTRIES-1:0] entry_zero;               // answered without access, data 0
+  logic [3:0]         entry_id [ENTRIES];
+  logic [1:0]         entry_status [ENTRIES];
+
+  // POINTERS
+  // Entries are allocated in order and stay allocated until both return pointers have
+  // passed them. Pointers carry a wrap bit, so a full ring is told from an empty one. The
+  // return pointers also have one-hot copies, which select entries without a decoder.
+  logic [ROB_W:0]     alloc_pointer;
+  logic [ROB_W:0]     r_pointer;
+  logic [ROB_W:0]     b_pointer;
+  logic [ENTRIES-1:0] r_select;
+  logic [ENTRIES-1:0] b_select;
+
+  wire [ROB_W:0] r_distance = alloc_pointer - r_pointer;
+  wire [ROB_W:0] b_distance = alloc_pointer - b_pointer;
+
+  assign alloc_index = alloc_pointer[ROB_W-1:0];
+
+  // Ready is registered and raised only while two entries are free, so it still holds after
+  // an allocation in the cycle that sets it. One entry of the 128 is given up for timing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ready <= 1'b0;
+    end else begin
+      alloc_ready <= (r_distance < (ROB_W+1)'(ENTRIES - 1)) & (b_distance < (ROB_W+1)'(ENTRIES - 1));
+    end
+  end
+
+  // RESPONSE CAPTURE
+  logic               local_valid;
+  logic [ROB_W-1:0]   local_tag;
+  logic [1:0]         local_status;
+  logic [DATA_W-1:0]  local_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_valid <= 1'b0;
+    end else begin
+      local_valid <= lrsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lrsp_valid) begin
+      local_tag <= lrsp_tag[ROB_W-1:0];
+      local_status <= lrsp_status;
+      local_data <= lrsp_data;
+    end
+  end
+
+  // RESPONSE FILL
+  // Local responses come every cycle they are valid and cannot wait, so remote responses
+  // fill only in cycles without one. A response to an entry that is not waiting (one sent
+  // before a reset) is dropped.
+  assign remote_take = remote_valid & !local_valid;
+
+  wire               fill_valid = local_valid | remote_valid;
+  wire [ROB_W-1:0]   fill_tag = local_valid ? local_tag : remote_tag;
+  wire [1:0]         fill_status = local_valid ? local_status : remote_status;
+  wire [DATA_W-1:0]  fill_data = local_valid ? local_data : remote_data;
+  logic [ENTRIES-1:0] fill_hit;
+  logic               fill_write;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      fill_hit[i] = fill_valid & (fill_tag == ROB_W'(i)) & waiting[i];
+    end
+  end
+
+  assign fill_write = |fill_hit;
+
+  // RETURN LOOKUP
+  logic       r_has;
+  logic       r_done;
+  logic [3:0] r_id;
+  logic [1:0] r_status;
+  logic       r_last;
+  logic       r_zero;
+  logic       b_has;
+  logic       b_done;
+  logic [3:0] b_id;
+  logic [1:0] b_status;
+  logic       b_last;
+
+  always_comb begin
+    r_has = 1'b0;
+    r_done = 1'b0;
+    r_id = '0;
+    r_status = '0;
+    r_last = 1'b0;
+    r_zero = 1'b0;
+    b_has = 1'b0;
+    b_done = 1'b0;
+    b_id = '0;
+    b_status = '0;
+    b_last = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      r_has |= r_select[i] & entry_has_r[i];
+      r_done |= r_select[i] & entry_has_r[i] & !waiting[i];
+      r_id |= entry_id[i] & {4{r_select[i]}};
+      r_status |= entry_status[i] & {2{r_select[i]}};
+      r_last |= r_select[i] & entry_last[i];
+      r_zero |= r_select[i] & entry_zero[i];
+      b_has |= b_select[i] & entry_has_b[i];
+      b_done |= b_select[i] & entry_has_b[i] & !waiting[i];
+      b_id |= entry_id[i] & {4{b_select[i]}};
+      b_status |= entry_status[i] & {2{b_select[i]}};
+      b_last |= b_select[i] & entry_last[i];
+    end
+  end
+
+  logic s1_valid;
+  logic r_space;
+
+  wire [ROB_W-1:0] r_entry = r_pointer[ROB_W-1:0];
+  wire             r_empty = r_pointer == alloc_pointer;
+  wire             r_issue = !r_empty & r_done & r_space;
+  wire             r_step = !r_empty & (!r_has | r_issue);
+
+  // DATA STORE
+  logic [DATA_W-1:0] ram_read_data;
+
+  rme_rob_ram u_ram (
+    .clk           (clk),
+    .read_enable   (r_issue),
+    .read_address  (r_entry),
+    .read_data     (ram_read_data),
+    .write_enable  (fill_write),
+    .write_address (fill_tag),
+    .write_data    (fill_data)
+  );
+
+  // ENTRY UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (alloc_valid & (alloc_index == ROB_W'(i))) begin
+          waiting[i] <= alloc_error == RESP_OKAY;
+        end else if (fill_hit[i]) begin
+          waiting[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      entry_has_r[alloc_index] <= alloc_has_r;
+      entry_has_b[alloc_index] <= alloc_has_b;
+      entry_last[alloc_index] <= alloc_last;
+      entry_zero[alloc_index] <= alloc_error != RESP_OKAY;
+      entry_id[alloc_index] <= alloc_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_valid & (alloc_index == ROB_W'(i))) begin
+        entry_status[i] <= alloc_error;
+      end else if (fill_hit[i]) begin
+        entry_status[i] <= fill_status;
+      end
+    end
+  end
+
+  // R RETURN
+  // Stage 1 is the macro's read register, which holds its word until the next read, so a
+  // read is issued only when stage 1 is empty or moves on in this cycle.
+  logic [3:0] s1_id;
+  logic [1:0] s1_status;
+  logic       s1_last;
+  logic       s1_zero;
+
+  wire s1_move = s1_valid & (!axi_rvalid | axi_rready);
+
+  assign r_space = !s1_valid | s1_move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pointer <= '0;
+      r_pointer <= '0;
+      r_select <= ENTRIES'(1);
+      s1_valid <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      if (alloc_valid) begin
+        alloc_pointer <= alloc_pointer + 1'b1;
+      end
+      if (r_step) begin
+        r_pointer <= r_pointer + 1'b1;
+        r_select <= {r_select[ENTRIES-2:0], r_select[ENTRIES-1]};
+      end
+      s1_valid <= r_issue | (s1_valid & !s1_move);
+      if (s1_move) begin
+        axi_rvalid <= 1'b1;
+      end else if (axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_issue) begin
+      s1_id <= r_id;
+      s1_status <= r_status;
+      s1_last <= r_last;
+      s1_zero <= r_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_move) begin
+      axi_rid <= s1_id;
+      axi_rresp <= s1_status;
+      axi_rlast <= s1_last;
+      axi_rdata <= s1_zero ? '0 : ram_read_data;
+    end
+  end
+
+  // B RETURN
+  // Beats of a write burst retire one per cycle and keep the worst status, and the last
+  // beat sends the single B.
+  logic [1:0] b_worst;
+
+  wire       b_empty = b_pointer == alloc_pointer;
+  wire [1:0] b_merged = (b_status > b_worst) ? b_status : b_worst;
+  wire       b_space = !axi_bvalid | axi_bready;
+  wire       b_emit = !b_empty & b_done & b_last & b_space;
+  wire       b_merge = !b_empty & b_done & !b_last;
+  wire       b_step = !b_empty & (!b_has | b_merge | b_emit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_pointer <= '0;
+      b_select <= ENTRIES'(1);
+      b_worst <= RESP_OKAY;
+      axi_bvalid <= 1'b0;
+    end else begin
+      if (b_step) begin
+        b_pointer <= b_pointer + 1'b1;
+        b_select <= {b_select[ENTRIES-2:0], b_select[ENTRIES-1]};
+      end
+      if (b_emit) begin
+        b_worst <= RESP_OKAY;
+      end else if (b_merge) begin
+        b_worst <= b_merged;
+      end
+      if (b_emit) begin
+        axi_bvalid <= 1'b1;
+      end else if (axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_emit) begin
+      axi_bid <= b_id;
+      axi_bresp <= b_merged;
+    end
+  end
+
+endmodule

@@ -1,0 +1,65 @@
+// Request ingress queue at the west end, returning a credit per freed entry.
+module rme_ingress_queue
+  import rme_pkg::*;
+#(
+  parameter int WIDTH = 320
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             credit
+);
+
+  localparam int PTR_W = $clog2(INGRESS_DEPTH);
+
+  logic [WIDTH-1:0] entry [INGRESS_DEPTH];
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W:0]   count;
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_ptr] <= push_data;
+    end
+  end
+
+  // POINTERS AND CREDIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+      credit <= 1'b0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      case ({push, pop})
+        2'b10:   count <= count + 1'b1;
+        2'b01:   count <= count - 1'b1;
+        default: count <= count;
+      endcase
+      credit <= pop;
+    end
+  end
+
+  // An empty queue shows the entry written at the last edge as its head, so an
+  // uncontended request spends exactly one cycle here.
+  assign head_valid = (count != '0);
+  assign head_data = entry[read_ptr];
+
+  // CHECKS
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(push && !pop && count == (PTR_W+1)'(INGRESS_DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(pop && !head_valid));
+
+endmodule

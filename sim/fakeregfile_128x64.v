@@ -1,0 +1,41 @@
+// Behavioural model of the 128x64 two-port register-file macro.
+module fakeregfile_128x64 (
+  rclk,
+  wclk,
+  ren_in,
+  raddr_in,
+  rdata_out,
+  wen_in,
+  waddr_in,
+  wdata_in,
+  wmask_in
+);
+
+  input             rclk;
+  input             wclk;
+  input             ren_in;
+  input  [6:0]      raddr_in;
+  output reg [63:0] rdata_out;
+  input             wen_in;
+  input  [6:0]      waddr_in;
+  input  [63:0]     wdata_in;
+  input  [63:0]     wmask_in;
+
+  reg [63:0] mem [0:127];
+
+  // WRITE PORT
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // READ PORT
+  // Nonblocking writes make a read of the entry written on the same edge return the old word.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
