@@ -1,0 +1,206 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+LEVELS := rme_bank rme_link rme_top
+BUILD := build
+
+# PDK
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(ASAP7)/lib/NLDM
+KIT_LEF_DIR := $(ASAP7)/lef
+LIB_DIR := $(BUILD)/lib
+
+# The first flavour gives the library units; SLVT stays out until a path needs it.
+VT_FLAVOURS ?= RVT LVT
+vt_tag = $(patsubst %VT,%,$(1))
+
+# Liberty files of one corner, in reading order: SIMPLE, INVBUF, AO, OA, SEQ per flavour.
+corner_libs = $(foreach vt,$(VT_FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS := $(call corner_libs,SS)
+LIBS_TT := $(call corner_libs,TT)
+LIBS_FF := $(call corner_libs,FF)
+
+MACROS := fakeram_256x64 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
+TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+KIT_RC := $(ASAP7)/setRC.tcl
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: libs
+libs: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+
+# RTL
+# Each level's file list is the one in its design description, so that
+# synthesis and sign-off read the same sources.
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# SYNTHESIS SETTINGS
+# Flops must have a scan twin (SDFH); latches, asynchronous flops, scan flops
+# and every clock gate but ICGx1_ASAP7_75t_R stay out. The fractional-drive
+# cells are barred as in the platform.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASR* DHL* DLL* \
+  ICGx1_ASAP7_75t_*L ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+SYNTH_CLOCK_GATE_MAX_BITS := 32
+SYNTH_SDC_DIR := /opt/signoff
+SDC_PARTS := constraints/rme_margins.sdc constraints/rme_ports.sdc
+
+SYNTH_BLACKBOXES_rme_top := rme_bank rme_link
+# The top reads the partitions' slow timing views once the layout has written them.
+SYNTH_MACRO_LIBS_rme_top := $(wildcard $(BUILD)/rme_bank/abstract/rme_bank_ss.lib $(BUILD)/rme_link/abstract/rme_link_ss.lib)
+SYNTH_RESETS_rme_bank := rst_n
+SYNTH_RESETS_rme_link := rst_n
+
+# inputs.sha is rewritten only when a source, library or setting changes, so
+# that synthesis reruns on content rather than on time stamps.
+# $(1) output folder, $(2) top, $(3) files, $(4) parameters, $(5) SDC
+define synth_job
+$(1)/inputs.sha: FORCE | $(LIBS_SS)
+	@mkdir -p $(1)
+	@{ echo '$(2) $(4) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MAX_BITS) $(VT_FLAVOURS) $(SYNTH_BLACKBOXES_$(2))'; \
+	  $(SYNTH_VERSION); \
+	  sha256sum $(3) $(5) $(SDC_PARTS) $(SYNTH_SCRIPT) $(LIBS_SS) $(MACRO_LIBS) $(SYNTH_MACRO_LIBS_$(2)) \
+	    $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(KIT_RC); } | sha256sum > $(1)/inputs.new
+	@cmp -s $(1)/inputs.new $(1)/inputs.sha && rm $(1)/inputs.new || mv $(1)/inputs.new $(1)/inputs.sha
+
+$(1)/synth.v: $(1)/inputs.sha $(LIBS_SS)
+	SYNTH_TOP='$(2)' SYNTH_OUT='$(1)' SYNTH_FILES='$(3)' SYNTH_PARAMETERS='$(4)' SYNTH_SDC='$(5)' \
+	SYNTH_LIBS='$(LIBS_SS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS) $(SYNTH_MACRO_LIBS_$(2))' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	SYNTH_RC='$(KIT_RC)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_CLOCK_GATE_MAX_BITS='$(SYNTH_CLOCK_GATE_MAX_BITS)' \
+	SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$(2))' SYNTH_RESETS='$(SYNTH_RESETS_$(2))' \
+	SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(1) --notes > $(1)/summary.txt
+	@cat $(1)/summary.txt $(1)/vt.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_job,$(BUILD)/$(level)/synth,$(level),$(call design_files,$(level)),,constraints/$(level).func.sdc)))
+
+.PHONY: synth-bank synth-link synth-top synth
+synth-bank: $(BUILD)/rme_bank/synth/synth.v
+synth-link: $(BUILD)/rme_link/synth/synth.v
+synth-top: $(BUILD)/rme_top/synth/synth.v
+synth: synth-bank synth-link synth-top
+
+# LOCK TABLE TRIAL
+# The bank at several lock-table sizes, set at synthesis only.
+TRIAL_LOCK_ENTRIES := 8 16 32
+TRIAL_DIR := $(BUILD)/rme_bank/trial
+
+$(foreach entries,$(TRIAL_LOCK_ENTRIES),$(eval $(call synth_job,$(TRIAL_DIR)/lock_$(entries),rme_bank,$(call design_files,rme_bank),LOCK_ENTRIES=$(entries),constraints/rme_bank.func.sdc)))
+
+.PHONY: trial-bank
+trial-bank: $(TRIAL_DIR)/summary.txt
+	@cat $<
+
+$(TRIAL_DIR)/summary.txt: $(foreach entries,$(TRIAL_LOCK_ENTRIES),$(TRIAL_DIR)/lock_$(entries)/synth.v)
+	@{ printf '%-12s %8s %10s %10s %9s\n' lock_entries cells registers area_um2 slack_ps; \
+	  for entries in $(TRIAL_LOCK_ENTRIES); do \
+	    line=$$($(SYNTH_SUMMARY) $(TRIAL_DIR)/lock_$$entries) || exit 1; \
+	    printf '%-12s %8s %10s %10s %9s\n' $$entries $$line; \
+	  done; } > $@
+
+# LAYOUT FLOW
+# The layout stages live in flow/flow.mk, which may not exist yet.
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+# EARLY SIGN-OFF
+# The placed DEF where the layout flow has written one, else the netlist.
+early_input = $(firstword $(wildcard $(BUILD)/$(1)/place/placed.def) $(BUILD)/$(1)/synth/synth.v)
+EARLY_INPUT_rme_bank ?= $(call early_input,rme_bank)
+EARLY_INPUT_rme_link ?= $(call early_input,rme_link)
+EARLY_INPUT_rme_top ?= $(call early_input,rme_top)
+
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*)
+
+# EQUIVALENCE
+# The bank's last flow netlist (after placement, scan stitched) against its
+# RTL, with scan_en held at 0 and the scan outputs taken off both sides.
+ifneq ($(wildcard flow/flow.mk),)
+EQUIV_NETLIST_rme_bank ?= $(BUILD)/rme_bank/place/placed.v
+$(BUILD)/rme_bank/place/placed.v: $(BUILD)/rme_bank/place/placed.odb ;
+endif
+EQUIV_NETLIST_rme_bank ?= $(BUILD)/rme_bank/synth/synth.v
+
+.PHONY: equiv-bank
+equiv-bank: $(EQUIV_NETLIST_rme_bank) $(BUILD)/rme_bank/synth/synth.v
+	EQUIV_LIBS='$(LIBS_SS) $(MACRO_LIBS)' $(EQUIV_RUN) rme_bank $(EQUIV_NETLIST_rme_bank) \
+	  $(BUILD)/rme_bank/synth/hints $(BUILD)/rme_bank/equiv $(call design_files,rme_bank)
+
+# MODEL AND BENCH
+.PHONY: model bench-sim
+model:
+	$(MAKE) -C model/murphi
+
+# Every run of the bench in designs/rme_top.json, with the macro and cell
+# models under sim/, in four states.
+BENCH_DESIGN ?= designs/rme_top.json
+BENCH_DIR := $(BUILD)/bench
+bench_field = $(shell python3 -c 'import json,sys; b=json.load(open(sys.argv[1]))["bench"] or {}; v=b.get(sys.argv[2]) or []; print("\n".join(v) if isinstance(v,list) else v)' $(BENCH_DESIGN) $(1))
+bench-sim:
+	@test -n "$(call bench_field,top)" || { echo "$(BENCH_DESIGN) has no bench yet"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(call design_files,rme_top) $(wildcard sim/*.v sim/cells/*.sv) $(call bench_field,files) | awk '!seen[$$0]++' > $(BENCH_DIR)/files.f
+	@python3 -c 'import json,sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(BENCH_DESIGN) | \
+	while read -r plusargs; do \
+	  log=$(BENCH_DIR)/$$(echo $$plusargs | tr -c 'A-Za-z0-9_=\n' '_').log; \
+	  echo "== $$plusargs"; \
+	  $(SIM) -f $(BENCH_DIR)/files.f --top $(call bench_field,top) $$plusargs +period_ns=0.941 < /dev/null > $$log 2>&1 || \
+	    { tail -20 $$log; exit 1; }; \
+	  tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "no BENCH PASS at the end of $$log"; exit 1; }; \
+	  grep -h '^FIGURE' $$log || true; \
+	done
+
+# CONTINUOUS INTEGRATION
+# Function sign-off of the top, the bank's flow through placement with its
+# floorplan checks, equivalence of that netlist, and early sign-off of every
+# level: the bank on its placed DEF, the link and the top on their netlists.
+CI_OUT := $(BUILD)/ci
+.PHONY: ci
+ci: tool-versions
+	$(SIGNOFF) lock
+	python3 model/test_model.py
+	$(SIGNOFF) run signoff/rme_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/rme_top.function
+	$(MAKE) place-bank
+	$(MAKE) equiv-bank
+	$(MAKE) synth-link synth-top
+	$(MAKE) early-rme_bank EARLY_INPUT_rme_bank=$(BUILD)/rme_bank/place/placed.def
+	$(MAKE) early-rme_link EARLY_INPUT_rme_link=$(BUILD)/rme_link/synth/synth.v
+	$(MAKE) early-rme_top EARLY_INPUT_rme_top=$(BUILD)/rme_top/synth/synth.v
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# HELP
+.PHONY: help FORCE
+FORCE:
+help:
+	@echo 'synth-bank synth-link synth-top   synthesis of one level into build/LEVEL/synth'
+	@echo 'trial-bank                        the bank at LOCK_ENTRIES 8, 16 and 32'
+	@echo 'early                             early sign-off of every level (early-LEVEL for one)'
+	@echo 'equiv-bank                        equivalence of the bank netlist with its RTL'
+	@echo 'ci                                the landing check (about 20 minutes)'
+	@echo 'model                             the protocol models'
+	@echo 'bench-sim                         the top testbench in the four-state simulator'
+	@echo 'libs                              run-time copies of the PDK Liberty files'

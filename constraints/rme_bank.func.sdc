@@ -1,0 +1,45 @@
+# CLOCKS
+create_clock -name clk -period 941 [get_ports clk]
+
+source constraints/rme_margins.sdc
+
+# The SRAM macros have one Liberty view for every corner, so they are derated
+# by 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# MODE
+# Functional mode holds the scan chains and the clock gates' test enables off.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/rme_ports.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# REQUEST STATION
+# Requests are launched by the lane launch registers at the west end and pass
+# the combinational station above the bank, so they arrive as late as the far
+# end of a spine span. The bank's input register captures them.
+set request_inputs [get_ports {req_valid req_lane req_row req_cmd req_atop req_size req_offset req_tag req_strb req_data}]
+set_input_delay {*}$clk_outside -max 663 $request_inputs
+set_input_delay {*}$clk_outside -min 0 $request_inputs
+set_output_delay {*}$clk_outside -max 713 [get_ports req_credit]
+set_output_delay {*}$clk_outside -min 0 [get_ports req_credit]
+
+# RESPONSE STATION
+set_input_delay {*}$clk_outside -max 200 [get_ports {rsp_gnt_l rsp_gnt_r}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {rsp_gnt_l rsp_gnt_r}]
+set_output_delay {*}$clk_outside -max 713 [get_ports {rsp_ann_l rsp_ann_r rsp_l_tag rsp_l_status rsp_l_data rsp_r_tag rsp_r_status rsp_r_data}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {rsp_ann_l rsp_ann_r rsp_l_tag rsp_l_status rsp_l_data rsp_r_tag rsp_r_status rsp_r_data}]
+
+# RESET
+set_input_delay {*}$clk_outside -max 400 [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+
+# SCAN
+set_input_delay {*}$clk_outside -max 376 [get_ports scan_in]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_in]
+set_output_delay {*}$clk_outside -max 376 [get_ports scan_out]
+set_output_delay {*}$clk_outside -min 0 [get_ports scan_out]

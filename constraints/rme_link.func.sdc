@@ -1,0 +1,57 @@
+# CLOCKS
+create_clock -name clk -period 941 [get_ports clk]
+
+source constraints/rme_margins.sdc
+
+# The register-file macros have one Liberty view for every corner, so they
+# are derated by 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# MODE
+# Functional mode holds the scan chains and the clock gates' test enables off.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/rme_ports.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# FLIT LINK
+set_input_delay {*}$clk_outside -max 386 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
+set_output_delay {*}$clk_outside -max 386 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
+
+# AXI5
+set_input_delay {*}$clk_outside -max 490 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
+set_input_delay {*}$clk_outside -min 0 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
+set_output_delay {*}$clk_outside -max 490 [get_ports {axi_awready axi_wready axi_b* axi_arready axi_r*} -filter "direction == output"]
+set_output_delay {*}$clk_outside -min 0 [get_ports {axi_awready axi_wready axi_b* axi_arready axi_r*} -filter "direction == output"]
+
+# REQUEST PORTS
+set_output_delay {*}$clk_outside -max 713 [get_ports {lreq_* rreq_*} -filter "direction == output"]
+set_output_delay {*}$clk_outside -min 0 [get_ports {lreq_* rreq_*} -filter "direction == output"]
+set_input_delay {*}$clk_outside -max 663 [get_ports {lreq_credit rreq_credit}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {lreq_credit rreq_credit}]
+
+# RESPONSE PORTS
+set_input_delay {*}$clk_outside -max 663 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
+set_input_delay {*}$clk_outside -min 0 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
+set_output_delay {*}$clk_outside -max 713 [get_ports rrsp_credit]
+set_output_delay {*}$clk_outside -min 0 [get_ports rrsp_credit]
+
+# CONFIGURATION
+set_input_delay {*}$clk_outside -max 663 [get_ports {cfg_enable cfg_socket_id}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {cfg_enable cfg_socket_id}]
+
+# RESET
+set_input_delay {*}$clk_outside -max 400 [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+
+# SCAN
+set_input_delay {*}$clk_outside -max 376 [get_ports scan_in]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_in]
+set_output_delay {*}$clk_outside -max 376 [get_ports scan_out]
+set_output_delay {*}$clk_outside -min 0 [get_ports scan_out]

@@ -1,0 +1,62 @@
+include = "signoff/rme_bank.limits.toml"
+design = "designs/rme_bank.json"
+
+[files]
+synth = "build/rme_bank/synth/synth.v"
+def = "build/rme_bank/place/placed.def"
+gds = "build/rme_bank/final/rme_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rme_bank.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/rme_bank.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL ties scan_out low"
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.663]
+output_ns = [0.0, 0.713]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.713]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
