@@ -1,0 +1,38 @@
+# OUTLINE
+# Sizes are multiples of 0.432 um, the least common multiple of the site
+# width and the M3 to M5 track pitches, so that every copy of the partition
+# lands on the top's grids. Both partitions are 105.84 um tall (392 rows, and
+# a multiple of 2.16 um), which brings the die to about 5:1. The 2.16 um inset
+# is eight rows and keeps macro pins on M4 tracks.
+set utilization 0.53
+set utilization_tolerance 0.01
+set die_height 105.84
+set core_inset 2.16
+set outline_grid 0.432
+
+# MACROS
+set macro_master fakeram_256x64
+set macro_count 4
+set macro_halo_x 2.16
+set macro_halo_y 0.54
+set macro_edges {{west MY 2} {east R0 2}}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
+set pin_length 0.4
+
+# POWER
+set supply_pin_layer M5
+set tap_distance 25
+
+# SCAN
+set scan_chains 4
+set scan_enable_fanout 64
+
+# PLACEMENT
+# Repair aims this far above zero slack, because detailed placement and the
+# legalizer's moves give some of it back.
+set setup_margin 10
+set place_density 0.64
+set place_routability_driven 0

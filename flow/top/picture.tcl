@@ -1,0 +1,21 @@
+set platform $::env(FLOW_PLATFORM)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach partition {rme_link rme_bank} {
+  read_lef $::env(FLOW_ABSTRACTS)/$partition.lef
+}
+read_def $::env(FLOW_DEF)
+
+# Cells and partitions only, unless layers are asked for.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+set layers [expr {[info exists ::env(FLOW_PICTURE_LAYERS)] ? $::env(FLOW_PICTURE_LAYERS) : ""}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer [expr {$layer in $layers}]]
+}
+if {[llength $layers]} {
+  lappend options -display_option {Nets/Power true} -display_option {Nets/Ground true}
+}
+save_image -width 2400 {*}$options $::env(FLOW_PICTURE)

@@ -1,0 +1,142 @@
+# SCAN STITCH
+# The register block's flops on reg_clk form one chain of their own, so that
+# no chain changes clock. The clk flops are split by x into the other chains
+# with equal counts. Each chain climbs the west half of its share and comes
+# down the east half, strip by strip, so that it starts and ends in the south
+# band near the scan pins. SDFH has only QN, so each stage inverts.
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round(2.16 * $dbu)}]
+
+set gate_output ""
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate_output [[$inst findITerm GCLK] getNet]
+  }
+}
+if {$gate_output eq "" || $gate_output eq "NULL"} {
+  fatal "no register clock gate with a connected GCLK"
+}
+
+set core_flops [list]
+set register_flops [list]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set entry [list $inst [$box xCenter] [$box yCenter]]
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq $gate_output} {
+    lappend register_flops $entry
+  } elseif {$clock ne "NULL" && [$clock getName] eq [[[$block findBTerm clk] getNet] getName]} {
+    lappend core_flops $entry
+  } else {
+    fatal "scan flop [$inst getName] is clocked by neither clk nor the register clock"
+  }
+}
+
+proc serpentine {flops strip upward} {
+  set keyed [list]
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {$y / $strip}]
+    set along [expr {$row % 2 == ($upward ? 0 : 1) ? $x : -$x}]
+    lappend keyed [list [expr {$upward ? $row : -$row}] $along $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc fold {flops strip} {
+  set flops [lsort -integer -index 1 $flops]
+  set half [expr {[llength $flops] / 2}]
+  return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] $strip 1] \
+                 [serpentine [lrange $flops $half end] $strip 0]]
+}
+
+set core_chains [expr {[llength $scan_chain_ports] - 1}]
+set core_flops [lsort -integer -index 1 $core_flops]
+set total [llength $core_flops]
+if {$total < $core_chains || [llength $register_flops] == 0} {
+  fatal "$total clk flops and [llength $register_flops] register-clock flops cannot fill the chains"
+}
+set chains [list]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  lappend chains [fold [lrange $core_flops $first $last] $strip]
+}
+lappend chains [fold $register_flops $strip]
+
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_qn"]
+    $pin connect $net
+  }
+  return $net
+}
+
+foreach port $scan_chain_ports flops $chains {
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    fatal "rme_top has no scan_in\[$port\] or scan_out\[$port\] port"
+  }
+
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$port\]"]
+    $scan_in connect $net
+  }
+  set length 0.0
+  set previous ""
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [output_net $inst]
+    if {$previous ne ""} {
+      set length [expr {$length + abs([[$inst getBBox] xCenter] - [[$previous getBBox] xCenter]) + \
+                                  abs([[$inst getBBox] yCenter] - [[$previous getBBox] yCenter])}]
+    }
+    set previous $inst
+  }
+  if {[string match *sync_stage1* [$previous getName]]} {
+    fatal "chain $port ends on the synchronizer stage [$previous getName]"
+  }
+
+  # scan_out is tied low in the RTL, behind a port buffer: the buffer and the
+  # tie go once nothing else reads them, and the last flop drives the port.
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach pin [$tied getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      break
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      set cell [[$driver getMaster] getName]
+      if {[string match BUF* $cell]} {
+        set next [[$driver findITerm A] getNet]
+      } elseif {![string match TIE* $cell]} {
+        fatal "scan_out\[$port\] is driven by $cell [$driver getName], not by a tie"
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tied
+    set tied $next
+  }
+  $scan_out connect $net
+  puts [format "SCAN chain %d: %d flops on %s, from %s to %s, %.0f um between neighbours" $port [llength $flops] \
+    [[[[lindex $flops 0] findITerm CLK] getNet] getName] [[lindex $flops 0] getName] [$previous getName] [expr {$length / $dbu}]]
+}
