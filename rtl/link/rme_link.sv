@@ -123,6 +123,32 @@ module rme_link
     end
   end
 
+  // RESPONSE INPUT REGISTERS
+  // These flops capture the response lanes, which cross the die in one cycle and reach the
+  // pins late, so no gate may sit between pin and flop. The data flops load every cycle and
+  // the valid flops have no reset. The top releases its response stations and this partition
+  // from reset in the same cycle and holds both lanes idle meanwhile, so the valid flops read
+  // 0 when the reset ends.
+  logic               lrsp_input_valid;
+  logic [ROB_W-1:0]   lrsp_input_tag;
+  logic [1:0]         lrsp_input_status;
+  logic [DATA_W-1:0]  lrsp_input_data;
+  logic               rrsp_input_valid;
+  logic [TAG_W-1:0]   rrsp_input_tag;
+  logic [1:0]         rrsp_input_status;
+  logic [DATA_W-1:0]  rrsp_input_data;
+
+  always_ff @(posedge clk) begin
+    lrsp_input_valid <= lrsp_valid;
+    lrsp_input_tag <= lrsp_tag[ROB_W-1:0];
+    lrsp_input_status <= lrsp_status;
+    lrsp_input_data <= lrsp_data;
+    rrsp_input_valid <= rrsp_valid;
+    rrsp_input_tag <= rrsp_tag;
+    rrsp_input_status <= rrsp_status;
+    rrsp_input_data <= rrsp_data;
+  end
+
   // AXI FRONT END
   logic               beat_valid;
   logic               beat_take;
@@ -263,10 +289,10 @@ module rme_link
   rme_link_rrsp_queue u_rrsp_queue (
     .clk          (clk),
     .rst_n        (rst_n),
-    .rrsp_valid   (rrsp_valid),
-    .rrsp_tag     (rrsp_tag),
-    .rrsp_status  (rrsp_status),
-    .rrsp_data    (rrsp_data),
+    .input_valid  (rrsp_input_valid),
+    .input_tag    (rrsp_input_tag),
+    .input_status (rrsp_input_status),
+    .input_data   (rrsp_input_data),
     .rrsp_credit  (rrsp_credit),
     .packet_valid (response_packet_valid),
     .packet_hdr   (response_packet_hdr),
@@ -383,10 +409,10 @@ module rme_link
     .alloc_error   (beat_error),
     .alloc_ready   (rob_ready),
     .alloc_index   (rob_index),
-    .lrsp_valid    (lrsp_valid),
-    .lrsp_tag      (lrsp_tag),
-    .lrsp_status   (lrsp_status),
-    .lrsp_data     (lrsp_data),
+    .local_valid   (lrsp_input_valid),
+    .local_tag     (lrsp_input_tag),
+    .local_status  (lrsp_input_status),
+    .local_data    (lrsp_input_data),
     .remote_valid  (remote_response_valid),
     .remote_tag    (remote_response_tag),
     .remote_status (remote_response_status),

@@ -16,10 +16,10 @@ module rme_link_rob
   output logic [ROB_W-1:0]   alloc_index,
 
   // LOCAL RESPONSES
-  input  logic               lrsp_valid,
-  input  logic [TAG_W-1:0]   lrsp_tag,
-  input  logic [1:0]         lrsp_status,
-  input  logic [DATA_W-1:0]  lrsp_data,
+  input  logic               local_valid,
+  input  logic [ROB_W-1:0]   local_tag,
+  input  logic [1:0]         local_status,
+  input  logic [DATA_W-1:0]  local_data,
 
   // REMOTE RESPONSES
   input  logic               remote_valid,
@@ -76,28 +76,6 @@ module rme_link_rob
       alloc_ready <= 1'b0;
     end else begin
       alloc_ready <= (r_distance < (ROB_W+1)'(ENTRIES - 1)) & (b_distance < (ROB_W+1)'(ENTRIES - 1));
-    end
-  end
-
-  // RESPONSE CAPTURE
-  logic               local_valid;
-  logic [ROB_W-1:0]   local_tag;
-  logic [1:0]         local_status;
-  logic [DATA_W-1:0]  local_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      local_valid <= 1'b0;
-    end else begin
-      local_valid <= lrsp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lrsp_valid) begin
-      local_tag <= lrsp_tag[ROB_W-1:0];
-      local_status <= lrsp_status;
-      local_data <= lrsp_data;
     end
   end
 

@@ -5,11 +5,11 @@ module rme_link_rrsp_queue
   input  logic               clk,
   input  logic               rst_n,
 
-  // RESPONSE PORT
-  input  logic               rrsp_valid,
-  input  logic [TAG_W-1:0]   rrsp_tag,
-  input  logic [1:0]         rrsp_status,
-  input  logic [DATA_W-1:0]  rrsp_data,
+  // RESPONSES FROM THE PIN REGISTER
+  input  logic               input_valid,
+  input  logic [TAG_W-1:0]   input_tag,
+  input  logic [1:0]         input_status,
+  input  logic [DATA_W-1:0]  input_data,
   output logic               rrsp_credit,
 
   // PACKETS OUT
@@ -20,31 +20,54 @@ module rme_link_rrsp_queue
 );
 
   localparam int ENTRY_W = TAG_W + 2 + DATA_W;
+  localparam int COUNT_W = $clog2(RRSP_DEPTH + 1);
 
-  logic [ENTRY_W-1:0]            head;
-  logic [$clog2(RRSP_DEPTH+1)-1:0] count;
+  logic [ENTRY_W-1:0] head;
+  logic               stored;
+  logic [COUNT_W-1:0] count;
 
-  // The queue entries are the port's capture registers, so a response reaches the transmit
-  // stage in the cycle after it arrives when the queue is empty.
+  // BYPASS
+  // The pin register is the capture stage of the lane. A response goes from it straight to
+  // the transmitter when the queue is empty, so the queue adds no latency, and is stored
+  // only when it can't leave at once.
+  wire [ENTRY_W-1:0] arriving = {input_tag, input_status, input_data};
+  wire [ENTRY_W-1:0] offered = stored ? head : arriving;
+
+  assign packet_valid = stored | input_valid;
+
+  wire push = input_valid & (stored | !packet_take);
+  wire pop = stored & packet_take;
+
   rme_link_fifo #(.WIDTH(ENTRY_W), .DEPTH(RRSP_DEPTH)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (rrsp_valid),
-    .push_data ({rrsp_tag, rrsp_status, rrsp_data}),
-    .pop       (packet_take),
+    .push      (push),
+    .push_data (arriving),
+    .pop       (pop),
     .head      (head),
-    .not_empty (packet_valid),
+    .not_empty (stored),
     .count     (count)
   );
 
   // RESPONSE HEADER
-  wire [TAG_W-1:0] head_tag = head[ENTRY_W-1 -: TAG_W];
-  wire [1:0]       head_status = head[DATA_W +: 2];
+  wire [TAG_W-1:0] offered_tag = offered[ENTRY_W-1 -: TAG_W];
+  wire [1:0]       offered_status = offered[DATA_W +: 2];
 
-  assign packet_hdr = {29'd0, head_tag[ROB_W-1:0], head_tag[TAG_W-1 -: 2], head_status};
-  assign packet_data = head[DATA_W-1:0];
+  assign packet_hdr = {29'd0, offered_tag[ROB_W-1:0], offered_tag[TAG_W-1 -: 2], offered_status};
+  assign packet_data = offered[DATA_W-1:0];
 
   // CREDIT RETURN
+  // One pulse per response that leaves, from the queue head or by the bypass. The loop with
+  // the top's response arbiter, with the transmitter free:
+  //   cycle 0  the arbiter grants lane R, spending a credit (a pulse arriving now counts)
+  //   cycle 1  the station's grant register puts the response on the lane, the pin register
+  //            captures it at the end of the cycle
+  //   cycle 2  the response passes the empty queue into the flit register, the pulse is
+  //            registered at the end of the cycle
+  //   cycle 3  the pulse reaches the arbiter, which can grant again with it
+  // A credit comes back three cycles after it was spent, within the RRSP_DEPTH = 4 credits,
+  // so lane R carries one response per cycle. Every response between grant and credit
+  // pulse holds a credit, so the pin register and the queue never hold more than four.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rrsp_credit <= 1'b0;
@@ -52,5 +75,11 @@ module rme_link_rrsp_queue
       rrsp_credit <= packet_take;
     end
   end
+
+  // CHECKS
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(push && !pop && count == COUNT_W'(RRSP_DEPTH)));
+  take_without_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(packet_take && !packet_valid));
 
 endmodule

@@ -210,6 +210,53 @@ module tb_rme_link;
     end
   end
 
+  // AXI REQUESTS WHILE DISABLED
+  // Ready is registered, so a request may still be taken in the first cycle after
+  // cfg_enable falls, and never later.
+  logic cfg_enable_before = 1'b0;
+  int   w_beats = 0;
+
+  always @(posedge clk) begin
+    cfg_enable_before <= cfg_enable;
+    if (rst_n && !cfg_enable_before) begin
+      require(!(axi_awvalid && axi_awready), "AW taken while disabled");
+      require(!(axi_arvalid && axi_arready), "AR taken while disabled");
+    end
+    if (rst_n && axi_wvalid && axi_wready) begin
+      w_beats++;
+    end
+  end
+
+  // REMOTE RESPONSE LOOP
+  // The model of the top grants lane R in the cycle before rrsp_valid. The loop runs from
+  // that grant to the credit pulse that it gets back, which the model spends in the cycle
+  // the pulse arrives.
+  int rrsp_grant_cycles [$];
+  int rrsp_loop_last = 0;
+  int rrsp_lane_cycle = 0;
+  int rrsp_flit_delay = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rrsp_grant_cycles.delete();
+    end else begin
+      if (rrsp_credit) begin
+        if (rrsp_grant_cycles.size() == 0) begin
+          fail("rrsp credit without a response");
+        end else begin
+          rrsp_loop_last = cycle - rrsp_grant_cycles.pop_front();
+        end
+      end
+      if (rrsp_valid) begin
+        rrsp_grant_cycles.push_back(cycle - 1);
+        rrsp_lane_cycle = cycle;
+      end
+      if (flit_tx_valid && flit_tx_vc == VC_RSP) begin
+        rrsp_flit_delay = cycle - rrsp_lane_cycle;
+      end
+    end
+  end
+
   // MEMORY MODELS
   // The slice behind the top is local_memory; remote sockets live in the peer. The mirrors
   // hold the values expected from the AXI side and are updated when a transaction is issued.
@@ -328,6 +375,7 @@ module tb_rme_link;
   read_t       r_expect [16][$];
   logic [1:0]  b_expect [16][$];
   int          valid_percent = 100;
+  bit          w_hold = 1'b0;
   int          ready_percent = 100;
   int          r_count = 0;
   int          b_count = 0;
@@ -360,7 +408,7 @@ module tb_rme_link;
         void'(w_queue.pop_front());
       end
       if (axi_wvalid && !axi_wready) begin
-      end else if (w_queue.size() != 0 && ($urandom % 100) < valid_percent) begin
+      end else if (!w_hold && w_queue.size() != 0 && ($urandom % 100) < valid_percent) begin
         axi_wvalid <= 1'b1;
         axi_wdata <= w_queue[0].data;
         axi_wstrb <= w_queue[0].strb;
@@ -704,7 +752,7 @@ module tb_rme_link;
 
   // FLIT PEER
   // The peer holds the remote sockets' memory, answers request flits after a latency and
-  // can inject request flits from socket 2. It follows the link rules: its own counts are
+  // can inject request flits from another socket. It follows the link rules: its own counts are
   // zero while flit_ready is low, it sends nothing then, and it returns 8 credits per VC
   // when flit_ready rises.
   typedef struct {
@@ -730,7 +778,7 @@ module tb_rme_link;
   int                rx_credit_pulses [2] = '{0, 0};
 
   always @(posedge clk) begin
-    if (!flit_ready) begin
+    if (!rst_n || !flit_ready) begin
       peer_responses.delete();
       peer_injects.delete();
       inject_expect.delete();
@@ -813,14 +861,13 @@ module tb_rme_link;
         flit_rx_hdr <= flit.hdr;
         flit_rx_strb <= flit.strb;
         flit_rx_data <= flit.data;
-      end else if (!peer_hold_send && peer_injects.size() != 0 && peer_credits[VC_REQ] > 0) begin
+      end else if (!peer_hold_send && peer_injects.size() != 0 && peer_credits[VC_REQ] > 0
+                   && !inject_expect.exists(int'({peer_injects[0].hdr[26:25], peer_injects[0].hdr[33:27]}))) begin
+        // A requester reuses a tag only after its response, so the peer waits for it.
         flit_t flit;
         int    key;
         flit = peer_injects.pop_front();
         key = int'({flit.hdr[26:25], flit.hdr[33:27]});
-        if (inject_expect.exists(key)) begin
-          fail("injected tag still outstanding");
-        end
         inject_expect[key] = flit.expect_data;
         peer_credits[VC_REQ]--;
         flit_rx_valid <= 1'b1;
@@ -832,13 +879,15 @@ module tb_rme_link;
     end
   end
 
-  // Remote atomic from socket 2: add 1 to the low doubleword of a word of this slice.
+  // Remote atomic from another socket (socket 2 while the own socket is 0): add 1 to the
+  // low doubleword of a word of this slice.
   int inject_tag = 0;
 
   task automatic inject_add(input int index);
     flit_t flit;
     flit.vc = VC_REQ;
-    flit.hdr = {6'd0, 7'(inject_tag), 2'd2, cfg_socket_id, 10'(index), 5'd0, 2'd3, ATOP_ADD, CMD_ATOMIC};
+    flit.hdr = {6'd0, 7'(inject_tag), cfg_socket_id ^ 2'd2, cfg_socket_id, 10'(index), 5'd0, 2'd3, ATOP_ADD,
+                CMD_ATOMIC};
     flit.strb = 32'h0000_00ff;
     flit.data = 256'd1;
     flit.expect_data = local_mirror[index];
@@ -1095,6 +1144,13 @@ module tb_rme_link;
     check_credits("after credit stalls");
     $display("cycle %0d: credit stalls done, %0d errors", cycle, errors);
 
+    // a lone remote atomic: two cycles from lane to response flit, a three-cycle credit loop
+    inject_add(990);
+    wait_idle("lone remote atomic", 500);
+    $display("rrsp credit loop %0d cycles, lane to response flit %0d cycles", rrsp_loop_last, rrsp_flit_delay);
+    check(rrsp_loop_last == 3, $sformatf("rrsp credit loop %0d cycles, expected 3", rrsp_loop_last));
+    check(rrsp_flit_delay == 2, $sformatf("lane to response flit %0d cycles, expected 2", rrsp_flit_delay));
+
     // sustained remote atomics: one request flit in and one response flit out per cycle
     for (int n = 0; n < 3000; n++) begin
       inject_add(n % 1024);
@@ -1178,6 +1234,77 @@ module tb_rme_link;
     wait_idle("reads after reset", 20000);
     check_credits("after mid-traffic reset");
     $display("cycle %0d: reset in mid-traffic done, %0d errors", cycle, errors);
+
+    // AXI requests refused while disabled, W beats of accepted bursts still taken
+    w_hold = 1'b1;
+    axi_write(4'd3, word_address(0, 800), 16, 3'd5, 2'b01);
+    axi_write(4'd4, word_address(1, 820), 8, 3'd5, 2'b01);
+    start = cycle;
+    while (aw_queue.size() != 0 && cycle - start < 100) begin
+      @(posedge clk);
+    end
+    check(aw_queue.size() == 0, "write addresses not taken before disable");
+    cfg_enable <= 1'b0;
+    @(posedge clk);
+    count_before = w_beats;
+    axi_write(4'd5, word_address(0, 840), 2, 3'd5, 2'b01);
+    axi_read(4'd6, word_address(0, 800), 16, 3'd5, 2'b01);
+    axi_read(4'd7, word_address(2, 820), 1, 3'd5, 2'b01);
+    w_hold = 1'b0;
+    repeat (300) @(posedge clk);
+    check(w_beats - count_before >= 24, $sformatf("%0d W beats taken while disabled, expected 24 or more",
+                                                  w_beats - count_before));
+    check(b_expect[3].size() == 0 && b_expect[4].size() == 0, "accepted bursts not answered while disabled");
+    check(aw_queue.size() == 1 && ar_queue.size() == 2, "requests taken while disabled");
+    check(!axi_awready && !axi_arready, "AW or AR ready while disabled");
+    // remote requests from the link do not depend on cfg_enable
+    for (int n = 0; n < 10; n++) begin
+      inject_add(960 + n);
+    end
+    repeat (100) @(posedge clk);
+    check(peer_injects.size() == 0 && inject_expect.size() == 0, "remote requests not served while disabled");
+    cfg_enable <= 1'b1;
+    wait_idle("enabled again", 2000);
+    check_credits("after disable");
+    $display("cycle %0d: disable done, %0d errors", cycle, errors);
+
+    // other own sockets: local and remote decode both ways
+    for (int own = 1; own < 4; own++) begin
+      int local_before;
+      int remote_before;
+      cfg_socket_id <= 2'(own);
+      repeat (4) @(posedge clk);
+      local_before = lreq_taken;
+      remote_before = tx_flits[VC_REQ];
+      for (int socket = 0; socket < 4; socket++) begin
+        axi_write(4'(socket), word_address(socket, 850 + own), 1, 3'd5, 2'b01);
+      end
+      wait_idle("one write per socket", 2000);
+      for (int socket = 0; socket < 4; socket++) begin
+        axi_read(4'(socket), word_address(socket, 850 + own), 1, 3'd5, 2'b01);
+      end
+      wait_idle("one read per socket", 2000);
+      check(lreq_taken - local_before == 2,
+            $sformatf("own socket %0d: %0d local requests, expected 2", own, lreq_taken - local_before));
+      check(tx_flits[VC_REQ] - remote_before == 6,
+            $sformatf("own socket %0d: %0d request flits, expected 6", own, tx_flits[VC_REQ] - remote_before));
+      for (int socket = 0; socket < 4; socket++) begin
+        axi_atomic(4'(socket), word_address(socket, 860 + own), 3'd3, 6'b100000, 0);
+        axi_atomic(4'(socket + 4), word_address(socket, 870 + own) + 32'd4, 3'd2, 6'b110001, 0);
+      end
+      wait_idle("atomics per socket", 2000);
+      for (int round = 0; round < 2; round++) begin
+        random_traffic(24, 1'b1);
+        wait_idle("random bursts, other own socket", 20000);
+      end
+      random_traffic(0, 1'b1);
+      for (int n = 0; n < 20; n++) begin
+        inject_add(880 + n);
+      end
+      wait_idle("reads and remote atomics, other own socket", 20000);
+      check_credits($sformatf("own socket %0d", own));
+    end
+    $display("cycle %0d: other own sockets done, %0d errors", cycle, errors);
 
     $display("%0d R beats, %0d B responses, %0d local and %0d remote bank requests, %0d cycles with the ROB full",
              r_count, b_count, lreq_taken, rreq_taken, rob_full_cycles);
