@@ -163,7 +163,7 @@ bench_field = $(shell python3 -c 'import json,sys; b=json.load(open(sys.argv[1])
 bench-sim:
 	@test -n "$(call bench_field,top)" || { echo "$(BENCH_DESIGN) has no bench yet"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(call design_files,rme_top) $(wildcard sim/*.v sim/cells/*.sv) $(call bench_field,files) | awk '!seen[$$0]++' > $(BENCH_DIR)/files.f
+	cp tb/files.f $(BENCH_DIR)/files.f
 	@python3 -c 'import json,sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(BENCH_DESIGN) | \
 	while read -r plusargs; do \
 	  log=$(BENCH_DIR)/$$(echo $$plusargs | tr -c 'A-Za-z0-9_=\n' '_').log; \

@@ -23,9 +23,57 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "rme_tb",
+    "files": [
+      "rtl/lib/rme_clock_gate.sv",
+      "rtl/lib/rme_reset_sync.sv",
+      "rtl/link/rme_link_fifo.sv",
+      "rtl/link/rme_link_axi_slave.sv",
+      "rtl/link/rme_link_request_port.sv",
+      "rtl/link/rme_link_packetizer.sv",
+      "rtl/link/rme_link_rrsp_queue.sv",
+      "rtl/link/rme_link_flit_tx.sv",
+      "rtl/link/rme_link_flit_rx.sv",
+      "rtl/link/rme_rob_ram.sv",
+      "rtl/link/rme_link_rob.sv",
+      "rtl/link/rme_link.sv",
+      "rtl/top/rme_clock_divider.sv",
+      "rtl/top/rme_ingress_queue.sv",
+      "rtl/top/rme_req_arbiter.sv",
+      "rtl/top/rme_req_station.sv",
+      "rtl/top/rme_rsp_arbiter.sv",
+      "rtl/top/rme_rsp_station.sv",
+      "rtl/top/rme_csr.sv",
+      "rtl/top/rme_top.sv",
+      "tb/rme_tb_pkg.sv",
+      "tb/rme_tb_link.sv",
+      "tb/rme_tb_axi.sv",
+      "tb/rme_tb_csr.sv",
+      "tb/rme_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "data": [
+      "tests/cases/atomic_vectors.hex",
+      "tests/cases/atomic_directed.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=chain",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=errors",
+      "+test=credits",
+      "+test=dr_cases",
+      "+test=random +seed=1",
+      "+test=vectors"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rme_model.py",
   "macros": [
     "fakeram_256x64"
   ],

@@ -26,9 +26,54 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "rme_tb",
+    "files": [
+      "rtl/lib/rme_clock_gate.sv",
+      "rtl/lib/rme_reset_sync.sv",
+      "rtl/bank/rme_bank_input_queue.sv",
+      "rtl/bank/rme_bank_lock_table.sv",
+      "rtl/bank/rme_bank_atomic.sv",
+      "rtl/bank/rme_bank_sram.sv",
+      "rtl/bank/rme_bank_output_queue.sv",
+      "rtl/bank/rme_bank_scheduler.sv",
+      "rtl/bank/rme_bank.sv",
+      "rtl/top/rme_clock_divider.sv",
+      "rtl/top/rme_ingress_queue.sv",
+      "rtl/top/rme_req_arbiter.sv",
+      "rtl/top/rme_req_station.sv",
+      "rtl/top/rme_rsp_arbiter.sv",
+      "rtl/top/rme_rsp_station.sv",
+      "rtl/top/rme_csr.sv",
+      "rtl/top/rme_top.sv",
+      "tb/rme_tb_pkg.sv",
+      "tb/rme_tb_link.sv",
+      "tb/rme_tb_axi.sv",
+      "tb/rme_tb_csr.sv",
+      "tb/rme_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "data": [
+      "tests/cases/atomic_vectors.hex",
+      "tests/cases/atomic_directed.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=chain",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=errors",
+      "+test=credits",
+      "+test=dr_cases",
+      "+test=random +seed=1",
+      "+test=vectors"
+    ],
+    "instance": "dut.u_link"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rme_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],

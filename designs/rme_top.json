@@ -43,9 +43,36 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "rme_tb",
+    "files": [
+      "tb/rme_tb_pkg.sv",
+      "tb/rme_tb_link.sv",
+      "tb/rme_tb_axi.sv",
+      "tb/rme_tb_csr.sv",
+      "tb/rme_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "data": [
+      "tests/cases/atomic_vectors.hex",
+      "tests/cases/atomic_directed.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=chain",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=errors",
+      "+test=credits",
+      "+test=dr_cases",
+      "+test=random +seed=1",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rme_model.py",
   "macros": [
     "rme_bank",
     "rme_link",

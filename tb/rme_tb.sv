@@ -1,0 +1,1605 @@
+// Self-checking top-level testbench of the remote-memory endpoint.
+
+module rme_tb;
+  import rme_tb_pkg::*;
+
+  // PORTS OF THE DESIGN
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  bit           core_reset_on = 1'b1;
+  bit           reg_reset_on = 1'b1;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  logic         flit_rx_valid;
+  logic         flit_rx_vc;
+  logic [39:0]  flit_rx_hdr;
+  logic [31:0]  flit_rx_strb;
+  logic [255:0] flit_rx_data;
+  logic [1:0]   flit_rx_credit;
+  logic         flit_tx_valid;
+  logic         flit_tx_vc;
+  logic [39:0]  flit_tx_hdr;
+  logic [31:0]  flit_tx_strb;
+  logic [255:0] flit_tx_data;
+  logic [1:0]   flit_tx_credit;
+  logic         flit_ready;
+
+  logic [3:0]   axi_awid;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [5:0]   axi_awatop;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_arid;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  logic [7:0]   csr_awaddr;
+  logic         csr_awvalid;
+  logic         csr_awready;
+  logic [31:0]  csr_wdata;
+  logic [3:0]   csr_wstrb;
+  logic         csr_wvalid;
+  logic         csr_wready;
+  logic [1:0]   csr_bresp;
+  logic         csr_bvalid;
+  logic         csr_bready;
+  logic [7:0]   csr_araddr;
+  logic         csr_arvalid;
+  logic         csr_arready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+  logic         csr_rvalid;
+  logic         csr_rready;
+  logic         reg_phase;
+
+  rme_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_rst_n      (reg_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .flit_rx_valid  (flit_rx_valid),
+    .flit_rx_vc     (flit_rx_vc),
+    .flit_rx_hdr    (flit_rx_hdr),
+    .flit_rx_strb   (flit_rx_strb),
+    .flit_rx_data   (flit_rx_data),
+    .flit_rx_credit (flit_rx_credit),
+    .flit_tx_valid  (flit_tx_valid),
+    .flit_tx_vc     (flit_tx_vc),
+    .flit_tx_hdr    (flit_tx_hdr),
+    .flit_tx_strb   (flit_tx_strb),
+    .flit_tx_data   (flit_tx_data),
+    .flit_tx_credit (flit_tx_credit),
+    .flit_ready     (flit_ready),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_awatop     (axi_awatop),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .csr_awaddr     (csr_awaddr),
+    .csr_awvalid    (csr_awvalid),
+    .csr_awready    (csr_awready),
+    .csr_wdata      (csr_wdata),
+    .csr_wstrb      (csr_wstrb),
+    .csr_wvalid     (csr_wvalid),
+    .csr_wready     (csr_wready),
+    .csr_bresp      (csr_bresp),
+    .csr_bvalid     (csr_bvalid),
+    .csr_bready     (csr_bready),
+    .csr_araddr     (csr_araddr),
+    .csr_arvalid    (csr_arvalid),
+    .csr_arready    (csr_arready),
+    .csr_rdata      (csr_rdata),
+    .csr_rresp      (csr_rresp),
+    .csr_rvalid     (csr_rvalid),
+    .csr_rready     (csr_rready),
+    .reg_phase      (reg_phase)
+  );
+
+  // BUS MODELS
+  rme_tb_link link_model (
+    .clk            (clk),
+    .flit_rx_valid  (flit_rx_valid),
+    .flit_rx_vc     (flit_rx_vc),
+    .flit_rx_hdr    (flit_rx_hdr),
+    .flit_rx_strb   (flit_rx_strb),
+    .flit_rx_data   (flit_rx_data),
+    .flit_rx_credit (flit_rx_credit),
+    .flit_tx_valid  (flit_tx_valid),
+    .flit_tx_vc     (flit_tx_vc),
+    .flit_tx_hdr    (flit_tx_hdr),
+    .flit_tx_strb   (flit_tx_strb),
+    .flit_tx_data   (flit_tx_data),
+    .flit_tx_credit (flit_tx_credit),
+    .flit_ready     (flit_ready)
+  );
+
+  rme_tb_axi axi_master (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awatop  (axi_awatop),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready)
+  );
+
+  rme_tb_csr csr_master (
+    .clk         (clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_phase   (reg_phase),
+    .csr_awaddr  (csr_awaddr),
+    .csr_awvalid (csr_awvalid),
+    .csr_awready (csr_awready),
+    .csr_wdata   (csr_wdata),
+    .csr_wstrb   (csr_wstrb),
+    .csr_wvalid  (csr_wvalid),
+    .csr_wready  (csr_wready),
+    .csr_bresp   (csr_bresp),
+    .csr_bvalid  (csr_bvalid),
+    .csr_bready  (csr_bready),
+    .csr_araddr  (csr_araddr),
+    .csr_arvalid (csr_arvalid),
+    .csr_arready (csr_arready),
+    .csr_rdata   (csr_rdata),
+    .csr_rresp   (csr_rresp),
+    .csr_rvalid  (csr_rvalid),
+    .csr_rready  (csr_rready)
+  );
+
+  // CLOCK
+  real period_ns = 0.941;
+  real high_ns = 0.470;
+  real low_ns = 0.471;
+  string test = "random";
+  int seed = 1;
+  int watchdog_cycles = 60000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // Reset pins change only at clock edges, one cycle after a test asks for it.
+  always @(posedge clk) begin
+    rst_n <= !core_reset_on;
+    reg_rst_n <= !reg_reset_on;
+  end
+
+  // VERDICT
+  task automatic finish_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  // PORT CHECKS
+  int core_low = 0;
+  int reg_low = 0;
+  int armed_cycles = 0;
+  bit phase_before = 1'b0;
+
+  always @(posedge clk) begin
+    now++;
+    core_low = rst_n ? 0 : core_low + 1;
+    reg_low = reg_rst_n ? 0 : reg_low + 1;
+    if (bench_armed) begin
+      armed_cycles++;
+      if ($isunknown({flit_ready, flit_rx_credit, flit_tx_valid, axi_awready, axi_wready, axi_bvalid, axi_arready,
+                      axi_rvalid, csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid, reg_phase, scan_out}))
+        fail("a control output is unknown");
+      if (flit_tx_valid === 1'b1 && $isunknown({flit_tx_vc, flit_tx_hdr}))
+        fail("flit header is unknown");
+      if (axi_bvalid === 1'b1 && $isunknown({axi_bid, axi_bresp}))
+        fail("B id or resp is unknown");
+      if (axi_rvalid === 1'b1 && $isunknown({axi_rid, axi_rresp, axi_rlast}))
+        fail("R id, resp or last is unknown");
+      if ((csr_bvalid === 1'b1 && $isunknown(csr_bresp)) || (csr_rvalid === 1'b1 && $isunknown(csr_rresp)))
+        fail("CSR resp is unknown");
+
+      if (core_low > CORE_RESET_REACH) begin
+        if (flit_ready)
+          fail("flit_ready is high during core reset");
+        if (axi_awready || axi_wready || axi_arready)
+          fail("an AXI ready is high during core reset");
+        if (axi_bvalid || axi_rvalid)
+          fail("an AXI response is valid during core reset");
+      end
+      if (reg_low > REG_RESET_REACH && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid))
+        fail("a CSR ready or valid is high during register reset");
+
+      if (armed_cycles > 8 && reg_phase == phase_before)
+        fail("reg_phase did not alternate");
+      phase_before = reg_phase;
+    end
+    if (error_count >= 10 || now > watchdog_cycles) begin
+      if (now > watchdog_cycles)
+        fail($sformatf("watchdog: test %s ran past %0d cycles", test, watchdog_cycles));
+      finish_bench();
+    end
+  end
+
+  // COMMON TASKS
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic csr_access(bit write, logic [7:0] addr, logic [31:0] data, output csr_result_t result);
+    int waited;
+    csr_queue.push_back('{write: write, addr: addr, data: data});
+    waited = 0;
+    while (csr_results.size() == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (csr_results.size() == 0) begin
+      fail($sformatf("CSR access to 0x%02h did not complete", addr));
+      result = '0;
+      result.aborted = 1'b1;
+    end else
+      result = csr_results.pop_front();
+  endtask
+
+  task automatic csr_write(logic [7:0] addr, logic [31:0] data, logic [1:0] expected = RESP_OKAY);
+    csr_result_t result;
+    csr_access(1'b1, addr, data, result);
+    if (!result.aborted && result.resp != expected)
+      fail($sformatf("CSR write 0x%02h: resp %0d, expected %0d", addr, result.resp, expected));
+  endtask
+
+  task automatic csr_read(logic [7:0] addr, output logic [31:0] data, input logic [1:0] expected = RESP_OKAY);
+    csr_result_t result;
+    csr_access(1'b0, addr, 32'd0, result);
+    data = result.data;
+    if (!result.aborted && result.resp != expected)
+      fail($sformatf("CSR read 0x%02h: resp %0d, expected %0d", addr, result.resp, expected));
+  endtask
+
+  task automatic csr_check(logic [7:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    csr_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("CSR 0x%02h reads %h, expected %h under mask %h", addr, value, expected, mask));
+  endtask
+
+  function automatic logic [31:0] ctrl_value(bit enable);
+    return {26'd0, own_socket, 3'd0, enable};
+  endfunction
+
+  task automatic drain(string where, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!traffic_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!traffic_idle()) begin
+      fail($sformatf("%s: traffic did not drain in %0d cycles (remote %0d queued, %0d open; AXI %0d open; %0d replies)",
+                     where, limit, remote_queue.size(), remote_expect.size(), axi_pending(), replies_pending));
+      report_open();
+      return;
+    end
+    tick(12);
+    if (flit_ready && (rx_credit_count[0] != RX_DEPTH || rx_credit_count[1] != RX_DEPTH))
+      fail($sformatf("%s: at idle the bench holds %0d and %0d receive credits, expected %0d", where,
+                     rx_credit_count[0], rx_credit_count[1], RX_DEPTH));
+  endtask
+
+  function automatic void report_open();
+    int shown;
+    shown = 0;
+    foreach (remote_expect[tag])
+      if (shown < 6) begin
+        $display("  open: remote tag %0d.%0d word %0d (bank %0d) %s, sent in cycle %0d", tag / 128, tag % 128,
+                 remote_expect[tag].key % WORDS, bank_of(remote_expect[tag].key % WORDS),
+                 remote_expect[tag].writes ? "writes" : "reads", remote_expect[tag].sent);
+        shown++;
+      end
+    for (int id = 0; id < 16; id++)
+      if (b_expect[id].size() + r_expect[id].size() > 0)
+        $display("  open: AXI ID %0d, %0d B and %0d R", id, b_expect[id].size(), r_expect[id].size());
+  endfunction
+
+  task automatic wait_link_up(string where);
+    int waited;
+    waited = 0;
+    while (!(flit_ready && rx_credit_count[0] == RX_DEPTH && rx_credit_count[1] == RX_DEPTH) && waited < 80) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 80)
+      fail($sformatf("%s: the link did not come up with %0d credits per VC", where, RX_DEPTH));
+  endtask
+
+  task automatic power_up(logic [1:0] socket);
+    own_socket = socket;
+    random_seed(seed);
+    model_clear();
+    model_seed_peers();
+    hold_tx_credit[0] = 0;
+    hold_tx_credit[1] = 0;
+    local_requests = 0;
+    remote_requests = 0;
+    atomic_requests = 0;
+    core_reset_on = 1;
+    reg_reset_on = 1;
+    tick(16);
+    core_reset_on = 0;
+    reg_reset_on = 0;
+    bench_armed = 1;
+    wait_link_up("power-up");
+    csr_check(CSR_ID, ID_VALUE);
+    csr_write(CSR_CTRL, ctrl_value(1));
+    csr_check(CSR_CTRL, ctrl_value(1));
+    csr_check(CSR_STATUS, 32'd3, 32'd3);
+    tick(4);
+  endtask
+
+  task automatic keep_fed(int limit = 48);
+    while (remote_queue.size() > limit)
+      @(posedge clk);
+  endtask
+
+  // full-word remote writes of random data
+  task automatic fill_words(int first, int count);
+    for (int i = 0; i < count; i++) begin
+      remote_write((first + i) % WORDS, random_data(STREAM_DATA), '1);
+      keep_fed(256);
+    end
+  endtask
+
+  task automatic read_back(int first, int count);
+    for (int i = 0; i < count; i++) begin
+      remote_read((first + i) % WORDS);
+      keep_fed(256);
+    end
+    drain("read-back");
+  endtask
+
+  function automatic logic [255:0] copy_bytes(logic [255:0] bus, logic [255:0] source, int first, int count);
+    for (int b = first; b < first + count && b < 32; b++)
+      bus[8*b +: 8] = source[8*b +: 8];
+    return bus;
+  endfunction
+
+  // random valid atomic; a CAS compares equal half of the time
+  task automatic random_atomic_operands(int key, output logic [3:0] op, output logic [1:0] size,
+                                        output logic [4:0] offset, output logic [255:0] bus);
+    op = 4'(random_below(STREAM_TEST, 10));
+    size = 2'(random_below(STREAM_TEST, 4));
+    offset = 5'((random_below(STREAM_TEST, 32) >> size) << size);
+    bus = random_data(STREAM_TEST);
+    if (op == OP_CAS && random_below(STREAM_TEST, 2) == 1)
+      bus = copy_bytes(bus, model_word[key], int'(offset), 1 << size);
+  endtask
+
+  task automatic remote_random_atomic(int word, int gap = 0, bit measured = 0);
+    logic [3:0] op;
+    logic [1:0] size;
+    logic [4:0] offset;
+    logic [255:0] bus;
+    random_atomic_operands(key_of(own_socket, word), op, size, offset, bus);
+    remote_atomic(op, size, offset, word, bus, gap, measured);
+  endtask
+
+  function automatic logic [31:0] lane_strobes(logic [3:0] lanes);
+    logic [31:0] strobes;
+    for (int l = 0; l < 4; l++)
+      strobes[8*l +: 8] = {8{lanes[l]}};
+    return strobes;
+  endfunction
+
+  // one random remote request to a word of the window, if the word is free of other streams
+  task automatic remote_random_op(int first, int count);
+    int word;
+    int kind;
+    word = (first + random_below(STREAM_TEST, count)) % WORDS;
+    kind = random_below(STREAM_TEST, 20);
+    if (!word_free(key_of(own_socket, word), CHANNEL_REMOTE, kind >= 6))
+      return;
+    if (kind < 6)
+      remote_read(word);
+    else if (kind < 9)
+      remote_write(word, random_data(STREAM_TEST), '1);
+    else if (kind < 11)
+      remote_write(word, random_data(STREAM_TEST), lane_strobes(4'(random_below(STREAM_TEST, 16))));
+    else if (kind < 13)
+      remote_write(word, random_data(STREAM_TEST), random_word(STREAM_TEST));
+    else
+      remote_random_atomic(word);
+  endtask
+
+  // one random AXI transaction to the window, on the own slice or another socket's
+  task automatic axi_random_op(int first, int count, bit other_sockets);
+    int socket;
+    int word;
+    int kind;
+    logic [2:0] size;
+    logic [7:0] len;
+    logic [31:0] addr;
+    logic [31:0] last_addr;
+    logic [3:0] id;
+    bit free;
+
+    socket = int'(own_socket);
+    if (other_sockets && random_below(STREAM_TEST, 10) < 3)
+      socket = (socket + 1 + random_below(STREAM_TEST, 3)) % SOCKETS;
+    word = first + random_below(STREAM_TEST, count);
+    kind = random_below(STREAM_TEST, 10);
+
+    if (kind >= 8) begin
+      logic [3:0] op;
+      logic [1:0] operand_size;
+      logic [4:0] offset;
+      logic [255:0] bus;
+      logic [5:0] awatop;
+      int key;
+      id = 4'(12 + random_below(STREAM_TEST, 4));
+      key = key_of(socket, word);
+      if (axi_outstanding(id) != 0 || !word_free(key, CHANNEL_AXI_WRITE, 1))
+        return;
+      random_atomic_operands(key, op, operand_size, offset, bus);
+      if (op == OP_SWAP)
+        awatop = AWATOP_SWAP;
+      else if (op == OP_CAS)
+        awatop = AWATOP_COMPARE;
+      else
+        awatop = {(random_below(STREAM_TEST, 2) == 1) ? 2'b10 : 2'b01, 1'b0, op[2:0]};
+      axi_atomic(id, awatop, address_of(socket, word, int'(offset)), (op == OP_CAS) ? 3'(operand_size) + 3'd1 : 3'(operand_size),
+                 bus, operand_strobes(op, operand_size, offset));
+      return;
+    end
+
+    // burst within the window and one 4 KB page
+    id = 4'(random_below(STREAM_TEST, 12));
+    size = 3'(random_below(STREAM_TEST, 6));
+    len = 8'(random_below(STREAM_TEST, (size == 3'd5) ? 4 : 8));
+    addr = address_of(socket, word, random_below(STREAM_TEST, 32));
+    last_addr = beat_address(addr, size, int'(len));
+    if (int'(last_addr[14:5]) >= first + count || last_addr[31:12] != addr[31:12]) begin
+      len = 8'd0;
+      last_addr = addr;
+    end
+    free = 1;
+    for (int n = 0; n <= int'(len); n++)
+      if (!word_free(int'(beat_address(addr, size, n) >> 5), (kind < 5) ? CHANNEL_AXI_READ : CHANNEL_AXI_WRITE, kind >= 5))
+        free = 0;
+    if (!free)
+      return;
+    if (kind < 5)
+      axi_read(id, addr, len, size, BURST_INCR);
+    else begin
+      for (int n = 0; n <= int'(len); n++) begin
+        logic [31:0] lanes;
+        lanes = beat_lanes(beat_address(addr, size, n), size);
+        stage_beat(random_data(STREAM_TEST), (random_below(STREAM_TEST, 2) == 1) ? lanes : (lanes & random_word(STREAM_TEST)));
+      end
+      axi_write(id, addr, len, size, BURST_INCR);
+    end
+  endtask
+
+  // BACKGROUND TRAFFIC
+  bit remote_traffic_on = 0;
+  bit axi_traffic_on = 0;
+
+  task automatic remote_traffic(int first, int count, int percent);
+    while (remote_traffic_on) begin
+      if (remote_queue.size() < 16 && random_below(STREAM_TEST, 100) < percent)
+        remote_random_op(first, count);
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic axi_traffic(int first, int count, bit other_sockets, int percent);
+    while (axi_traffic_on) begin
+      if (axi_pending() < 24 && random_below(STREAM_TEST, 100) < percent)
+        axi_random_op(first, count, other_sockets);
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic stop_traffic();
+    remote_traffic_on = 0;
+    axi_traffic_on = 0;
+    tick(2);
+  endtask
+
+  // ATOMIC STREAMS
+  task automatic atomic_stream(string name, int stride, int count, output real rate);
+    int words [$];
+    int order [WORDS];
+
+    if (stride > 0)
+      for (int k = 0; k < count; k++)
+        words.push_back((k * stride) % WORDS + (k * stride) / WORDS);
+    else begin
+      for (int w = 0; w < WORDS; w++)
+        order[w] = w;
+      for (int w = WORDS - 1; w > 0; w--) begin
+        int other;
+        int swap;
+        other = random_below(STREAM_TEST, w + 1);
+        swap = order[w];
+        order[w] = order[other];
+        order[other] = swap;
+      end
+      for (int k = 0; k < count; k++)
+        words.push_back(order[k]);
+    end
+
+    measure_start();
+    foreach (words[k])
+      remote_random_atomic(words[k], 0, 1);
+    drain(name);
+    rate = (measure_count > 1) ? real'(measure_count - 1) / real'(measure_last - measure_first) : 0.0;
+    if (measure_count != count)
+      fail($sformatf("%s: %0d of %0d atomics answered", name, measure_count, count));
+    $display("remote atomics, %s: %0d atomics, %.3f per cycle", name, count, rate);
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    real rate;
+    real lowest;
+    power_up(2'd1);
+    fill_words(0, WORDS);
+    drain("fill");
+    lowest = 1.0e9;
+    atomic_stream("stride 1", 1, 512, rate);
+    lowest = (rate < lowest) ? rate : lowest;
+    atomic_stream("stride 2", 2, 512, rate);
+    lowest = (rate < lowest) ? rate : lowest;
+    atomic_stream("stride 4", 4, 512, rate);
+    lowest = (rate < lowest) ? rate : lowest;
+    atomic_stream("stride 16", 16, 512, rate);
+    lowest = (rate < lowest) ? rate : lowest;
+    atomic_stream("stride 128", 128, 512, rate);
+    lowest = (rate < lowest) ? rate : lowest;
+    atomic_stream("random", 0, 512, rate);
+    lowest = (rate < lowest) ? rate : lowest;
+    $display("FIGURE remote_atomics_per_cycle %.3f", lowest);
+  endtask
+
+  // CHAIN TO ONE WORD
+  task automatic run_chain();
+    real interval;
+    int word;
+    int count;
+    power_up(2'd2);
+    word = 77;
+    count = 128;
+    remote_write(word, random_data(STREAM_DATA), '1);
+    drain("chain set-up");
+    measure_start();
+    for (int i = 0; i < count; i++)
+      remote_random_atomic(word, 0, 1);
+    drain("chain");
+    if (measure_count != count)
+      fail($sformatf("chain: %0d of %0d atomics answered", measure_count, count));
+    interval = (measure_count > 1) ? real'(measure_last - measure_first) / real'(measure_count - 1) : 0.0;
+    $display("chain of %0d atomics to word %0d: one response every %.3f cycles", count, word, interval);
+    read_back(word, 1);
+    $display("FIGURE chain_cycles_per_atomic %.3f", interval);
+  endtask
+
+  // UNCONTENDED READ LATENCY
+  task automatic run_latency();
+    int lowest [2][4];
+    int highest [2][4];
+    int spread [2];
+    int word;
+    power_up(2'd3);
+    for (int bank = 0; bank < 4; bank++)
+      for (int row = 0; row < 4; row++)
+        remote_write(word_at(row * 37 + 5, bank), random_data(STREAM_DATA), '1);
+    drain("latency set-up");
+
+    for (int bank = 0; bank < 4; bank++) begin
+      lowest[0][bank] = 1000;
+      lowest[1][bank] = 1000;
+      highest[0][bank] = 0;
+      highest[1][bank] = 0;
+      for (int row = 0; row < 4; row++) begin
+        word = word_at(row * 37 + 5, bank);
+        remote_read(word);
+        drain("latency remote");
+        lowest[0][bank] = (last_latency < lowest[0][bank]) ? last_latency : lowest[0][bank];
+        highest[0][bank] = (last_latency > highest[0][bank]) ? last_latency : highest[0][bank];
+        tick(4);
+        axi_read(4'd1, address_of(int'(own_socket), word, 0), 8'd0, 3'd5, BURST_INCR);
+        drain("latency local");
+        lowest[1][bank] = (axi_read_latency < lowest[1][bank]) ? axi_read_latency : lowest[1][bank];
+        highest[1][bank] = (axi_read_latency > highest[1][bank]) ? axi_read_latency : highest[1][bank];
+        tick(4);
+      end
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      int low;
+      int high;
+      low = 1000;
+      high = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        $display("read latency %s bank %0d: %0d to %0d cycles", lane ? "AXI   " : "remote", bank,
+                 lowest[lane][bank], highest[lane][bank]);
+        low = (lowest[lane][bank] < low) ? lowest[lane][bank] : low;
+        high = (highest[lane][bank] > high) ? highest[lane][bank] : high;
+      end
+      spread[lane] = high - low;
+    end
+    $display("read latency spread: remote %0d, AXI %0d cycles (flit or AR handshake to response at the ports)",
+             spread[0], spread[1]);
+    $display("FIGURE read_latency_spread_cycles %0d", (spread[0] > spread[1]) ? spread[0] : spread[1]);
+  endtask
+
+  // ENDPOINT CREDITS AFTER A RESET
+  // With our returns withheld, the endpoint must send exactly TX_DEPTH flits on each VC.
+  task automatic exact_transmit_credits(int first);
+    int previous;
+    int sent;
+    drain("previous credit count");
+    hold_tx_credit[1] = 1;
+    previous = rsp_flits_seen;
+    for (int i = 0; i < TX_DEPTH + 4; i++)
+      remote_read(first + i);
+    tick(80);
+    sent = rsp_flits_seen - previous;
+    if (sent != TX_DEPTH)
+      fail($sformatf("with response credits withheld the endpoint sent %0d responses, expected %0d", sent, TX_DEPTH));
+    hold_tx_credit[1] = 0;
+    drain("response credits");
+
+    hold_tx_credit[0] = 1;
+    previous = dut_requests;
+    for (int i = 0; i < TX_DEPTH + 4; i++)
+      axi_read(4'd2, address_of((int'(own_socket) + 1) % SOCKETS, first + i, 0), 8'd0, 3'd5, BURST_INCR);
+    tick(80);
+    sent = dut_requests - previous;
+    if (sent != TX_DEPTH)
+      fail($sformatf("with request credits withheld the endpoint sent %0d requests, expected %0d", sent, TX_DEPTH));
+    hold_tx_credit[0] = 0;
+    drain("request credits");
+  endtask
+
+  // CORE RESET ALONE
+  task automatic core_reset_in_traffic(int cycles, int known_word);
+    int release_cycle;
+    int downs;
+    downs = link_downs;
+    core_reset_on = 1;
+    if (cycles > CORE_RESET_REACH + 2) begin
+      tick(CORE_RESET_REACH + 2);
+      csr_check(CSR_STATUS, 32'd0, 32'd3);
+      csr_check(CSR_LOCAL_REQS, 32'd0);
+      csr_check(CSR_REMOTE_REQS, 32'd0);
+    end
+    while (core_low < cycles)
+      @(posedge clk);
+
+    // The AXI read waits for the pin to rise, the flit for the link to come back.
+    axi_first_accept_cycle = -1;
+    first_request_cycle = -1;
+    first_credit_cycle = -1;
+    ready_rise_cycle = -1;
+    axi_read(4'd3, address_of(int'(own_socket), known_word, 0), 8'd0, 3'd5, BURST_INCR);
+    core_reset_on = 0;
+    release_cycle = now;
+    while (link_downs == downs && now < release_cycle + 20)
+      @(posedge clk);
+    if (link_downs == downs)
+      fail("flit_ready did not fall during the core reset");
+    remote_read(known_word + 1);
+    while ((axi_first_accept_cycle < 0 || first_request_cycle < 0) && now < release_cycle + 60)
+      @(posedge clk);
+    tick(2);
+    $display("core reset of %0d cycles: AXI request taken %0d cycles after release, flit_ready rose after %0d,",
+             cycles, axi_first_accept_cycle - axi_release_cycle + 1, ready_rise_cycle - release_cycle);
+    $display("  first credit %0d cycles after flit_ready, first flit %0d cycles after the first credit",
+             first_credit_cycle - ready_rise_cycle, first_request_cycle - first_credit_cycle);
+    if (axi_first_accept_cycle < 0 || axi_first_accept_cycle - axi_release_cycle + 1 > 8)
+      fail("the AXI request waiting at reset release was not taken within 8 cycles");
+    if (first_credit_cycle < 0 || first_credit_cycle - ready_rise_cycle > 1)
+      fail("the endpoint did not return a credit in the cycle after flit_ready rose");
+    if (first_request_cycle < 0 || first_request_cycle - first_credit_cycle != 1)
+      fail("the first flit after reset was not sent in the cycle after the first credit");
+  endtask
+
+  task automatic run_reset_core();
+    power_up(2'd1);
+    fill_words(0, 512);
+    drain("fill");
+
+    remote_traffic_on = 1;
+    axi_traffic_on = 1;
+    fork
+      remote_traffic(0, 128, 90);
+      axi_traffic(128, 128, 1, 60);
+    join_none
+    tick(200);
+    core_reset_in_traffic(40, 300);
+    tick(300);
+    stop_traffic();
+    drain("after core reset");
+    csr_check(CSR_STATUS, 32'd3, 32'd3);
+    exact_transmit_credits(320);
+
+    // short pulse with the link idle
+    core_reset_in_traffic(1, 340);
+    drain("after short reset");
+    read_back(0, 512);
+  endtask
+
+  // REGISTER RESET ALONE
+  bit csr_traffic_on = 0;
+  bit csr_traffic_done = 0;
+
+  task automatic csr_traffic();
+    csr_traffic_done = 0;
+    while (csr_traffic_on) begin
+      csr_write(CSR_CTRL, ctrl_value(1));
+      csr_check(CSR_ID, ID_VALUE);
+    end
+    csr_traffic_done = 1;
+  endtask
+
+  task automatic reg_reset_pulse(int cycles);
+    reg_reset_on = 1;
+    tick(cycles);
+    reg_reset_on = 0;
+  endtask
+
+  task automatic run_reset_reg();
+    csr_result_t result;
+    int previous;
+    int longest;
+    int run;
+    power_up(2'd0);
+    fill_words(0, 256);
+    drain("fill");
+
+    remote_traffic_on = 1;
+    fork
+      remote_traffic(0, 128, 90);
+    join_none
+    for (int i = 0; i < 16; i++)
+      axi_random_op(128, 128, 1);
+
+    // reset during a CSR write whose response is held, with AXI responses still in flight
+    csr_traffic_on = 1;
+    fork
+      csr_traffic();
+    join_none
+    while (aw_queue.size() != 0 || w_queue.size() != 0 || ar_queue.size() != 0)
+      @(posedge clk);
+    tick(7);
+    csr_traffic_on = 0;
+    while (!csr_traffic_done)
+      @(posedge clk);
+    csr_ready_hold = 1;
+    csr_queue.push_back('{write: 1'b1, addr: CSR_CTRL, data: ctrl_value(1)});
+    while (!csr_busy)
+      @(posedge clk);
+    tick(6);
+    reg_reset_on = 1;
+    tick(20);
+    csr_ready_hold = 0;
+    if (csr_busy || csr_results.size() != 1 || !csr_results[0].aborted)
+      fail("the CSR write in flight was not abandoned at register reset");
+    csr_results.delete();
+    csr_queue.push_back('{write: 1'b0, addr: CSR_ID, data: 32'd0});
+    reg_reset_on = 0;
+    previous = now;
+    while (csr_results.size() == 0 && now < previous + 100)
+      @(posedge clk);
+    if (csr_results.size() == 0)
+      fail("no CSR access completed after register reset");
+    else begin
+      result = csr_results.pop_front();
+      $display("register reset: CSR read taken after %0d reg_clk cycles of waiting", result.accept_delay);
+      if (result.resp != RESP_OKAY || result.data != ID_VALUE)
+        fail($sformatf("first CSR read after register reset: resp %0d data %h", result.resp, result.data));
+      if (result.accept_delay > 4)
+        fail("the first CSR access after register reset waited more than 4 reg_clk cycles");
+    end
+    csr_check(CSR_CTRL, 32'd0);
+
+    // AXI requests wait for CTRL.ENABLE
+    previous = ar_handshakes;
+    axi_read(4'd5, address_of(int'(own_socket), 200, 0), 8'd0, 3'd5, BURST_INCR);
+    tick(30);
+    if (ar_handshakes != previous)
+      fail("an AXI read was taken while CTRL.ENABLE was 0");
+    csr_write(CSR_CTRL, ctrl_value(1));
+    stop_traffic();
+    drain("after register reset");
+
+    // a one-cycle pulse still resets the register block, for at least two reg_clk edges
+    reg_reset_pulse(1);
+    longest = 0;
+    run = 0;
+    repeat (30) begin
+      @(posedge clk);
+      if (reg_phase) begin
+        run = (!csr_awready && !csr_wready && !csr_arready) ? run + 1 : 0;
+        longest = (run > longest) ? run : longest;
+      end
+    end
+    $display("register reset of one cycle: CSR port not ready for %0d reg_clk edges", longest);
+    if (longest < 2)
+      fail($sformatf("after a one-cycle register reset the CSR port was not ready for only %0d reg_clk edges", longest));
+    csr_queue.push_back('{write: 1'b0, addr: CSR_CTRL, data: 32'd0});
+    previous = now;
+    while (csr_results.size() == 0 && now < previous + 200)
+      @(posedge clk);
+    if (csr_results.size() == 0 || csr_results[0].aborted || csr_results[0].data != 32'd0)
+      fail("CTRL was not reset by a one-cycle register reset");
+    csr_results.delete();
+    csr_write(CSR_CTRL, ctrl_value(1));
+    drain("after short register reset");
+
+    // reset during core traffic alone
+    remote_traffic_on = 1;
+    fork
+      remote_traffic(0, 128, 90);
+    join_none
+    for (int i = 0; i < 16; i++)
+      axi_random_op(128, 128, 1);
+    while (aw_queue.size() != 0 || w_queue.size() != 0 || ar_queue.size() != 0)
+      @(posedge clk);
+    reg_reset_pulse(12);
+    tick(4);
+    csr_check(CSR_CTRL, 32'd0);
+    csr_write(CSR_CTRL, ctrl_value(1));
+    tick(100);
+    stop_traffic();
+    drain("after second register reset");
+    read_back(0, 256);
+  endtask
+
+  // ERRORS
+  task automatic run_errors();
+    int other;
+    int rejects;
+    int requests;
+    logic [31:0] value;
+    logic [255:0] bus;
+    power_up(2'd2);
+    other = (int'(own_socket) + 2) % SOCKETS;
+    fill_words(0, 64);
+    drain("fill");
+
+    // requests that the bank rejects
+    rejects = 0;
+    for (int i = 0; i < 2; i++) begin
+      remote_issue(CMD_RESERVED, 4'd0, 2'd0, 5'd0, 3 + i, '1, random_data(STREAM_TEST), 0, 0);
+      rejects++;
+    end
+    for (int op = 10; op < 16; op++) begin
+      remote_issue(CMD_ATOMIC, 4'(op), 2'd2, 5'd8, 5 + op, 32'h0000_0F00, random_data(STREAM_TEST), 0, 0);
+      rejects++;
+    end
+    remote_issue(CMD_ATOMIC, OP_ADD, 2'd1, 5'd1, 30, 32'h0000_0006, random_data(STREAM_TEST), 0, 0);
+    remote_issue(CMD_ATOMIC, OP_CAS, 2'd3, 5'd4, 31, 32'h0000_FFFF, random_data(STREAM_TEST), 0, 0);
+    rejects += 2;
+    drain("bank rejects");
+    csr_check(CSR_ERRORS, 32'(rejects));
+
+    // AXI requests wait for CTRL.ENABLE
+    csr_write(CSR_CTRL, ctrl_value(0));
+    value = ar_handshakes + aw_handshakes;
+    axi_read(4'd1, address_of(int'(own_socket), 40, 0), 8'd0, 3'd5, BURST_INCR);
+    stage_beat(random_data(STREAM_TEST), '1);
+    axi_write(4'd1, address_of(int'(own_socket), 41, 0), 8'd0, 3'd5, BURST_INCR);
+    tick(30);
+    if (ar_handshakes + aw_handshakes != value)
+      fail("an AXI request was taken while CTRL.ENABLE was 0");
+    csr_write(CSR_CTRL, ctrl_value(1));
+    drain("enable");
+
+    // decode errors
+    axi_read(4'd2, 32'h0002_0000 | address_of(int'(own_socket), 6, 0), 8'd0, 3'd5, BURST_INCR);
+    axi_read(4'd3, 32'h8000_0000 | address_of(int'(own_socket), 8, 0), 8'd3, 3'd5, BURST_INCR);
+    stage_beat(random_data(STREAM_TEST), '1);
+    stage_beat(random_data(STREAM_TEST), '1);
+    axi_write(4'd4, 32'h0100_0000 | address_of(int'(own_socket), 10, 0), 8'd1, 3'd5, BURST_INCR);
+    axi_atomic(4'd12, AWATOP_LOAD, 32'h0004_0000 | address_of(int'(own_socket), 12, 0), 3'd3,
+               random_data(STREAM_TEST), 32'h0000_00FF);
+    drain("decode errors");
+
+    // FIXED and WRAP bursts
+    requests = dut_requests;
+    axi_read(4'd5, address_of(int'(own_socket), 14, 0), 8'd3, 3'd5, BURST_FIXED);
+    axi_read(4'd6, address_of(int'(own_socket), 16, 0), 8'd3, 3'd5, BURST_WRAP);
+    axi_read(4'd6, address_of(other, 16, 0), 8'd1, 3'd5, BURST_FIXED);
+    for (int i = 0; i < 2; i++)
+      stage_beat(random_data(STREAM_TEST), '1);
+    axi_write(4'd7, address_of(int'(own_socket), 20, 0), 8'd1, 3'd5, BURST_FIXED);
+    for (int i = 0; i < 4; i++)
+      stage_beat(random_data(STREAM_TEST), '1);
+    axi_write(4'd7, address_of(int'(own_socket), 24, 0), 8'd3, 3'd5, BURST_WRAP);
+    for (int i = 0; i < 2; i++)
+      stage_beat(random_data(STREAM_TEST), '1);
+    axi_write(4'd8, address_of(other, 24, 0), 8'd1, 3'd5, BURST_WRAP);
+    drain("FIXED and WRAP");
+
+    // atomics that the link rejects
+    bus = random_data(STREAM_TEST);
+    axi_atomic(4'd12, 6'b011000, address_of(int'(own_socket), 32, 0), 3'd2, bus, 32'h0000_000F);
+    axi_atomic(4'd13, 6'b101000, address_of(int'(own_socket), 33, 0), 3'd2, bus, 32'h0000_000F);
+    axi_atomic(4'd14, AWATOP_STORE, address_of(int'(own_socket), 34, 0), 3'd2, bus, 32'h0000_000F, 8'd1);
+    axi_atomic(4'd15, AWATOP_LOAD | 6'(OP_UMAX), address_of(int'(own_socket), 35, 2), 3'd2, bus, 32'h0000_003C);
+    drain("rejected atomics 1");
+    axi_atomic(4'd12, AWATOP_LOAD, address_of(int'(own_socket), 36, 0), 3'd4, bus, 32'h0000_FFFF);
+    axi_atomic(4'd13, AWATOP_COMPARE, address_of(int'(own_socket), 37, 0), 3'd0, bus, 32'h0000_0001);
+    axi_atomic(4'd14, AWATOP_COMPARE, address_of(int'(own_socket), 38, 0), 3'd5, bus, 32'hFFFF_FFFF);
+    axi_atomic(4'd15, AWATOP_SWAP, address_of(int'(own_socket), 39, 4), 3'd3, bus, 32'h0000_0FF0);
+    drain("rejected atomics 2");
+    axi_atomic(4'd12, 6'b101000, address_of(other, 33, 0), 3'd2, bus, 32'h0000_000F);
+    axi_atomic(4'd13, AWATOP_SWAP, address_of(other, 39, 4), 3'd3, bus, 32'h0000_0FF0);
+    drain("rejected atomics to another socket");
+    if (dut_requests != requests)
+      fail($sformatf("%0d rejected requests left on the link", dut_requests - requests));
+    axi_read(4'd1, address_of(other, 16, 0), 8'd0, 3'd5, BURST_INCR);
+    axi_read(4'd1, address_of(other, 24, 0), 8'd1, 3'd5, BURST_INCR);
+    axi_read(4'd1, address_of(other, 33, 0), 8'd0, 3'd5, BURST_INCR);
+    axi_read(4'd1, address_of(other, 39, 0), 8'd0, 3'd5, BURST_INCR);
+    read_back(0, 64);
+
+    // CSR map
+    csr_read_unmapped(8'h0C);
+    csr_read_unmapped(8'h20);
+    csr_read_unmapped(8'h24);
+    csr_read_unmapped(8'h80);
+    csr_read_unmapped(8'hFC);
+    csr_write(8'h0C, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_write(8'h20, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_write(8'hFC, 32'hFFFF_FFFF, RESP_SLVERR);
+    csr_write(CSR_ID, 32'h0, RESP_OKAY);
+    csr_write(CSR_STATUS, 32'h0, RESP_OKAY);
+    csr_write(CSR_ERRORS, 32'h0, RESP_OKAY);
+    csr_check(CSR_ID, ID_VALUE);
+    csr_check(CSR_STATUS, 32'd3, 32'd3);
+    csr_check(CSR_CTRL, ctrl_value(1));
+    csr_read(CSR_ERRORS, value);
+    if (value < 32'(rejects))
+      fail($sformatf("ERRORS reads %0d after a write to it, at least %0d expected", value, rejects));
+  endtask
+
+  task automatic csr_read_unmapped(logic [7:0] addr);
+    logic [31:0] value;
+    csr_read(addr, value, RESP_SLVERR);
+    if (value != 32'd0)
+      fail($sformatf("unmapped CSR 0x%02h reads %h", addr, value));
+  endtask
+
+  // CREDITS WITHHELD
+  task automatic run_credits();
+    int previous;
+    int words [$];
+    power_up(2'd3);
+    fill_words(0, 768);
+    drain("fill");
+
+    // responses held for 200 cycles at 0.9 remote atomics per cycle, lane L still moving
+    remote_rate_num = 9;
+    remote_rate_den = 10;
+    for (int k = 0; k < 600; k++)
+      words.push_back((k * 7 + 3) % 512);
+    foreach (words[k])
+      remote_random_atomic(words[k], 0, 1);
+    measure_start();
+    tick(60);
+    hold_tx_credit[1] = 1;
+    previous = r_handshakes + b_handshakes;
+    for (int i = 0; i < 24; i++)
+      axi_random_op(512, 128, 0);
+    tick(200);
+    $display("credits: %0d local responses while remote responses were held", r_handshakes + b_handshakes - previous);
+    hold_tx_credit[1] = 0;
+    drain("response credits held", 6000);
+    if (measure_count != 600)
+      fail($sformatf("%0d of 600 remote atomics answered", measure_count));
+    remote_rate_num = 1;
+    remote_rate_den = 1;
+
+    // endpoint requests held for 200 cycles
+    hold_tx_credit[0] = 1;
+    for (int i = 0; i < 40; i++)
+      axi_random_op(640, 128, 1);
+    tick(200);
+    hold_tx_credit[0] = 0;
+    drain("request credits held");
+
+    // both VCs held with mixed traffic
+    remote_traffic_on = 1;
+    axi_traffic_on = 1;
+    fork
+      remote_traffic(0, 256, 80);
+      axi_traffic(512, 256, 1, 60);
+    join_none
+    tick(100);
+    hold_tx_credit[0] = 1;
+    hold_tx_credit[1] = 1;
+    tick(200);
+    hold_tx_credit[0] = 0;
+    hold_tx_credit[1] = 0;
+    tick(100);
+
+    // AXI B and R held for 200 cycles
+    bready_percent = 0;
+    rready_percent = 0;
+    tick(200);
+    bready_percent = 100;
+    rready_percent = 100;
+    tick(100);
+
+    // random returns and ready
+    tx_credit_percent = 40;
+    bready_percent = 50;
+    rready_percent = 50;
+    peer_latency_max = 20;
+    tick(400);
+    stop_traffic();
+    drain("random credits");
+    tx_credit_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+
+    // CSR responses held
+    csr_ready_hold = 1;
+    fork
+      begin
+        tick(40);
+        csr_ready_hold = 0;
+      end
+    join_none
+    csr_check(CSR_ID, ID_VALUE);
+    csr_check(CSR_CTRL, ctrl_value(1));
+    read_back(0, 768);
+  endtask
+
+  // DESIGN-REVIEW CASES
+  task automatic run_dr_cases();
+    power_up(2'd1);
+    fill_words(0, WORDS);
+    drain("fill");
+    dr1_sequences();
+    dr2_lanes();
+    dr4_bypass();
+    dr5_port();
+    dr6_strides();
+    dr7_reads();
+    starvation();
+    dr8_reset();
+    dr9_reset();
+    read_back(0, WORDS);
+  endtask
+
+  // held requests behind an atomic, for every arrival cycle up to the write-back
+  task automatic dr1_sequences();
+    int word;
+    for (int gap = 0; gap < 7; gap++) begin
+      word = word_at(10 + gap, gap % 4);
+      remote_atomic(OP_ADD, 2'd3, 5'd0, word, 256'd1);
+      remote_read(word, gap);
+      remote_atomic(OP_ADD, 2'd3, 5'd8, word, 256'd1 << 64);
+      remote_write(word, random_data(STREAM_TEST), lane_strobes(4'b0101));
+      remote_atomic(OP_SWAP, 2'd2, 5'd20, word, random_data(STREAM_TEST));
+      remote_write(word, random_data(STREAM_TEST), 32'h00F0_0F00);
+      remote_read(word);
+      drain("DR-1 sequence");
+    end
+
+    // a request arriving while the entry is still valid, at every distance
+    for (int gap = 0; gap < 7; gap++) begin
+      word = word_at(40 + gap, 2);
+      remote_atomic(OP_EOR, 2'd2, 5'd4, word, random_data(STREAM_TEST));
+      remote_atomic(OP_UMAX, 2'd1, 5'd4, word, random_data(STREAM_TEST), gap);
+      remote_read(word, gap);
+      drain("DR-1 distance");
+    end
+
+    // held requests while the lane's output queue is full, in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      hold_tx_credit[1] = 1;
+      for (int i = 0; i < 24; i++)
+        remote_random_atomic(word_at(60 + i, bank));
+      word = word_at(90, bank);
+      remote_atomic(OP_ADD, 2'd0, 5'd3, word, random_data(STREAM_TEST));
+      remote_read(word);
+      remote_atomic(OP_SMIN, 2'd2, 5'd12, word, random_data(STREAM_TEST));
+      remote_write(word, random_data(STREAM_TEST), lane_strobes(4'b1111));
+      remote_atomic(OP_SET, 2'd3, 5'd16, word, random_data(STREAM_TEST));
+      tick(120);
+      hold_tx_credit[1] = 0;
+      drain("DR-1 full output queue");
+    end
+
+    // many requests held behind one word in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      word = word_at(120 + bank, bank);
+      for (int i = 0; i < 20; i++)
+        case (i % 5)
+          0: remote_read(word);
+          1: remote_write(word, random_data(STREAM_TEST), lane_strobes(4'b1001));
+          2: remote_write(word, random_data(STREAM_TEST), random_word(STREAM_TEST));
+          default: remote_random_atomic(word);
+        endcase
+    end
+    drain("DR-1 deep holds");
+
+    // held full-lane store that finds the port taken, in every bank
+    for (int gap = 0; gap < 8; gap++) begin
+      word = word_at(100 + gap, gap % 4);
+      for (int i = 0; i < 6; i++)
+        remote_random_atomic(word_at(110 + i, gap % 4));
+      remote_atomic(OP_ADD, 2'd2, 5'd0, word, 256'd5);
+      remote_write(word, random_data(STREAM_TEST), lane_strobes(4'b0011), gap / 2);
+      remote_atomic(OP_ADD, 2'd2, 5'd0, word, 256'd7);
+      remote_read(word);
+      drain("DR-1 held store");
+    end
+  endtask
+
+  // lane R held while one bank serves alternating local reads and remote atomics
+  task automatic dr2_lanes();
+    int previous;
+    int word;
+    hold_tx_credit[1] = 1;
+    previous = r_handshakes;
+    for (int i = 0; i < 16; i++) begin
+      word = word_at(130 + i, 1);
+      remote_random_atomic(word);
+      axi_read(4'(i % 8), address_of(int'(own_socket), word_at(150 + i, 1), 0), 8'd0, 3'd5, BURST_INCR);
+    end
+    tick(150);
+    $display("DR-2: %0d of 16 local reads returned while lane R was held", r_handshakes - previous);
+    hold_tx_credit[1] = 0;
+    drain("DR-2");
+  endtask
+
+  // the replayed atomic takes the bypassed word, not a younger write-back
+  task automatic dr4_bypass();
+    int word_w;
+    int word_v;
+    for (int gap = 0; gap < 4; gap++) begin
+      word_w = word_at(170 + gap, 2);
+      word_v = word_at(180 + gap, 2);
+      remote_write(word_w, 256'd5, '1);
+      remote_write(word_v, 256'd100, '1);
+      drain("DR-4 set-up");
+      remote_atomic(OP_ADD, 2'd3, 5'd0, word_w, 256'd1);
+      remote_atomic(OP_ADD, 2'd3, 5'd0, word_v, 256'd1, gap % 2);
+      remote_atomic(OP_ADD, 2'd3, 5'd0, word_w, 256'd1, gap / 2);
+      remote_read(word_w);
+      remote_read(word_v);
+      drain("DR-4");
+      if (model_word[key_of(own_socket, word_w)] != 256'd7 || model_word[key_of(own_socket, word_v)] != 256'd101)
+        fail("DR-4: reference model does not hold 7 and 101");
+    end
+  endtask
+
+  // a read of another row of the bank at every distance after an atomic
+  task automatic dr5_port();
+    for (int gap = 0; gap < 7; gap++) begin
+      remote_random_atomic(word_at(200 + gap, 0));
+      remote_read(word_at(210 + gap, 0), gap);
+      drain("DR-5 remote");
+      remote_random_atomic(word_at(220 + gap, 0));
+      tick(gap);
+      axi_read(4'd3, address_of(int'(own_socket), word_at(230 + gap, 0), 0), 8'd0, 3'd5, BURST_INCR);
+      drain("DR-5 local");
+    end
+  endtask
+
+  task automatic dr6_strides();
+    real rate;
+    atomic_stream("stride 8", 8, 128, rate);
+    atomic_stream("stride 32", 32, 128, rate);
+    atomic_stream("stride 256", 256, 128, rate);
+    atomic_stream("stride 512", 512, 128, rate);
+  endtask
+
+  // remote reads at one flit per cycle
+  task automatic dr7_reads();
+    real rate;
+    measure_start();
+    for (int k = 0; k < 256; k++)
+      remote_read((k * 5) % WORDS, 0, 1);
+    drain("DR-7");
+    rate = (measure_count > 1) ? real'(measure_count - 1) / real'(measure_last - measure_first) : 0.0;
+    $display("remote reads at one flit per cycle: %.3f per cycle", rate);
+    if (rate < 0.9)
+      fail($sformatf("DR-7: remote reads sustain %.3f per cycle, below 0.9", rate));
+  endtask
+
+  // Three atomic chains in one bank take the SRAM port every cycle, while a full-lane store to a fourth
+  // word of the bank waits behind an atomic to its own word.
+  task automatic starvation();
+    int busy [3];
+    int target;
+    int start;
+    int previous;
+    for (int i = 0; i < 3; i++)
+      busy[i] = word_at(240 + i, 3);
+    target = word_at(250, 3);
+
+    // remote store
+    measure_start();
+    for (int k = 0; k < 30; k++)
+      remote_random_atomic(busy[k % 3]);
+    remote_atomic(OP_ADD, 2'd3, 5'd0, target, 256'd1);
+    remote_issue(CMD_WRITE, 4'd0, 2'd0, 5'd0, target, lane_strobes(4'b0110), random_data(STREAM_TEST), 0, 1);
+    for (int k = 0; k < 300; k++)
+      remote_random_atomic(busy[k % 3]);
+    start = now;
+    while (measure_count == 0 && now < start + 800)
+      @(posedge clk);
+    $display("starvation: remote full-lane store answered with %0d atomics still queued", remote_queue.size());
+    if (measure_count == 0 || remote_queue.size() == 0)
+      fail("starvation: the remote full-lane store waited until the atomics ran out");
+    drain("starvation remote");
+
+    // local store
+    for (int k = 0; k < 300; k++)
+      remote_random_atomic(busy[k % 3]);
+    tick(30);
+    previous = b_handshakes;
+    start = now;
+    axi_atomic(4'd12, AWATOP_STORE, address_of(int'(own_socket), target, 0), 3'd3, 256'd1, 32'h0000_00FF);
+    stage_beat(random_data(STREAM_TEST), lane_strobes(4'b1010));
+    axi_write(4'd6, address_of(int'(own_socket), target, 0), 8'd0, 3'd5, BURST_INCR);
+    while (b_handshakes < previous + 2 && now < start + 800)
+      @(posedge clk);
+    $display("starvation: local full-lane store completed after %0d cycles, %0d atomics still queued",
+             now - start, remote_queue.size());
+    if (b_handshakes < previous + 2 || remote_queue.size() == 0)
+      fail("starvation: the local full-lane store waited until the atomics ran out");
+    drain("starvation local");
+  endtask
+
+  task automatic dr8_reset();
+    remote_traffic_on = 1;
+    axi_traffic_on = 1;
+    fork
+      remote_traffic(256, 128, 100);
+      axi_traffic(384, 128, 1, 80);
+    join_none
+    tick(120);
+    core_reset_in_traffic(12, 600);
+    tick(150);
+    stop_traffic();
+    drain("DR-8");
+    exact_transmit_credits(640);
+  endtask
+
+  // core reset during a CSR write; reg_clk keeps dividing
+  task automatic dr9_reset();
+    core_reset_on = 1;
+    tick(3);
+    csr_write(CSR_CTRL, {26'd0, 2'(own_socket + 1), 3'd0, 1'b1});
+    csr_check(CSR_CTRL, {26'd0, 2'(own_socket + 1), 3'd0, 1'b1});
+    csr_write(CSR_CTRL, ctrl_value(1));
+    tick(4);
+    core_reset_on = 0;
+    wait_link_up("DR-9");
+    csr_check(CSR_CTRL, ctrl_value(1));
+    csr_check(CSR_STATUS, 32'd3, 32'd3);
+  endtask
+
+  // RANDOM MIX
+  task automatic run_random();
+    power_up(2'd2);
+    fill_words(0, 192);
+    drain("fill");
+    peer_latency_min = 1;
+    peer_latency_max = 24;
+    tx_credit_percent = 80;
+    bready_percent = 80;
+    rready_percent = 70;
+    remote_rate_num = 3;
+    remote_rate_den = 4;
+    remote_traffic_on = 1;
+    axi_traffic_on = 1;
+    fork
+      remote_traffic(0, 192, 70);
+      axi_traffic(64, 128, 1, 60);
+    join_none
+    tick(2500);
+
+    stop_traffic();
+    drain("random", 6000);
+
+    // one burst of 128 beats, a whole 4 KB page
+    for (int n = 0; n < 128; n++)
+      stage_beat(random_data(STREAM_TEST), '1);
+    axi_write(4'd9, address_of(int'(own_socket), 256, 0), 8'd127, 3'd5, BURST_INCR);
+    drain("long burst");
+    axi_read(4'd10, address_of(int'(own_socket), 256, 0), 8'd127, 3'd5, BURST_INCR);
+    drain("long burst");
+    tx_credit_percent = 100;
+    bready_percent = 100;
+    rready_percent = 100;
+    remote_rate_num = 1;
+    remote_rate_den = 1;
+    read_back(0, 384);
+    csr_check(CSR_LOCAL_REQS, 32'(local_requests));
+    csr_check(CSR_REMOTE_REQS, 32'(remote_requests));
+    csr_check(CSR_ATOMICS, 32'(atomic_requests));
+    csr_check(CSR_ERRORS, 32'd0);
+    $display("random: %0d local, %0d remote and %0d atomic requests counted by the endpoint", local_requests,
+             remote_requests, atomic_requests);
+  endtask
+
+  // ATOMIC VECTORS
+  localparam int MAX_VECTORS = 1024;
+  logic [255:0] vector_words [4 * MAX_VECTORS + 1];
+
+  task automatic run_vector_file(string file);
+    int count;
+    logic [255:0] control;
+    logic [3:0] op;
+    logic [1:0] size;
+    logic [4:0] offset;
+    logic [5:0] awatop;
+    int word;
+
+    for (int i = 0; i < 4 * MAX_VECTORS + 1; i++)
+      vector_words[i] = '0;
+    $readmemh(file, vector_words);
+    count = -1;
+    for (int v = 0; v <= MAX_VECTORS && count < 0; v++)
+      if (vector_words[4 * v][255] === 1'b1)
+        count = v;
+    if (count <= 0) begin
+      fail($sformatf("%s holds no vectors or no terminator", file));
+      return;
+    end
+
+    // the reference model against the file
+    for (int v = 0; v < count; v++) begin
+      control = vector_words[4 * v];
+      op = control[3:0];
+      size = control[5:4];
+      offset = control[12:8];
+      if (atomic_update(op, size, offset, vector_words[4 * v + 1], vector_words[4 * v + 2]) !== vector_words[4 * v + 3])
+        fail($sformatf("%s vector %0d: reference model disagrees with the expected word", file, v));
+    end
+
+    // as remote atomics
+    for (int v = 0; v < count; v++) begin
+      control = vector_words[4 * v];
+      word = (v * 3) % WORDS;
+      remote_write(word, vector_words[4 * v + 1], '1);
+      remote_atomic(control[3:0], control[5:4], control[12:8], word, vector_words[4 * v + 2]);
+      remote_read(word);
+      keep_fed(96);
+      if (v % 256 == 255)
+        drain("vectors remote");
+    end
+    drain("vectors remote");
+
+    // as AXI atomics, eight at a time on their own IDs
+    for (int v = 0; v < count; v++) begin
+      control = vector_words[4 * v];
+      op = control[3:0];
+      size = control[5:4];
+      offset = control[12:8];
+      word = (v * 5 + 1) % WORDS;
+      if (op <= OP_CAS) begin
+        stage_beat(vector_words[4 * v + 1], '1);
+        axi_write(4'd0, address_of(int'(own_socket), word, 0), 8'd0, 3'd5, BURST_INCR);
+        if (op == OP_SWAP)
+          awatop = AWATOP_SWAP;
+        else if (op == OP_CAS)
+          awatop = AWATOP_COMPARE;
+        else
+          awatop = {(v % 4 == 3) ? 2'b01 : 2'b10, 1'b0, op[2:0]};
+        axi_atomic(4'(8 + v % 8), awatop, address_of(int'(own_socket), word, int'(offset)),
+                   (op == OP_CAS) ? 3'(size) + 3'd1 : 3'(size), vector_words[4 * v + 2], operand_strobes(op, size, offset));
+      end
+      if (v % 8 == 7 || v == count - 1) begin
+        drain("vectors AXI");
+        for (int u = v - (v % 8); u <= v; u++)
+          axi_read(4'd1, address_of(int'(own_socket), (u * 5 + 1) % WORDS, 0), 8'd0, 3'd5, BURST_INCR);
+      end
+    end
+    drain("vectors AXI");
+    $display("%s: %0d vectors run as remote and as AXI atomics", file, count);
+  endtask
+
+  task automatic run_vectors();
+    power_up(2'd3);
+    run_vector_file("tests/cases/atomic_vectors.hex");
+    run_vector_file("tests/cases/atomic_directed.hex");
+  endtask
+
+  // TEST SELECTION
+  // One process per test keeps each compiled coroutine small.
+  task automatic conclude();
+    drain("end of test");
+    $display("test %s: %0d cycles, %0d remote responses, %0d endpoint requests, %0d AXI beats read",
+             test, now, remote_responses, dut_requests, r_handshakes);
+    finish_bench();
+  endtask
+
+  initial begin
+    tick(1);
+    if (!(test inside {"workload", "chain", "latency", "reset_core", "reset_reg", "errors", "credits", "dr_cases",
+                       "random", "vectors"})) begin
+      fail($sformatf("unknown test %s", test));
+      finish_bench();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "workload") begin
+      run_workload();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "chain") begin
+      run_chain();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "latency") begin
+      run_latency();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "reset_core") begin
+      run_reset_core();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "reset_reg") begin
+      run_reset_reg();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "errors") begin
+      run_errors();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "credits") begin
+      run_credits();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "dr_cases") begin
+      run_dr_cases();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "random") begin
+      run_random();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "vectors") begin
+      run_vectors();
+      conclude();
+    end
+  end
+
+endmodule

@@ -1,0 +1,742 @@
+// Common state, reference model and request issue of the endpoint testbench.
+package rme_tb_pkg;
+
+  // ENCODINGS
+  localparam logic [1:0] CMD_READ = 2'd0;
+  localparam logic [1:0] CMD_WRITE = 2'd1;
+  localparam logic [1:0] CMD_ATOMIC = 2'd2;
+  localparam logic [1:0] CMD_RESERVED = 2'd3;
+
+  localparam logic [3:0] OP_ADD = 4'd0;
+  localparam logic [3:0] OP_CLR = 4'd1;
+  localparam logic [3:0] OP_EOR = 4'd2;
+  localparam logic [3:0] OP_SET = 4'd3;
+  localparam logic [3:0] OP_SMAX = 4'd4;
+  localparam logic [3:0] OP_SMIN = 4'd5;
+  localparam logic [3:0] OP_UMAX = 4'd6;
+  localparam logic [3:0] OP_UMIN = 4'd7;
+  localparam logic [3:0] OP_SWAP = 4'd8;
+  localparam logic [3:0] OP_CAS = 4'd9;
+
+  localparam logic [1:0] RESP_OKAY = 2'd0;
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+  localparam logic [1:0] RESP_DECERR = 2'd3;
+
+  localparam logic [1:0] BURST_FIXED = 2'd0;
+  localparam logic [1:0] BURST_INCR = 2'd1;
+  localparam logic [1:0] BURST_WRAP = 2'd2;
+
+  localparam logic [5:0] AWATOP_STORE = 6'b010000;
+  localparam logic [5:0] AWATOP_LOAD = 6'b100000;
+  localparam logic [5:0] AWATOP_SWAP = 6'b110000;
+  localparam logic [5:0] AWATOP_COMPARE = 6'b110001;
+
+  localparam logic [7:0] CSR_ID = 8'h00;
+  localparam logic [7:0] CSR_CTRL = 8'h04;
+  localparam logic [7:0] CSR_STATUS = 8'h08;
+  localparam logic [7:0] CSR_LOCAL_REQS = 8'h10;
+  localparam logic [7:0] CSR_REMOTE_REQS = 8'h14;
+  localparam logic [7:0] CSR_ATOMICS = 8'h18;
+  localparam logic [7:0] CSR_ERRORS = 8'h1C;
+  localparam logic [31:0] ID_VALUE = 32'h524D4501;
+
+  // SIZES
+  localparam int WORDS = 1024;
+  localparam int SOCKETS = 4;
+  localparam int KEYS = SOCKETS * WORDS;
+  localparam int RX_DEPTH = 8;
+  localparam int TX_DEPTH = 8;             // controller buffer entries per VC
+  localparam int TAGS = 512;               // source socket and 7-bit tag
+
+  // Reset reaches the ports through two synchronizer flops and a partition register (and, for the
+  // register domain, a reg_clk edge), so the masters stay in reset at least this many cycles after
+  // the pin falls, and the port checks start then.
+  localparam int CORE_RESET_REACH = 6;
+  localparam int REG_RESET_REACH = 8;
+
+  // ordered request streams, for same-word conflicts
+  localparam int CHANNELS = 3;
+  localparam int CHANNEL_AXI_WRITE = 0;
+  localparam int CHANNEL_AXI_READ = 1;
+  localparam int CHANNEL_REMOTE = 2;
+
+  // random streams
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_LINK = 1;
+  localparam int STREAM_AXI = 2;
+  localparam int STREAM_DATA = 3;
+  localparam int STREAM_COUNT = 4;
+
+  // ERROR REPORTING
+  int error_count = 0;
+  int now = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("ERROR cycle %0d: %s", now, text);
+  endfunction
+
+  // RANDOM NUMBERS
+  // A private xorshift generator keeps the traffic the same whatever seed the simulator uses.
+  bit [31:0] random_state [STREAM_COUNT];
+
+  function automatic void random_seed(int seed);
+    for (int s = 0; s < STREAM_COUNT; s++) begin
+      random_state[s] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (s + 1);
+      if (random_state[s] == 0)
+        random_state[s] = 32'h1234_5678;
+    end
+  endfunction
+
+  function automatic bit [31:0] random_word(int stream);
+    bit [31:0] x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_below(int stream, int limit);
+    return (limit <= 1) ? 0 : int'(random_word(stream) % limit);
+  endfunction
+
+  function automatic logic [255:0] random_data(int stream);
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = random_word(stream);
+    return value;
+  endfunction
+
+  // ADDRESS MAP
+  function automatic int bank_of(int word);
+    logic [9:0] index;
+    index = 10'(word);
+    return int'(index[1:0] ^ index[3:2] ^ index[5:4] ^ index[7:6] ^ index[9:8]);
+  endfunction
+
+  // word with the given row in the given bank
+  function automatic int word_at(int row, int bank);
+    logic [7:0] r;
+    logic [1:0] low;
+    r = 8'(row);
+    low = 2'(bank) ^ r[1:0] ^ r[3:2] ^ r[5:4] ^ r[7:6];
+    return int'({r, low});
+  endfunction
+
+  function automatic logic [31:0] address_of(int socket, int word, int offset);
+    return {15'd0, 2'(socket), 10'(word), 5'(offset)};
+  endfunction
+
+  // REFERENCE MODEL
+  logic [1:0] own_socket = 2'd0;
+  logic [255:0] model_word [KEYS];         // predicted contents, per socket and word
+  bit model_known [KEYS];
+  logic [255:0] peer_word [KEYS];          // the other sockets' slices, as the link controller holds them
+  int busy_writes [KEYS][CHANNELS];
+  int busy_reads [KEYS][CHANNELS];
+
+  function automatic int key_of(int socket, int word);
+    return socket * WORDS + word;
+  endfunction
+
+  function automatic bit atomic_rejected(logic [3:0] op, logic [1:0] size, logic [4:0] offset);
+    logic [4:0] low_bits;
+    low_bits = (5'd1 << size) - 5'd1;
+    return (op > OP_CAS) || ((offset & low_bits) != 0);
+  endfunction
+
+  // operand bytes; for CAS the aligned compare and swap pair
+  function automatic logic [31:0] operand_strobes(logic [3:0] op, logic [1:0] size, logic [4:0] offset);
+    int bytes;
+    int first;
+    logic [31:0] strobes;
+    bytes = 1 << size;
+    first = int'(offset);
+    if (op == OP_CAS) begin
+      first = first & ~(2 * bytes - 1);
+      bytes = 2 * bytes;
+    end
+    strobes = '0;
+    for (int b = 0; b < bytes; b++)
+      if (first + b < 32)
+        strobes[first + b] = 1'b1;
+    return strobes;
+  endfunction
+
+  function automatic logic [255:0] merge_bytes(logic [255:0] old_word, logic [255:0] data, logic [31:0] strobes);
+    logic [255:0] result;
+    result = old_word;
+    for (int b = 0; b < 32; b++)
+      if (strobes[b])
+        result[8*b +: 8] = data[8*b +: 8];
+    return result;
+  endfunction
+
+  // New word of an atomic, with TLAtomicAutomata semantics on the operand bytes
+  function automatic logic [255:0] atomic_update(logic [3:0] op, logic [1:0] size, logic [4:0] offset,
+                                                 logic [255:0] old_word, logic [255:0] bus);
+    int bytes;
+    int shift;
+    int spare;
+    logic [63:0] mask;
+    logic [63:0] operand;
+    logic [63:0] old_value;
+    logic [63:0] swap_value;
+    logic [63:0] result;
+    logic signed [63:0] operand_signed;
+    logic signed [63:0] old_signed;
+    logic [255:0] wide_mask;
+
+    if (atomic_rejected(op, size, offset))
+      return old_word;
+    bytes = 1 << size;
+    shift = 8 * int'(offset);
+    spare = 64 - 8 * bytes;
+    mask = (size == 2'd3) ? '1 : ((64'd1 << (8 * bytes)) - 64'd1);
+    operand = 64'(bus >> shift) & mask;
+    old_value = 64'(old_word >> shift) & mask;
+    swap_value = 64'(bus >> (8 * (int'(offset) ^ bytes))) & mask;
+    operand_signed = $signed(operand << spare) >>> spare;
+    old_signed = $signed(old_value << spare) >>> spare;
+
+    case (op)
+      OP_ADD: result = operand + old_value;
+      OP_CLR: result = old_value & ~operand;
+      OP_EOR: result = old_value ^ operand;
+      OP_SET: result = old_value | operand;
+      OP_SMAX: result = (operand_signed > old_signed) ? operand : old_value;
+      OP_SMIN: result = (operand_signed < old_signed) ? operand : old_value;
+      OP_UMAX: result = (operand > old_value) ? operand : old_value;
+      OP_UMIN: result = (operand < old_value) ? operand : old_value;
+      OP_SWAP: result = operand;
+      default: result = (old_value == operand) ? swap_value : old_value;
+    endcase
+
+    wide_mask = 256'(mask) << shift;
+    return (old_word & ~wide_mask) | ((256'(result & mask) << shift) & wide_mask);
+  endfunction
+
+  // SAME-WORD ORDER
+  // Requests to one word are ordered only within one stream, so the bench never lets a writer on one
+  // stream overlap any request to that word on another.
+  function automatic bit word_free(int key, int channel, bit writes);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != channel) begin
+        if (busy_writes[key][c] != 0)
+          return 0;
+        if (writes && busy_reads[key][c] != 0)
+          return 0;
+      end
+    return 1;
+  endfunction
+
+  function automatic void word_take(int key, int channel, bit writes);
+    if (!word_free(key, channel, writes))
+      fail($sformatf("bench issued a request to socket %0d word %0d that races another stream (writers %0d %0d %0d, readers %0d %0d %0d)",
+                     key / WORDS, key % WORDS, busy_writes[key][0], busy_writes[key][1], busy_writes[key][2],
+                     busy_reads[key][0], busy_reads[key][1], busy_reads[key][2]));
+    if (writes)
+      busy_writes[key][channel]++;
+    else
+      busy_reads[key][channel]++;
+  endfunction
+
+  function automatic void word_release(int key, int channel, bit writes);
+    if (writes)
+      busy_writes[key][channel]--;
+    else
+      busy_reads[key][channel]--;
+  endfunction
+
+  // REMOTE REQUESTS TO THIS SLICE
+  typedef struct packed {
+    logic [1:0] status;
+    logic [255:0] data;
+    bit check_data;
+    bit write_ack;
+    bit writes;
+    bit measured;
+    int key;
+    int sent;
+  } remote_expect_t;
+
+  typedef struct packed {
+    logic [1:0] cmd;
+    logic [3:0] op;
+    logic [1:0] size;
+    logic [4:0] offset;
+    logic [9:0] word;
+    logic [31:0] strobes;
+    logic [255:0] data;
+    int gap;                               // idle request cycles before this flit
+    remote_expect_t outcome;
+  } remote_request_t;
+
+  remote_request_t remote_queue [$];
+  remote_expect_t remote_expect [int];     // by source socket and tag
+  bit remote_tag_busy [TAGS];
+
+  // A request lost in a core reset leaves its word unknown.
+  function automatic void remote_forget(remote_expect_t outcome);
+    if (outcome.writes)
+      model_known[outcome.key] = 0;
+    word_release(outcome.key, CHANNEL_REMOTE, outcome.writes);
+  endfunction
+
+  // AXI5 MASTER QUEUES
+  typedef struct packed {
+    logic [3:0] id;
+    logic [31:0] addr;
+    logic [7:0] len;
+    logic [2:0] size;
+    logic [1:0] burst;
+    logic [5:0] atop;
+  } axi_address_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0] strb;
+    logic last;
+  } axi_beat_t;
+
+  typedef struct packed {
+    logic [1:0] resp;
+    int words;                             // entries of b_words that this response releases
+    int w_mark;                            // W beats issued up to this burst's last
+  } b_expect_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    bit check_data;
+    logic [1:0] resp;
+    logic last;
+    int key;                               // word released on this beat, or -1
+  } r_expect_t;
+
+  axi_address_t aw_queue [$];
+  axi_beat_t w_queue [$];
+  axi_address_t ar_queue [$];
+  b_expect_t b_expect [16][$];
+  int b_words [16][$];
+  r_expect_t r_expect [16][$];
+  int w_issued = 0;
+  int w_taken = 0;
+  logic [255:0] staged_data [$];
+  logic [31:0] staged_strb [$];
+
+  function automatic logic [31:0] beat_address(logic [31:0] addr, logic [2:0] size, int beat);
+    logic [31:0] aligned;
+    aligned = addr & ~((32'd1 << size) - 32'd1);
+    return (beat == 0) ? addr : aligned + (beat << size);
+  endfunction
+
+  // byte lanes that a beat may strobe
+  function automatic logic [31:0] beat_lanes(logic [31:0] addr, logic [2:0] size);
+    logic [31:0] lanes;
+    int first;
+    int last;
+    first = int'(addr[4:0]);
+    last = int'(addr[4:0] & ~((5'd1 << size) - 5'd1)) + (1 << size) - 1;
+    lanes = '0;
+    for (int b = first; b <= last && b < 32; b++)
+      lanes[b] = 1'b1;
+    return lanes;
+  endfunction
+
+  function automatic logic [1:0] worse(logic [1:0] one, logic [1:0] other);
+    return (one > other) ? one : other;
+  endfunction
+
+  function automatic void stage_beat(logic [255:0] data, logic [31:0] strb);
+    staged_data.push_back(data);
+    staged_strb.push_back(strb);
+  endfunction
+
+  function automatic int axi_outstanding(int id);
+    int count;
+    count = b_expect[id].size() + r_expect[id].size();
+    foreach (aw_queue[i])
+      if (int'(aw_queue[i].id) == id)
+        count++;
+    foreach (ar_queue[i])
+      if (int'(ar_queue[i].id) == id)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int axi_pending();
+    int count;
+    count = aw_queue.size() + w_queue.size() + ar_queue.size();
+    for (int id = 0; id < 16; id++)
+      count += b_expect[id].size() + r_expect[id].size();
+    return count;
+  endfunction
+
+  // AXI4-LITE MASTER QUEUES
+  typedef struct packed {
+    bit write;
+    logic [7:0] addr;
+    logic [31:0] data;
+  } csr_op_t;
+
+  typedef struct packed {
+    logic [1:0] resp;
+    logic [31:0] data;
+    int accept_delay;                      // reg_clk cycles from valid to the address handshake
+    bit aborted;
+  } csr_result_t;
+
+  csr_op_t csr_queue [$];
+  csr_result_t csr_results [$];
+  bit csr_busy = 0;
+
+  // KNOBS
+  bit bench_armed = 0;
+  bit hold_tx_credit [2];
+  int tx_credit_percent = 100;             // chance of returning an owed credit in a cycle
+  int remote_rate_num = 1;                 // offered request flits per cycle, as a fraction
+  int remote_rate_den = 1;
+  int peer_latency_min = 2;
+  int peer_latency_max = 2;
+  int bready_percent = 100;
+  int rready_percent = 100;
+  bit csr_ready_hold = 0;
+
+  // LINK MEASUREMENTS
+  int measure_count = 0;
+  int measure_first = 0;
+  int measure_last = 0;
+  int last_latency = 0;
+  int rx_credit_count [2];
+  int replies_pending = 0;
+  int link_downs = 0;
+  int ready_rise_cycle = -1;
+  int first_credit_cycle = -1;
+  int first_request_cycle = -1;
+  int remote_responses = 0;
+  int dut_requests = 0;
+  int rsp_flits_seen = 0;
+
+  // REQUEST COUNTS SINCE THE LAST CORE RESET
+  int local_requests = 0;
+  int remote_requests = 0;
+  int atomic_requests = 0;
+
+  // AXI MEASUREMENTS
+  int aw_handshakes = 0;
+  int ar_handshakes = 0;
+  int b_handshakes = 0;
+  int r_handshakes = 0;
+  int axi_release_cycle = -1;
+  int axi_first_accept_cycle = -1;
+  int axi_read_latency = 0;
+
+  // PREDICTION AND ISSUE
+  // Static methods are compiled once, where package functions would be copied into every caller.
+  // They call no other method of the class, because Verilator 5.046 then loses updates of their locals.
+  class reference_model;
+
+    static function automatic void remote_issue(logic [1:0] cmd, logic [3:0] op, logic [1:0] size, logic [4:0] offset,
+                                                int word, logic [31:0] strobes, logic [255:0] data, int gap, bit measured);
+      remote_request_t request;
+      remote_expect_t outcome;
+      int key;
+      bit rejected;
+
+      key = key_of(own_socket, word);
+      rejected = (cmd == CMD_RESERVED) || (cmd == CMD_ATOMIC && atomic_rejected(op, size, offset));
+      outcome = '0;
+      outcome.key = key;
+      outcome.sent = -1;
+      outcome.measured = measured;
+      outcome.writes = (cmd != CMD_READ);
+      outcome.status = rejected ? RESP_SLVERR : RESP_OKAY;
+      word_take(key, CHANNEL_REMOTE, outcome.writes);
+
+      if (!rejected)
+        case (cmd)
+          CMD_READ: begin
+            outcome.data = model_word[key];
+            outcome.check_data = model_known[key];
+          end
+          CMD_WRITE: begin
+            outcome.write_ack = 1;
+            model_word[key] = merge_bytes(model_word[key], data, strobes);
+            if (strobes == '1)
+              model_known[key] = 1;
+          end
+          default: begin
+            outcome.data = model_word[key];
+            outcome.check_data = model_known[key];
+            model_word[key] = atomic_update(op, size, offset, model_word[key], data);
+          end
+        endcase
+
+      request.cmd = cmd;
+      request.op = op;
+      request.size = size;
+      request.offset = offset;
+      request.word = 10'(word);
+      request.strobes = strobes;
+      request.data = data;
+      request.gap = gap;
+      request.outcome = outcome;
+      remote_queue.push_back(request);
+    endfunction
+
+    static function automatic void remote_drop_all();
+      int keys [$];
+      foreach (remote_expect[tag])
+        keys.push_back(tag);
+      foreach (keys[i]) begin
+        remote_forget(remote_expect[keys[i]]);
+        remote_tag_busy[keys[i]] = 0;
+        remote_expect.delete(keys[i]);
+      end
+      foreach (remote_queue[i])
+        remote_forget(remote_queue[i].outcome);
+      remote_queue.delete();
+    endfunction
+
+    // takes len+1 staged beats
+    static function automatic void axi_write(logic [3:0] id, logic [31:0] addr, logic [7:0] len, logic [2:0] size, logic [1:0] burst);
+      axi_address_t request;
+      b_expect_t response;
+      logic [1:0] status;
+      int touched;
+
+      request = '{id: id, addr: addr, len: len, size: size, burst: burst, atop: 6'd0};
+      aw_queue.push_back(request);
+      status = RESP_OKAY;
+      touched = 0;
+      for (int n = 0; n <= int'(len); n++) begin
+        logic [31:0] address;
+        logic [255:0] data;
+        logic [31:0] strb;
+        int key;
+        address = beat_address(addr, size, n);
+        data = staged_data.pop_front();
+        strb = staged_strb.pop_front();
+        w_queue.push_back('{data: data, strb: strb, last: (n == int'(len))});
+        w_issued++;
+        if (burst != BURST_INCR)
+          status = worse(status, RESP_SLVERR);
+        else if (address[31:17] != 0)
+          status = worse(status, RESP_DECERR);
+        else begin
+          key = int'(address[16:5]);
+          word_take(key, CHANNEL_AXI_WRITE, 1);
+          b_words[id].push_back(key);
+          touched++;
+          if (key / WORDS == int'(own_socket))
+            local_requests++;
+          model_word[key] = merge_bytes(model_word[key], data, strb);
+          if (strb == '1)
+            model_known[key] = 1;
+        end
+      end
+      response.resp = status;
+      response.words = touched;
+      response.w_mark = w_issued;
+      b_expect[id].push_back(response);
+    endfunction
+
+    static function automatic void axi_read(logic [3:0] id, logic [31:0] addr, logic [7:0] len, logic [2:0] size, logic [1:0] burst);
+      axi_address_t request;
+      request = '{id: id, addr: addr, len: len, size: size, burst: burst, atop: 6'd0};
+      ar_queue.push_back(request);
+      for (int n = 0; n <= int'(len); n++) begin
+        logic [31:0] address;
+        r_expect_t beat;
+        int key;
+        address = beat_address(addr, size, n);
+        beat = '0;
+        beat.last = (n == int'(len));
+        beat.key = -1;
+        if (burst != BURST_INCR) begin
+          beat.resp = RESP_SLVERR;
+          beat.check_data = 1;
+        end else if (address[31:17] != 0)
+          beat.resp = RESP_DECERR;
+        else begin
+          key = int'(address[16:5]);
+          word_take(key, CHANNEL_AXI_READ, 0);
+          if (key / WORDS == int'(own_socket))
+            local_requests++;
+          beat.resp = RESP_OKAY;
+          beat.key = key;
+          beat.data = model_word[key];
+          beat.check_data = model_known[key];
+        end
+        r_expect[id].push_back(beat);
+      end
+    endfunction
+
+    // Atomics with AWLEN above 0 repeat the first beat. A rejected load, swap or compare is expected to
+    // answer one R beat with the error status.
+    static function automatic void axi_atomic(logic [3:0] id, logic [5:0] awatop, logic [31:0] addr, logic [2:0] awsize,
+                                              logic [255:0] bus, logic [31:0] strb, logic [7:0] len = 8'd0);
+      axi_address_t request;
+      bit returns_data;
+      bit compare;
+      bit big_endian;
+      bit rejected;
+      logic [3:0] op;
+      logic [1:0] size;
+      logic [4:0] offset;
+      logic [1:0] status;
+      int key;
+      int bytes;
+
+      compare = (awatop == AWATOP_COMPARE);
+      returns_data = awatop[5];
+      big_endian = (awatop[5:4] != 2'b11) && awatop[3];
+      op = (awatop[5:4] == 2'b11) ? (compare ? OP_CAS : OP_SWAP) : {1'b0, awatop[2:0]};
+      offset = addr[4:0];
+      if (compare)
+        rejected = (awsize == 3'd0) || (awsize > 3'd4);
+      else
+        rejected = (awsize > 3'd3);
+      size = compare ? 2'(awsize - 3'd1) : 2'(awsize);
+      bytes = 1 << size;
+      rejected = rejected || big_endian || (len != 0) || ((int'(offset) % bytes) != 0);
+
+      request = '{id: id, addr: addr, len: len, size: awsize, burst: BURST_INCR, atop: awatop};
+      aw_queue.push_back(request);
+      for (int n = 0; n <= int'(len); n++) begin
+        w_queue.push_back('{data: bus, strb: strb, last: (n == int'(len))});
+        w_issued++;
+      end
+
+      key = int'(addr[16:5]);
+      if (addr[31:17] != 0)
+        status = RESP_DECERR;
+      else if (rejected)
+        status = RESP_SLVERR;
+      else
+        status = RESP_OKAY;
+
+      if (status == RESP_OKAY) begin
+        word_take(key, CHANNEL_AXI_WRITE, 1);
+        b_words[id].push_back(key);
+        if (key / WORDS == int'(own_socket)) begin
+          local_requests++;
+          atomic_requests++;
+        end
+        if (returns_data)
+          r_expect[id].push_back('{data: model_word[key], check_data: model_known[key], resp: status, last: 1'b1, key: -1});
+        model_word[key] = atomic_update(op, size, offset, model_word[key], bus);
+        b_expect[id].push_back('{resp: status, words: 1, w_mark: w_issued});
+      end else begin
+        if (returns_data)
+          r_expect[id].push_back('{data: '0, check_data: 0, resp: status, last: 1'b1, key: -1});
+        b_expect[id].push_back('{resp: status, words: 0, w_mark: w_issued});
+      end
+    endfunction
+
+    static function automatic void axi_drop_all();
+      for (int id = 0; id < 16; id++) begin
+        for (int i = 0; i < b_words[id].size(); i++) begin
+          model_known[b_words[id][i]] = 0;
+          word_release(b_words[id][i], CHANNEL_AXI_WRITE, 1);
+        end
+        for (int i = 0; i < r_expect[id].size(); i++)
+          if (r_expect[id][i].key >= 0)
+            word_release(r_expect[id][i].key, CHANNEL_AXI_READ, 0);
+        b_words[id].delete();
+        b_expect[id].delete();
+        r_expect[id].delete();
+      end
+      aw_queue.delete();
+      w_queue.delete();
+      ar_queue.delete();
+      w_issued = w_taken;
+    endfunction
+
+    static function automatic void model_clear();
+      for (int k = 0; k < KEYS; k++) begin
+        model_word[k] = '0;
+        model_known[k] = 0;
+        peer_word[k] = '0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          busy_writes[k][c] = 0;
+          busy_reads[k][c] = 0;
+        end
+      end
+      for (int t = 0; t < TAGS; t++)
+        remote_tag_busy[t] = 0;
+    endfunction
+
+    // Other sockets start with known random contents, so AXI traffic to them is checked from the start.
+    static function automatic void model_seed_peers();
+      for (int k = 0; k < KEYS; k++)
+        if (k / WORDS != int'(own_socket)) begin
+          peer_word[k] = random_data(STREAM_DATA);
+          model_word[k] = peer_word[k];
+          model_known[k] = 1;
+        end
+    endfunction
+
+  endclass
+
+  function automatic void model_clear();
+    reference_model::model_clear();
+  endfunction
+
+  function automatic void model_seed_peers();
+    reference_model::model_seed_peers();
+  endfunction
+
+  function automatic void remote_issue(logic [1:0] cmd, logic [3:0] op, logic [1:0] size, logic [4:0] offset,
+                                       int word, logic [31:0] strobes, logic [255:0] data, int gap, bit measured);
+    reference_model::remote_issue(cmd, op, size, offset, word, strobes, data, gap, measured);
+  endfunction
+
+  function automatic void remote_read(int word, int gap = 0, bit measured = 0);
+    reference_model::remote_issue(CMD_READ, 4'd0, 2'd0, 5'd0, word, '0, '0, gap, measured);
+  endfunction
+
+  function automatic void remote_write(int word, logic [255:0] data, logic [31:0] strobes, int gap = 0);
+    reference_model::remote_issue(CMD_WRITE, 4'd0, 2'd0, 5'd0, word, strobes, data, gap, 0);
+  endfunction
+
+  function automatic void remote_atomic(logic [3:0] op, logic [1:0] size, logic [4:0] offset, int word,
+                                        logic [255:0] bus, int gap = 0, bit measured = 0);
+    reference_model::remote_issue(CMD_ATOMIC, op, size, offset, word, operand_strobes(op, size, offset), bus, gap, measured);
+  endfunction
+
+  function automatic void remote_drop_all();
+    reference_model::remote_drop_all();
+  endfunction
+
+  function automatic void axi_write(logic [3:0] id, logic [31:0] addr, logic [7:0] len, logic [2:0] size, logic [1:0] burst);
+    reference_model::axi_write(id, addr, len, size, burst);
+  endfunction
+
+  function automatic void axi_read(logic [3:0] id, logic [31:0] addr, logic [7:0] len, logic [2:0] size, logic [1:0] burst);
+    reference_model::axi_read(id, addr, len, size, burst);
+  endfunction
+
+  function automatic void axi_atomic(logic [3:0] id, logic [5:0] awatop, logic [31:0] addr, logic [2:0] awsize,
+                                     logic [255:0] bus, logic [31:0] strb, logic [7:0] len = 8'd0);
+    reference_model::axi_atomic(id, awatop, addr, awsize, bus, strb, len);
+  endfunction
+
+  function automatic void axi_drop_all();
+    reference_model::axi_drop_all();
+  endfunction
+
+  function automatic void measure_start();
+    measure_count = 0;
+    measure_first = 0;
+    measure_last = 0;
+  endfunction
+
+  function automatic bit traffic_idle();
+    return remote_queue.size() == 0 && remote_expect.size() == 0 && replies_pending == 0
+        && axi_pending() == 0 && csr_queue.size() == 0 && !csr_busy;
+  endfunction
+
+endpackage
