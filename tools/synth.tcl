@@ -27,6 +27,13 @@ if {[setting SYNTH_RC] ne ""} {
 # estimated depth of the clock tree must not count at the ports.
 set_layout_estimate -figures {latency 0}
 
+# HIERARCHY
+# The top keeps its stations as modules, so that the response lanes stay a
+# chain of one AND-OR stage a bank and are not rebuilt into trees.
+if {$top eq "rme_top"} {
+  set_keep_hierarchy rme_req_station rme_rsp_station
+}
+
 # SOURCES
 set options [list -top $top]
 foreach dir [setting SYNTH_INCLUDE] {
