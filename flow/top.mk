@@ -12,12 +12,15 @@ TOP_VIEW_STAGE_rme_link ?= $(firstword $(wildcard $(addprefix $(BUILD)/rme_link/
 TOP_STANDIN_rme_bank ?=
 TOP_STANDIN_rme_link ?=
 
+# Procs for the steps that OpenROAD's commands do not cover.
+TOP_HOOKS := tools/pnr_hooks.tcl
+
 top_env = FLOW_PLATFORM=$(ASAP7) FLOW_DIR=flow FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(PNR_THREADS) \
-  FLOW_NETLIST=$(TOP_NETLIST) FLOW_ABSTRACTS=$(TOP_ABSTRACTS) FLOW_SDC=constraints/rme_top.func.sdc
+  FLOW_NETLIST=$(TOP_NETLIST) FLOW_ABSTRACTS=$(TOP_ABSTRACTS) FLOW_SDC=constraints/rme_top.func.sdc FLOW_HOOKS=$(TOP_HOOKS)
 
 # $(1) stage script, $(2) log
 top_run = $(top_env) $(PNR) flow/top/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
-  grep -h -E '^(STAGE|OUTLINE|PARTITION|VIEWS|SCAN|SPINE|CELLS|CUTS|REPAIR)' $(2)
+  grep -h -E '^(STAGE|OUTLINE|PARTITION|VIEWS|SCAN|SPINE|CELLS|CUTS|REPAIR|TIMING)' $(2)
 
 # $(1) level
 define top_abstract
@@ -38,7 +41,7 @@ endef
 $(foreach level,rme_bank rme_link,$(eval $(call top_abstract,$(level))))
 
 TOP_VIEWS := $(TOP_ABSTRACTS)/rme_bank.lef $(TOP_ABSTRACTS)/rme_link.lef
-TOP_COMMON := flow/top/common.tcl flow/top/settings.tcl $(TOP_VIEWS)
+TOP_COMMON := flow/top/common.tcl flow/top/settings.tcl $(TOP_HOOKS) $(TOP_VIEWS)
 
 $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_NETLIST) $(TOP_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pin_order.txt
 	@mkdir -p $(@D)

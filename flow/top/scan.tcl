@@ -59,17 +59,38 @@ if {[llength $kept] != 2} {
 }
 puts "SCAN plain flops kept: [join $kept {, }]"
 
-# CLOCK GATE
-# The divider's gate takes scan_en on SE in the RTL, so that shift clocks the
-# register block on every clk edge.
+# CLOCK GATES
+# The divider's gate takes scan_en on SE in the RTL. Gates that synthesis
+# adds have SE tied low; each gets scan_en, so that shift clocks every
+# register behind it.
+set gates 0
+set retied 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm SE] getNet]
-    if {$net eq "NULL" || [$net getName] ne [$enable getName]} {
-      fatal "clock gate [$inst getName] does not take scan_en on SE"
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net ne "NULL" && [$net getName] eq [$enable getName]} {
+    continue
+  }
+  set tied [expr {$net eq "NULL"}]
+  if {!$tied} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
     }
   }
+  if {!$tied} {
+    fatal "clock gate [$inst getName] has SE on [$net getName], which is neither scan_en nor a tie"
+  }
+  $se disconnect
+  $se connect $enable
+  incr retied
 }
+puts "SCAN $gates clock gates, $retied of them moved from a tie to scan_en"
 
 global_connect
 save_stage scan

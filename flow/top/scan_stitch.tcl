@@ -7,14 +7,33 @@
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {round(2.16 * $dbu)}]
 
-set gate_output ""
+# A flop's clock is found by walking back through the clock gates to a net
+# that no gate drives: the clk port's net, or the register clock gate's.
+set register_gate ""
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gate_output [[$inst findITerm GCLK] getNet]
+  if {[string match *u_reg_clk_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    set register_gate [[$inst findITerm GCLK] getNet]
   }
 }
-if {$gate_output eq "" || $gate_output eq "NULL"} {
+if {$register_gate eq "" || $register_gate eq "NULL"} {
   fatal "no register clock gate with a connected GCLK"
+}
+set clk_net [[$block findBTerm clk] getNet]
+
+proc clock_root {net} {
+  while {$net ne "NULL" && $net ne $::register_gate} {
+    set gate ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+        set gate [$pin getInst]
+      }
+    }
+    if {$gate eq ""} {
+      break
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return $net
 }
 
 set core_flops [list]
@@ -25,10 +44,10 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set entry [list $inst [$box xCenter] [$box yCenter]]
-  set clock [[$inst findITerm CLK] getNet]
-  if {$clock eq $gate_output} {
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq $register_gate} {
     lappend register_flops $entry
-  } elseif {$clock ne "NULL" && [$clock getName] eq [[[$block findBTerm clk] getNet] getName]} {
+  } elseif {$root eq $clk_net} {
     lappend core_flops $entry
   } else {
     fatal "scan flop [$inst getName] is clocked by neither clk nor the register clock"
@@ -138,5 +157,6 @@ foreach port $scan_chain_ports flops $chains {
   }
   $scan_out connect $net
   puts [format "SCAN chain %d: %d flops on %s, from %s to %s, %.0f um between neighbours" $port [llength $flops] \
-    [[[[lindex $flops 0] findITerm CLK] getNet] getName] [[lindex $flops 0] getName] [$previous getName] [expr {$length / $dbu}]]
+    [expr {$port == [lindex $scan_chain_ports end] ? "the register clock" : "clk"}] [[lindex $flops 0] getName] \
+    [$previous getName] [expr {$length / $dbu}]]
 }

@@ -33,11 +33,20 @@ set bump_pad 16.0
 # PLACEMENT
 set place_density 0.55
 set max_fanout 64
+set slvt_limit 25
+set region_density 0.5
+set region_growth 1.5
 
 # SPINE
 set spine_span 50.0
-set spine_layers M6-M7
+set spine_layers M4-M7
 set repeater_distance 120.0
+# The placement estimate leaves out the climbs between the bands' cells and
+# the M6 tracks over the partitions, which the global route shows, and the
+# repair on the route times the nets that it changes by placement.
+set placement_setup_margin 150
+set route_setup_margin 150
+set route_repair_rounds 3
 
 # SCAN
 # The top's chains; the last one takes the register clock's flops.
