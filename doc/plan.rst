@@ -71,7 +71,8 @@ eastward in order.
    | stations                                                             |
    +-------+--+-----------+--+-----------+--+-----------+--+--------------+
    | u_link|ch| u_bank0   |ch| u_bank1   |ch| u_bank2   |ch| u_bank3      |
-   | 90x95 |  | 127 x 95  |  | 127 x 95  |  | 127 x 95  |  | 127 x 95     |
+   | 123 x |  | 132 x 106 |  | 132 x 106 |  | 132 x 106 |  | 132 x 106    |
+   | 106   |  |           |  |           |  |           |  |              |
    +-------+--+-----------+--+-----------+--+-----------+--+--------------+
    | south band (14 um): response lanes, stations, response arbiter,      |
    | registers, clock divider, clock entry                                |
@@ -82,82 +83,145 @@ eastward in order.
 Outline
 ~~~~~~~
 
-- Width: 2 um margin, ``u_link`` 90 um, four 10 um channels, four banks of
-  127 um and a 2 um margin, 642 um in all.
-- Height: 2 um margin, the 14 um north band, the 95 um partitions, the 14 um
-  south band and a 2 um margin, 127 um in all. The aspect ratio is 5.06.
-- Channels between partitions are 10 um, inside the 12 um limit.
-- In x, ``u_link`` spans 2 to 92 um and bank ``k`` starts at
-  ``102 + 137 k`` um. The west end of both bands (queues, arbiters and the
-  register block) lies above and below channel 0 and the east part of
-  ``u_link``.
+Both partitions are 105.84 um tall, which is 392 rows of 0.27 um and a
+multiple of the 0.432 um grid common to the site and the M3 to M5 tracks. Each
+partition's width follows from its synthesized area at 53% utilization. The
+top's outline is then fixed by the partitions:
+
+- Width: ``u_link`` abuts the west die edge, a 10.368 um channel follows
+  ``u_link`` and each of the first three banks, and a 1.08 um inset closes
+  the east end.
+- Height: a 1.08 um inset, the 14.04 um south band, the 105.84 um partitions,
+  the 14.04 um north band and a 1.08 um inset.
+- Channels between partitions are 10.368 um, inside the 12 um limit.
+
+.. list-table:: Top die from the placed partitions (``make place-bank``,
+   ``make place-link``)
+   :header-rows: 1
+
+   * - Term
+     - um
+   * - ``u_link``
+     - 123.120
+   * - Four banks of 132.192
+     - 528.768
+   * - Four channels of 10.368
+     - 41.472
+   * - East inset
+     - 1.080
+   * - Die width
+     - 694.440
+   * - Die height (2 x 1.08 + 2 x 14.04 + 105.84)
+     - 136.080
+
+The aspect ratio is 694.44 / 136.08 = 5.10, which is 2% above 5:1. At the
+plan's 95.04 um the same areas need cores 90.72 um tall, so the partitions
+grow to 137.1 and 147.2 um and the die to 768.5 x 125.28 um, or 6.1:1 (and
+about 7:1 with the 16-entry bank). Each partition keeps its area, so a taller
+partition shortens the die. The next height on the 2.16 um step, 108.00 um,
+would shrink the five cores from 630.3 to 630.3 x 101.52 / 103.68 = 617.2 um
+in all and give a die of 681.3 x 138.24 um, or 4.93:1. Both heights are well
+within the 10% that "about 5:1" allows, so the partitions stay at 105.84 um,
+which the top's floorplan already uses.
 
 Partition areas
 ~~~~~~~~~~~~~~~
 
 Utilization is counted as standard cells plus macros over the core area, at
-53% in each partition. The planning figure is 0.17 um2 a cell, which allows for
-a bank in which a quarter of the cells are scan flops (``SDFHx1``, 0.36 um2)
-and the rest average 0.105 um2. The lock table alone holds about 4,800 bits at
-16 entries. ``fakeram_256x64`` is 16.72 x 42.00 um (702 um2) and
-``fakeregfile_128x64`` is 8.36 x 33.60 um (281 um2).
+53% in each partition. The outline step counts every flop at the size of its
+scan twin (``SDFHx1``), because the scan stage swaps every flop before
+placement. ``fakeram_256x64`` is 16.72 x 42.00 um (702 um2) and
+``fakeregfile_128x64`` is 8.36 x 33.60 um (281 um2). Both partitions keep a
+2.16 um inset (eight rows) around the core, so the core is 101.52 um tall.
 
-.. list-table::
+.. list-table:: Outline of each partition (``make place-bank`` and ``make
+   place-link``, floorplan stage)
    :header-rows: 1
 
    * - Level
-     - Cells
-     - Cell area
+     - Cells after synthesis
+     - Cell area with scan flops
      - Macro area
      - Needed at 53%
-     - Outline
+     - Die
      - Utilization
    * - ``rme_bank``
-     - 21,000
-     - 3,570 um2
+     - 19,896
+     - 4,060 um2
      - 2,809 um2
-     - 12,036 um2
-     - 127 x 95 um
+     - 12,961 um2
+     - 132.192 x 105.840 um
      - 52.9%
    * - ``rme_link``
-     - 20,000
-     - 3,400 um2
+     - 22,189
+     - 5,261 um2
      - 1,124 um2
-     - 8,535 um2
-     - 90 x 95 um
+     - 12,046 um2
+     - 123.120 x 105.840 um
      - 52.9%
-   * - ``rme_top``
-     - 12,000
-     - 2,040 um2
-     - none
-     - no limit
-     - bands and channels, 21,776 um2
-     - 9.4%
 
-These are planning estimates. The first synthesis replaces the cell area,
-``LOCK_ENTRIES`` is then set from it within 8 to 32, and only then is the
-outline frozen. If the bank grows, the partitions grow taller rather than the
-die longer, because the SRAM stack uses 84 um of the 95.
+The bank is synthesized with ``LOCK_ENTRIES`` at 8. The trial synthesis
+(``make trial-bank``) gave 19,590 cells at 8 entries, 25,666 at 16 and 39,426
+at 32, and 8 comes nearest the 21,000 placed cells planned for a bank. After
+placement, with the scan enable tree and the buffers of timing repair, the bank
+holds 21,674 cells and the link 27,177.
+
+The top has 12,000 cells planned in its bands and channels. These are
+planning estimates until the top is synthesized.
 
 Macros
 ~~~~~~
 
-The macros have their pins on M4 along one 42 um edge and block M1 to M4.
+The macros have their pins on M4 along one long edge and block M1 to M4.
 
 - In each bank the four SRAMs stand in two columns of two (84 um high),
   against the west core edge mirrored (MY) and against the east core edge
-  unmirrored (R0), so that every pin faces the 93.6 um of logic between the
-  columns. Requests enter on the bank's north edge and responses leave on its
-  south edge, so data flows straight down through the logic.
-- In ``u_link`` the four register files stand side by side against the north
-  edge (33.4 um wide, 33.6 um deep), under the AXI5 read data path.
+  unmirrored (R0), so that every pin faces the 94.4 um of logic between the
+  columns. The stack is centred in the 101.52 um core. Requests enter on the
+  bank's north edge and responses leave on its south edge, so data flows
+  straight down through the logic. Soft blockages keep global placement out
+  of the thin strips above and below each column.
+- In ``u_link`` the four register files stand under the AXI5 read data pins,
+  in two back-to-back pairs 25.92 um apart, the west pair starting at 12% of
+  the core width. In each pair the R0 macro faces west and the MY macro east,
+  and the gap between the pairs takes the logic of the two facing pin edges.
+  The tops of the macros stand 10.8 um below the core's north edge.
+
+The link's register files were first placed against the north core edge. Its
+data crosses the partition from west to east (flit receive to the remote
+request port, AXI5 write data to flit transmit), and with M1 to M4 blocked
+the only horizontal path past the reorder buffer on the north side was the
+2.16 um inset. The global route of ``make place-link`` at the 95.04 um
+outline found 931 tracks of overflow on 242 gcell edges, most of them in that
+inset, on the AXI5 write and remote request data.
+
+.. list-table:: Global route overflow of ``u_link`` (``make place-link``)
+   :header-rows: 1
+
+   * - Outline and settings
+     - Overflow
+     - WNS
+   * - 95.04 um, register files against the north edge, density 0.60
+     - 931 tracks on 242 edges
+     - +14.0 ps
+   * - 105.84 um, 10.8 um channel above the register files, density 0.60
+     - 251 tracks on 236 edges
+     - +15.4 ps
+   * - the same, density 0.56, response inputs registered at the pins
+     - 206 tracks on 197 edges
+     - +52.3 ps
+
+What remains is spread over the die, each edge over the adjusted capacity by
+one or two tracks and none out of tracks. Most of it lies under the west pair,
+where the flit receive data from the west edge passes the reorder buffer.
 
 Pins
 ~~~~
 
-Partition pins on the north and south edges are on M5 (48 nm pitch) and those
-on the west and east edges on M4 (48 nm pitch). We plan one pin for every two
-tracks, to leave access for the router.
+Partition pins on the north and south edges are on M5 and M3 in turn (48 and
+36 nm pitch), and those on the west and east edges on M4 (48 nm pitch). We plan
+one pin for every two tracks, to leave access for the router. The table counts
+M5 tracks on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -172,52 +236,53 @@ tracks, to leave access for the router.
    * - bank north
      - ``req_*``, ``req_credit``
      - 321
-     - 93.6 um
-     - 1,949
+     - 94.4 um
+     - 1,967
      - 16%
      - 30.8 um
    * - bank south
      - ``rsp_l_*``, ``rsp_r_*``, announce, grant, clock, reset, scan
      - 549
-     - 93.6 um
-     - 1,949
+     - 94.4 um
+     - 1,967
      - 28%
      - 52.7 um
    * - link west
      - ``flit_*``
      - 665
-     - 95 um
-     - 1,979
-     - 34%
+     - 105.8 um
+     - 2,205
+     - 30%
      - 63.8 um
    * - link north
-     - ``axi_*``
-     - 672
-     - 90 um
-     - 1,875
-     - 36%
-     - 64.5 um
+     - ``axi_*``, ``lreq_*``
+     - 994
+     - 123.1 um
+     - 2,565
+     - 39%
+     - 95.4 um
    * - link east
-     - ``lreq_*``, ``rreq_*`` and their credits
-     - 644
-     - 95 um
-     - 1,979
-     - 33%
-     - 61.8 um
+     - ``rreq_*``, ``rrsp_*`` and their credits
+     - 591
+     - 105.8 um
+     - 2,205
+     - 27%
+     - 56.7 um
    * - link south
-     - ``lrsp_*``, ``rrsp_*``, ``rrsp_credit``, configuration, clock, reset,
-       scan
-     - 551
-     - 90 um
-     - 1,875
-     - 29%
-     - 52.9 um
+     - ``lrsp_*``, configuration, clock, reset, scan
+     - 282
+     - 123.1 um
+     - 2,565
+     - 11%
+     - 27.1 um
 
-Bank pins lie only over the logic between the SRAM columns. On the die, the
-672 AXI5 pins need 64.5 um of the north edge at two M5 tracks a pin, inside
-the 118 um by the NoC router. The 665 flit pins face ``u_link``'s west pins
-directly. The south edge carries 152 pins (AXI4-Lite 98, ``reg_phase``, five
-clock, reset and mode pins, and 48 scan pins) and the east edge none.
+Bank pins lie only over the logic between the SRAM columns. The link's
+local request port follows the AXI5 pins to the north-east corner, and its
+remote ports take the east edge. On the die, the 672 AXI5 pins need 64.5 um of
+the north edge at two M5 tracks a pin, inside the 118 um by the NoC router. The
+665 flit pins face ``u_link``'s west pins directly. The south edge carries 152
+pins (AXI4-Lite 98, ``reg_phase``, five clock, reset and mode pins, and 48 scan
+pins) and the east edge none.
 
 Spine wires
 ~~~~~~~~~~~
@@ -588,88 +653,114 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 Each partition's port budgets are derived from the top's spans. An input
-delay is the part of the cycle spent outside the partition before the pin:
-clock-to-output of the launching register, the top's wire and logic, and the
-skew. An output delay is the part spent outside after the pin: the top's wire
-and logic, setup of the capturing register, and the skew. The partition's own
-constraints add the 28 ps uncertainty. Each figure below is the derived sum
-rounded up, and the budgets are written with the pin order.
+delay is the part of the cycle spent outside the partition before the pin,
+and an output delay the part spent outside after it. The partition's own
+constraints add the 28 ps uncertainty, so a cycle leaves 913 ps to share.
+
+A spine span runs from a register in one partition or band to a register at
+the other end of the strip. We give the launching partition 200 ps from its
+clock pin to its output pin (clock-to-output, the output buffer and the wire
+to the pin) and the capturing partition 250 ps from its input pin to its
+register (the input buffer, a select or decode of a few gates, and setup).
+The top keeps the other 463 ps for the span. So an output that starts a span
+has 713 ps outside, and an input that ends one has 663 ps outside. Against
+the spine spans table, the response span's share in the top (500 um of wire,
+the station merge and 30 ps skew) is 410 ps of the 463. The request span is
+launched in the top, and its 441 ps (clock-to-output, 470 um and the lane
+select) and 30 ps skew fit in the 663 ps before the bank's pins.
+
+A port whose other end is a register right beside the partition gets 200 ps
+outside (clock-to-output 120, a few um of wire, and 30 ps skew, rounded up).
 
 .. list-table:: ``rme_bank`` (``func``)
    :header-rows: 1
-   :widths: 28 10 44 18
+   :widths: 30 8 44 18
 
    * - Ports
      - Dir
      - Outside the bank
      - Delay
-   * - ``req_*``
+   * - ``req_*`` but ``req_credit``
      - in
-     - station register 120, 15 um 10, skew 30
-     - 160 ps
+     - end of the request span: lane launch register at the west end and the
+       combinational station above the bank
+     - 663 ps
    * - ``rsp_gnt_l``, ``rsp_gnt_r``
      - in
-     - grant register at the station 120, 15 um 10, skew 30
-     - 160 ps
-   * - ``rst_n``
-     - in
-     - partition reset register near the clock pin 120, wire 10, skew 30
+     - grant register at the station beside the bank
      - 200 ps
    * - ``req_credit``, ``rsp_ann_l``, ``rsp_ann_r``
      - out
-     - 475 um to the west end 305, setup 35, skew 30
-     - 380 ps
+     - start of a span to the west end
+     - 713 ps
    * - ``rsp_l_*``, ``rsp_r_*``
      - out
-     - station merge 60, 500 um 320, setup 35, skew 30
-     - 460 ps
+     - start of the response span through the station merge to ``u_link``
+     - 713 ps
+   * - ``rst_n``
+     - in
+     - partition reset register in the top, with 513 ps left for the reset
+       buffer tree inside
+     - 400 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - the flit budget, 40% of the period
+     - 376 ps
 
-The bank keeps 753 ps from its request pins to the SRAM inputs for the lock
-lookup, the accept and the SRAM's setup, which is the path that the SLVT cap bears on.
+The bank's request inputs are captured by the head of its input queue, which
+is its input register. The 250 ps inside the bank cover the input buffer, the
+request decode (lane strobes to the store, read-modify-write and error kinds)
+and the queue's refill select. In ``make place-bank`` the worst such path
+(``req_valid`` to the queue count) has 28.1 ps of slack, and a strobe through
+the decode to the head register had -3.5 ps before repair was given a 10 ps
+margin.
 
 .. list-table:: ``rme_link`` (``func``)
    :header-rows: 1
-   :widths: 28 10 44 18
+   :widths: 30 8 44 18
 
    * - Ports
      - Dir
      - Outside ``u_link``
      - Delay
-   * - ``flit_rx_*``, ``flit_tx_credit``
-     - in
-     - top port 376, a few um of wire
-     - 380 ps
-   * - ``flit_tx_*``, ``flit_rx_credit``, ``flit_ready``
-     - out
-     - top port 376, a few um of wire
-     - 380 ps
+   * - ``flit_rx_*``, ``flit_tx_credit``, ``flit_tx_*``, ``flit_rx_credit``,
+       ``flit_ready``
+     - in, out
+     - top port 376 and 10 ps of wire from the die edge
+     - 386 ps
    * - ``axi_*``
-     - in and out
-     - top port 470, 16 um across the north band 10
-     - 480 ps
+     - in, out
+     - top port 470 and 20 ps across the north band
+     - 490 ps
    * - ``lreq_*``, ``rreq_*``, ``rrsp_credit``
      - out
-     - 30 um to the west end 20, setup 35, skew 30
-     - 100 ps
+     - start of a span (the ingress queues at the west end are near, but the
+       same budget keeps every span alike)
+     - 713 ps
    * - ``lreq_credit``, ``rreq_credit``
      - in
-     - credit register at the west end 120, 30 um 20, skew 30
-     - 180 ps
+     - end of a span from the west end
+     - 663 ps
    * - ``lrsp_*``, ``rrsp_*``
      - in
-     - bank response register 120, station merge 60, 500 um 320, skew 30
-     - 540 ps
+     - end of the response span, captured by registers at the pins
+     - 663 ps
    * - ``cfg_enable``, ``cfg_socket_id``
      - in
-     - CTRL register on ``reg_clk`` 120, clock gate 30, 50 um 32, skew 30
-     - 240 ps
+     - CTRL register on ``reg_clk`` in the south band, as the end of a span
+     - 663 ps
    * - ``rst_n``
      - in
-     - partition reset register 120, wire 10, skew 30
-     - 200 ps
+     - partition reset register in the top
+     - 400 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - the flit budget
+     - 376 ps
 
-Scan ports of both partitions are budgeted at 3.0 ns in ``scan_shift``. In
-``func`` the scan enable is held at 0.
+Scan ports of both partitions are budgeted at 4.0 ns of the 10 ns period in
+``scan_shift``. In ``func`` the scan enable is held at 0. Every port figure
+above stands once in the partition's SDC and in its sign-off configuration.
 
 Power and IR drop
 -----------------
