@@ -183,14 +183,14 @@ CI_OUT := $(BUILD)/ci
 ci: tool-versions
 	$(SIGNOFF) lock
 	python3 model/test_model.py
-	$(SIGNOFF) run signoff/rme_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/rme_top.function
+	$(SIGNOFF) run signoff/rme_top.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/rme_top.function
 	$(MAKE) place-bank
 	$(MAKE) equiv-bank
 	$(MAKE) synth-link synth-top
 	$(MAKE) early-rme_bank EARLY_INPUT_rme_bank=$(BUILD)/rme_bank/place/placed.def
 	$(MAKE) early-rme_link EARLY_INPUT_rme_link=$(BUILD)/rme_link/synth/synth.v
 	$(MAKE) early-rme_top EARLY_INPUT_rme_top=$(BUILD)/rme_top/synth/synth.v
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # HELP
 .PHONY: help FORCE

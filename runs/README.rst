@@ -1,0 +1,96 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the SS corner with
+5% OCV and the 28 ps setup uncertainty, with ideal clocks until a clock tree
+is built. Area is the standard-cell area after the stage, without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - trial synthesis, 8 / 16 / 32 lock entries
+     - rme_bank
+     - synthesis
+     - 0 / +1 / 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,590 / 25,666 / 39,426
+     - Lock table size from trial synthesis
+   * - first placement, 95.04 um, 16 entries
+     - rme_bank
+     - placement
+     - +43.7
+     - 0
+     - not run
+     - 19 tracks
+     - not run
+     - 29,399
+     - Partition height and die aspect
+   * - first placement, 95.04 um
+     - rme_link
+     - placement
+     - +14.0
+     - 0
+     - not run
+     - 931 tracks
+     - not run
+     - 26,126
+     - Link partition congestion at the register files
+   * - 105.84 um, 8 entries
+     - rme_bank
+     - placement
+     - +21.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 21,674
+     - Partition height and die aspect
+   * - 105.84 um, register files 10.8 um down
+     - rme_link
+     - placement
+     - +52.3
+     - 0
+     - not run
+     - 206 tracks
+     - not run
+     - 27,177
+     - Link partition congestion at the register files
+   * - first top placement, 7.0 : 1
+     - rme_top
+     - placement and global route
+     - -1,592
+     - -427,210
+     - +10.5
+     - 22% of die
+     - not run
+     - 33,404
+     - First placement of the top level
+   * - top placement, 5.1 : 1, spine chain kept
+     - rme_top
+     - placement and global route
+     - +75.9
+     - 0
+     - +17.4
+     - 0.1% of die
+     - not run
+     - 15,313
+     - First placement of the top level
+
+Records (each a file in this folder): Lock table size from trial synthesis
+(trial-synthesis.rst), Partition height and die aspect
+(partition-outline.rst), Link partition congestion at the register files
+(link-congestion.rst), First placement of the top level
+(top-first-placement.rst).
