@@ -294,9 +294,10 @@ function, an operand size and an offset.
      - reserved
      - SLVERR, no access
 
-Function, size and offset matter only for atomics. In READ and WRITE requests
-these fields are free and the receiver ignores them, as it ignores the data
-and strobes of a READ.
+Function, size and offset matter only for atomics. The endpoint sends READ and
+WRITE requests with function 0, size 0 and the beat's address bits [4:0] as
+offset. A receiver ignores these fields in READ and WRITE requests, as it
+ignores the data and strobes of a READ.
 
 Atomic operations
 -----------------
@@ -367,8 +368,8 @@ Operands
 ``size`` is log2 of the operand width, 0 to 3 for 1 to 8 bytes. ``offset`` is
 the byte offset of the operand in the word and must be a multiple of the
 operand width. The operand is taken from the data bus at ``offset``, and bytes
-of the bus outside the operand are ignored. A misaligned operand, or a size
-above 3, gives SLVERR with no access.
+of the bus outside the operand are ignored. A misaligned operand gives SLVERR
+with no access.
 
 For CAS, ``size`` is the width of the compare value and of the swap value
 (the AXI transfer is twice as wide), and ``offset`` is ``AWADDR[4:0]``. The
@@ -494,10 +495,11 @@ result at the ports.
 AXI5 slave
 ----------
 
-The slave has 4-bit IDs and a 256-bit data bus. It accepts new write and read
-addresses only while ``CTRL.ENABLE`` is 1. Bursts already accepted complete
-whatever ``ENABLE`` is, and the write data of an accepted burst is always
-taken.
+The slave has 4-bit IDs and a 256-bit data bus. ``CTRL.ENABLE`` gates
+``axi_awready`` and ``axi_arready`` only. The ready outputs are registered, so
+they fall one ``clk`` cycle after ``ENABLE`` falls, and an address can still be
+taken in that cycle. Bursts already accepted complete whatever ``ENABLE`` is,
+their W beats are always taken, and incoming request packets are served.
 
 Bursts
 ~~~~~~
@@ -507,14 +509,18 @@ width (``AxSIZE`` 0 to 5) are served. Beat ``k`` of a burst addresses
 ``start`` for ``k = 0`` and ``align(start, 2^AxSIZE) + k * 2^AxSIZE`` after
 that, as in AXI. Each beat is one request to the word that holds its address.
 
-- A write beat writes the bytes set in ``WSTRB``. The slave does not mask the
-  strobes with the beat's address, so the master's strobes decide.
+- A write beat writes the bytes set in ``WSTRB``. The slave passes the
+  strobes as given, without masking them with the beat's address, so the
+  master's strobes decide.
+- ``WLAST`` is ignored. ``AWLEN`` alone counts the beats of a write burst.
 - A read beat returns the whole 32-byte word, so a narrow read finds its
   bytes on their usual lanes.
 - FIXED and WRAP bursts, and ``AxSIZE`` 6 or 7, are answered SLVERR on every
   beat with no access. The write data is still taken.
 - A beat whose address has a nonzero bit in [31:17] is answered DECERR with no
-  access. The other beats of the burst are served.
+  access. The other beats of the burst are served. DECERR takes precedence
+  over SLVERR, so it is also the answer for such a beat in a burst that is
+  refused for its format.
 
 A read burst returns one R beat per address beat, with ``RLAST`` on the last.
 A write burst returns one B after all its beats have completed, with the worst
@@ -532,13 +538,16 @@ checked in the following order.
 1. An address with a nonzero bit in [31:17] gives DECERR.
 2. The following give SLVERR: big-endian (``AWATOP[3]`` set in AtomicStore or
    AtomicLoad), a reserved ``AWATOP`` (``0b11`` with a low part other than
-   ``0000`` or ``0001``), ``AWLEN`` not 0, a size outside 1 to 8 bytes (CAS:
-   2 to 16 bytes), a misaligned address, and a FIXED burst. WRAP is accepted
-   only for AtomicCompare, because AXI asks for it when the compare value lies
-   in the upper half.
+   ``0000`` or ``0001``, or ``0b00`` with a nonzero low part), ``AWLEN`` not
+   0, a size outside 1 to 8 bytes (CAS: 2 to 16 bytes), an address not
+   aligned to the operand size (CAS: to the compare value's size, half the
+   transfer), and a FIXED burst. AtomicCompare accepts INCR and WRAP, because
+   AXI asks for WRAP when the compare value lies in the upper half. The other
+   atomics accept INCR only.
 
 A rejected atomic makes no access. Its W beats (``AWLEN + 1`` of them) are all
-taken.
+taken, and it returns exactly one B and at most one R beat, as in the table
+below.
 
 .. list-table::
    :header-rows: 1
@@ -550,24 +559,37 @@ taken.
    * - AtomicLoad, AtomicSwap, AtomicCompare
      - one B and one R beat with ``RID = AWID`` and ``RLAST`` set, carrying
        the old word
+   * - rejected AtomicStore
+     - one B with the error status
+   * - rejected AtomicLoad, AtomicSwap, AtomicCompare, and a reserved
+       ``AWATOP`` of the form ``0b11xxxx``
+     - one B and one R beat (``RID = AWID``, ``RLAST`` set, zero data), both
+       with the error status
+   * - a reserved ``AWATOP`` of the form ``0b00xxxx`` (nonzero)
+     - one B with the error status, since the master expects no R for it
 
-Rejected atomics give the same responses, with the error status on each and
-zero read data. The order of the B and the R of one atomic is free. The
-master's ``WSTRB`` for an atomic should mark the operand bytes. The endpoint
-does not check it and takes the operand from the address and size.
+The order of the B and the R of one atomic is free. The master's ``WSTRB``
+for an atomic should mark the operand bytes. The endpoint does not check it,
+passes it on unchanged and takes the operand from the address and size.
 
 Response order
 ~~~~~~~~~~~~~~
 
 Every beat takes an entry in a 128-entry reorder buffer when it is issued.
 Beats are issued in order within the write stream (W beats, in AW order) and
-within the read stream (AR order), and the two streams interleave freely. A
-burst longer than the free entries issues its later beats as entries are
-freed, so it completes without needing 256 entries at once.
+within the read stream (AR order), and the two streams interleave. Both
+streams share one issue stage, so a beat that waits there for a free entry or
+for a credit of its path (the local request port, or a request credit on the
+flit interface) holds back the beats of both streams. A burst longer than the
+free entries issues its later beats as entries are freed, so it completes
+without needing 256 entries at once.
 
 - R beats are returned in order per ``ARID``, and B responses in order per
-  ``AWID``.
-- The order between different IDs, and between reads and writes, is free.
+  ``AWID``. The endpoint returns R beats in issue order across all IDs, and B
+  responses in the issue order of their bursts' last beats, which meets the
+  per-ID rule. A master must rely on the per-ID order only.
+- The order between different IDs, and between reads and writes, is free. R
+  and B are returned independently, so neither waits for the other.
 - An atomic's R carries ``AWID``. The master must not reuse an atomic's
   ``AWID`` while it is outstanding, as AXI requires, so it meets no order
   rule of its own.
@@ -589,24 +611,40 @@ Credits
 ~~~~~~~
 
 - The endpoint has 8 receive buffer entries per channel. It pulses
-  ``flit_rx_credit[vc]`` once for each entry it frees.
+  ``flit_rx_credit[vc]`` once for each entry it frees. A request-channel entry
+  is freed when its request enters the remote request path to the banks. A
+  response-channel entry is freed when its response fills the reorder buffer
+  or is discarded, which never waits for anything but a local response in the
+  same cycle.
 - The link controller sends a flit on a channel only while it holds a credit
   for it. A flit sent without a credit is a protocol error, and the
-  endpoint's behaviour after it is not specified.
+  endpoint's behaviour after it is not specified. To keep one flit per cycle
+  the controller must send the flit on a returned credit within 4 cycles of
+  the cycle in which it sees the pulse (derived in the plan, section Credit
+  loops).
 - The endpoint's transmit credit counters are zero after reset. It sends on a
   channel only while it holds a credit for it, and gains one for each pulse of
-  ``flit_tx_credit[vc]``.
-- A channel without credits never blocks the other channel.
+  ``flit_tx_credit[vc]``. The earliest flit on a returned credit is on
+  ``flit_tx_*`` two cycles after the pulse. The counters hold up to 255, so
+  the controller's buffer depth, which is its own choice, must not exceed 255
+  per channel. The testbench's controller model has 8 entries per channel.
+- The two channels have separate buffers and credits, so a channel without
+  credits never blocks the other. A shared buffer would deadlock when both
+  sides fill it with requests (shown by the flit link model in the note
+  "Protocol models").
 
 Transmitter
 ~~~~~~~~~~~
 
 Request packets (local requests to other sockets) and response packets
 (answers to remote requests) share ``flit_tx_*``. Each channel keeps its own
-order. When both channels have a flit and a credit in one cycle, the response
-goes first, so responses never wait for requests. A request packet waits
-while responses are sent in consecutive cycles, which happens only while
-remote requests arrive at one per cycle.
+order. The response channel has strict priority: when both channels have a
+flit and a credit in one cycle, the response goes first, so responses never
+wait for requests. A request packet waits while responses are sent in
+consecutive cycles, which happens only while remote requests arrive at one per
+cycle. A local request to another socket is packetized only when the
+transmitter can take it. Until a request credit arrives it waits in the
+packetizer, and the beats behind it wait in the AXI5 slave.
 
 Request packets
 ~~~~~~~~~~~~~~~
@@ -647,9 +685,10 @@ Request packets
      - Zero
 
 The data of a WRITE or ATOMIC packet is the AXI write data beat as received,
-with operands on their byte lanes. Its strobes are the beat's write strobes,
-or for an atomic the operand bytes (CAS: the compare and swap bytes). The data
-and strobes of a READ packet are free.
+with operands on their byte lanes. Its strobes are the beat's ``WSTRB`` as
+received, for an atomic too. A READ packet carries zero strobes, and its data
+is free. A receiver takes an atomic's operand from offset and size and ignores
+its strobes.
 
 Response packets
 ~~~~~~~~~~~~~~~~
@@ -675,8 +714,8 @@ Response packets
      - Zero
 
 The data is the whole word for a READ, the old word for an ATOMIC, and zero for
-a WRITE acknowledge or an error. The strobes of a response packet are free and
-ignored.
+a WRITE acknowledge or an error. The endpoint sends zero strobes in a response
+packet and ignores them in one it receives.
 
 Receiving
 ~~~~~~~~~
@@ -693,8 +732,8 @@ and its receive buffer entry is still freed.
 Control and status registers
 ----------------------------
 
-The registers are 32 bits wide at byte addresses ``csr_*addr[7:0]``. Address
-bits [1:0] are ignored. The register block runs on ``reg_clk``.
+The registers are 32 bits wide at byte addresses ``csr_*addr[7:0]``. The
+decode ignores address bits [1:0]. The register block runs on ``reg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -726,29 +765,36 @@ bits [1:0] are ignored. The register block runs on ``reg_clk``.
      - LOCAL_REQS
      - RO
      - 0
-     - Requests taken on the local request path into the banks
+     - Requests sent on the local request path to the banks
    * - 0x14
      - REMOTE_REQS
      - RO
      - 0
-     - Requests taken from remote sockets into the banks
+     - Requests from remote sockets sent on the remote request path to the
+       banks
    * - 0x18
      - ATOMICS
      - RO
      - 0
-     - Requests with cmd ATOMIC taken on either path
+     - Requests with cmd ATOMIC on either path
    * - 0x1C
      - ERRORS
      - RO
      - 0
-     - Bank responses on either response lane with a status other than OKAY
+     - Responses with a status other than OKAY on either response lane
 
-- The counters are 32 bits, wrap, and count in the core domain. They are
-  cleared by the core reset and read 0 while it is asserted. Error responses
-  made by the AXI5 slave itself (DECERR, and the SLVERR of a rejected burst or
-  atomic) never reach the banks and are not counted.
-- A write to CTRL changes its fields only where ``csr_wstrb[0]`` is set.
-  Writes to RO registers are ignored and answered OKAY.
+- The counters are 32 bits, wrap, and count in the core domain. Each counts
+  the request valids on the two request paths from ``u_link`` to the top's
+  ingress queues, or the response valids on the two response lanes, and
+  counts an event one ``clk`` cycle after it. They are cleared by the core
+  reset and read 0 while it is asserted.
+- Errors made in ``u_link`` never reach a lane and are not counted in ERRORS:
+  DECERR, the SLVERR of a FIXED or WRAP burst or of ``AxSIZE`` 6 or 7, and
+  the SLVERR of a rejected atomic. The SLVERR answers of the banks are
+  counted.
+- CTRL is written only when ``csr_wstrb[0]`` is set, and then both fields
+  are written. Its reserved bits read 0. Writes to RO registers are ignored
+  and answered OKAY.
 - Any other offset reads 0 with SLVERR, and a write to it is ignored with
   SLVERR.
 - Write address and data may arrive in either order or together. One write
@@ -766,10 +812,11 @@ for every other ``clk`` cycle, so each ``reg_clk`` rising edge is also a
 clocks are timed within one ``clk`` cycle.
 
 Both resets are asserted asynchronously at the pins and pass two-flop
-synchronizers on ``clk``. Every flop behind them has a synchronous reset. An
-assertion or a release at a pin reaches the ports within 5 ``clk`` cycles
-(two synchronizer stages, the partition's reset register and the port's own
-register). ``test_mode`` bypasses the synchronizers.
+synchronizers on ``clk``. Flops behind them have synchronous resets.
+``test_mode`` bypasses the synchronizers. In the core domain an assertion or a
+release at the pin reaches the ports within 5 ``clk`` cycles (two synchronizer
+stages, the partition's reset register and the port's own register). The
+register domain takes longer, as described below.
 
 Divider
 ~~~~~~~
@@ -778,13 +825,31 @@ Divider
   register-only reset.
 - The divider's phase is reset, with the gate held open so that ``reg_clk``
   runs at the ``clk`` rate, only while both resets are asserted. This gives the
-  register domain clock edges during a joint power-up reset. Dividing starts
-  when either reset is released.
-- A register-only reset is stretched in the ``clk`` domain so that it covers
-  at least two ``reg_clk`` rising edges.
-- ``reg_phase`` is defined from the first cycle after the joint reset. While
-  both resets are asserted its value is not checked.
+  register domain clock edges during a joint power-up reset. Every ``clk``
+  cycle then ends with a ``reg_clk`` edge, so ``reg_phase`` is 1 throughout a
+  joint reset. Dividing starts when either reset is released.
 - In scan shift, ``scan_en`` holds the gate open and ``reg_clk`` equals ``clk``.
+
+Register-domain reset
+~~~~~~~~~~~~~~~~~~~~~
+
+- The divider holds the register-domain reset for at least 4 ``clk`` cycles
+  after the synchronizer releases it, and releases it only on a ``clk`` edge
+  that is not a ``reg_clk`` edge.
+- The reset then passes one ``reg_clk`` register in the register block. That
+  register gates ``csr_awready``, ``csr_wready``, ``csr_arready``,
+  ``csr_bvalid`` and ``csr_rvalid``, so they fall at the ``reg_clk`` edge at
+  which the block enters reset, and they stay low until it leaves.
+- The ready outputs rise one ``reg_clk`` cycle after that register releases.
+  Counted from the release of ``reg_rst_n`` at the pin, this is the 9th or
+  10th ``clk`` edge, depending on the phase, which is the fifth ``reg_clk``
+  rising edge. The testbench run ``+test=reset_reg`` checks that the first
+  access after a register reset is taken within 4 ``reg_clk`` cycles of its
+  valid.
+- A reset pulse of any length therefore covers at least two ``reg_clk``
+  rising edges. The AXI4-Lite master must wait for its ready inputs after a
+  register reset, and an access presented when they first rise is served
+  normally.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -812,9 +877,10 @@ Reset of one domain
        domain
    * - Registers
      - CTRL keeps its value. STATUS reads 0. The counters read 0
-     - Every register returns to its reset value. ENABLE is cleared, so the
-       AXI5 slave stops accepting new addresses until software sets it again,
-       and SOCKET_ID returns to 0
+     - CTRL returns to 0. ENABLE is cleared, so the AXI5 slave stops
+       accepting new addresses until software sets it again, and SOCKET_ID
+       returns to 0. ID and STATUS are unchanged, and the counters, which are
+       in the core domain, keep counting
    * - Credits
      - Receive and transmit credits restart as below
      - Not affected
@@ -822,20 +888,29 @@ Reset of one domain
      - Keeps dividing
      - Keeps dividing
 
-No port accepts a transfer while the logic behind it is in reset. The link
-controller sees ``flit_ready`` low and must zero both its credit counts for the
-endpoint and send nothing until ``flit_ready`` is high again. Flits taken in
-the few cycles between the assertion at the pin and the fall of
-``flit_ready`` are dropped with everything else.
+No port accepts a transfer while the logic behind it is in reset. Around a
+core reset the endpoint and the link controller follow these rules.
 
-When the core reset ends, ``flit_ready`` rises and the endpoint returns its
-whole receive credit. ``flit_rx_credit`` is ``2'b11`` in 8 consecutive cycles,
-beginning in the cycle in which ``flit_ready`` is first high or at most two
-cycles later. The controller then returns its own credits on
-``flit_tx_credit``. A flit sent in the first cycle in which the controller
-holds a credit, and an AXI5 address presented while ``axi_awready`` or
-``axi_arready`` first rises, are served normally. The same holds for the
-AXI4-Lite port in the first ``reg_clk`` cycle after a register reset.
+- The endpoint's receive input takes a flit only while ``flit_ready`` is
+  high, so a flit on the pins while it is low is dropped. Flits taken in the
+  few cycles between the assertion at the pin and the fall of ``flit_ready``
+  are dropped with everything else.
+- The controller checks ``flit_ready`` in every cycle in which it sends. It
+  zeroes both its credit counts for the endpoint in the first cycle in which
+  ``flit_ready`` is low and sends nothing until it is high again.
+- While ``flit_ready`` is low the endpoint sends no credit pulses, and the
+  controller ignores any it sees.
+- When the core reset ends, ``flit_ready`` rises and the endpoint returns its
+  whole receive credit. ``flit_rx_credit`` is ``2'b11`` in 8 consecutive
+  cycles, starting in the cycle after the first cycle in which ``flit_ready``
+  is high.
+- When ``flit_ready`` rises the controller returns one credit on
+  ``flit_tx_credit`` for each free entry of each of its receive buffers.
+  Entries that were freed while ``flit_ready`` was low are counted there and
+  not returned a second time.
+- A flit sent in the first cycle in which the controller holds a credit, and
+  an AXI5 address presented while ``axi_awready`` or ``axi_arready`` first
+  rises, are served normally.
 
 Where requests meet
 -------------------
@@ -864,23 +939,23 @@ Held requests
    already has held requests, is held in the bank's lock table. Held requests
    to one word are performed in their arrival order. When the owner writes the
    word back, the oldest held request to it is performed next, using the
-   written value. A request that writes becomes the new owner.
+   written value. A held atomic or partial write becomes the new owner.
 
 Held requests and new requests
    Held requests to words without an owner are accepted before the request in
-   the bank's input register, oldest first. Once such a held request has waited
-   16 cycles, counted from the cycle in which it became the oldest held request
-   to a word without an owner, the bank accepts nothing else, replays
-   included, until it is accepted. This bounds the wait
-   of a full-lane store behind atomics to other words. When the lock table is
-   full, a request that would be held waits in the input register, and owners
-   free entries within three cycles.
+   the bank's input register, oldest first. The wait of a held request is
+   bounded at 16 cycles by the starvation rule of the plan (section Bank
+   pipeline), so a full-lane store behind atomics to other words completes.
+   While a held request at that bound waits for a slot on its lane, the bank
+   accepts nothing else, so responses withheld on lane R can stall lane L in
+   that bank. When the lock table is full, a request that would be held waits
+   in the input register.
 
 SRAM port
    The four SRAMs of a bank share one address and act as one single-port
    memory. A write-back always has the port at its fixed cycle, and every
-   other request is accepted only when the port is free for it. The outcome at the ports is
-   the order above, and only the timing changes.
+   other request is accepted only when the port is free for it. The outcome
+   at the ports is the order above, and only the timing changes.
 
 Response lanes
    Each bank keeps one response queue per lane and accepts a request only when
@@ -888,10 +963,11 @@ Response lanes
    robin. The order of responses from different banks is free.
 
 Reorder buffer
-   Local responses are written to the reorder buffer in the cycle they arrive.
-   A remote response that arrives in the same cycle waits in the response
-   channel's receive buffer. The order of return to the AXI5 master is the
-   per-ID order above.
+   Local responses are written to the reorder buffer in the cycle after the
+   lane delivers them, one per cycle without a stall. Remote responses are
+   written only in cycles without a local response, and meanwhile wait in the
+   response channel's receive buffer. The order of return to the AXI5 master
+   is the per-ID order above.
 
 Flit transmitter
    Shared by request and response packets. A response goes before a request
@@ -903,24 +979,29 @@ Register access
 Core-only reset across the link
 -------------------------------
 
-A core-only reset of one endpoint while its peers keep running is not
-recovered by the endpoint alone in this version. Two faults remain.
+A core-only reset of one endpoint while its link controller and peers keep
+running is not recovered by the endpoint alone in this version. Two faults
+remain.
 
-- A response to a request issued before the reset can arrive after it and fill
-  a reorder buffer entry that has been allocated again, so the new request
+- The controller and the peers still hold requests with the old reorder
+  buffer tags and answer them after ``flit_ready`` rises. Such a response can
+  fill an entry that is free or has been allocated again, so a new request
   completes with old data.
 - A peer's request taken before the reset is dropped and never answered, so
   the peer waits for ever.
 
 Until a later version adds the handshake below, the chip must reset all
-endpoints of a link together.
+endpoints of a link and their link controllers together. The flit link model
+shows the first fault (note "Protocol models", variant
+``link_core_only_reset``).
 
 The handshake a later version must implement:
 
+- While ``flit_ready`` is low, the controller discards every request and
+  response that it holds for the endpoint.
 - After ``flit_ready`` rises, the reset endpoint sends a reset notice to each
   peer and issues no new remote requests until that peer's acknowledgement
-  has arrived.
-- Responses that reach the reset endpoint before a peer's acknowledgement are
+  has arrived. Responses that reach it before the acknowledgement are
   discarded.
 - A peer that receives the reset notice completes each of its outstanding
   requests to the reset endpoint with SLVERR, discards any later response from

@@ -44,7 +44,7 @@ Sizes of the checked configurations:
    * - Lock entries
      - 4
      - 4
-     - ``LOCK_ENTRIES`` (16)
+     - ``LOCK_ENTRIES`` (8)
    * - Input queue
      - 4
      - 4

@@ -35,16 +35,17 @@ Units
      - 4 x ``fakeregfile_128x64`` (1R1W), used as 128 entries of 256 bits
      - 20,000
    * - ``rme_bank``
-     - input queue with credit return, lock table (``LOCK_ENTRIES``, 16 by
-       default, 8 to 32 allowed), accept logic and SRAM scheduler, atomic unit,
-       one output queue per response lane with announce
+     - input queue with credit return, lock table (``LOCK_ENTRIES`` = 8),
+       accept logic and SRAM scheduler, atomic unit, one output queue per
+       response lane with announce
      - 4 x ``fakeram_256x64`` (1RW), used as 256 words of 256 bits
      - 21,000 each
    * - ``rme_top``
-     - request crossbar (2x4: ingress queues and arbiter at the west end, one
-       station per bank), response crossbar (4x2: arbiter at the west end, one
-       station per bank), spine, AXI4-Lite registers, clock divider, reset
-       synchronizers
+     - request crossbar (2x4: ingress queues, arbiter and lane launch
+       registers at the west end, one lane select per bank), response crossbar
+       (4x2: arbiter at the west end, one station per bank with the grant
+       registers and a merge stage), spine, AXI4-Lite registers, clock
+       divider, reset synchronizers
      - none
      - 12,000
 
@@ -96,7 +97,7 @@ top's outline is then fixed by the partitions:
 - Channels between partitions are 10.368 um, inside the 12 um limit.
 
 .. list-table:: Top die from the placed partitions (``make place-bank``,
-   ``make place-link``)
+   ``make place-link``, and the floorplan stage of ``make place-top``)
    :header-rows: 1
 
    * - Term
@@ -114,15 +115,14 @@ top's outline is then fixed by the partitions:
    * - Die height (2 x 1.08 + 2 x 14.04 + 105.84)
      - 136.080
 
-The aspect ratio is 694.44 / 136.08 = 5.10, which is 2% above 5:1. At the
-plan's 95.04 um the same areas need cores 90.72 um tall, so the partitions
-grow to 137.1 and 147.2 um and the die to 768.5 x 125.28 um, or 6.1:1 (and
-about 7:1 with the 16-entry bank). Each partition keeps its area, so a taller
+The aspect ratio is 694.44 / 136.08 = 5.10, which is 2% above 5:1. The first
+placement at the earlier height of 95.04 um, with 16 lock entries, gave a die
+of 880.6 x 125.3 um, or 7.0:1. Each partition keeps its area, so a taller
 partition shortens the die. The next height on the 2.16 um step, 108.00 um,
-would shrink the five cores from 630.3 to 630.3 x 101.52 / 103.68 = 617.2 um
-in all and give a die of 681.3 x 138.24 um, or 4.93:1. Both heights are well
-within the 10% that "about 5:1" allows, so the partitions stay at 105.84 um,
-which the top's floorplan already uses.
+would shrink the five cores from 630.3 um to 630.3 x 101.52 / 103.68 =
+617.2 um in all and give a die of about 681.3 x 138.24 um, or 4.93:1 (an
+estimate from the same areas). Both heights are within the 10% that "about
+5:1" allows, so the partitions stay at 105.84 um.
 
 Partition areas
 ~~~~~~~~~~~~~~~
@@ -160,14 +160,18 @@ placement. ``fakeram_256x64`` is 16.72 x 42.00 um (702 um2) and
      - 123.120 x 105.840 um
      - 52.9%
 
-The bank is synthesized with ``LOCK_ENTRIES`` at 8. The trial synthesis
+``LOCK_ENTRIES`` is 8, the default of ``rme_bank``. The trial synthesis
 (``make trial-bank``) gave 19,590 cells at 8 entries, 25,666 at 16 and 39,426
-at 32, and 8 comes nearest the 21,000 placed cells planned for a bank. After
-placement, with the scan enable tree and the buffers of timing repair, the bank
-holds 21,674 cells and the link 27,177.
+at 32, and 8 comes nearest the 21,000 placed cells planned for a bank. Eight
+entries cover the workload, because at 0.9 remote atomics per cycle a bank
+sees about 0.23 atomics per cycle and each owns an entry for four cycles.
+After placement, with the scan enable tree and the buffers of timing repair,
+the bank holds 21,724 cells (``make place-bank``) and the link 27,177
+(``make place-link``).
 
-The top has 12,000 cells planned in its bands and channels. These are
-planning estimates until the top is synthesized.
+The top had 12,000 cells planned in its bands and channels. Synthesis gives
+10,721 (``make synth-top``), and after placement with the spine's repair
+buffers the top holds 15,313 cells and 4,772 tap cells (``make place-top``).
 
 Macros
 ~~~~~~
@@ -287,8 +291,8 @@ pins) and the east edge none.
 Spine wires
 ~~~~~~~~~~~
 
-Every lane runs the whole length of the strip, so the vertical cut just east of
-``u_link`` carries the most horizontal wires.
+Every lane runs the whole length of the strip, so every vertical cut between
+``u_link`` and ``u_bank3`` carries all of the lane wires below.
 
 .. list-table::
    :header-rows: 1
@@ -313,18 +317,48 @@ all layers up to M7 in the bands and channels.
 
    * - Supply
      - Tracks
-   * - M6 over the 95 um partitions (64 nm pitch), less 15% for the supply via
-       stacks
-     - 1,262
+   * - M6 over the 105.84 um partitions (64 nm pitch, 1,653 tracks), less 15%
+       for the supply via stacks
+     - 1,405
    * - M6 in the two bands
      - 2 x 219
    * - M4 in the two bands, counted at half for the bands' own logic
      - 2 x 146
    * - Total
-     - 1,992
+     - 2,135
 
-Demand is 60% of supply. Global routing must confirm it before detailed
-routing (measured: see runs).
+Demand is 56% of supply. The placed top (``make place-top``) writes the nets
+and global route guides that cross each vertical cut. The widest cut carries
+1,445 nets, 21% above the 1,198 planned and 68% of the supply above.
+
+.. list-table:: Nets across vertical cuts after global routing of the placed
+   top (``make place-top``)
+   :header-rows: 1
+
+   * - Cut
+     - Nets
+     - Guides over tracks on M2, M4 and M6
+   * - channel west of ``u_bank0``
+     - 1,299
+     - 21.0%
+   * - middle of ``u_bank0``
+     - 1,307
+     - 55.5%
+   * - channel west of ``u_bank1``
+     - 1,445
+     - 26.3%
+   * - middle of ``u_bank1``
+     - 1,218
+     - 52.6%
+   * - channel west of ``u_bank2``
+     - 1,195
+     - 18.0%
+   * - channel west of ``u_bank3``
+     - 1,184
+     - 17.4%
+
+The fullest cut, in the middle of ``u_bank0``, uses 55.5% of the horizontal
+tracks on M2, M4 and M6. Detailed routing of the top has not been run yet.
 
 Clocks, resets and modes
 ------------------------
@@ -352,8 +386,8 @@ Clocks, resets and modes
      - active low
      - held inactive
    * - ``reg_rst_n``
-     - register reset, two-flop synchronizer, stretched to two ``reg_clk``
-       edges
+     - register reset, two-flop synchronizer, a hold counter in the divider,
+       then one ``reg_clk`` register in the register block
      - active low
      - held inactive
    * - ``test_mode``
@@ -368,12 +402,15 @@ Clocks, resets and modes
 - Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV
   derates everywhere. Setup is signed off at SS, 0.63 V, 100 C and hold also
   at FF.
-- Every flop has a synchronous reset, because no ASAP7 scan flop has an
-  asynchronous one.
-- The divider's phase is reset, with the gate held open, only while both
-  synchronized resets are asserted, so ``reg_clk`` keeps dividing through a
-  reset of either domain alone. ``reg_phase`` is a ``clk`` register, high in
-  the cycle that ends with a ``reg_clk`` rising edge.
+- Every flop that is reset has a synchronous reset, because no ASAP7 scan
+  flop has an asynchronous one. Data registers that are qualified by a valid
+  bit have no reset.
+- The divider's phase flop is reset to 0, with the gate held open, only while
+  both synchronized resets are asserted, so ``reg_clk`` keeps dividing through
+  a reset of either domain alone. ``reg_phase`` is the gate's enable register,
+  high in the cycle that ends with a ``reg_clk`` rising edge and high
+  throughout a joint reset. The reset timing seen at the ports is given in the
+  interface specification (section Clocks and resets).
 - Crossings between ``clk`` and ``reg_clk`` are timed within one ``clk``
   period, since every ``reg_clk`` edge is a ``clk`` edge. No exception is set
   on them.
@@ -397,10 +434,17 @@ Latency
 Every spine signal spans exactly one cycle. It is launched from a register at
 one end and captured by a register at the other, whatever the bank's distance,
 so the uncontended latency is the same for all four banks by construction.
-The request station at bank ``k`` is a register in the north band right above
-the bank's request pins. It is the bank's input register, and the bank's lock
-lookup and accept work from its ``req_*`` pins (or from the head of its own
-input queue).
+
+- The request station above bank ``k`` holds no register. It selects lane L or
+  lane R from the lane launch registers at the west end onto the bank's
+  ``req_*`` pins, and the bank's input register (the head of its input queue)
+  captures the span. The arbiter never sends both lanes to one bank in a
+  cycle.
+- The response station below bank ``k`` holds the two grant registers
+  (``rsp_gnt_l``, ``rsp_gnt_r``) and one AND-OR stage per lane, which ORs the
+  granted response register onto the lane coming from the east. The stations
+  are chained from ``u_bank3`` westward, and ``u_link`` captures both lanes
+  in registers at its pins.
 
 Uncontended read, counted in ``clk`` edges after the request leaves
 ``u_link``:
@@ -415,7 +459,7 @@ Uncontended read, counted in ``clk`` edges after the request leaves
    * - 2
      - lane launch register, after the 2x4 arbitration
    * - 3
-     - station register at bank ``k``, the bank's input register
+     - bank ``k``'s input register, through the lane select of its station
    * - 4
      - SRAM address and enables latched, lock lookup and accept done in the
        cycle before, announce register
@@ -425,18 +469,22 @@ Uncontended read, counted in ``clk`` edges after the request leaves
    * - 6
      - grant register at the station
    * - 7
-     - ``u_link``'s response input queue
+     - ``u_link``'s response pin register
 
 Seven cycles against the limit of 10. A register added later goes on the
 common path at the west end, never on the path to one bank, to keep the
-latency equal. Measured per bank: see runs.
+latency equal. The testbench run ``+test=latency`` (``make bench-sim``) measures
+the read latency to each bank at the top's ports, from a request flit and from
+an AR handshake, and reports the spread between banks as
+``read_latency_spread_cycles``, which sign-off holds to 0.
 
 Credit loops
 ------------
 
 A credited buffer sustains one transfer per cycle only if it holds at least as
-many entries as its loop has cycles. Every buffer below passes a transfer
-straight through when it is empty, so the latency above is unchanged.
+many entries as its loop has cycles. Every buffer on the read path passes a
+transfer straight through when it is empty, so the latency above is
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +506,9 @@ straight through when it is empty, so the latency above is unchanged.
      - bank input queue
      - 4
      - 4
-     - lane launch at 2 takes the credit, station at 3, accepted in cycle 3,
-       ``req_credit`` registered at 4 and again at the west end at 5,
-       arbitration in cycle 5 loads the launch register at 6
+     - lane launch at 2 takes the credit, bank input register at 3, accepted
+       in cycle 3, ``req_credit`` registered at 4 and again at the west end at
+       5, arbitration in cycle 5 loads the launch register at 6
    * - bank response queue, per lane
      - bank output queue
      - 4
@@ -471,10 +519,12 @@ straight through when it is empty, so the latency above is unchanged.
    * - lane R to ``u_link``
      - remote response queue
      - 4
-     - 4
-     - grant registered at g, response captured at g+1 and freed in that cycle,
-       ``rrsp_credit`` registered at g+2 and at the arbiter at g+3, next grant
-       registered at g+4
+     - 3
+     - grant registered at the station at g, spending a credit, response
+       captured by ``u_link``'s pin register at g+1, passed through the empty
+       queue into the flit register at g+2 with ``rrsp_credit`` registered at
+       the same edge, the pulse counted at once by the arbiter, next grant
+       registered at g+3
    * - lane L to ``u_link``
      - reorder buffer entry
      - none
@@ -484,15 +534,18 @@ straight through when it is empty, so the latency above is unchanged.
    * - link controller to ``u_link``, per channel
      - flit receive buffer
      - 8
-     - 1 + controller
-     - flit captured at r and freed in that cycle at the earliest, credit pulse
-       registered at r+1. The flit sent on that credit must be captured by
-       r+8, so the controller may take up to 7 cycles from the pulse
+     - 4 + controller
+     - flit captured by the input register at r, buffer entry written at r+1,
+       freed in the next cycle at the earliest, credit counted at r+2 and its
+       pulse registered at r+3. The flit sent on that credit must be captured
+       by r+8, so the controller may take up to 4 cycles from seeing the pulse
+       to sending the flit
    * - ``u_link`` to link controller, per channel
      - controller buffers
      - controller's own
      - not ours
-     - transmit counters start at zero and are filled by ``flit_tx_credit``
+     - transmit counters start at zero, are filled by ``flit_tx_credit`` and
+       hold up to 255 credits
    * - AXI5 and remote requests
      - reorder buffer
      - 128
@@ -535,31 +588,68 @@ accepted in cycle A has its read latched at the end of A.
    * - A+4
      - the replayed request takes the bypass register as its read data
      -
-     - replayed request owns the word if it writes
+     - replayed request owns the word if it is a read-modify-write
 
-- A request to a word that is owned, or that has older held requests, is moved
-  into a free lock entry as a held request, in arrival order for that word.
-  Otherwise it is accepted when the SRAM port is free at the end of A and its
-  lane's output queue has a slot. An atomic or partial write becomes the word's
-  owner.
-- Replay. In A+3 the oldest held request to the released word, or a new
-  request to it in the input register when none is held, is accepted without a
-  read if it needs the old word (a read, an atomic or a partial write). A
-  full-lane store cannot use the port in A+3, so it and every later held
-  request to a word without an owner are accepted in order, one per cycle,
-  through the normal accept rule.
-- Starvation. Held requests to words without an owner are accepted before the
-  input register, oldest first. Once one has waited 16 cycles, counted from the
-  cycle in which it became the oldest held request to a word without an owner,
-  nothing else is accepted, replays included, until it is. Without this rule a
-  held full-lane store never finds the port free while atomics chain on three
-  other words, because their write-backs and replays take the port every cycle.
-- The response (read data, old value or write acknowledge) is ready two cycles
-  after acceptance for every kind of request, so the announce timing is fixed.
-- Lock entries hold the whole request (about 300 bits), which makes
-  ``LOCK_ENTRIES`` the bank's area parameter. When every entry is taken, a
-  request that would be held waits in the input register, and owners' write-
-  backs free entries within three cycles.
+The accept logic follows these rules.
+
+- At most one request is accepted per cycle, and only when its lane has a
+  slot. A lane's slots are counted from acceptance until the station's grant
+  takes the response, so the count is the output queue's occupancy plus the
+  responses accepted and not yet queued. A grant at the same edge does not
+  free a slot for that cycle.
+- A request in the input register to a word without a lock entry is accepted
+  when the SRAM port is free at the end of the cycle. A read-modify-write (an
+  atomic or a partial write) also needs a free lock entry and becomes the
+  word's owner. A write with all strobes zero is a full-lane store of no
+  lanes, so it waits for a free port cycle and is acknowledged. A request that
+  the bank answers with SLVERR needs neither the port nor an entry.
+- A request in the input register to a word with a lock entry (an owner, the
+  owner in A+3 included, or held requests) moves into a free lock entry as a
+  held request. The move is not an accept and can happen in the same cycle as
+  one. An entry released at the same edge is not counted as free. When no
+  entry is free the request waits in the input register, and owners'
+  write-backs free entries within three cycles.
+- Held requests to one word leave in arrival order. Outside A+3, held
+  requests to words without an owner come before the input register, and the
+  oldest one whose lane has a slot is taken, so a request on one lane may
+  pass an older request whose lane is full. A held read-modify-write keeps its
+  entry when it is accepted and becomes the owner.
+- In A+3 the port carries the owner's write-back. The replay candidate is the
+  oldest held request to the released word or, when none is held, the request
+  in the input register if it is to that word. It is accepted without an SRAM
+  read if it needs the old word (a read, an atomic or a partial write) and its
+  lane has a slot, and it takes the bypass register as read data in A+4. A
+  read-modify-write replayed from the input register also needs a free lock
+  entry, because the released one is not free at that edge. A candidate from
+  the input register that is not accepted moves into the lock table. Apart
+  from the replay, only a request answered with SLVERR can be accepted in
+  A+3.
+- A full-lane store writes at the end of A and takes no lock. It cannot use
+  the port in A+3, so a held one is accepted later through the rules above,
+  and one in the input register to the releasing owner's word moves into the
+  lock table.
+- Starvation. A held request starts counting when it becomes the first held
+  request in line for a word with no owner, and counts every cycle until it is
+  accepted, cycles with its lane full included. Once a count reaches 16 the
+  bank accepts only requests whose count has reached 16, oldest first and
+  only when the lane has a slot. Replays and the input register wait, but
+  requests still move into the lock table. Without this rule a held full-lane
+  store never finds the port free while atomics chain on three other words,
+  because their write-backs and replays take the port every cycle, and a held
+  atomic that missed its replay while its lane was full can lose every freed
+  slot to a chain on another word. Note that the bound also lets one full
+  lane stop a bank: a lane R whose responses are withheld for long (no
+  response credits at the link) stalls lane L traffic in that bank once a
+  held lane R request reaches 16.
+- The response of every request (read data, the old word of an atomic, zero
+  for a write acknowledge or an error) enters its lane's output queue at the
+  end of A+1 and is valid from A+2, with the announce pulse in A+1. A partial
+  write is a read-modify-write under a lock and returns a write acknowledge.
+- The write-back enables only the SRAMs of the lanes that the request can
+  change. A compare-and-swap whose compare fails writes back the unchanged
+  word.
+- Lock entries hold the whole request (about 320 bits), which makes
+  ``LOCK_ENTRIES`` the bank's area parameter.
 
 Throughput. Each atomic takes two port cycles. At 0.9 remote atomics per cycle
 spread over four banks, a bank sees 0.225 atomics per cycle and its port is
@@ -568,8 +658,12 @@ cycle. A chain to one word runs at one atomic every 3 cycles (replay in A+3),
 against the required 4. The target is measured on distinct words in
 increasing order and on uniformly random distinct words.
 
-The link messages and this pipeline are model-checked by ``make model``,
-described with their limits in the protocol models note.
+The link messages and this pipeline are model-checked by ``make model``, as
+described with their sizes and limits in the note "Protocol models". The
+pipeline model differs from the RTL in two points. It lets a read-modify-write
+replayed from the input register take over the released entry, and it counts
+the starvation wait only for the oldest held request in the bank, with a bound
+of 3.
 
 Timing budgets
 --------------
@@ -617,7 +711,8 @@ is a planning estimate that the first global route and timing run replace.
      - Wire
      - Logic
      - Slack
-   * - lane launch register to station register
+   * - lane launch register through the station's lane select to the bank's
+       input register
      - 470 um
      - 301 ps
      - 20 ps (lane select)
@@ -644,10 +739,13 @@ Top ports
 The input and output delays of the top's ports are the specification's:
 ``flit_*`` 376 ps and ``axi_*`` 470 ps against ``clk``, and ``csr_*`` 847 ps
 against ``reg_clk``. ``reg_phase`` is timed against ``clk`` at 470 ps, like
-the AXI5 port of the same master. Scan ports are timed in ``scan_shift`` only,
-at 3.0 ns of the 10 ns period. No input reaches an output without a register,
-because 376 ps on both sides of the flit port, or 470 ps on both sides of the
-AXI5 port, leave no time for logic between them.
+the AXI5 port of the same master. In ``scan_shift`` every port but the clock,
+``scan_en``, ``test_mode`` and the two resets is timed at 4.0 ns, 40% of the
+10 ns shift period, and the resets have a bound of half that period. In
+``func`` the scan ports take the flit budget of 376 ps, so that no port is
+left unconstrained. No input reaches an output without a register, because
+376 ps on both sides of the flit port, or 470 ps on both sides of the AXI5
+port, leave no time for logic between them.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -758,9 +856,10 @@ margin.
      - the flit budget
      - 376 ps
 
-Scan ports of both partitions are budgeted at 4.0 ns of the 10 ns period in
-``scan_shift``. In ``func`` the scan enable is held at 0. Every port figure
-above stands once in the partition's SDC and in its sign-off configuration.
+In ``scan_shift`` every port of both partitions but the clock and
+``scan_en`` is budgeted at 4.0 ns of the 10 ns period. In ``func`` the scan
+enable is held at 0. Every port figure above stands once in the partition's
+SDC and in its sign-off configuration.
 
 Power and IR drop
 -----------------
@@ -810,30 +909,32 @@ Figures from runs
      - Limit
      - Plan
      - Measured
-   * - Bank cells and area at ``LOCK_ENTRIES`` 16
+   * - Bank cells and utilization
      - 53% utilization
-     - 21,000 cells, 12,036 um2 (estimate)
-     - measured: see runs
-   * - Link cells and area
+     - 21,000 cells, 12,036 um2 at 16 lock entries (estimate)
+     - 21,724 cells at 8 lock entries, 52.9% (``make place-bank``)
+   * - Link cells and utilization
      - 53% utilization
      - 20,000 cells, 8,535 um2 (estimate)
-     - measured: see runs
+     - 27,177 cells, 52.9% (``make place-link``)
    * - Top cells
      -
      - 12,000 (estimate)
-     - measured: see runs
+     - 15,313 and 4,772 tap cells (``make place-top``)
    * - SLVT share per level
      - 25%
      -
-     - measured: see runs
+     - 0.0% in each level after placement (``make place-bank``, ``make
+       place-link``, ``make place-top``)
    * - Setup and hold slack per level, mode and corner
      - 0 ps
      -
      - measured: see runs
-   * - Spine global route overflow
+   * - Global route overflow of the top
      - 0
-     - 60% of tracks
-     - measured: see runs
+     - 56% of tracks
+     - 4,022 tracks on 3,605 gcell edges, none short of tracks, widest cut
+       1,445 nets (``make place-top``)
    * - Uncontended read latency per bank
      - 10 cycles, equal
      - 7 cycles

@@ -253,7 +253,7 @@ module rme_link_axi_slave
       write_size <= aw_head_size;
       write_burst_error <= atomic ? !atomic_legal : !plain_legal;
       write_atomic <= atomic;
-      write_atomic_read <= atomic & !atomic_store;
+      write_atomic_read <= aw_head_atop[5];
       write_function <= atomic ? atomic_function : 4'd0;
       write_operand_size <= atomic ? atomic_size : 2'd0;
     end else if (write_take) begin
