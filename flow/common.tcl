@@ -22,12 +22,24 @@ foreach flavour {R L SL} {
 }
 read_lef $platform/lef/$macro_master.lef
 
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] 0]
-  }
+# Stages after placement time SS and FF together (FLOW_CORNERS); the macro
+# has one view, read at every corner.
+set corners SS
+if {[info exists ::env(FLOW_CORNERS)] && [string trim $::env(FLOW_CORNERS)] ne ""} {
+  set corners $::env(FLOW_CORNERS)
 }
-read_liberty $platform/lib/NLDM/$macro_master.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$corner_option [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] 0]
+    }
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/$macro_master.lib
+}
 
 # PROCEDURES
 proc fatal {message} {
@@ -35,11 +47,14 @@ proc fatal {message} {
   exit 1
 }
 
-proc save_stage {name} {
+proc save_stage {name {file ""}} {
+  if {$file eq ""} {
+    set file $name
+  }
   set folder $::build/$name
   file mkdir $folder
-  write_db $folder/$name.odb
-  write_def $folder/$name.def
+  write_db $folder/$file.odb
+  write_def $folder/$file.def
   puts [format "STAGE %s done in %d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
 
@@ -53,7 +68,9 @@ proc read_constraints {file} {
   if {$status} {
     fatal "reading $file: $message"
   }
-  if {[regexp {WARNING STA-} $text]} {
+  # STA-1122 and STA-1140 come from the FF libraries (an arc that one corner
+  # lacks, a macro view read at each corner) and name nothing in the file.
+  if {[regexp {WARNING STA-(?!1122|1140)} $text]} {
     fatal "$file names objects that do not exist or sets nothing (see the warnings above)"
   }
 }
@@ -88,4 +105,55 @@ proc scan_twin {master_name} {
     return SDFLx${drive}_$suffix
   }
   return ""
+}
+
+# Worst setup and hold slack and setup TNS at each corner, one line each.
+proc report_corner_slacks {} {
+  foreach corner $::corners {
+    set line "TIMING $corner"
+    foreach side {max min} label {setup hold} {
+      sta::redirect_string_begin
+      report_checks -path_delay $side -scenes $corner -format slack_only -digits 1
+      set text [sta::redirect_string_end]
+      set slack "none"
+      regexp {(-?[0-9]+\.[0-9]+)} $text -> slack
+      append line "  $label $slack"
+    }
+    puts $line
+  }
+}
+
+# Constraints of a stage after the tree: port budgets count from the mean
+# flop arrival, and clocks are propagated.
+proc read_built_constraints {file} {
+  set ::clock_tree_built 1
+  read_constraints $file
+  set_propagated_clock [all_clocks]
+}
+
+# LATE CLOCK GATES
+# A gate sits about 80 ps up the tree from its flops, so enables that come
+# from late ports (req_valid) miss its setup by a few ps, which repair can't
+# mend. Such a gate becomes its LVT twin, whose setup is about 17 ps shorter
+# at SS. The function and the footprint stay, and so does the tree.
+proc swap_late_clock_gates {estimate margin} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match ICG*_ASAP7_75t_R $master_name]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_checks -path_delay max -scenes SS -to [sta::find_pin "[$inst getName]/ENA"] -format slack_only -digits 1
+    set text [sta::redirect_string_end]
+    if {[regexp {(-?[0-9]+\.[0-9]+)} $text -> slack] && $slack < $margin} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master_name _L]]
+      incr swapped
+    }
+  }
+  puts "REPAIR $swapped clock gates swapped to LVT"
+  if {$swapped} {
+    estimate_parasitics $estimate
+    repair_timing -setup -setup_margin $margin
+  }
 }

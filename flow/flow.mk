@@ -52,11 +52,78 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call layout_flow,$(level))))
 
+# AFTER PLACEMENT
+# Stages from the clock tree on time SS and FF together.
+FLOW_TIMED_CORNERS := SS FF
+FLOW_VIEW_CORNERS := SS TT FF
+FLOW_CELL_LEFS := $(foreach flavour,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+FLOW_CELL_GDS := $(foreach flavour,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The kit ships the SRAM and register-file macros with no layout.
+FLOW_GDS_EMPTY := fake(ram|regfile)_.*
+FLOW_STAGE_COMMON = flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc $(FLOW_SDC_PARTS)
+
+# $(1) level, $(2) stage, $(3) log, $(4) more variables
+flow_run_after = $(call flow_env,$(1)) FLOW_CORNERS='$(FLOW_TIMED_CORNERS)' $(4) $(PNR) flow/$(2).tcl > $(3) 2>&1 \
+  || { tail -30 $(3); exit 1; }; grep -h -E '^(STAGE|CTS|TIMING|REPAIR|VIEWS)' $(3)
+
+define layout_after_place
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/place/placed.odb $(call FLOW_STAGE_COMMON,$(1)) flow/cts.tcl flow/clock_report.tcl
+	@mkdir -p $$(@D)
+	$$(call flow_run_after,$(1),cts,$$(@D)/cts.log)
+
+$(BUILD)/$(1)/grt/grt.odb: $(BUILD)/$(1)/cts/cts.odb $(call FLOW_STAGE_COMMON,$(1)) flow/grt.tcl flow/clock_report.tcl
+	@mkdir -p $$(@D)
+	$$(call flow_run_after,$(1),grt,$$(@D)/grt.log)
+
+$(BUILD)/$(1)/route/routed.odb: $(BUILD)/$(1)/grt/grt.odb flow/common.tcl flow/$(1)/settings.tcl flow/route.tcl
+	@mkdir -p $$(@D)
+	$$(call flow_run_after,$(1),route,$$(@D)/route.log)
+
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/route/routed.odb $(call FLOW_STAGE_COMMON,$(1)) flow/final.tcl flow/clock_report.tcl
+	@mkdir -p $$(@D)
+	$$(call flow_run_after,$(1),final,$$(@D)/final.log)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/final.odb scripts/def_to_gds.py
+	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def=$(BUILD)/$(1)/final/final.def -rd top=$(1) \
+	  -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd tech_lef=$(TECH_LEF) -rd lefs='$(FLOW_CELL_LEFS) $(ASAP7)/lef/$(FLOW_MACRO_$(1)).lef' -rd cells='$(FLOW_CELL_GDS)' \
+	  -rd allow_empty='$(FLOW_GDS_EMPTY)' -rd out=$$@.new > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+	@grep -E '^(note|wrote)' $(BUILD)/$(1)/final/gds.log
+	mv $$@.new $$@
+
+$(BUILD)/$(1)/final/final.png: $(BUILD)/$(1)/final/final.odb flow/picture.tcl
+	$(call flow_env,$(1)) FLOW_DEF=$(BUILD)/$(1)/final/final.def FLOW_PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(PNR_THREADS) flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+
+# Hand-off views: one session a corner, from the SDC without port drivers.
+$(BUILD)/$(1)/abstract/$(1)_ss.lib: $(BUILD)/$(1)/final/final.odb $(call FLOW_STAGE_COMMON,$(1)) flow/views.tcl
+	@mkdir -p $$(@D)
+	$$(foreach corner,$(FLOW_VIEW_CORNERS),\
+	  $$(call flow_run_after,$(1),views,$$(@D)/views_$$(corner).log,FLOW_CORNERS=$$(corner) SDC_NO_DRIVERS=1) &&) true
+	cp $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/abstract/$(1).v
+	cp $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/abstract/$(1).spef
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call layout_after_place,$(level))))
+
 .PHONY: floorplan-bank floorplan-link place-bank place-link
 floorplan-bank: $(BUILD)/rme_bank/floorplan/floorplan.odb
 floorplan-link: $(BUILD)/rme_link/floorplan/floorplan.odb
 place-bank: $(addprefix $(BUILD)/rme_bank/place/,placed.odb placed.png checks.txt)
 place-link: $(addprefix $(BUILD)/rme_link/place/,placed.odb placed.png checks.txt)
+
+.PHONY: cts-bank cts-link grt-bank grt-link route-bank route-link final-bank final-link views-bank views-link
+cts-bank: $(BUILD)/rme_bank/cts/cts.odb
+cts-link: $(BUILD)/rme_link/cts/cts.odb
+grt-bank: $(BUILD)/rme_bank/grt/grt.odb
+grt-link: $(BUILD)/rme_link/grt/grt.odb
+route-bank: $(BUILD)/rme_bank/route/routed.odb
+route-link: $(BUILD)/rme_link/route/routed.odb
+final-bank: $(addprefix $(BUILD)/rme_bank/final/,final.odb rme_bank.gds final.png)
+final-link: $(addprefix $(BUILD)/rme_link/final/,final.odb rme_link.gds final.png)
+views-bank: $(BUILD)/rme_bank/abstract/rme_bank_ss.lib
+views-link: $(BUILD)/rme_link/abstract/rme_link_ss.lib
 
 
 # The top's stages, which read the partitions' databases as abstracts.

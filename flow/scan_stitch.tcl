@@ -106,3 +106,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [llength [lindex $chains $chain]] [[lindex $chains $chain 0] getName] [$previous getName] \
     [expr {$length / $dbu}]]
 }
+
+# DEAD TIES
+# Synthesis may drive a tied scan_out through a buffer. Once the port moves
+# to the chain, such buffers and their tie drive nothing, and the net left
+# behind still carries the port's name, which reads as a second driver of
+# the port. They are removed until none is left.
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set used 0
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {[$pin isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        set used 1
+      }
+    }
+    if {$used} {
+      continue
+    }
+    set nets [lmap pin [$inst getITerms] {$pin getNet}]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+    set changed 1
+  }
+}
+puts "SCAN $removed dead tie and buffer cells removed"

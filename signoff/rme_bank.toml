@@ -3,7 +3,7 @@ design = "designs/rme_bank.json"
 
 [files]
 synth = "build/rme_bank/synth/synth.v"
-def = "build/rme_bank/place/placed.def"
+def = "build/rme_bank/final/final.def"
 gds = "build/rme_bank/final/rme_bank.gds"
 
 [[mode]]

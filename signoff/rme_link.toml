@@ -3,7 +3,7 @@ design = "designs/rme_link.json"
 
 [files]
 synth = "build/rme_link/synth/synth.v"
-def = "build/rme_link/place/placed.def"
+def = "build/rme_link/final/final.def"
 gds = "build/rme_link/final/rme_link.gds"
 
 [[mode]]

@@ -15,11 +15,11 @@ set rams [lsort -dictionary -index 0 $rams]
 
 set ram_width [expr {[$macro_master_object getWidth] / double($dbu)}]
 set ram_height [expr {[$macro_master_object getHeight] / double($dbu)}]
-set stack_bottom [snap [expr {$core_lly + ($core_height - 2 * $ram_height) / 2}] 0.048]
+set stack_bottom [snap [expr {$core_lly + ($core_height - 2 * $ram_height - $macro_stack_gap) / 2}] 0.048]
 set east_x [snap_down [expr {$core_urx - $ram_width}] $site_width]
 
 foreach entry $rams column {west west east east} row {1 0 1 0} {
-  set y [expr {$stack_bottom + $row * $ram_height}]
+  set y [expr {$stack_bottom + $row * ($ram_height + $macro_stack_gap)}]
   if {$column eq "west"} {
     place_macro -macro_name [lindex $entry 0] -location [list $core_llx $y] -orientation MY
   } else {
@@ -32,7 +32,7 @@ foreach entry $rams column {west west east east} row {1 0 1 0} {
 # too thin for useful logic, so global placement keeps out of them. Their
 # rows stay, because their M2 rails tie the straps over the SRAMs to the
 # grid, and the blockages are soft so that the taps in them stay legal.
-set stack_top [expr {$stack_bottom + 2 * $ram_height}]
+set stack_top [expr {$stack_bottom + 2 * $ram_height + $macro_stack_gap}]
 foreach {x1 x2} [list $core_llx [expr {$core_llx + $ram_width + $macro_halo_x}] \
                       [expr {$east_x - $macro_halo_x}] $core_urx] {
   foreach {y1 y2} [list $core_lly [expr {$stack_bottom - $macro_halo_y}] \

@@ -16,6 +16,10 @@ set macro_count 4
 set macro_halo_x 2.16
 set macro_halo_y 0.54
 set macro_edges {{west MY 2} {east R0 2}}
+# The two SRAMs of a column stand apart by ten M4 tracks. Abutted, the wire
+# from the lowest pin of the upper one (rd_out[0], 48 nm above its edge)
+# breaks M4 spacing to the lower one's obstruction.
+set macro_stack_gap 0.48
 
 # ROUTING
 set min_routing_layer M2
@@ -36,3 +40,27 @@ set scan_enable_fanout 64
 set setup_margin 10
 set place_density 0.64
 set place_routability_driven 0
+
+# CLOCK TREE
+# The SRAM clock pins come off the tree this far ahead of the mean flop, so
+# that their 50 ps hold is met by the tree and not by delay cells.
+set clock_max_skew 20
+set clock_max_slew 45
+set ram_clock_lead 50
+set ram_clock_buffer BUFx4_ASAP7_75t_R
+set macro_clock_pins {clk}
+
+# TIMING REPAIR AFTER THE TREE
+# Area is cheap here (the rows are under two thirds full), so setup repair
+# may spend 20% of area on 1% of period.
+set hold_margin 10
+set shift_hold_margin 3
+set area_per_period 20
+
+# ROUTING
+# Capacity held back on M2 to M5 for the global route, as at placement.
+set route_adjustment 0.3
+set route_setup_margin 5
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -18,7 +18,9 @@ set macro_halo_y 2.16
 # Edge, orientation, count and distance from the core edge.
 set macro_edges {{north R0 2 10.8} {north MY 2 10.8}}
 set rob_west_share 0.12
-set rob_pair_gap 25.92
+# The gap keeps the east pair's pin edges over 2 um from the M5 straps that
+# cross the macros.
+set rob_pair_gap 27.648
 
 # ROUTING
 set min_routing_layer M2
@@ -39,3 +41,28 @@ set scan_enable_fanout 64
 set setup_margin 10
 set place_density 0.56
 set place_routability_driven 1
+
+# CLOCK TREE
+# The register-file clock pins come off the tree this far ahead of the mean
+# flop, so that their 50 ps hold is met by the tree and not by delay cells.
+set clock_max_skew 20
+set clock_max_slew 45
+set ram_clock_lead 50
+set ram_clock_buffer BUFx4_ASAP7_75t_R
+set macro_clock_pins {rclk wclk}
+
+# TIMING REPAIR AFTER THE TREE
+# Area is cheap here (the rows are under two thirds full), so setup repair
+# may spend 20% of area on 1% of period.
+set hold_margin 10
+set shift_hold_margin 3
+set area_per_period 20
+
+# ROUTING
+# Capacity held back on M2 to M5 for the global route. The link is crowded
+# along its north edge and keeps back less.
+set route_adjustment 0.1
+set route_setup_margin 5
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/clock_report.tcl
+read_db $build/cts/cts.odb
+set block [ord::get_db_block]
+set reports $build/grt
+file mkdir $reports
+
+# CONSTRAINTS
+read_built_constraints $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use [concat $::env(FLOW_DONT_USE) {ICG* DFF* SDF*}]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "STAGE global route at %d s" [expr {[clock seconds] - $stage_start}]]
+report_corner_slacks
+
+# TIMING REPAIR
+# Wires on their global routes replace the placement estimates. Cells that
+# repair adds or moves are routed again incrementally.
+global_route -start_incremental
+repair_design
+set_opt_config -area_per_period $area_per_period
+repair_timing -setup -setup_margin $route_setup_margin
+swap_late_clock_gates -global_routing $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT PATHS
+# With scan_en open the chains' SI paths are timed as well. They take most
+# of the hold buffers, so they get a smaller margin of their own.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $shift_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_after_repair.rpt
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+puts [format "STAGE repair at %d s" [expr {[clock seconds] - $stage_start}]]
+
+# REPORTS
+report_corner_slacks
+report_clock_tree $reports/tree.rpt $corners
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths_hold.rpt
+report_design_area > $reports/area.rpt
+
+save_stage grt
