@@ -67,6 +67,7 @@
       "+test=errors",
       "+test=credits",
       "+test=dr_cases",
+      "+test=lock_table",
       "+test=random +seed=1",
       "+test=vectors"
     ]

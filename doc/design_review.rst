@@ -171,8 +171,9 @@ A+3.
        requests are accepted, oldest first, until none is left. A long-withheld
        lane R can then stall lane L in that bank.
      - bench ``+test=dr_cases`` (remote and local full-lane stores behind three
-       atomic chains), ``make model`` (``bank_stream``, broken variant
-       ``bank_no_age_bound``)
+       atomic chains), bench ``+test=lock_table`` (held stores in every lock
+       entry, a full lock table, and the 16-cycle escape with lane R held),
+       ``make model`` (``bank_stream``, broken variant ``bank_no_age_bound``)
    * - DR-14
      - high
      - A register-only reset under a running AXI4-Lite master. With the
@@ -185,7 +186,8 @@ A+3.
        one ``reg_clk`` register that also gates the ``csr_*`` ready and valid
        outputs.
      - bench ``+test=reset_reg`` (reset during a register write, first access
-       taken within 4 ``reg_clk`` cycles)
+       taken within 4 ``reg_clk`` cycles, readies at the fifth ``reg_clk`` edge
+       after the release for pulses of one to four cycles at both phases)
 
 The same review recomputed the following and found them consistent: the SRAM
 sizes and the two-high stack, pins on every partition edge against the M4 and

@@ -815,8 +815,9 @@ Both resets are asserted asynchronously at the pins and pass two-flop
 synchronizers on ``clk``. Flops behind them have synchronous resets.
 ``test_mode`` bypasses the synchronizers. In the core domain an assertion or a
 release at the pin reaches the ports within 5 ``clk`` cycles (two synchronizer
-stages, the partition's reset register and the port's own register). The
-register domain takes longer, as described below.
+stages, the partition's reset register and the port's own register). With
+``test_mode`` set, a core reset edge reaches ``flit_ready`` two ``clk`` cycles
+sooner. The register domain takes longer, as described below.
 
 Divider
 ~~~~~~~
@@ -845,7 +846,8 @@ Register-domain reset
   10th ``clk`` edge, depending on the phase, which is the fifth ``reg_clk``
   rising edge. The testbench run ``+test=reset_reg`` checks that the first
   access after a register reset is taken within 4 ``reg_clk`` cycles of its
-  valid.
+  valid, and that the readies rise at the fifth ``reg_clk`` edge after the
+  release, for pulses of one to four cycles at both phases.
 - A reset pulse of any length therefore covers at least two ``reg_clk``
   rising edges. The AXI4-Lite master must wait for its ready inputs after a
   register reset, and an access presented when they first rise is served

@@ -268,11 +268,43 @@ module rme_tb;
   int reg_low = 0;
   int armed_cycles = 0;
   bit phase_before = 1'b0;
+  bit core_pin_before = 1'b0;
+  bit reg_pin_before = 1'b0;
+  int core_edge_cycle = -1;                // last change of rst_n
+  int flit_ready_cycle = -1;               // first cycle after it with flit_ready at the new level
+  int reg_rise_cycle = -1;                 // last rise of reg_rst_n
+  bit reg_rise_phase = 1'b0;
+  int csr_ready_cycle = -1;                // first rise of the CSR port's readies after it
+  int csr_ready_edges = 0;                 // reg_clk edges from the pin's rise to that one
+  bit csr_ready_before = 1'b0;
 
   always @(posedge clk) begin
     now++;
     core_low = rst_n ? 0 : core_low + 1;
     reg_low = reg_rst_n ? 0 : reg_low + 1;
+
+    // reset edges at the pins and their arrival at the ports
+    if (rst_n !== core_pin_before) begin
+      core_edge_cycle = now;
+      flit_ready_cycle = -1;
+    end
+    if (core_edge_cycle >= 0 && flit_ready_cycle < 0 && flit_ready === rst_n)
+      flit_ready_cycle = now;
+    core_pin_before = rst_n;
+    if (reg_rst_n && !reg_pin_before) begin
+      reg_rise_cycle = now;
+      reg_rise_phase = reg_phase;
+      csr_ready_cycle = -1;
+      csr_ready_edges = 0;
+    end
+    if (reg_rise_cycle >= 0 && csr_ready_cycle < 0 && reg_rst_n) begin
+      if (csr_awready === 1'b1 && csr_arready === 1'b1 && !csr_ready_before)
+        csr_ready_cycle = now;
+      else if (reg_phase)
+        csr_ready_edges++;
+    end
+    reg_pin_before = reg_rst_n;
+    csr_ready_before = csr_awready === 1'b1 && csr_arready === 1'b1;
     if (bench_armed) begin
       armed_cycles++;
       if ($isunknown({flit_ready, flit_rx_credit, flit_tx_valid, axi_awready, axi_wready, axi_bvalid, axi_arready,
@@ -817,6 +849,41 @@ module rme_tb;
     core_reset_in_traffic(1, 340);
     drain("after short reset");
     read_back(0, 512);
+    test_mode_resets();
+  endtask
+
+  // test_mode bypasses the two synchronizer stages, so both edges of the core reset reach flit_ready
+  // exactly two cycles sooner than in functional mode, where they take at most 5.
+  task automatic core_reset_edges(output int fall, output int rise);
+    drain("before a reset edge measurement");
+    core_reset_on = 1;
+    tick(12);
+    fall = flit_ready_cycle - core_edge_cycle;
+    core_reset_on = 0;
+    tick(12);
+    rise = flit_ready_cycle - core_edge_cycle;
+    wait_link_up("reset edge measurement");
+    csr_check(CSR_STATUS, 32'd3, 32'd3);
+  endtask
+
+  task automatic test_mode_resets();
+    int fall [2];
+    int rise [2];
+    core_reset_edges(fall[0], rise[0]);
+    test_mode = 1'b1;
+    tick(2);
+    core_reset_edges(fall[1], rise[1]);
+    remote_read(300);
+    axi_read(4'd2, address_of(int'(own_socket), 301, 0), 8'd0, 3'd5, BURST_INCR);
+    drain("test_mode traffic");
+    test_mode = 1'b0;
+    tick(2);
+    $display("core reset to flit_ready: fall %0d and rise %0d cycles, with test_mode %0d and %0d", fall[0], rise[0],
+             fall[1], rise[1]);
+    if (fall[0] > 5 || rise[0] > 5)
+      fail("a core reset edge took more than 5 cycles to reach flit_ready");
+    if (fall[1] != fall[0] - 2 || rise[1] != rise[0] - 2)
+      fail("test_mode did not take the two synchronizer stages out of the core reset path");
   endtask
 
   // REGISTER RESET ALONE
@@ -944,6 +1011,25 @@ module rme_tb;
     stop_traffic();
     drain("after second register reset");
     read_back(0, 256);
+    reg_release_timing();
+  endtask
+
+  // After the rise of reg_rst_n at the pin the CSR readies rise at the fifth reg_clk edge, which is the
+  // 9th or 10th clk edge depending on the phase, for a pulse of any length.
+  task automatic reg_release_timing();
+    for (int length = 1; length <= 4; length++)
+      for (int phase = 0; phase < 2; phase++) begin
+        while (reg_phase !== 1'(phase))
+          tick(1);
+        reg_reset_pulse(length);
+        tick(24);
+        $display("register reset of %0d cycles released at reg_phase %0d: CSR port ready at clk edge %0d, reg_clk edge %0d",
+                 length, reg_rise_phase, csr_ready_cycle - reg_rise_cycle, csr_ready_edges);
+        if (csr_ready_cycle < 0 || csr_ready_edges != 5 || !(csr_ready_cycle - reg_rise_cycle inside {9, 10}))
+          fail($sformatf("register reset of %0d cycles: the CSR port became ready at clk edge %0d and reg_clk edge %0d after the release, expected the fifth reg_clk edge",
+                         length, csr_ready_cycle - reg_rise_cycle, csr_ready_edges));
+        csr_write(CSR_CTRL, ctrl_value(1));
+      end
   endtask
 
   // ERRORS
@@ -1421,6 +1507,119 @@ module rme_tb;
              remote_requests, atomic_requests);
   endtask
 
+  // LOCK TABLE
+  task automatic run_lock_table();
+    power_up(2'd1);
+    fill_words(0, 256);
+    drain("fill");
+    order_check_on = 1;
+    for (int bank = 0; bank < 4; bank++)
+      held_stores(bank);
+    for (int bank = 0; bank < 4; bank++) begin
+      full_table(bank);
+      escape_hold(bank);
+    end
+    order_check_on = 0;
+    $display("lock table: %0d request pairs checked for order within a bank", order_pairs);
+    if (order_pairs < 1000)
+      fail($sformatf("lock table: only %0d request pairs checked for order", order_pairs));
+    read_back(0, 256);
+  endtask
+
+  // A full-lane store held behind a chain of atomics is never replayed. Once its word has no owner it
+  // must be accepted before any later request of the bank, which the order check sees on the reads to
+  // other words that follow. The chain length moves the store through the lock entries.
+  task automatic held_stores(int bank);
+    int word;
+    for (int lead = 1; lead <= 9; lead++) begin
+      word = word_at(20 + lead, bank);
+      for (int i = 0; i < lead; i++)
+        remote_random_atomic(word);
+      remote_write(word, random_data(STREAM_TEST), lane_strobes(4'(1 + random_below(STREAM_TEST, 15))));
+      for (int i = 0; i < 2; i++)
+        remote_random_atomic(word);
+      for (int i = 0; i < 24; i++)
+        remote_read(word_at(40 + i, bank), 1);
+      drain("held store");
+    end
+  endtask
+
+  // With lane R's response credits withheld, a chain of remote atomics and stores to one word fills
+  // every lock entry of the bank with held requests, while AXI reads go to other words of the bank.
+  // Every entry is woken once the credits return.
+  task automatic full_table(int bank);
+    int word;
+    word = word_at(70, bank);
+    hold_tx_credit[1] = 1;
+    for (int k = 0; k < 40; k++)
+      if (k % 5 == 4)
+        remote_write(word, random_data(STREAM_TEST), lane_strobes(4'(1 + random_below(STREAM_TEST, 15))));
+      else
+        remote_random_atomic(word);
+    for (int id = 0; id < 12; id++) begin
+      axi_read(4'(id), address_of(int'(own_socket), word_at(80 + id, bank), 0), 8'd0, 3'd5, BURST_INCR);
+      tick(12);
+    end
+    tick(40);
+    hold_tx_credit[1] = 0;
+    drain("full lock table");
+  endtask
+
+  // Starvation escape. Lane R's response credits are withheld and reads to the other banks take up the
+  // endpoint's response flits and the remote response queue. A short chain of remote atomics to one word
+  // then fills the bank's lane R output queue, and the next held atomic cannot be accepted. The lock
+  // table does not fill, so AXI reads to other words of the bank are accepted until that atomic has
+  // waited 16 cycles, and none after that until the credits return. The chain fills the queue in about
+  // 12 cycles, so reads issued 40 or more cycles after its start must wait for the credits. A read
+  // issued in its first 12 cycles must complete during the hold, which shows that lane L was open.
+  localparam int STALL_AFTER = 40;
+
+  task automatic escape_hold(int bank);
+    int word;
+    int issued [12];
+    int chain_start;
+    int release_cycle;
+    int stalled;
+    int early;
+    word = word_at(90, bank);
+    for (int id = 0; id < 12; id++)
+      r_done_cycle[id] = -1;
+
+    hold_tx_credit[1] = 1;
+    for (int k = 0; k < 20; k++)
+      remote_read(word_at(100 + k, (bank + 1 + k % 3) % 4));
+    tick(40);
+    chain_start = now;
+    for (int k = 0; k < 10; k++)
+      remote_random_atomic(word);
+    for (int id = 0; id < 12; id++) begin
+      issued[id] = now;
+      axi_read(4'(id), address_of(int'(own_socket), word_at(110 + id, bank), 0), 8'd0, 3'd5, BURST_INCR);
+      tick(6);
+    end
+    tick(60);
+    release_cycle = now;
+    hold_tx_credit[1] = 0;
+    drain("starvation escape");
+
+    stalled = 0;
+    early = 0;
+    for (int id = 0; id < 12; id++) begin
+      if (issued[id] < chain_start + 12 && r_done_cycle[id] < release_cycle)
+        early++;
+      if (issued[id] >= chain_start + STALL_AFTER) begin
+        stalled++;
+        if (r_done_cycle[id] < release_cycle)
+          fail($sformatf("bank %0d: AXI read issued %0d cycles after the chain started completed while a held atomic waited",
+                         bank, issued[id] - chain_start));
+      end
+    end
+    $display("starvation escape, bank %0d: %0d early reads completed during the credit hold, %0d later ones were checked",
+             bank, early, stalled);
+    if (early == 0 || stalled == 0)
+      fail($sformatf("starvation escape, bank %0d: the hold did not show the accept and stall phases", bank));
+  endtask
+
   // ATOMIC VECTORS
   localparam int MAX_VECTORS = 1024;
   logic [255:0] vector_words [4 * MAX_VECTORS + 1];
@@ -1516,7 +1715,7 @@ module rme_tb;
   initial begin
     tick(1);
     if (!(test inside {"workload", "chain", "latency", "reset_core", "reset_reg", "errors", "credits", "dr_cases",
-                       "random", "vectors"})) begin
+                       "random", "vectors", "lock_table"})) begin
       fail($sformatf("unknown test %s", test));
       finish_bench();
     end
@@ -1598,6 +1797,14 @@ module rme_tb;
     tick(1);
     if (test == "vectors") begin
       run_vectors();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "lock_table") begin
+      run_lock_table();
       conclude();
     end
   end

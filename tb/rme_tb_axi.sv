@@ -109,6 +109,7 @@ module rme_tb_axi
       fail($sformatf("R for ID %0d word %0d: data %h, expected %h", id, outcome.key % WORDS, axi_rdata, outcome.data));
     if (outcome.key >= 0)
       word_release(outcome.key, CHANNEL_AXI_READ, 0);
+    r_done_cycle[id] = cycle - 1;
     if (ar_cycle[id].size() > 0)
       axi_read_latency = cycle - 1 - ar_cycle[id].pop_front();
   endfunction

@@ -119,6 +119,7 @@ module rme_tb_link
       measure_last = cycle - 1;
       measure_count++;
     end
+    order_answer(outcome, tag, cycle - 1);
     word_release(outcome.key, CHANNEL_REMOTE, outcome.writes);
     remote_tag_busy[tag] = 0;
     remote_expect.delete(tag);
@@ -287,6 +288,9 @@ module rme_tb_link
         send_data <= request.data;
         remote_tag_busy[tag] = 1;
         tag_next = (tag + 1) % TAGS;
+        request.outcome.serial = serial_next;
+        serial_next++;
+        order_note(request.outcome.key, request.outcome.serial, cycle);
         remote_expect[tag] = request.outcome;
         sent_key = tag;
         rx_credits[0]--;

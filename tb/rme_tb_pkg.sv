@@ -260,6 +260,7 @@ package rme_tb_pkg;
     bit measured;
     int key;
     int sent;
+    int serial;                            // sending order, for the order check
   } remote_expect_t;
 
   typedef struct packed {
@@ -277,6 +278,54 @@ package rme_tb_pkg;
   remote_request_t remote_queue [$];
   remote_expect_t remote_expect [int];     // by source socket and tag
   bit remote_tag_busy [TAGS];
+
+  // ORDER WITHIN A BANK
+  // Held requests to words without an owner are accepted before the bank's input register, so a remote
+  // request that was free when a later one was sent, to the same bank, is answered first. A request is
+  // free when every earlier remote request to its word was answered at least ORDER_MARGIN cycles ago,
+  // which covers the owner's write-back (within three cycles of acceptance). Only remote requests are
+  // tracked, so a test that turns the check on keeps AXI writes and atomics off the words it uses.
+  localparam int ORDER_MARGIN = 3;
+  bit order_check_on = 0;
+  int serial_next = 0;
+  int answer_cycle [KEYS];
+  bit answered [int];                      // by serial
+  int answer_before [int][$];              // by serial: requests that must be answered first
+  int order_pairs = 0;
+
+  function automatic bit remote_free(int key, int serial, int cycle);
+    if (answer_cycle[key] > cycle - ORDER_MARGIN)
+      return 0;
+    foreach (remote_expect[tag])
+      if (remote_expect[tag].key == key && remote_expect[tag].serial < serial)
+        return 0;
+    return 1;
+  endfunction
+
+  // called as a request is sent, before it enters remote_expect
+  function automatic void order_note(int key, int serial, int cycle);
+    if (!order_check_on || !remote_free(key, serial, cycle))
+      return;
+    foreach (remote_expect[tag])
+      if (bank_of(remote_expect[tag].key % WORDS) == bank_of(key % WORDS)
+          && remote_free(remote_expect[tag].key, remote_expect[tag].serial, cycle)) begin
+        answer_before[serial].push_back(remote_expect[tag].serial);
+        order_pairs++;
+      end
+  endfunction
+
+  function automatic void order_answer(remote_expect_t outcome, int tag, int cycle);
+    if (answer_before.exists(outcome.serial)) begin
+      foreach (answer_before[outcome.serial][i])
+        if (!answered.exists(answer_before[outcome.serial][i]))
+          fail($sformatf("bank %0d: remote request %0d (word %0d, tag %0d) answered before the older free request %0d",
+                         bank_of(outcome.key % WORDS), outcome.serial, outcome.key % WORDS, tag,
+                         answer_before[outcome.serial][i]));
+      answer_before.delete(outcome.serial);
+    end
+    answered[outcome.serial] = 1;
+    answer_cycle[outcome.key] = cycle;
+  endfunction
 
   // A request lost in a core reset leaves its word unknown.
   function automatic void remote_forget(remote_expect_t outcome);
@@ -432,6 +481,7 @@ package rme_tb_pkg;
   int axi_release_cycle = -1;
   int axi_first_accept_cycle = -1;
   int axi_read_latency = 0;
+  int r_done_cycle [16];                   // last R handshake per ID
 
   // PREDICTION AND ISSUE
   // Static methods are compiled once, where package functions would be copied into every caller.
@@ -498,6 +548,7 @@ package rme_tb_pkg;
       foreach (remote_queue[i])
         remote_forget(remote_queue[i].outcome);
       remote_queue.delete();
+      answer_before.delete();
     endfunction
 
     // takes len+1 staged beats
@@ -660,6 +711,7 @@ package rme_tb_pkg;
         model_word[k] = '0;
         model_known[k] = 0;
         peer_word[k] = '0;
+        answer_cycle[k] = -1000;
         for (int c = 0; c < CHANNELS; c++) begin
           busy_writes[k][c] = 0;
           busy_reads[k][c] = 0;
