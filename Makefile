@@ -118,6 +118,10 @@ $(TRIAL_DIR)/summary.txt: $(foreach entries,$(TRIAL_LOCK_ENTRIES),$(TRIAL_DIR)/l
 	    printf '%-12s %8s %10s %10s %9s\n' $$entries $$line; \
 	  done; } > $@
 
+# OWN CHECKS
+# Latency at the link boundary, scan shift through every chain, IR share.
+include scripts/checks.mk
+
 # LAYOUT FLOW
 # The layout stages live in flow/flow.mk, which may not exist yet.
 ifneq ($(wildcard flow/flow.mk),)
@@ -183,6 +187,7 @@ CI_OUT := $(BUILD)/ci
 ci: tool-versions
 	$(SIGNOFF) lock
 	python3 model/test_model.py
+	$(MAKE) latency
 	$(SIGNOFF) run signoff/rme_top.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/rme_top.function
 	$(MAKE) place-bank
 	$(MAKE) equiv-bank
@@ -203,4 +208,7 @@ help:
 	@echo 'ci                                the landing check (about 20 minutes)'
 	@echo 'model                             the protocol models'
 	@echo 'bench-sim                         the top testbench in the four-state simulator'
+	@echo 'latency                           uncontended read latency to each bank at the link boundary'
+	@echo 'scan-sim                          scan shift through every chain (LEVEL=... for one level)'
+	@echo 'ir-share                          static IR drop of each level against its share'
 	@echo 'libs                              run-time copies of the PDK Liberty files'
