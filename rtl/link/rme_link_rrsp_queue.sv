@@ -77,9 +77,22 @@ module rme_link_rrsp_queue
   end
 
   // CHECKS
-  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks count from the first reset. From a random start the
+  // synchronized rst_n can read high for the cycles before the reset input
+  // reaches it, and the state is not yet defined then.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(push && !pop && count == COUNT_W'(RRSP_DEPTH)));
-  take_without_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  take_without_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(packet_take && !packet_valid));
+`endif
 
 endmodule

@@ -57,9 +57,22 @@ module rme_ingress_queue
   assign head_data = entry[read_ptr];
 
   // CHECKS
-  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks count from the first reset. From a random start the
+  // synchronized rst_n can read high for the cycles before the reset input
+  // reaches it, and the state is not yet defined then.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(push && !pop && count == (PTR_W+1)'(INGRESS_DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(pop && !head_valid));
+`endif
 
 endmodule

@@ -113,9 +113,22 @@ module rme_req_arbiter
     end
   end
 
-  one_lane_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks count from the first reset. From a random start the
+  // synchronized rst_n can read high for the cycles before the reset input
+  // reaches it, and the state is not yet defined then.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_lane_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (grant_l & grant_r) == '0);
-  credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     credit_excess == '0);
+`endif
 
 endmodule

@@ -127,9 +127,22 @@ module rme_rsp_arbiter
     end
   end
 
-  pending_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // The checks count from the first reset. From a random start the
+  // synchronized rst_n can read high for the cycles before the reset input
+  // reaches it, and the state is not yet defined then.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pending_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pending_excess == '0);
-  rrsp_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rrsp_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(rrsp_credit && grant_r == '0 && rrsp_count == CREDIT_W'(RRSP_DEPTH)));
+`endif
 
 endmodule
