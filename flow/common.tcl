@@ -157,3 +157,26 @@ proc swap_late_clock_gates {estimate margin} {
     repair_timing -setup -setup_margin $margin
   }
 }
+
+# SCAN ENABLE REPAIR
+# The functional constraints hold scan_en at 0, and repair leaves the nets of
+# a port under case analysis alone, so after placement the scan_en tree was
+# never buffered for slew (0.46 ns at SS on the link). It is repaired with the
+# constant lifted, which also covers shift mode, where scan_en switches.
+proc repair_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Slew, capacitance and fanout misses on every net, scan_en included, written
+# to a report and counted in the stage log.
+proc report_electrical {file} {
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set_case_analysis 0 [get_ports scan_en]
+  set handle [open $file]
+  set misses [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  puts "ELECTRICAL $misses pins over a slew, capacitance or fanout limit with scan_en free"
+}

@@ -158,6 +158,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
+repair_scan_enable
 repair_design
 set_opt_config -area_per_period $area_per_period
 repair_timing -setup -setup_margin $setup_margin
@@ -170,13 +171,17 @@ if {[sta::worst_slack_cmd max] < 0} {
 # LATE CLOCK GATES
 swap_late_clock_gates -placement $setup_margin
 
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps the setup margin in hand. Without it, the input paths
+# that need hold buffers (a minimum input delay of 0 against gated flops)
+# were padded to within 1 ps of setup, and sign-off read -3 to -5 ps.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # SHIFT PATHS
-# With scan_en open the chains' SI paths are timed as well. They take most
-# of the hold buffers, so they get a smaller margin of their own.
+# SI pins are timed in both modes, since a constant on SE leaves their hold
+# check in place. With scan_en free the paths from scan_en are timed too, and
+# they get a smaller margin of their own.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 puts [format "STAGE repair at %d s" [expr {[clock seconds] - $stage_start}]]
 
@@ -194,5 +199,6 @@ report_corner_slacks
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths_hold.rpt
 report_design_area > $reports/area.rpt
+report_electrical $reports/electrical.rpt
 
 save_stage cts

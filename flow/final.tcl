@@ -35,6 +35,6 @@ report_corner_slacks
 report_clock_tree $reports/tree.rpt $corners
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_electrical $reports/electrical.rpt
 report_design_area > $reports/area.rpt
 puts [format "STAGE final done in %d s" [expr {[clock seconds] - $stage_start}]]

@@ -64,7 +64,7 @@ FLOW_STAGE_COMMON = flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).func
 
 # $(1) level, $(2) stage, $(3) log, $(4) more variables
 flow_run_after = $(call flow_env,$(1)) FLOW_CORNERS='$(FLOW_TIMED_CORNERS)' $(4) $(PNR) flow/$(2).tcl > $(3) 2>&1 \
-  || { tail -30 $(3); exit 1; }; grep -h -E '^(STAGE|CTS|TIMING|REPAIR|VIEWS)' $(3)
+  || { tail -30 $(3); exit 1; }; grep -h -E '^(STAGE|CTS|TIMING|REPAIR|VIEWS|ELECTRICAL)' $(3)
 
 define layout_after_place
 $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/place/placed.odb $(call FLOW_STAGE_COMMON,$(1)) flow/cts.tcl flow/clock_report.tcl
@@ -103,9 +103,22 @@ $(BUILD)/$(1)/abstract/$(1)_ss.lib: $(BUILD)/$(1)/final/final.odb $(call FLOW_ST
 	  $$(call flow_run_after,$(1),views,$$(@D)/views_$$(corner).log,FLOW_CORNERS=$$(corner) SDC_NO_DRIVERS=1) &&) true
 	cp $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/abstract/$(1).v
 	cp $(BUILD)/$(1)/final/$(1).spef $(BUILD)/$(1)/abstract/$(1).spef
+
+# Hand-off constraints: one session a mode, with the port drivers.
+$(BUILD)/$(1)/abstract/$(1).func.sdc $(BUILD)/$(1)/abstract/$(1).scan_shift.sdc: \
+    $(BUILD)/$(1)/abstract/$(1).%.sdc: $(BUILD)/$(1)/final/final.odb $(call FLOW_STAGE_COMMON,$(1)) \
+    constraints/$(1).%.sdc flow/write_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call flow_run_after,$(1),write_sdc,$$(@D)/sdc_$$*.log,FLOW_CORNERS=SS FLOW_SDC=constraints/$(1).$$*.sdc FLOW_SDC_OUT=$$@)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call layout_after_place,$(level))))
+
+# Everything a partition hands to the top and to an integrator.
+handoff_files = $(addprefix $(BUILD)/$(1)/,final/$(1).gds abstract/$(1).lef abstract/$(1)_ss.lib abstract/$(1)_tt.lib \
+  abstract/$(1)_ff.lib abstract/$(1).v abstract/$(1).spef abstract/$(1).func.sdc abstract/$(1).scan_shift.sdc)
+$(foreach level,$(FLOW_LEVELS),$(foreach file,tt ff,$(eval $(BUILD)/$(level)/abstract/$(level)_$(file).lib: $(BUILD)/$(level)/abstract/$(level)_ss.lib ;)))
+$(foreach level,$(FLOW_LEVELS),$(foreach file,lef v spef,$(eval $(BUILD)/$(level)/abstract/$(level).$(file): $(BUILD)/$(level)/abstract/$(level)_ss.lib ;)))
 
 .PHONY: floorplan-bank floorplan-link place-bank place-link
 floorplan-bank: $(BUILD)/rme_bank/floorplan/floorplan.odb

@@ -8,8 +8,9 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/$macro_master.lef
 read_def $::env(FLOW_DEF)
 
-# The supply straps are hidden, since they would cover the cells.
-save_image -width 1600 \
+# The supply straps are hidden, since they would cover the cells. At 0.18 um
+# a pixel a partition is under 800 pixels wide and its picture under 1 MB.
+save_image -resolution 0.18 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(FLOW_PICTURE)

@@ -30,6 +30,30 @@ proc serpentine {flops strip upward} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Flops behind one clock gate are kept together along the walk: the chain
+# meets a gate's group at its first flop and takes all of it there. Between
+# two gated branches the tree shares little path, so derates and skew count
+# almost in full on the shift hold check, and such neighbours took most of
+# the hold buffers. Ungated flops keep the serpentine order.
+proc group_by_gate {insts} {
+  set root [[$::block findBTerm clk] getNet]
+  set order [list]
+  set groups [dict create]
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq $root || $net eq "NULL" ? [$inst getName] : [$net getName]}]
+    if {![dict exists $groups $key]} {
+      lappend order $key
+    }
+    dict lappend groups $key $inst
+  }
+  set result [list]
+  foreach key $order {
+    lappend result {*}[dict get $groups $key]
+  }
+  return $result
+}
+
 set flops [lsort -integer -index 1 $flops]
 set chains [list]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -37,8 +61,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
   set band [lrange $flops $first $last]
   set half [expr {[llength $band] / 2}]
-  lappend chains [concat [serpentine [lrange $band 0 [expr {$half - 1}]] $strip 1] \
-                         [serpentine [lrange $band $half end] $strip 0]]
+  lappend chains [group_by_gate [concat [serpentine [lrange $band 0 [expr {$half - 1}]] $strip 1] \
+                                       [serpentine [lrange $band $half end] $strip 0]]]
 }
 
 proc output_net {inst} {

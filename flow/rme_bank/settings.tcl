@@ -59,8 +59,10 @@ set area_per_period 20
 
 # ROUTING
 # Capacity held back on M2 to M5 for the global route, as at placement.
+# Repair on the global routes aims 10 ps high, because extraction took about
+# 5 ps off the input paths into the queue (req_strb to u_input_queue.tail).
 set route_adjustment 0.3
-set route_setup_margin 5
+set route_setup_margin 10
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

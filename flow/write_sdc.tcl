@@ -1,0 +1,8 @@
+# Hand-off constraints of one mode (FLOW_SDC) as the routed block is timed:
+# clocks propagated and the port budgets written out as numbers, so that the
+# file reads without this project's helpers. One mode a session.
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/final/final.odb
+read_built_constraints $::env(FLOW_SDC)
+write_sdc -no_timestamp $::env(FLOW_SDC_OUT)
+puts "VIEWS $level constraints $::env(FLOW_SDC_OUT)"
