@@ -128,14 +128,23 @@ module rme_rsp_arbiter
   end
 
 `ifndef SYNTHESIS
-  // The checks count from the first reset. From a random start the
-  // synchronized rst_n can read high for the cycles before the reset input
-  // reaches it, and the state is not yet defined then.
+  // The checks count from the first reset of four edges or more. From a
+  // random start the reset registers can read low for up to three edges, and
+  // high again, before the reset input reaches them, with undefined state.
+  int unsigned reset_edges;
   logic reset_seen;
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_edges = 0;
+    reset_seen = 1'b0;
+  end
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 3) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 0;
     end
   end
 
