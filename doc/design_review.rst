@@ -172,7 +172,9 @@ A+3.
        lane R can then stall lane L in that bank.
      - bench ``+test=dr_cases`` (remote and local full-lane stores behind three
        atomic chains), bench ``+test=lock_table`` (held stores in every lock
-       entry, a full lock table, and the 16-cycle escape with lane R held),
+       entry, a full lock table, and the 16-cycle escape with lane R held, with
+       the waiting atomic in every lock entry, lane L writes behind it at least
+       16 cycles apart and held atomics waiting in all four banks at once),
        ``make model`` (``bank_stream``, broken variant ``bank_no_age_bound``)
    * - DR-14
      - high

@@ -27,3 +27,21 @@ IR_REPORT_rme_link ?= $(BUILD)/signoff/rme_link/report.json
 .PHONY: ir-share
 ir-share:
 	python3 scripts/check_ir_share.py --top $(IR_REPORT_rme_top) $(IR_REPORT_rme_bank) $(IR_REPORT_rme_link)
+
+# UNKNOWN OUTPUTS
+# A short bench run in four states, whose monitor fails on any unknown
+# control output once reset has acted, and the same run with one output
+# forced unknown, which must fail.
+XCHECK_OUT := $(CHECKS_OUT)/xcheck
+XCHECK_RUN = $(SIM) -f tb/files.f --top rme_tb +test=latency +period_ns=0.941
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_OUT)
+	$(XCHECK_RUN) < /dev/null > $(XCHECK_OUT)/clean.log 2>&1 || { tail -20 $(XCHECK_OUT)/clean.log; exit 1; }
+	@tail -1 $(XCHECK_OUT)/clean.log | grep -qx 'BENCH PASS' || { echo "xcheck: no BENCH PASS in $(XCHECK_OUT)/clean.log"; exit 1; }
+	@if $(XCHECK_RUN) +inject_unknown=20 < /dev/null > $(XCHECK_OUT)/injected.log 2>&1; then \
+	  echo "xcheck: the run with axi_bvalid forced unknown passed, so the check is blind"; exit 1; fi
+	@grep -q 'a control output is unknown' $(XCHECK_OUT)/injected.log || { tail -20 $(XCHECK_OUT)/injected.log; \
+	  echo "xcheck: the injected run failed for another reason"; exit 1; }
+	@echo "xcheck: no control output unknown after reset in four states; an injected unknown was caught"

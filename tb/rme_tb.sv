@@ -1508,6 +1508,10 @@ module rme_tb;
   endtask
 
   // LOCK TABLE
+  localparam int ESCAPE_FILLS [6] = '{0, 2, 4, 7, 10, 13};  // lane L writes ahead of the waiting atomic
+  localparam int ESCAPE_LEADS [7] = '{0, 1, 3, 5, 7, 9, 11};  // cycles from those writes to the chain
+  localparam int FILL_ID = 13;
+
   task automatic run_lock_table();
     power_up(2'd1);
     fill_words(0, 256);
@@ -1518,6 +1522,15 @@ module rme_tb;
     for (int bank = 0; bank < 4; bank++) begin
       full_table(bank);
       escape_hold(bank);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (ESCAPE_FILLS[f])
+        foreach (ESCAPE_LEADS[l])
+          escape_entry(bank, ESCAPE_FILLS[f], ESCAPE_LEADS[l]);
+      escape_quiet(bank);
+      escape_all(bank);
+      held_churn(bank, 1);
+      held_churn(bank, 2);
     end
     order_check_on = 0;
     $display("lock table: %0d request pairs checked for order within a bank", order_pairs);
@@ -1620,6 +1633,126 @@ module rme_tb;
       fail($sformatf("starvation escape, bank %0d: the hold did not show the accept and stall phases", bank));
   endtask
 
+  // Starvation escape with the waiting atomic in other lock entries. Single-byte AXI writes to a second
+  // word of the bank are read-modify-writes that chain on lane L and take entries ahead of the remote
+  // atomics, so their number and their lead over the chain move the waiting atomic through the table.
+  // The waiting atomic must stop the bank for reads issued STALL_AFTER cycles into the chain. From then
+  // on each lane L write left waits 16 cycles in turn before it is accepted, so their B responses come
+  // at least 16 cycles apart until the credits return.
+  task automatic watch_fills(int cycles, int from, inout int last, inout int close);
+    repeat (cycles) begin
+      @(posedge clk);
+      if (b_done_cycle[FILL_ID] != last) begin
+        if (last >= from && b_done_cycle[FILL_ID] < last + 16)
+          close++;
+        last = b_done_cycle[FILL_ID];
+      end
+    end
+  endtask
+
+  task automatic escape_entry(int bank, int fills, int lead);
+    int word;
+    int filler;
+    int issued [12];
+    int chain_start;
+    int release_cycle;
+    int last;
+    int close;
+    word = word_at(90, bank);
+    filler = word_at(30, bank);
+    for (int id = 0; id < 12; id++)
+      r_done_cycle[id] = -1;
+
+    hold_tx_credit[1] = 1;
+    for (int k = 0; k < 20; k++)
+      remote_read(word_at(100 + k, (bank + 1 + k % 3) % 4));
+    tick(40);
+    for (int k = 0; k < fills; k++) begin
+      stage_beat(random_data(STREAM_TEST), 32'd1 << k);
+      axi_write(4'(FILL_ID), address_of(int'(own_socket), filler, k), 8'd0, 3'd0, BURST_INCR);
+    end
+    tick(lead);
+    chain_start = now;
+    for (int k = 0; k < 8; k++)
+      remote_random_atomic(word);
+    last = -1;
+    close = 0;
+    for (int id = 0; id < 12; id++) begin
+      issued[id] = now;
+      axi_read(4'(id), address_of(int'(own_socket), word_at(110 + id, bank), 0), 8'd0, 3'd5, BURST_INCR);
+      watch_fills(6, chain_start + STALL_AFTER, last, close);
+    end
+    watch_fills(60, chain_start + STALL_AFTER, last, close);
+    release_cycle = now;
+    hold_tx_credit[1] = 0;
+    drain("starvation escape");
+
+    for (int id = 0; id < 12; id++)
+      if (issued[id] >= chain_start + STALL_AFTER && r_done_cycle[id] < release_cycle)
+        fail($sformatf("bank %0d: AXI read issued %0d cycles after the chain started completed while a held atomic waited",
+                       bank, issued[id] - chain_start));
+    if (close > 0)
+      fail($sformatf("bank %0d: %0d lane L writes completed less than 16 cycles after the one before while a held atomic waited",
+                     bank, close));
+  endtask
+
+  // Lane L reads to the other banks pass through every reorder buffer entry while a held atomic waits
+  // for lane R. The waiting bank accepts nothing, so each read must still return its own word.
+  task automatic escape_quiet(int bank);
+    hold_tx_credit[1] = 1;
+    for (int k = 0; k < 20; k++)
+      remote_read(word_at(100 + k, (bank + 1 + k % 3) % 4));
+    tick(40);
+    for (int k = 0; k < 8; k++)
+      remote_random_atomic(word_at(90, bank));
+    tick(STALL_AFTER);
+    for (int k = 0; k < 128; k++) begin
+      axi_read(4'(k % 12), address_of(int'(own_socket), word_at(k % 64, (bank + 1 + k % 3) % 4), 0), 8'd0, 3'd5,
+               BURST_INCR);
+      tick(1);
+    end
+    tick(20);
+    hold_tx_credit[1] = 0;
+    drain("starvation escape, lane L to other banks");
+  endtask
+
+  // Held atomics wait for lane R in every bank while four lane L reads queue behind them in each bank and
+  // more reads to the target bank queue behind those. The returning credits reach the banks one cycle
+  // apart, so all four answer their reads in the same few cycles and share the lane L grants, and the
+  // lane L queue of the target bank stays full for some cycles.
+  task automatic escape_all(int target);
+    hold_tx_credit[1] = 1;
+    for (int k = 0; k < 20; k++)
+      remote_read(word_at(100 + k, k % 4));
+    tick(40);
+    for (int bank = 0; bank < 4; bank++)
+      for (int k = 0; k < 5; k++)
+        remote_random_atomic(word_at(90, bank));
+    tick(STALL_AFTER);
+    for (int k = 0; k < 32; k++)
+      axi_read(4'(k % 12), address_of(int'(own_socket), word_at(k / 4, (k < 16) ? k % 4 : target), 0), 8'd0, 3'd5,
+               BURST_INCR);
+    tick(60);
+    hold_tx_credit[1] = 0;
+    drain("starvation escape in every bank");
+  endtask
+
+  // Remote atomic chains to one or two words keep the lock table full. AXI partial writes to other words
+  // of the bank then find no free entry and must wait for one, while AXI reads of the bank take the port
+  // between write-backs.
+  task automatic held_churn(int bank, int words);
+    for (int k = 0; k < 40; k++)
+      remote_random_atomic(word_at(random_below(STREAM_TEST, words), bank));
+    tick(12);
+    for (int k = 0; k < 12; k++) begin
+      stage_beat(random_data(STREAM_TEST), random_word(STREAM_TEST) | 32'h0000_0001);
+      axi_write(4'd14, address_of(int'(own_socket), word_at(2 + k, bank), 0), 8'd0, 3'd5, BURST_INCR);
+      axi_read(4'(k % 8), address_of(int'(own_socket), word_at(14 + k, bank), 0), 8'd0, 3'd5, BURST_INCR);
+      tick(2);
+    end
+    drain("held churn");
+  endtask
+
   // ATOMIC VECTORS
   localparam int MAX_VECTORS = 1024;
   logic [255:0] vector_words [4 * MAX_VECTORS + 1];
@@ -1718,6 +1851,18 @@ module rme_tb;
                        "random", "vectors", "lock_table"})) begin
       fail($sformatf("unknown test %s", test));
       finish_bench();
+    end
+  end
+
+  // UNKNOWN OUTPUT INJECTION
+  // +inject_unknown=N drives axi_bvalid unknown N cycles after the bench is
+  // armed, so that the check on control outputs can be seen to fail.
+  initial begin
+    int inject_cycles;
+    if ($value$plusargs("inject_unknown=%d", inject_cycles)) begin
+      wait (bench_armed);
+      tick(inject_cycles);
+      force axi_bvalid = 1'bx;
     end
   end
 

@@ -89,6 +89,7 @@ module rme_tb_axi
       fail($sformatf("B for ID %0d: resp %0d, expected %0d", id, axi_bresp, outcome.resp));
     for (int i = 0; i < outcome.words; i++)
       word_release(b_words[id].pop_front(), CHANNEL_AXI_WRITE, 1);
+    b_done_cycle[id] = cycle - 1;
   endfunction
 
   function automatic void check_r();

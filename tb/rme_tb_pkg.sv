@@ -482,6 +482,7 @@ package rme_tb_pkg;
   int axi_first_accept_cycle = -1;
   int axi_read_latency = 0;
   int r_done_cycle [16];                   // last R handshake per ID
+  int b_done_cycle [16];                   // last B handshake per ID
 
   // PREDICTION AND ISSUE
   // Static methods are compiled once, where package functions would be copied into every caller.
