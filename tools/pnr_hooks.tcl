@@ -8,6 +8,21 @@ proc hook_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
 
+# Drops the layer ranges of every signal net ahead of detailed routing. The
+# global routes keep their layers, but a net held to M4 and above had to
+# climb from each cell pin in a stack of vias, which the detailed router
+# could not fit in the bands (256,000 markers after its first pass against
+# 10,700 without the ranges).
+proc hook_reset_net_layers {} {
+  set nets [list]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend nets [sta::db_net_to_sta $net]
+    }
+  }
+  set_net_routing -reset $nets
+}
+
 # Lists the nets given a layer range whose global routes leave it.
 proc hook_report_net_layers {file} {
   report_net_routing -violators > $file
