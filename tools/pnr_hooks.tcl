@@ -34,3 +34,25 @@ proc hook_report_net_layers {file} {
 proc hook_repair_settings {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Repairs setup and hold on the routed design with extracted parasitics,
+# and routes and extracts again after each round; a round that loses is
+# undone.
+proc hook_repair_routed {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# Opens a trial of layout edits that can be taken back, wires and all.
+proc hook_begin_trial {} {
+  begin_trial
+}
+
+# Keeps the edits since hook_begin_trial, or takes them back.
+proc hook_end_trial {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
