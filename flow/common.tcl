@@ -1,5 +1,5 @@
 # SETTINGS
-foreach name {FLOW_LEVEL FLOW_PLATFORM FLOW_DIR FLOW_BUILD FLOW_THREADS} {
+foreach name {FLOW_LEVEL FLOW_PLATFORM FLOW_DIR FLOW_BUILD FLOW_THREADS FLOW_HOOKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "ERROR: $name is not set"
     exit 1
@@ -10,6 +10,7 @@ set platform $::env(FLOW_PLATFORM)
 set flow_dir $::env(FLOW_DIR)
 set build $::env(FLOW_BUILD)
 source $flow_dir/$level/settings.tcl
+source $::env(FLOW_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 set stage_start [clock seconds]
 

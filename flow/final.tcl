@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/clock_report.tcl
-read_db $build/route/routed.odb
+read_db $build/eco/eco.odb
 set block [ord::get_db_block]
 set reports $build/final
 file mkdir $reports
@@ -28,6 +28,11 @@ source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $reports/$level.spef
 read_spef $reports/$level.spef
+# Port budgets count from the mean flop arrival at the time the SDC is
+# read, so it is read again once the wires have parasitics. Read without
+# them, the mean came out 10 ps early and the flow timed the input paths
+# 10 ps better than sign-off did.
+read_built_constraints $::env(FLOW_SDC)
 puts [format "STAGE extraction at %d s" [expr {[clock seconds] - $stage_start}]]
 
 # REPORTS

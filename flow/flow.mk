@@ -9,7 +9,7 @@ FLOW_MACRO_rme_link := fakeregfile_128x64
 # Repair bars the cells that synthesis bars, so that the two never drift apart.
 flow_env = FLOW_LEVEL=$(1) FLOW_PLATFORM=$(ASAP7) FLOW_DIR=flow FLOW_BUILD=$(BUILD)/$(1) \
   FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_SDC=constraints/$(1).func.sdc \
-  FLOW_DONT_USE='$(SYNTH_DONT_USE)'
+  FLOW_DONT_USE='$(SYNTH_DONT_USE)' FLOW_HOOKS=tools/pnr_hooks.tcl
 
 # $(1) level, $(2) stage, $(3) log
 flow_run = $(call flow_env,$(1)) $(PNR) flow/$(2).tcl > $(3) 2>&1 || { tail -30 $(3); exit 1; }; \
@@ -79,7 +79,11 @@ $(BUILD)/$(1)/route/routed.odb: $(BUILD)/$(1)/grt/grt.odb flow/common.tcl flow/$
 	@mkdir -p $$(@D)
 	$$(call flow_run_after,$(1),route,$$(@D)/route.log)
 
-$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/route/routed.odb $(call FLOW_STAGE_COMMON,$(1)) flow/final.tcl flow/clock_report.tcl
+$(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/route/routed.odb $(call FLOW_STAGE_COMMON,$(1)) flow/eco.tcl tools/pnr_hooks.tcl
+	@mkdir -p $$(@D)
+	$$(call flow_run_after,$(1),eco,$$(@D)/eco.log)
+
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/eco/eco.odb $(call FLOW_STAGE_COMMON,$(1)) flow/final.tcl flow/clock_report.tcl
 	@mkdir -p $$(@D)
 	$$(call flow_run_after,$(1),final,$$(@D)/final.log)
 
@@ -126,13 +130,15 @@ floorplan-link: $(BUILD)/rme_link/floorplan/floorplan.odb
 place-bank: $(addprefix $(BUILD)/rme_bank/place/,placed.odb placed.png checks.txt)
 place-link: $(addprefix $(BUILD)/rme_link/place/,placed.odb placed.png checks.txt)
 
-.PHONY: cts-bank cts-link grt-bank grt-link route-bank route-link final-bank final-link views-bank views-link
+.PHONY: cts-bank cts-link grt-bank grt-link route-bank route-link eco-bank eco-link final-bank final-link views-bank views-link
 cts-bank: $(BUILD)/rme_bank/cts/cts.odb
 cts-link: $(BUILD)/rme_link/cts/cts.odb
 grt-bank: $(BUILD)/rme_bank/grt/grt.odb
 grt-link: $(BUILD)/rme_link/grt/grt.odb
 route-bank: $(BUILD)/rme_bank/route/routed.odb
 route-link: $(BUILD)/rme_link/route/routed.odb
+eco-bank: $(BUILD)/rme_bank/eco/eco.odb
+eco-link: $(BUILD)/rme_link/eco/eco.odb
 final-bank: $(addprefix $(BUILD)/rme_bank/final/,final.odb rme_bank.gds final.png)
 final-link: $(addprefix $(BUILD)/rme_link/final/,final.odb rme_link.gds final.png)
 views-bank: $(BUILD)/rme_bank/abstract/rme_bank_ss.lib

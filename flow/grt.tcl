@@ -15,6 +15,11 @@ set_dont_use [concat $::env(FLOW_DONT_USE) {ICG* DFF* SDF*}]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Port budgets count from the mean flop arrival at the time the SDC is
+# read, so it is read again once the wires have parasitics. Read without
+# them, the mean came out 10 ps early and the flow timed the input paths
+# 10 ps better than sign-off did.
+read_built_constraints $::env(FLOW_SDC)
 puts [format "STAGE global route at %d s" [expr {[clock seconds] - $stage_start}]]
 report_corner_slacks
 

@@ -3,6 +3,8 @@
 # file reads without this project's helpers. One mode a session.
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/final/final.odb
+source $platform/setRC.tcl
+read_spef $build/final/$level.spef
 read_built_constraints $::env(FLOW_SDC)
 write_sdc -no_timestamp $::env(FLOW_SDC_OUT)
 puts "VIEWS $level constraints $::env(FLOW_SDC_OUT)"

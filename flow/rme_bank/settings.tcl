@@ -64,5 +64,8 @@ set area_per_period 20
 set route_adjustment 0.3
 set route_setup_margin 10
 
+# ECO
+set eco_setup_margin 5
+
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

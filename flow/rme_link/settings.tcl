@@ -61,10 +61,12 @@ set area_per_period 20
 # ROUTING
 # Capacity held back on M2 to M5 for the global route. The link is crowded
 # along its north edge and keeps back less. Repair on the global routes aims
-# 12 ps high, because sign-off read the input paths (rrsp_data to
-# rrsp_input_data) about 6 ps worse than the flow's final report.
+# 12 ps high, as a margin for extraction.
 set route_adjustment 0.1
 set route_setup_margin 12
+
+# ECO
+set eco_setup_margin 5
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
