@@ -821,11 +821,15 @@ margin.
      - Dir
      - Outside ``u_link``
      - Delay
-   * - ``flit_rx_*``, ``flit_tx_credit``, ``flit_tx_*``, ``flit_rx_credit``,
-       ``flit_ready``
-     - in, out
-     - top port 376 and 10 ps of wire from the die edge
-     - 386 ps
+   * - ``flit_rx_*``, ``flit_tx_credit``
+     - in
+     - top port 376, counted from the top's mean flop arrival, which lies
+       from 30 ps before to 80 ps after the link's own
+     - 456 ps, at least -30 ps
+   * - ``flit_tx_*``, ``flit_rx_credit``, ``flit_ready``
+     - out
+     - top port 376 and 10 ps of wire; held 80 ps for the same offset
+     - 386 ps, at least -80 ps
    * - ``axi_*``
      - in, out
      - top port 470 and 20 ps across the north band
@@ -855,6 +859,13 @@ margin.
      - in, out
      - the flit budget
      - 376 ps
+
+The flit pins lie on the top's flit ports, and the nets between them are
+kept free of cells, so the top cannot add hold buffers there. The top's tree
+clocks the partitions about 20 ps after its own flops (the partition clock
+delay), and its global routes moved its own flops up to 80 ps later than
+the partitions' flops, so the link takes that whole range into its flit
+budgets. Every other budget counts a minimum delay of 0 ps.
 
 In ``scan_shift`` every port of both partitions but the clock and
 ``scan_en`` is budgeted at 4.0 ns of the 10 ns period. In ``func`` the scan

@@ -31,6 +31,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL ties scan_out low"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "WLAST is ignored; AWLEN alone counts the beats of a write burst"
+
+[[allow]]
+what = "unread_input"
+names = ["flit_rx_hdr[23]", "flit_rx_hdr[24]"]
+reason = "the destination socket of a received packet is not checked, since the link delivers to this endpoint only the packets addressed to it"
+
+[[allow]]
+what = "unread_input"
+names = ["flit_rx_hdr[34]", "flit_rx_hdr[35]", "flit_rx_hdr[36]", "flit_rx_hdr[37]", "flit_rx_hdr[38]", "flit_rx_hdr[39]"]
+reason = "header bits 39 to 34 are sent as zero and not read"
+
+[[allow]]
+what = "unread_input"
+names = ["lrsp_tag[7]", "lrsp_tag[8]"]
+reason = "a local response's tag is the requester's reorder buffer entry in its low seven bits; the two upper bits of the shared tag width are not read"
+
 # PORT BUDGETS
 [[timing.port]]
 name = "*"
@@ -46,8 +67,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "flit_*"
 modes = ["func"]
-input_ns = [0.0, 0.386]
-output_ns = [0.0, 0.386]
+input_ns = [-0.030, 0.456]
+output_ns = [-0.080, 0.386]
 
 [[timing.port]]
 name = "axi_*"
