@@ -69,7 +69,8 @@
       "+test=dr_cases",
       "+test=lock_table",
       "+test=random +seed=1",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=rob_status"
     ]
   },
   "spec": "doc/interface.rst",

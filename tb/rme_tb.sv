@@ -755,7 +755,20 @@ module rme_tb;
   endtask
 
   // ENDPOINT CREDITS AFTER A RESET
-  // With our returns withheld, the endpoint must send exactly TX_DEPTH flits on each VC.
+  // With our returns withheld, the endpoint must send exactly TX_DEPTH flits on each VC. Flits wait
+  // when the hold ends, so the first credit returned must carry one two cycles after its pulse.
+  task automatic release_credits(int vc);
+    release_pulse[vc] = -1;
+    release_flit[vc] = -1;
+    release_watch[vc] = 1;
+    hold_tx_credit[vc] = 0;
+    tick(8);
+    if (release_pulse[vc] < 0 || release_flit[vc] - release_pulse[vc] != 2)
+      fail($sformatf("VC %0d: the first credit after a hold (cycle %0d) carried a flit in cycle %0d, expected two cycles later",
+                     vc, release_pulse[vc], release_flit[vc]));
+    release_watch[vc] = 0;
+  endtask
+
   task automatic exact_transmit_credits(int first);
     int previous;
     int sent;
@@ -768,7 +781,7 @@ module rme_tb;
     sent = rsp_flits_seen - previous;
     if (sent != TX_DEPTH)
       fail($sformatf("with response credits withheld the endpoint sent %0d responses, expected %0d", sent, TX_DEPTH));
-    hold_tx_credit[1] = 0;
+    release_credits(1);
     drain("response credits");
 
     hold_tx_credit[0] = 1;
@@ -779,7 +792,7 @@ module rme_tb;
     sent = dut_requests - previous;
     if (sent != TX_DEPTH)
       fail($sformatf("with request credits withheld the endpoint sent %0d requests, expected %0d", sent, TX_DEPTH));
-    hold_tx_credit[0] = 0;
+    release_credits(0);
     drain("request credits");
   endtask
 
@@ -1753,6 +1766,316 @@ module rme_tb;
     drain("held churn");
   endtask
 
+  // REORDER BUFFER STATUS
+  // The link controller answers a quarter of the other sockets' words with SLVERR and a quarter with
+  // DECERR. Reads take words 0 to 127 and writes words 128 to 255 of each socket, so the two streams
+  // never meet on a word.
+  localparam int ROB_LAP = 128;
+
+  // beat kinds
+  localparam int ROB_BANK = 0;             // OKAY from a bank
+  localparam int ROB_PEER = 1;             // OKAY from a peer
+  localparam int ROB_ADDRESS = 2;          // refused for its address
+  localparam int ROB_FORMAT = 3;           // refused for its burst
+  localparam int ROB_PEER_ERROR = 4;       // an error answered by a peer
+
+  int rob_next = 0;                        // entry of the next beat while one stream runs alone
+
+  task automatic fault_words();
+    for (int socket = 0; socket < SOCKETS; socket++)
+      if (socket != int'(own_socket))
+        for (int word = 0; word < 512; word++)
+          if (word % 4 == 1)
+            peer_fault[key_of(socket, word)] = RESP_SLVERR;
+          else if (word % 4 == 3)
+            peer_fault[key_of(socket, word)] = RESP_DECERR;
+  endtask
+
+  function automatic logic [31:0] decode_error_address(logic [31:0] addr);
+    return addr | (32'h0002_0000 << random_below(STREAM_TEST, 15));
+  endfunction
+
+  task automatic stage_beats(logic [7:0] len);
+    for (int n = 0; n <= int'(len); n++)
+      stage_beat(random_data(STREAM_TEST), (random_below(STREAM_TEST, 4) == 0) ? random_word(STREAM_TEST) : '1);
+  endtask
+
+  task automatic axi_wait(string where);
+    int waited;
+    waited = 0;
+    while (axi_pending() != 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (axi_pending() != 0)
+      fail($sformatf("%s: AXI transaction open after %0d cycles", where, waited));
+  endtask
+
+  // Beats of one stream issued alone take entries in issue order, so once a remote read has shown its
+  // tag the entry of every later beat is known.
+  task automatic rob_sync();
+    axi_wait("reorder buffer sync");
+    axi_read(4'd0, address_of((int'(own_socket) + 1) % SOCKETS, 0, 0), 8'd0, 3'd5, BURST_INCR);
+    axi_wait("reorder buffer sync");
+    rob_next = (endpoint_tag + 1) % ROB_LAP;
+  endtask
+
+  task automatic rob_beat(bit write, int kind, int step);
+    int peer;
+    int word;
+    logic [31:0] addr;
+    logic [1:0] burst;
+    peer = (int'(own_socket) + 1 + step % 3) % SOCKETS;
+    word = 4 * (step % 32) + 2 * (step / 32 % 2) + ((kind == ROB_PEER_ERROR) ? 1 : 0);
+    addr = address_of((kind == ROB_BANK) ? int'(own_socket) : peer, word, 0);
+    burst = BURST_INCR;
+    if (kind == ROB_ADDRESS)
+      addr = decode_error_address(addr);
+    if (kind == ROB_FORMAT)
+      burst = (step % 2 == 0) ? BURST_FIXED : BURST_WRAP;
+    if (write) begin
+      stage_beats(8'd0);
+      axi_write(4'(step % 12), addr | 32'(128 << 5), 8'd0, 3'd5, burst);
+    end else
+      axi_read(4'(step % 12), addr, 8'd0, 3'd5, burst);
+    while (axi_pending() > 32)
+      @(posedge clk);
+  endtask
+
+  // One lap of OKAY beats, of refused beats or of peer errors, with the two OKAY and the two refused
+  // kinds taking turns.
+  task automatic rob_lap(bit write, int kind);
+    for (int step = 0; step < ROB_LAP; step++)
+      rob_beat(write, (kind == ROB_PEER_ERROR) ? kind : kind + step % 2, step);
+    axi_wait("reorder buffer lap");
+  endtask
+
+  // An entry fails in lap b when bit b of its number is set, so every two entries one address bit
+  // apart differ in some lap. The three kinds of failure take turns.
+  task automatic rob_lap_bit(bit write, int bit_index);
+    int entry;
+    for (int step = 0; step < ROB_LAP; step++) begin
+      entry = (rob_next + step) % ROB_LAP;
+      if ((entry >> bit_index) % 2 == 1)
+        rob_beat(write, ROB_ADDRESS + (entry + bit_index) % 3, step);
+      else
+        rob_beat(write, entry % 2, step);
+    end
+    axi_wait("reorder buffer lap");
+  endtask
+
+  // The store holds data in every entry before a lap of refused reads, which must still return zero.
+  // The laps of refused beats follow OKAY from the peers, so no error waits at the fill port.
+  task automatic rob_directed(bit write);
+    rob_sync();
+    rob_lap(write, ROB_BANK);
+    rob_lap(write, ROB_ADDRESS);
+    rob_lap(write, ROB_PEER_ERROR);
+    rob_lap(write, ROB_BANK);
+    rob_lap(write, ROB_ADDRESS);
+    rob_lap(write, ROB_BANK);
+    for (int b = 0; b < 7; b++)
+      rob_lap_bit(write, b);
+  endtask
+
+  // One transaction at a time, so the return pointers reach every entry while it still waits for the
+  // peer. Single writes end a burst in every entry. Two-beat writes whose first word fails put an
+  // answered error on a beat that is not the last, in even and then in odd entries.
+  task automatic rob_isolated();
+    int peer;
+    peer_latency_min = 8;
+    peer_latency_max = 12;
+    for (int k = 0; k < ROB_LAP; k++) begin
+      peer = (int'(own_socket) + 1 + k % 3) % SOCKETS;
+      stage_beats(8'd0);
+      axi_write(4'(k % 12), address_of(peer, 128 + k, 0), 8'd0, 3'd5, BURST_INCR);
+      axi_wait("single remote write");
+    end
+    for (int k = 0; k < ROB_LAP; k++) begin
+      peer = (int'(own_socket) + 1 + k % 3) % SOCKETS;
+      axi_read(4'(k % 12), address_of(peer, k, 0), 8'd0, 3'd5, BURST_INCR);
+      axi_wait("single remote read");
+    end
+    for (int k = 0; k <= ROB_LAP; k++) begin
+      peer = (int'(own_socket) + 1 + k % 3) % SOCKETS;
+      if (k == ROB_LAP / 2) begin
+        stage_beats(8'd0);
+        axi_write(4'(k % 12), address_of(peer, 128, 0), 8'd0, 3'd5, BURST_INCR);
+      end else begin
+        stage_beats(8'd1);
+        axi_write(4'(k % 12), address_of(peer, 129 + 2 * (k % 60), 0), 8'd1, 3'd5, BURST_INCR);
+      end
+      axi_wait("two-beat remote write");
+    end
+  endtask
+
+  // FIXED, WRAP or a size above the bus
+  task automatic format_error(output logic [1:0] burst, output logic [2:0] size, inout logic [7:0] len);
+    burst = BURST_INCR;
+    size = 3'd5;
+    case (random_below(STREAM_TEST, 3))
+      0: burst = BURST_FIXED;
+      1: begin
+        burst = BURST_WRAP;
+        len = (len < 2) ? 8'd1 : 8'd3;
+      end
+      default: size = 3'(6 + random_below(STREAM_TEST, 2));
+    endcase
+  endtask
+
+  // An atomic to word 256 and up, one in eight refused as big-endian.
+  task automatic rob_atomic(int socket, output int beats);
+    logic [3:0] op;
+    logic [1:0] operand_size;
+    logic [4:0] offset;
+    logic [255:0] bus;
+    logic [5:0] awatop;
+    logic [3:0] id;
+    int word;
+    int key;
+    beats = 0;
+    id = 4'(12 + random_below(STREAM_TEST, 4));
+    word = 256 + random_below(STREAM_TEST, (socket == int'(own_socket)) ? 64 : 256);
+    key = key_of(socket, word);
+    if (axi_outstanding(id) != 0 || !word_free(key, CHANNEL_AXI_WRITE, 1))
+      return;
+    random_atomic_operands(key, op, operand_size, offset, bus);
+    if (op == OP_SWAP)
+      awatop = AWATOP_SWAP;
+    else if (op == OP_CAS)
+      awatop = AWATOP_COMPARE;
+    else
+      awatop = {(random_below(STREAM_TEST, 2) == 1) ? 2'b10 : 2'b01, 1'b0, op[2:0]};
+    if (random_below(STREAM_TEST, 8) == 0 && op < OP_SWAP)
+      awatop[3] = 1'b1;
+    axi_atomic(id, awatop, address_of(socket, word, int'(offset)), (op == OP_CAS) ? 3'(operand_size) + 3'd1 : 3'(operand_size),
+               bus, operand_strobes(op, operand_size, offset));
+    beats = 1;
+  endtask
+
+  // one random transaction of up to four beats; returns the beats issued
+  task automatic rob_random_op(output int beats);
+    int peer;
+    int word;
+    logic [7:0] len;
+    logic [3:0] id;
+    logic [2:0] size;
+    logic [1:0] burst;
+    logic [31:0] addr;
+    peer = (int'(own_socket) + 1 + random_below(STREAM_TEST, 3)) % SOCKETS;
+    len = 8'(random_below(STREAM_TEST, 4));
+    id = 4'(random_below(STREAM_TEST, 12));
+    word = random_below(STREAM_TEST, 125);
+    case (random_below(STREAM_TEST, 12))
+      0: axi_read(id, address_of(int'(own_socket), word, 0), len, 3'd5, BURST_INCR);
+      1, 2: axi_read(id, address_of(peer, word, 0), len, 3'd5, BURST_INCR);
+      3: axi_read(id, decode_error_address(address_of(peer, word, 0)), len, 3'd5, BURST_INCR);
+      4: begin
+        format_error(burst, size, len);
+        addr = address_of((random_below(STREAM_TEST, 2) == 0) ? peer : int'(own_socket), word, 0);
+        if (random_below(STREAM_TEST, 4) == 0)
+          addr = decode_error_address(addr);
+        axi_read(id, addr, len, size, burst);
+      end
+      5: begin
+        stage_beats(len);
+        axi_write(id, address_of(int'(own_socket), 128 + word, 0), len, 3'd5, BURST_INCR);
+      end
+      6, 7: begin
+        stage_beats(len);
+        axi_write(id, address_of(peer, 128 + word, 0), len, 3'd5, BURST_INCR);
+      end
+      8: begin
+        stage_beats(len);
+        axi_write(id, decode_error_address(address_of(peer, 128 + word, 0)), len, 3'd5, BURST_INCR);
+      end
+      9: begin
+        format_error(burst, size, len);
+        stage_beats(len);
+        axi_write(id, address_of((random_below(STREAM_TEST, 2) == 0) ? peer : int'(own_socket), 128 + word, 0), len, size,
+                  burst);
+      end
+      10: begin
+        rob_atomic(peer, beats);
+        return;
+      end
+      default: begin
+        rob_atomic(int'(own_socket), beats);
+        return;
+      end
+    endcase
+    beats = int'(len) + 1;
+  endtask
+
+  task automatic rob_random(string name, int laps, int open_limit);
+    int beats;
+    int issued;
+    issued = 0;
+    while (issued < laps * ROB_LAP) begin
+      while (axi_pending() > open_limit)
+        @(posedge clk);
+      rob_random_op(beats);
+      issued += beats;
+      @(posedge clk);
+    end
+    drain(name, 8000);
+  endtask
+
+  // Bursts of many lengths, each ending with RLAST, and long bursts refused at issue.
+  task automatic burst_lengths();
+    int lengths [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 31, 32, 63, 64, 127, 128, 200, 255};
+    int peer;
+    logic [2:0] size;
+    peer = (int'(own_socket) + 1) % SOCKETS;
+    foreach (lengths[i]) begin
+      size = (lengths[i] < 128) ? 3'd5 : 3'd4;
+      axi_read(4'(i % 12), address_of((i % 2 == 0) ? int'(own_socket) : peer, 0, 0), 8'(lengths[i]), size, BURST_INCR);
+      stage_beats(8'(lengths[i]));
+      axi_write(4'(i % 12), address_of((i % 2 == 1) ? int'(own_socket) : peer, 128, 0), 8'(lengths[i]), size, BURST_INCR);
+      if (i % 4 == 3)
+        drain("burst lengths");
+    end
+    axi_read(4'd3, address_of(int'(own_socket), 0, 0), 8'd255, 3'd5, BURST_FIXED);
+    stage_beats(8'd255);
+    axi_write(4'd4, address_of(peer, 128, 0), 8'd255, 3'd5, BURST_FIXED);
+    drain("burst lengths");
+  endtask
+
+  task automatic run_rob_status();
+    power_up(2'd1);
+    fill_words(0, 512);
+    drain("fill");
+    fault_words();
+    rob_directed(0);
+    rob_directed(1);
+    rob_isolated();
+
+    // few open, then the buffer full behind slow peers and a slow master
+    peer_latency_min = 2;
+    peer_latency_max = 30;
+    rob_random("reorder buffer, few open", 8, 6);
+    rob_random("reorder buffer, some open", 8, 40);
+    peer_latency_min = 10;
+    peer_latency_max = 60;
+    bready_percent = 60;
+    rready_percent = 60;
+    rob_random("reorder buffer, full", 8, 200);
+    bready_percent = 100;
+    rready_percent = 100;
+    peer_latency_min = 2;
+    peer_latency_max = 2;
+    burst_lengths();
+
+    // what was written, on every socket
+    for (int socket = 0; socket < SOCKETS; socket++)
+      for (int word = 128; word < 256; word += 8)
+        axi_read(4'(word / 8 % 12), address_of(socket, word, 0), 8'd7, 3'd5, BURST_INCR);
+    drain("read-back");
+    read_back(0, 512);
+    csr_check(CSR_ERRORS, 32'd0);
+    $display("reorder buffer: %0d R beats and B responses with an error status checked", error_beats);
+  endtask
+
   // ATOMIC VECTORS
   localparam int MAX_VECTORS = 1024;
   logic [255:0] vector_words [4 * MAX_VECTORS + 1];
@@ -1848,7 +2171,7 @@ module rme_tb;
   initial begin
     tick(1);
     if (!(test inside {"workload", "chain", "latency", "reset_core", "reset_reg", "errors", "credits", "dr_cases",
-                       "random", "vectors", "lock_table"})) begin
+                       "random", "vectors", "lock_table", "rob_status"})) begin
       fail($sformatf("unknown test %s", test));
       finish_bench();
     end
@@ -1950,6 +2273,14 @@ module rme_tb;
     tick(1);
     if (test == "lock_table") begin
       run_lock_table();
+      conclude();
+    end
+  end
+
+  initial begin
+    tick(1);
+    if (test == "rob_status") begin
+      run_rob_status();
       conclude();
     end
   end

@@ -87,6 +87,14 @@ module rme_tb_axi
       fail($sformatf("B for ID %0d before the last W beat of its burst was taken", id));
     if (axi_bresp != outcome.resp)
       fail($sformatf("B for ID %0d: resp %0d, expected %0d", id, axi_bresp, outcome.resp));
+    if (beats_open.exists(outcome.serial)) begin
+      if (beats_open[outcome.serial] != 0)
+        fail($sformatf("B for ID %0d before %0d beats of its burst were answered on the link", id,
+                       beats_open[outcome.serial]));
+      beats_open.delete(outcome.serial);
+    end
+    if (outcome.resp != RESP_OKAY)
+      error_beats++;
     for (int i = 0; i < outcome.words; i++)
       word_release(b_words[id].pop_front(), CHANNEL_AXI_WRITE, 1);
     b_done_cycle[id] = cycle - 1;
@@ -106,6 +114,8 @@ module rme_tb_axi
       fail($sformatf("R for ID %0d word %0d: resp %0d, expected %0d", id, outcome.key % WORDS, axi_rresp, outcome.resp));
     if (axi_rlast != outcome.last)
       fail($sformatf("R for ID %0d: last %0d, expected %0d", id, axi_rlast, outcome.last));
+    if (outcome.resp != RESP_OKAY)
+      error_beats++;
     if (outcome.check_data && axi_rdata !== outcome.data)
       fail($sformatf("R for ID %0d word %0d: data %h, expected %h", id, outcome.key % WORDS, axi_rdata, outcome.data));
     if (outcome.key >= 0)

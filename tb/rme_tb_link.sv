@@ -86,6 +86,7 @@ module rme_tb_link
     for (int t = 0; t < 128; t++)
       endpoint_tag_busy[t] = 0;
     remote_drop_all();
+    owner_clear();
     link_downs++;
   endfunction
 
@@ -106,7 +107,10 @@ module rme_tb_link
       fail($sformatf("response for tag %0d came before its request", tag));
     if (flit_tx_hdr[1:0] != outcome.status)
       fail($sformatf("word %0d tag %0d: status %0d, expected %0d", outcome.key % WORDS, tag, flit_tx_hdr[1:0], outcome.status));
-    else if (outcome.status == RESP_OKAY) begin
+    else if (outcome.status != RESP_OKAY) begin
+      if (flit_tx_data != '0)
+        fail($sformatf("word %0d tag %0d: error response carries data", outcome.key % WORDS, tag));
+    end else begin
       if (outcome.write_ack && flit_tx_data != '0)
         fail($sformatf("word %0d: write acknowledge carries data", outcome.key % WORDS));
       if (outcome.check_data && flit_tx_data !== outcome.data)
@@ -148,6 +152,7 @@ module rme_tb_link
     tag = int'(flit_tx_hdr[33:27]);
     key = key_of(int'(destination), int'(flit_tx_hdr[22:13]));
     dut_requests++;
+    endpoint_tag = tag;
 
     if (flit_tx_hdr[39:34] != 0)
       fail($sformatf("request header %h has bits set above the tag", flit_tx_hdr));
@@ -158,17 +163,23 @@ module rme_tb_link
     if (endpoint_tag_busy[tag])
       fail($sformatf("endpoint reused tag %0d while its response is pending", tag));
     endpoint_tag_busy[tag] = 1;
+    if (cmd != CMD_READ)
+      owner_request(key, tag);
 
+    if (cmd == CMD_ATOMIC && flit_tx_strb != operand_strobes(op, size, offset))
+      fail($sformatf("atomic to socket %0d word %0d has strobes %h", destination, key % WORDS, flit_tx_strb));
+
+    // A word set to fail is answered with its error and not accessed.
     status = RESP_OKAY;
     reply_data = '0;
-    case (cmd)
+    if (peer_fault[key] != RESP_OKAY)
+      status = peer_fault[key];
+    else case (cmd)
       CMD_READ:
         reply_data = peer_word[key];
       CMD_WRITE:
         peer_word[key] = merge_bytes(peer_word[key], flit_tx_data, flit_tx_strb);
       CMD_ATOMIC: begin
-        if (flit_tx_strb != operand_strobes(op, size, offset))
-          fail($sformatf("atomic to socket %0d word %0d has strobes %h", destination, key % WORDS, flit_tx_strb));
         if (atomic_rejected(op, size, offset))
           status = RESP_SLVERR;
         else begin
@@ -234,6 +245,10 @@ module rme_tb_link
           end
 
         // flit from the endpoint
+        if (flit_tx_valid && release_watch[flit_tx_vc] && release_pulse[flit_tx_vc] >= 0) begin
+          release_flit[flit_tx_vc] = cycle - 1;
+          release_watch[flit_tx_vc] = 0;
+        end
         if (flit_tx_valid) begin
           if (tx_given[flit_tx_vc] == 0)
             fail($sformatf("endpoint sent on VC %0d without a credit", flit_tx_vc));
@@ -255,6 +270,8 @@ module rme_tb_link
           pulse[v] = 1'b1;
           tx_owed[v]--;
           tx_given[v]++;
+          if (release_watch[v] && release_pulse[v] < 0)
+            release_pulse[v] = cycle;
         end
       credit_pulse <= pulse;
 
@@ -274,6 +291,7 @@ module rme_tb_link
         send_strobes <= '0;
         send_data <= replies[reply_index].data;
         endpoint_tag_busy[replies[reply_index].header[10:4]] = 0;
+        owner_answer(int'(replies[reply_index].header[10:4]));
         replies.delete(reply_index);
         rx_credits[1]--;
       end else if (flit_ready && remote_queue.size() > 0 && rx_credits[0] > 0 && tag >= 0

@@ -134,11 +134,17 @@ package rme_tb_pkg;
   logic [255:0] model_word [KEYS];         // predicted contents, per socket and word
   bit model_known [KEYS];
   logic [255:0] peer_word [KEYS];          // the other sockets' slices, as the link controller holds them
+  logic [1:0] peer_fault [KEYS];           // status the link controller answers for a word, OKAY for most
   int busy_writes [KEYS][CHANNELS];
   int busy_reads [KEYS][CHANNELS];
 
   function automatic int key_of(int socket, int word);
     return socket * WORDS + word;
+  endfunction
+
+  // The own slice is served by the banks, so only other sockets' words can be answered with an error.
+  function automatic logic [1:0] fault_of(int key);
+    return (key / WORDS == int'(own_socket)) ? RESP_OKAY : peer_fault[key];
   endfunction
 
   function automatic bit atomic_rejected(logic [3:0] op, logic [1:0] size, logic [4:0] offset);
@@ -354,6 +360,7 @@ package rme_tb_pkg;
     logic [1:0] resp;
     int words;                             // entries of b_words that this response releases
     int w_mark;                            // W beats issued up to this burst's last
+    int serial;                            // burst number, for the completion check
   } b_expect_t;
 
   typedef struct packed {
@@ -374,6 +381,36 @@ package rme_tb_pkg;
   int w_taken = 0;
   logic [255:0] staged_data [$];
   logic [31:0] staged_strb [$];
+
+  // WRITE COMPLETION
+  // A B may come only after every beat of its burst has completed. For beats to other sockets that is
+  // the link controller's response, so each such beat is followed from issue to the response flit:
+  // per word in issue order until the request flit names its tag, then per tag.
+  int burst_serial = 0;
+  int write_owner [int][$];                // by key: bursts of the write beats not yet seen on the link
+  int tag_owner [128];                     // by endpoint tag: burst of the write in flight, or -1
+  int beats_open [int];                    // by burst: beats to other sockets not yet answered
+
+  function automatic void owner_request(int key, int tag);
+    tag_owner[tag] = -1;
+    if (write_owner.exists(key) && write_owner[key].size() > 0)
+      tag_owner[tag] = write_owner[key].pop_front();
+  endfunction
+
+  function automatic void owner_answer(int tag);
+    int serial;
+    serial = tag_owner[tag];
+    tag_owner[tag] = -1;
+    if (serial >= 0 && beats_open.exists(serial))
+      beats_open[serial]--;
+  endfunction
+
+  function automatic void owner_clear();
+    write_owner.delete();
+    beats_open.delete();
+    for (int t = 0; t < 128; t++)
+      tag_owner[t] = -1;
+  endfunction
 
   function automatic logic [31:0] beat_address(logic [31:0] addr, logic [2:0] size, int beat);
     logic [31:0] aligned;
@@ -466,7 +503,11 @@ package rme_tb_pkg;
   int first_request_cycle = -1;
   int remote_responses = 0;
   int dut_requests = 0;
+  int endpoint_tag = -1;                   // tag of the last request flit, the endpoint's reorder buffer entry
   int rsp_flits_seen = 0;
+  bit release_watch [2];                   // time the first credit given after a hold, and the flit on it
+  int release_pulse [2];
+  int release_flit [2];
 
   // REQUEST COUNTS SINCE THE LAST CORE RESET
   int local_requests = 0;
@@ -481,6 +522,7 @@ package rme_tb_pkg;
   int axi_release_cycle = -1;
   int axi_first_accept_cycle = -1;
   int axi_read_latency = 0;
+  int error_beats = 0;                     // R beats and B responses checked with an error status
   int r_done_cycle [16];                   // last R handshake per ID
   int b_done_cycle [16];                   // last B handshake per ID
 
@@ -563,6 +605,9 @@ package rme_tb_pkg;
       aw_queue.push_back(request);
       status = RESP_OKAY;
       touched = 0;
+      response.serial = burst_serial;
+      beats_open[burst_serial] = 0;
+      burst_serial++;
       for (int n = 0; n <= int'(len); n++) begin
         logic [31:0] address;
         logic [255:0] data;
@@ -573,10 +618,10 @@ package rme_tb_pkg;
         strb = staged_strb.pop_front();
         w_queue.push_back('{data: data, strb: strb, last: (n == int'(len))});
         w_issued++;
-        if (burst != BURST_INCR)
-          status = worse(status, RESP_SLVERR);
-        else if (address[31:17] != 0)
+        if (address[31:17] != 0)
           status = worse(status, RESP_DECERR);
+        else if (burst != BURST_INCR || size > 3'd5)
+          status = worse(status, RESP_SLVERR);
         else begin
           key = int'(address[16:5]);
           word_take(key, CHANNEL_AXI_WRITE, 1);
@@ -584,9 +629,16 @@ package rme_tb_pkg;
           touched++;
           if (key / WORDS == int'(own_socket))
             local_requests++;
-          model_word[key] = merge_bytes(model_word[key], data, strb);
-          if (strb == '1)
-            model_known[key] = 1;
+          else begin
+            write_owner[key].push_back(response.serial);
+            beats_open[response.serial]++;
+          end
+          status = worse(status, fault_of(key));
+          if (fault_of(key) == RESP_OKAY) begin
+            model_word[key] = merge_bytes(model_word[key], data, strb);
+            if (strb == '1)
+              model_known[key] = 1;
+          end
         end
       end
       response.resp = status;
@@ -607,20 +659,22 @@ package rme_tb_pkg;
         beat = '0;
         beat.last = (n == int'(len));
         beat.key = -1;
-        if (burst != BURST_INCR) begin
-          beat.resp = RESP_SLVERR;
-          beat.check_data = 1;
-        end else if (address[31:17] != 0)
+        beat.check_data = 1;
+        if (address[31:17] != 0)
           beat.resp = RESP_DECERR;
+        else if (burst != BURST_INCR || size > 3'd5)
+          beat.resp = RESP_SLVERR;
         else begin
           key = int'(address[16:5]);
           word_take(key, CHANNEL_AXI_READ, 0);
           if (key / WORDS == int'(own_socket))
             local_requests++;
-          beat.resp = RESP_OKAY;
+          beat.resp = fault_of(key);
           beat.key = key;
-          beat.data = model_word[key];
-          beat.check_data = model_known[key];
+          if (beat.resp == RESP_OKAY) begin
+            beat.data = model_word[key];
+            beat.check_data = model_known[key];
+          end
         end
         r_expect[id].push_back(beat);
       end
@@ -673,19 +727,30 @@ package rme_tb_pkg;
       if (status == RESP_OKAY) begin
         word_take(key, CHANNEL_AXI_WRITE, 1);
         b_words[id].push_back(key);
+        beats_open[burst_serial] = 0;
         if (key / WORDS == int'(own_socket)) begin
           local_requests++;
           atomic_requests++;
+        end else begin
+          write_owner[key].push_back(burst_serial);
+          beats_open[burst_serial] = 1;
         end
-        if (returns_data)
-          r_expect[id].push_back('{data: model_word[key], check_data: model_known[key], resp: status, last: 1'b1, key: -1});
-        model_word[key] = atomic_update(op, size, offset, model_word[key], bus);
-        b_expect[id].push_back('{resp: status, words: 1, w_mark: w_issued});
+        status = fault_of(key);
+        if (status != RESP_OKAY) begin
+          if (returns_data)
+            r_expect[id].push_back('{data: '0, check_data: 1, resp: status, last: 1'b1, key: -1});
+        end else begin
+          if (returns_data)
+            r_expect[id].push_back('{data: model_word[key], check_data: model_known[key], resp: status, last: 1'b1, key: -1});
+          model_word[key] = atomic_update(op, size, offset, model_word[key], bus);
+        end
+        b_expect[id].push_back('{resp: status, words: 1, w_mark: w_issued, serial: burst_serial});
       end else begin
         if (returns_data)
-          r_expect[id].push_back('{data: '0, check_data: 0, resp: status, last: 1'b1, key: -1});
-        b_expect[id].push_back('{resp: status, words: 0, w_mark: w_issued});
+          r_expect[id].push_back('{data: '0, check_data: 1, resp: status, last: 1'b1, key: -1});
+        b_expect[id].push_back('{resp: status, words: 0, w_mark: w_issued, serial: burst_serial});
       end
+      burst_serial++;
     endfunction
 
     static function automatic void axi_drop_all();
@@ -705,6 +770,8 @@ package rme_tb_pkg;
       w_queue.delete();
       ar_queue.delete();
       w_issued = w_taken;
+      write_owner.delete();
+      beats_open.delete();
     endfunction
 
     static function automatic void model_clear();
@@ -712,6 +779,7 @@ package rme_tb_pkg;
         model_word[k] = '0;
         model_known[k] = 0;
         peer_word[k] = '0;
+        peer_fault[k] = RESP_OKAY;
         answer_cycle[k] = -1000;
         for (int c = 0; c < CHANNELS; c++) begin
           busy_writes[k][c] = 0;
@@ -720,6 +788,10 @@ package rme_tb_pkg;
       end
       for (int t = 0; t < TAGS; t++)
         remote_tag_busy[t] = 0;
+      write_owner.delete();
+      beats_open.delete();
+      for (int t = 0; t < 128; t++)
+        tag_owner[t] = -1;
     endfunction
 
     // Other sockets start with known random contents, so AXI traffic to them is checked from the start.
