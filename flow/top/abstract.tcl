@@ -24,14 +24,14 @@ foreach inst [$block getInsts] {
     incr placed
   }
 }
-file delete -force $out.lib
+file delete -force ${out}_ss.lib
 if {$cells > 0 && $placed == $cells} {
   set ::env(SDC_NO_DRIVERS) 1
   read_constraints $::env(FLOW_SDC)
   source $platform/setRC.tcl
   estimate_parasitics -placement
-  write_timing_model -library_name ${level}_ss -cell_name $level $out.lib
-  puts "ABSTRACT timing view $out.lib at SS from the placed database"
+  write_timing_model -library_name ${level}_ss -cell_name $level ${out}_ss.lib
+  puts "ABSTRACT timing view ${out}_ss.lib at SS from the placed database"
 } else {
   puts "ABSTRACT no timing view: $placed of $cells cells are placed"
 }

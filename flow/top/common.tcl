@@ -19,20 +19,39 @@ proc fatal {message} {
   exit 1
 }
 
+
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] 0]
+
+# Stages up to placement time SS alone; later ones SS and FF together
+# (FLOW_CORNERS).
+set corners SS
+if {[info exists ::env(FLOW_CORNERS)] && [string trim $::env(FLOW_CORNERS)] ne ""} {
+  set corners $::env(FLOW_CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+proc corner_option {corner} {
+  return [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+}
+# The kit has two SIMPLE RVT FF libraries; the older one is the platform's
+# (211120), and the newer lacks some XOR and XNOR arcs.
+foreach corner $corners {
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}[corner_option $corner] [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+    }
   }
 }
 
 # PARTITION VIEWS
-# Each partition comes as an abstract LEF and, once it is placed, a timing
-# view at SS. A partition without a timing view is a black box for timing.
+# Each partition comes as an abstract LEF and a timing view for each corner
+# (LEVEL_ss.lib and so on). A partition without the view of a corner is a
+# black box for timing there.
 set timing_views [list]
 foreach partition {rme_link rme_bank} {
   set view $::env(FLOW_ABSTRACTS)/$partition
@@ -40,12 +59,15 @@ foreach partition {rme_link rme_bank} {
     fatal "no abstract $view.lef"
   }
   read_lef $view.lef
-  if {[file exists $view.lib]} {
-    read_liberty $view.lib
-    lappend timing_views $partition
+  foreach corner $corners {
+    set file ${view}_[string tolower $corner].lib
+    if {[file exists $file]} {
+      read_liberty {*}[corner_option $corner] $file
+      lappend timing_views $partition/$corner
+    }
   }
 }
-puts "VIEWS partitions with timing views: [expr {[llength $timing_views] ? $timing_views : "none"}]"
+puts "VIEWS partition timing views: [expr {[llength $timing_views] ? $timing_views : "none"}]"
 
 # HELPERS
 proc save_stage {name {folder ""}} {
@@ -75,7 +97,36 @@ proc read_constraints {file} {
   if {$status} {
     fatal "reading $file: $message"
   }
-  if {[regexp {WARNING STA-} $text]} {
+  # STA-1122 and STA-1140 come from the FF libraries (an arc that one corner
+  # lacks) and name nothing in the file.
+  if {[regexp {WARNING STA-(?!1122|1140)} $text]} {
     fatal "$file names objects that do not exist or sets nothing (see the warnings above)"
+  }
+}
+
+# Constraints of a stage after the tree: port budgets count from the mean
+# flop arrival, and clocks are propagated.
+proc read_built_constraints {file} {
+  set ::clock_tree_built 1
+  read_constraints $file
+  set_propagated_clock [all_clocks]
+}
+
+# Worst setup and hold slack at each corner over every path group, one line
+# each, also kept in ::corner_slacks.
+proc report_corner_slacks {label} {
+  foreach corner $::corners {
+    set line "TIMING $label $corner"
+    foreach side {max min} name {setup hold} {
+      sta::redirect_string_begin
+      report_checks -path_delay $side -scenes $corner -format slack_only -digits 1
+      set text [sta::redirect_string_end]
+      # One line a path group; the worst of them counts.
+      set values [regexp -all -inline {\-?[0-9]+\.[0-9]+} $text]
+      set slack [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
+      dict set ::corner_slacks $label $corner $name $slack
+      append line "  $name $slack"
+    }
+    puts $line
   }
 }

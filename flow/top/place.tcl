@@ -15,6 +15,33 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* *_SL}
 set_max_fanout $max_fanout [current_design]
 hook_repair_settings
+set_opt_config -area_per_period $area_per_period
+
+# PORT FEEDTHROUGHS
+# A port whose pin lies on the pin of a partition (the flit interface on the
+# west edge) keeps its net whole. A buffer split such a net in two, whose
+# pins overlap, and the router left 3,400 shorts and spacing markers there.
+set feedthroughs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set port [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set partition [$inst getBBox]
+    if {![[$inst getMaster] isBlock] ||
+        [$port xMax] < [$partition xMin] || [$port xMin] > [$partition xMax] ||
+        [$port yMax] < [$partition yMin] || [$port yMin] > [$partition yMax]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr feedthroughs
+    break
+  }
+}
+puts "PARTITION $feedthroughs nets from a port to a partition pin beside it are kept whole"
 
 # GLOBAL PLACEMENT
 # Timing weights the nets, but the placer adds no buffers: they would belong

@@ -51,3 +51,35 @@ set route_repair_rounds 3
 # SCAN
 # The top's chains; the last one takes the register clock's flops.
 set scan_chain_ports {20 21 22 23}
+
+# CLOCK TREE
+# The partitions' clock pins are sinks whose delay inside comes from their
+# timing views, so the tree clocks them ahead of the top's flops.
+set clock_max_skew 25
+set clock_max_slew 45
+set clock_wire_layer M5
+# Clock nets keep to low-resistance layers, since the tree is built with M5
+# wire values. Left to the global router, the top's flops came 160 ps later
+# on the global route than the tree had them, and 80 ps later with these.
+set clock_layers M5-M7
+# Buffers ahead of each partition's clock pin, added one a pass (about
+# 20 ps each at SS) until the partition's flops meet the top's.
+set partition_delay_cell BUFx4_ASAP7_75t_R
+set partition_delay_step 20
+set partition_delay_passes 8
+
+# TIMING REPAIR AFTER THE TREE
+# Flat timing reads hold inside a partition a few ps worse than its views
+# do, so hold gets a margin on top of the SDC's uncertainty.
+set setup_margin 10
+set hold_margin 10
+set shift_hold_margin 3
+# The top's own cells are a small share of its area, and repair stopped at
+# a tenth of that per call. On the global routes of the first full run, 100
+# took the worst span from -217 to -78 ps in one pass, where 20 reached -240.
+set area_per_period 100
+set route_setup_margin 5
+set route_adjustment 0.3
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

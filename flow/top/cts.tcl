@@ -1,0 +1,100 @@
+source $::env(FLOW_DIR)/top/common.tcl
+source $flow_dir/top/clock_report.tcl
+read_db $build/place/placed.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/cts
+file mkdir $reports
+
+# CONSTRAINTS
+read_constraints $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* SDF* *_SL}
+set_max_fanout $max_fanout [current_design]
+hook_repair_settings
+
+# CLOCK TREE
+# One tree from the clk pin at the middle of the south edge. Its sinks are
+# the top's flops and clock gates, the register clock gate with its 57 flops
+# behind it, and the five partition clock pins, whose delay inside comes
+# from the max_clock_tree_path arcs of their views. The builder balances
+# each partition's pin plus that delay against the top's flops, since the
+# spine's spans are launched in one level and captured in the other.
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# PARTITION CLOCK DELAY
+# The tree balances the top's flops against the last flop inside each
+# partition, which left them about 40 ps after the partitions' middle at SS.
+# Each partition's outputs then launched early into the top's hold checks and
+# its inputs were captured early. Its clock pin is fed through buffers until
+# the middle of its flops comes within half a buffer of the top's mean.
+estimate_parasitics -placement
+for {set pass 0} {$pass < $partition_delay_passes} {incr pass} {
+  set added 0
+  dict for {name offset} [partition_clock_offsets SS] {
+    if {$offset < $partition_delay_step / 2.0} {
+      continue
+    }
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $partition_delay_cell -load_pins [get_pins $name/clk] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {name offset} [partition_clock_offsets SS] {
+  puts [format "CTS %s flops' middle %+.1f ps from the top's mean at SS" $name [expr {-$offset}]]
+}
+hook_net_layers [sta::find_all_clk_nets] $clock_layers
+estimate_parasitics -placement
+puts [format "STAGE clock tree at %d s" [expr {[clock seconds] - $stage_start}]]
+report_clock_tree $reports/tree_built.rpt
+report_corner_slacks tree
+
+# TIMING REPAIR
+# Port budgets count from the mean flop arrival once the tree is built, so
+# the constraints are read again.
+read_built_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length $repeater_distance
+set_case_analysis 0 [get_ports scan_en]
+set_opt_config -area_per_period $area_per_period
+repair_timing -setup -setup_margin $setup_margin
+if {[sta::worst_slack_cmd max] < 0} {
+  puts "REPAIR setup still fails, so SLVT is freed for a second pass"
+  unset_dont_use *_SL
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# SHIFT PATHS
+# With scan_en open the chains' SI paths are timed too. They take most of
+# the hold buffers, so they get a smaller margin of their own.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $shift_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+puts [format "STAGE repair at %d s" [expr {[clock seconds] - $stage_start}]]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+report_corner_slacks repaired
+report_clock_tree $reports/tree.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths_hold.rpt
+report_design_area > $reports/area.rpt
+
+save_stage cts
