@@ -910,6 +910,24 @@ At most 25% of the cells at every level are SLVT. RVT and LVT carry the rest.
 The bank's lock lookup and accept is the path most likely to need SLVT, and the
 753 ps it keeps inside the bank is set to allow it within the cap.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f197587, the last change to ``rtl/``, which
+only made the RTL's assertions wait for a reset of four edges. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+named here with it. At the freeze the sign-off coverage of the bench stood at
+100% of 243 lines and 100% of 163 branches in the bank, with no exclusion,
+and the landing check runs the coverage check of the top from here on.
+
+The first whole sign-off of the top misses setup by about 160 ps at SS on
+the request spans (lane launch registers at the west end to ``u_bank3``). The
+routed span takes about 770 ps of repeaters where the spine spans table
+plans 280 ps on repeated M6, so the fix is sought in the layout first. A
+pipeline stage on the lanes would add one cycle to every bank alike, within
+the 10-cycle latency limit, and would be the RTL change should the layout not
+close.
+
 Figures from runs
 -----------------
 

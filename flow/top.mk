@@ -105,7 +105,11 @@ $(TOP_BUILD)/route/routed.odb: $(TOP_BUILD)/grt/grt.odb $(TOP_COMMON) flow/top/r
 	@mkdir -p $(@D)
 	$(call top_run_after,route,$(@D)/route.log)
 
-$(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/route/routed.odb $(TOP_STAGE_COMMON) flow/top/final.tcl
+$(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/route/routed.odb $(TOP_STAGE_COMMON) flow/top/eco.tcl
+	@mkdir -p $(@D)
+	$(call top_run_after,eco,$(@D)/eco.log)
+
+$(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/eco/eco.odb $(TOP_STAGE_COMMON) flow/top/final.tcl
 	@mkdir -p $(@D)
 	$(call top_run_after,final,$(@D)/final.log)
 
@@ -167,10 +171,11 @@ $(TOP_HANDOFF)/rme_top.func.sdc $(TOP_HANDOFF)/rme_top.scan_shift.sdc: $(TOP_HAN
 TOP_HANDOFF_FILES := $(TOP_BUILD)/final/rme_top.gds $(addprefix $(TOP_HANDOFF)/,rme_top.lef rme_top_ss.lib rme_top_tt.lib \
   rme_top_ff.lib rme_top.v rme_top.spef rme_top.func.sdc rme_top.scan_shift.sdc)
 
-.PHONY: cts-top grt-top route-top final-top flat-top views-top
+.PHONY: cts-top grt-top route-top eco-top final-top flat-top views-top
 cts-top: $(TOP_BUILD)/cts/cts.odb
 grt-top: $(TOP_BUILD)/grt/grt.odb
 route-top: $(TOP_BUILD)/route/routed.odb
+eco-top: $(TOP_BUILD)/eco/eco.odb
 final-top: $(addprefix $(TOP_BUILD)/final/,final.odb rme_top.gds final.png)
 flat-top: $(FLAT_BUILD)/summary.txt
 views-top: $(TOP_HANDOFF_FILES)

@@ -88,16 +88,35 @@ set_propagated_clock [all_clocks]
 
 # ANNOTATION
 # Every net with a driver and a load must carry parasitics from one of the
-# SPEF files.
+# SPEF files. Outputs that drive nothing (unused carry outputs of adders)
+# have no wire to extract and are only counted.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fatal "could not read the parasitic annotation report"
 }
-if {$unannotated > 0} {
-  fatal "$unannotated drivers have no parasitics"
+set dangling 0
+set missing [list]
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fatal "unannotated driver $name is no pin of the design"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr dangling
+  } else {
+    lappend missing $name
+  }
+}
+puts "FLAT_NOTE $dangling of $unannotated unannotated drivers drive no load"
+if {[llength $missing]} {
+  fatal "[llength $missing] drivers of loaded nets have no parasitics, first [lindex $missing 0]"
 }
 if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial > 0} {
   puts "FLAT_NOTE $partial drivers have parasitics that reach only some of their loads"

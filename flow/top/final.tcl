@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/top/common.tcl
 source $flow_dir/top/clock_report.tcl
-read_db $build/route/routed.odb
+read_db $build/eco/eco.odb
 set block [ord::get_db_block]
 set reports $build/final
 file mkdir $reports

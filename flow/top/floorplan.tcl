@@ -38,16 +38,17 @@ set row_height 0.27
 set partition_height [expr {max($link_height, $bank_height)}]
 set partition_y [expr {$core_inset + $band_height}]
 set die_height [expr {2 * ($core_inset + $band_height) + $partition_height}]
-set positions [list [list $link 0.0]]
-set x [snap_up [expr {$link_width + $channel_width}] $partition_grid]
+set positions [list [list $link $link_edge_gap]]
+set x [snap_up [expr {$link_edge_gap + $link_width + $channel_width}] $partition_grid]
 foreach bank $banks {
   lappend positions [list $bank $x]
   set x [snap_up [expr {$x + $bank_width + $channel_width}] $partition_grid]
 }
 set partitions_east [expr {[lindex $positions end 1] + $bank_width}]
 set die_width [expr {$partitions_east + $core_inset}]
-# u_link abuts the west die edge, so the core starts there too.
-set core_llx 0.0
+# u_link stands a few tracks in from the west die edge, and the core starts
+# at its west edge.
+set core_llx $link_edge_gap
 set core_lly $core_inset
 set core_urx [expr {$die_width - $core_inset}]
 set core_ury [expr {$die_height - $core_inset}]
@@ -100,8 +101,8 @@ foreach entry $positions {
 if {$widest_channel > $channel_limit} {
   fatal [format "a channel of %.3f um is wider than %.1f um" $widest_channel $channel_limit]
 }
-if {[[$link getBBox] xMin] != 0} {
-  fatal "$link_instance does not abut the west die edge"
+if {[[$link getBBox] xMin] != round($link_edge_gap * $dbu)} {
+  fatal "$link_instance does not stand $link_edge_gap um from the west die edge"
 }
 
 # KEEP-OUTS

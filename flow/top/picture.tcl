@@ -8,14 +8,11 @@ foreach partition {rme_link rme_bank} {
 }
 read_def $::env(FLOW_DEF)
 
-# Cells and partitions only, unless layers are asked for.
-set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
-set layers [expr {[info exists ::env(FLOW_PICTURE_LAYERS)] ? $::env(FLOW_PICTURE_LAYERS) : ""}]
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+# The spine's wires on M6 and M7 over the partitions and bands; the grid and
+# the layers below are hidden, since they would cover everything.
+set layers [expr {[info exists ::env(FLOW_PICTURE_LAYERS)] ? $::env(FLOW_PICTURE_LAYERS) : "M6 M7"}]
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
   lappend options -display_option [list Layers/$layer [expr {$layer in $layers}]]
-}
-if {[llength $layers]} {
-  lappend options -display_option {Nets/Power true} -display_option {Nets/Ground true}
 }
 save_image -width 2400 {*}$options $::env(FLOW_PICTURE)

@@ -112,10 +112,11 @@ foreach section $sections {
       set height [expr {$y2 - $y1}]
       switch $edge {
         west {
-          if {$x1 != 0} {
-            fatal "$instance_name pin for $name is not on the west die edge"
+          if {$x1 != [[[$block findInst $instance_name] getBBox] xMin]} {
+            fatal "$instance_name pin for $name is not on its west edge"
           }
-          set center [list [expr {$x1 + $width / 2}] [expr {$y1 + $height / 2}]]
+          set center [list [expr {round($pin_length * $dbu) / 2}] [expr {$y1 + $height / 2}]]
+          set width [expr {round($pin_length * $dbu)}]
         }
         east {
           set center [list [expr {$die_width_dbu - round($pin_length * $dbu) / 2}] [expr {$y1 + $height / 2}]]

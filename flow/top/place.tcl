@@ -18,9 +18,11 @@ hook_repair_settings
 set_opt_config -area_per_period $area_per_period
 
 # PORT FEEDTHROUGHS
-# A port whose pin lies on the pin of a partition (the flit interface on the
-# west edge) keeps its net whole. A buffer split such a net in two, whose
-# pins overlap, and the router left 3,400 shorts and spacing markers there.
+# A port that faces a partition pin of its net across the edge gap (the flit
+# interface on the west edge) keeps its net whole. Buffers there went to the
+# band, far from both pins, and a buffered net with its port on the
+# partition's pin left 3,400 router markers.
+set reach [expr {round(2.0 * $dbu)}]
 set feedthroughs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -32,8 +34,8 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     set partition [$inst getBBox]
     if {![[$inst getMaster] isBlock] ||
-        [$port xMax] < [$partition xMin] || [$port xMin] > [$partition xMax] ||
-        [$port yMax] < [$partition yMin] || [$port yMin] > [$partition yMax]} {
+        [$port xMax] + $reach < [$partition xMin] || [$port xMin] - $reach > [$partition xMax] ||
+        [$port yMax] + $reach < [$partition yMin] || [$port yMin] - $reach > [$partition yMax]} {
       continue
     }
     $net setDoNotTouch 1
@@ -41,7 +43,7 @@ foreach bterm [$block getBTerms] {
     break
   }
 }
-puts "PARTITION $feedthroughs nets from a port to a partition pin beside it are kept whole"
+puts "PARTITION $feedthroughs nets from a port to the partition pin facing it are kept whole"
 
 # GLOBAL PLACEMENT
 # Timing weights the nets, but the placer adds no buffers: they would belong

@@ -9,6 +9,10 @@ set partition_grid 0.432
 set link_instance u_link
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 set partition_halo 0.54
+# The flit ports face u_link's pins across this gap. With u_link on the die
+# edge each port lay on its partition pin, and sign-off's extraction stopped
+# on a port inside a pin of the partition.
+set link_edge_gap 1.296
 
 # ROUTING
 set min_routing_layer M2
@@ -80,6 +84,9 @@ set shift_hold_margin 3
 set area_per_period 100
 set route_setup_margin 5
 set route_adjustment 0.3
+
+# ECO
+set eco_setup_margin 5
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
