@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
@@ -64,8 +64,15 @@ SYNTH_SDC_DIR := /opt/signoff
 SDC_PARTS := constraints/rme_margins.sdc constraints/rme_ports.sdc
 
 SYNTH_BLACKBOXES_rme_top := rme_bank rme_link
-# The top reads the partitions' slow timing views once the layout has written them.
-SYNTH_MACRO_LIBS_rme_top := $(wildcard $(BUILD)/rme_bank/abstract/rme_bank_ss.lib $(BUILD)/rme_link/abstract/rme_link_ss.lib)
+# The top reads the partitions' slow timing views, so its synthesis waits for
+# their layouts. TOP_SYNTH_BLACKBOX=1 synthesizes it with the partitions as
+# black boxes, for the early checks of the landing run.
+TOP_SYNTH_BLACKBOX ?= 0
+ifeq ($(TOP_SYNTH_BLACKBOX),1)
+SYNTH_MACRO_LIBS_rme_top :=
+else
+SYNTH_MACRO_LIBS_rme_top := $(BUILD)/rme_bank/abstract/rme_bank_ss.lib $(BUILD)/rme_link/abstract/rme_link_ss.lib
+endif
 SYNTH_RESETS_rme_bank := rst_n
 SYNTH_RESETS_rme_link := rst_n
 
@@ -73,7 +80,7 @@ SYNTH_RESETS_rme_link := rst_n
 # that synthesis reruns on content rather than on time stamps.
 # $(1) output folder, $(2) top, $(3) files, $(4) parameters, $(5) SDC
 define synth_job
-$(1)/inputs.sha: FORCE | $(LIBS_SS)
+$(1)/inputs.sha: FORCE $(SYNTH_MACRO_LIBS_$(2)) | $(LIBS_SS)
 	@mkdir -p $(1)
 	@{ echo '$(2) $(4) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MAX_BITS) $(VT_FLAVOURS) $(SYNTH_BLACKBOXES_$(2))'; \
 	  $(SYNTH_VERSION); \
@@ -187,20 +194,76 @@ CI_OUT := $(BUILD)/ci
 ci: tool-versions
 	$(SIGNOFF) lock
 	python3 model/test_model.py
-	$(MAKE) latency
+	$(MAKE) latency xcheck
 	$(SIGNOFF) run signoff/rme_top.toml --only $(CI_FUNCTION_CHECKS) -j 4 --out $(CI_OUT)/rme_top.function
 	$(MAKE) place-bank
 	$(MAKE) equiv-bank
-	$(MAKE) synth-link synth-top
+	$(MAKE) synth-link
+	$(MAKE) synth-top TOP_SYNTH_BLACKBOX=1
 	$(MAKE) early-rme_bank EARLY_INPUT_rme_bank=$(BUILD)/rme_bank/place/placed.def
 	$(MAKE) early-rme_link EARLY_INPUT_rme_link=$(BUILD)/rme_link/synth/synth.v
 	$(MAKE) early-rme_top EARLY_INPUT_rme_top=$(BUILD)/rme_top/synth/synth.v
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+# HAND-OFF
+# `make` builds every level to GDS and gathers its views under build/handoff:
+# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+# each mode.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(call handoff_files,rme_bank) $(call handoff_files,rme_link) $(TOP_HANDOFF_FILES)
+
+.PHONY: all handoff layout
+all: handoff
+layout: final-bank final-link final-top
+handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF) && mkdir -p $(addprefix $(HANDOFF)/,$(LEVELS))
+	@for file in $(call handoff_files,rme_bank); do cp $$file $(HANDOFF)/rme_bank/; done
+	@for file in $(call handoff_files,rme_link); do cp $$file $(HANDOFF)/rme_link/; done
+	@for file in $(TOP_HANDOFF_FILES); do cp $$file $(HANDOFF)/rme_top/; done
+	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && ls -l */*
+
+# SIGN-OFF
+# Every level from its sources to GDS, then one whole sign-off run at a time
+# (each in build/signoff/LEVEL), then the project's own checks. Every step
+# runs even after one fails, and the target fails if any did.
+# SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RECORD ?=
+OWN_CHECKS := $(BUILD)/rme_bank/place/checks.txt $(BUILD)/rme_link/place/checks.txt $(TOP_BUILD)/place/channels.txt
+
+.PHONY: signoff own-checks
+signoff: handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff_$$level.log | sed "s/^/$$level: /"; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for target in $(OWN_CHECKS) slvt-final power-sources latency xcheck scan-sim ir-share flat-top; do \
+	  echo "== $$target"; $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# SLVT share of every level's final layout, repair and fill included.
+.PHONY: slvt-final
+slvt-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.odb)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "$$level"; python3 scripts/check_slvt.py $(BUILD)/$$level/final/final.def || status=1; \
+	done; \
+	exit $$status
 
 # HELP
 .PHONY: help FORCE
 FORCE:
 help:
+	@echo '(no target), all, handoff         every level to GDS and its views into build/handoff'
+	@echo 'signoff                           every level rebuilt, the sign-off run of each, then the own checks'
+	@echo 'own-checks                        utilization, channels, SLVT, latency, scan shift, IR share, flat timing'
 	@echo 'synth-bank synth-link synth-top   synthesis of one level into build/LEVEL/synth'
 	@echo 'trial-bank                        the bank at LOCK_ENTRIES 8, 16 and 32'
 	@echo 'early                             early sign-off of every level (early-LEVEL for one)'
@@ -209,6 +272,7 @@ help:
 	@echo 'model                             the protocol models'
 	@echo 'bench-sim                         the top testbench in the four-state simulator'
 	@echo 'latency                           uncontended read latency to each bank at the link boundary'
+	@echo 'xcheck                            no control output unknown after reset, in four states'
 	@echo 'scan-sim                          scan shift through every chain (LEVEL=... for one level)'
 	@echo 'ir-share                          static IR drop of each level against its share'
 	@echo 'libs                              run-time copies of the PDK Liberty files'

@@ -19,11 +19,12 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 
 # FLIT LINK
-# These pins join the top's flit ports with no cell between, so the top's
-# 376 ps holds here, counted from the top's mean flop arrival. That mean can
-# lie from 30 ps before this partition's own (the top's tree) to 80 ps after
-# it (the top's global routes), so inputs are taken from 30 ps early to 80 ps
-# late, and outputs held 80 ps past the clock.
+# These pins face the top's flit ports across a strip with one buffer a
+# port, so the top's 376 ps holds here, counted from the top's mean flop
+# arrival. That mean can lie from 30 ps before this partition's own (the
+# top's tree) to 80 ps after it (the top's global routes), so inputs are
+# taken from 30 ps early to 80 ps late, and outputs held 80 ps past the
+# clock.
 set_input_delay {*}$clk_outside -max 456 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
 set_input_delay {*}$clk_outside -min -30 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
 set_output_delay {*}$clk_outside -max 386 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]

@@ -139,8 +139,8 @@ A+3.
        At a realistic mix the bank is 132 to 150 um wide and the die 5.7 to
        6.0 to 1.
      - ``LOCK_ENTRIES`` and the outline are set from synthesis:
-       ``LOCK_ENTRIES`` = 8, partitions 105.84 um tall, bank 132.192 um and
-       link 123.120 um wide, die 694.4 x 136.1 um (5.1:1).
+       ``LOCK_ENTRIES`` = 8, partitions 105.84 um tall, bank 132.624 um and
+       link 123.120 um wide, die 700.5 x 136.1 um (5.15:1).
      - ``make trial-bank`` (8, 16 and 32 entries),
        ``scripts/check_floorplan.py`` in ``make place-bank`` and ``make
        place-link`` (53% utilization), the outline of ``make place-top``

@@ -60,9 +60,9 @@ Floorplan
 ---------
 
 The die is a strip of about 5:1 with the tensor-cluster row along its north
-edge and the HBM controller row along its south edge. ``u_link`` abuts the
-west edge, which carries the flit interface, and the four banks follow it
-eastward in order.
+edge and the HBM controller row along its south edge. ``u_link`` stands
+4.32 um in from the west edge, which carries the flit interface, and the
+four banks follow it eastward in order.
 
 ::
 
@@ -89,9 +89,10 @@ multiple of the 0.432 um grid common to the site and the M3 to M5 tracks. Each
 partition's width follows from its synthesized area at 53% utilization. The
 top's outline is then fixed by the partitions:
 
-- Width: ``u_link`` abuts the west die edge, a 10.368 um channel follows
-  ``u_link`` and each of the first three banks, and a 1.08 um inset closes
-  the east end.
+- Width: a 4.32 um strip of rows for the flit ports' buffers at the west
+  die edge, then ``u_link``, a 10.368 um channel after
+  it and after each of the first three banks, and a 1.08 um inset at the
+  east end.
 - Height: a 1.08 um inset, the 14.04 um south band, the 105.84 um partitions,
   the 14.04 um north band and a 1.08 um inset.
 - Channels between partitions are 10.368 um, inside the 12 um limit.
@@ -102,20 +103,22 @@ top's outline is then fixed by the partitions:
 
    * - Term
      - um
+   * - West strip for the flit ports' buffers
+     - 4.320
    * - ``u_link``
      - 123.120
-   * - Four banks of 132.192
-     - 528.768
+   * - Four banks of 132.624
+     - 530.496
    * - Four channels of 10.368
      - 41.472
    * - East inset
      - 1.080
    * - Die width
-     - 694.440
+     - 700.488
    * - Die height (2 x 1.08 + 2 x 14.04 + 105.84)
      - 136.080
 
-The aspect ratio is 694.44 / 136.08 = 5.10, which is 2% above 5:1. The first
+The aspect ratio is 700.488 / 136.08 = 5.15, which is 3% above 5:1. The first
 placement at the earlier height of 95.04 um, with 16 lock entries, gave a die
 of 880.6 x 125.3 um, or 7.0:1. Each partition keeps its area, so a taller
 partition shortens the die. The next height on the 2.16 um step, 108.00 um,
@@ -146,19 +149,19 @@ placement. ``fakeram_256x64`` is 16.72 x 42.00 um (702 um2) and
      - Die
      - Utilization
    * - ``rme_bank``
-     - 19,896
-     - 4,060 um2
+     - 19,549
+     - 4,091 um2
      - 2,809 um2
-     - 12,961 um2
-     - 132.192 x 105.840 um
-     - 52.9%
+     - 13,019 um2
+     - 132.624 x 105.840 um
+     - 52.97%
    * - ``rme_link``
-     - 22,189
-     - 5,261 um2
+     - 22,260
+     - 5,266 um2
      - 1,124 um2
-     - 12,046 um2
+     - 12,056 um2
      - 123.120 x 105.840 um
-     - 52.9%
+     - 52.98%
 
 ``LOCK_ENTRIES`` is 8, the default of ``rme_bank``. The trial synthesis
 (``make trial-bank``) gave 19,590 cells at 8 entries, 25,666 at 16 and 39,426
@@ -860,8 +863,8 @@ margin.
      - the flit budget
      - 376 ps
 
-The flit pins lie on the top's flit ports, and the nets between them are
-kept free of cells, so the top cannot add hold buffers there. The top's tree
+The flit pins face the top's flit ports across a 4.32 um strip of rows at
+the west die edge, which holds one buffer for each port. The top's tree
 clocks the partitions about 20 ps after its own flops (the partition clock
 delay), and its global routes moved its own flops up to 80 ps later than
 the partitions' flops, so the link takes that whole range into its flit

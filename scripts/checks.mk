@@ -45,3 +45,15 @@ xcheck:
 	@grep -q 'a control output is unknown' $(XCHECK_OUT)/injected.log || { tail -20 $(XCHECK_OUT)/injected.log; \
 	  echo "xcheck: the injected run failed for another reason"; exit 1; }
 	@echo "xcheck: no control output unknown after reset in four states; an injected unknown was caught"
+
+# SUPPLY SOURCES
+# The top's sign-off configuration holds a copy of the bump feed points that
+# the grid stage writes; a grid or die change must be copied there.
+.PHONY: power-sources
+power-sources: $(BUILD)/rme_top/pdn/pdn.odb
+	@grep -o '\["M9"[^]]*\]' $(BUILD)/rme_top/pdn/power_sources.toml > $(CHECKS_OUT)/sources_grid.txt
+	@grep -o '\["M9"[^]]*\]' signoff/rme_top.toml > $(CHECKS_OUT)/sources_signoff.txt
+	@test -s $(CHECKS_OUT)/sources_grid.txt || { echo "power-sources: the grid stage wrote no feed points"; exit 1; }
+	@cmp -s $(CHECKS_OUT)/sources_grid.txt $(CHECKS_OUT)/sources_signoff.txt || \
+	  { echo "power-sources: signoff/rme_top.toml differs from $(BUILD)/rme_top/pdn/power_sources.toml"; exit 1; }
+	@echo "power-sources: $$(wc -l < $(CHECKS_OUT)/sources_grid.txt) feed points, the same in the grid and in sign-off"

@@ -52,5 +52,7 @@ result.dbu = layout.dbu
 result.create_cell(settings["top"]).copy_tree(top)
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# No time stamps, so that a rebuild from the same layout gives the same file.
+save.gds2_write_timestamps = False
 result.write(settings["out"], save)
 print(f"wrote {settings['out']} with {len(list(top.called_cells()))} cells")

@@ -46,9 +46,9 @@ foreach bank $banks {
 }
 set partitions_east [expr {[lindex $positions end 1] + $bank_width}]
 set die_width [expr {$partitions_east + $core_inset}]
-# u_link stands a few tracks in from the west die edge, and the core starts
-# at its west edge.
-set core_llx $link_edge_gap
+# u_link stands a strip of rows in from the west die edge, and the core
+# starts at the die edge.
+set core_llx 0.0
 set core_lly $core_inset
 set core_urx [expr {$die_width - $core_inset}]
 set core_ury [expr {$die_height - $core_inset}]

@@ -17,33 +17,11 @@ set_max_fanout $max_fanout [current_design]
 hook_repair_settings
 set_opt_config -area_per_period $area_per_period
 
-# PORT FEEDTHROUGHS
-# A port that faces a partition pin of its net across the edge gap (the flit
-# interface on the west edge) keeps its net whole. Buffers there went to the
-# band, far from both pins, and a buffered net with its port on the
-# partition's pin left 3,400 router markers.
-set reach [expr {round(2.0 * $dbu)}]
-set feedthroughs 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set port [$bterm getBBox]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set partition [$inst getBBox]
-    if {![[$inst getMaster] isBlock] ||
-        [$port xMax] + $reach < [$partition xMin] || [$port xMin] - $reach > [$partition xMax] ||
-        [$port yMax] + $reach < [$partition yMin] || [$port yMin] - $reach > [$partition yMax]} {
-      continue
-    }
-    $net setDoNotTouch 1
-    incr feedthroughs
-    break
-  }
-}
-puts "PARTITION $feedthroughs nets from a port to the partition pin facing it are kept whole"
+# PORT BUFFERS
+# Every port gets a buffer of its own, which repair keeps. The flit ports'
+# buffers stand in the strip between the west die edge and u_link.
+set_opt_config -keep_port_buffers 1
+buffer_ports
 
 # GLOBAL PLACEMENT
 # Timing weights the nets, but the placer adds no buffers: they would belong

@@ -9,10 +9,11 @@ set partition_grid 0.432
 set link_instance u_link
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 set partition_halo 0.54
-# The flit ports face u_link's pins across this gap. With u_link on the die
-# edge each port lay on its partition pin, and sign-off's extraction stopped
-# on a port inside a pin of the partition.
-set link_edge_gap 1.296
+# The flit ports face u_link's pins across this strip, whose rows take the
+# ports' buffers. With u_link on the die edge each port lay on its partition
+# pin, and sign-off's extraction stopped on a port inside a pin of the
+# partition.
+set link_edge_gap 4.32
 
 # ROUTING
 set min_routing_layer M2
