@@ -88,9 +88,57 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - not run
      - 15,313
      - First placement of the top level
+   * - bank routed, whole sign-off
+     - rme_bank
+     - sign-off, PASS
+     - +6.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 24,777
+     - Port budgets and the mean flop arrival
+   * - link routed, whole sign-off
+     - rme_link
+     - sign-off, PASS
+     - +11.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 34,847
+     - Link router markers at the register-file pins
+   * - first top route
+     - rme_top
+     - detailed route
+     - -273.1 (global route)
+     - not run
+     - +8.2 (global route)
+     - 4,792 tracks
+     - 204,166 router markers
+     - 20,176
+     - Top-level detailed routing
+   * - top with ECO on the routes
+     - rme_top
+     - final, whole sign-off
+     - +0.5 (flow final)
+     - 0
+     - +6.1 at FF (flow final)
+     - none reported
+     - 0 router markers
+     - 28,062
+     - Top level from placement to GDS
 
 Records (each a file in this folder): Lock table size from trial synthesis
 (trial-synthesis.rst), Partition height and die aspect
 (partition-outline.rst), Link partition congestion at the register files
 (link-congestion.rst), First placement of the top level
-(top-first-placement.rst).
+(top-first-placement.rst), Link router markers at the register-file pins
+(link-pin-access.rst), Scan chain order and hold buffers
+(scan-chain-order.rst), Scan enable slew in the link (scan-enable-slew.rst),
+Port budgets and the mean flop arrival (port-budget-timing.rst), Top-level
+detailed routing (top-routing.rst), Top level from placement to GDS
+(rme_top/layout.rst). Each level's folder holds its stage excerpt
+(flow.txt, from scripts/flow_excerpt.sh), its layout picture and the console
+output of its whole sign-off (signoff.txt); the top's also holds its flat
+timing (flat.txt).

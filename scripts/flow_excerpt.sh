@@ -13,7 +13,8 @@ for stage in place cts grt route eco final; do
   [ -f "$log" ] || { echo "missing $log" >&2; exit 1; }
   grep -h -E '^(STAGE|CTS|TIMING|REPAIR|ELECTRICAL|ROUTE|PARTITION .*kept|CELLS)' "$log" | sed "s/^/$stage: /"
 done
-for log in "$build"/abstract/views_*.log; do
+for log in "$build"/abstract/views_*.log "$build"/abstract_top/views_*.log; do
+  [ -f "$log" ] || continue
   grep -h '^STAGE' "$log" | sed 's/^/views: /'
 done
 echo

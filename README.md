@@ -21,24 +21,30 @@ design review (`doc/design_review.rst`) and the protocol models
 
 ## Status
 
-The design is not signed off. Every level is placed with positive slack at
-the slow corner; the partitions are being taken through the clock tree and
-routing, and no level has a whole sign-off run that passes yet.
+Both partitions are signed off: the whole sign-off of `rme_bank` and of
+`rme_link` ends in SIGNOFF PASS (runs recorded in `runs/signoff.csv`, console
+output in `runs/rme_bank/signoff.txt` and `runs/rme_link/signoff.txt`). The
+top is routed, merged into one GDS and has had its whole sign-off run; its
+verdict and open items are in `runs/rme_top/signoff.txt` and
+`signoff/pending`. The RTL is frozen at commit f197587 (see RTL freeze below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench, `+test=workload` |
 | Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench, `+test=chain` |
-| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles at the link boundary by construction (plan); spread 0 measured at the ports | sign-off bench, `+test=latency` |
-| Setup at SS, 5% OCV, after placement | WNS within 5% of 941 ps (-47 ps) | bank +21.9 ps, link +52.3 ps, top +75.9 ps | `make place-bank place-link place-top` |
-| SLVT share | at most 25% of cells | 0% at every level | `scripts/check_slvt.py` in the place targets |
-| Utilization | 53% in each partition | bank 52.92%, link 52.94% at the floorplan | `scripts/check_floorplan.py` |
-| Channels between partitions | at most 12 um | 10.37 um | `make floorplan-top` |
-| Die aspect | about 5:1 | 694.4 x 136.1 um, 5.1:1 | `make floorplan-top` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
-| Static IR drop | 2.5% top, 0.5% per partition | not measured yet | |
-| Hold at FF, routed | met | not measured at every level yet | |
+| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles on every bank and lane at the link boundary; spread 0 at the ports | `make latency`; sign-off bench, `+test=latency` |
+| Setup, every mode and corner, extracted | met | bank +6.0 ps, link +11.1 ps (sign-off); top: see `runs/rme_top/signoff.txt` | whole sign-off of each level |
+| Hold, every mode and corner, extracted | met | bank +11.8 ps, link +10.5 ps (sign-off); top: see `runs/rme_top/signoff.txt` | whole sign-off of each level |
+| Flat timing over both levels | met | see `runs/rme_top/flat.txt` | `make flat-top` |
+| SLVT share | at most 25% of cells | bank 1.0%, link 4.9%, top: see `runs/rme_top/flow.txt` | `make slvt-final` |
+| Utilization | 53% in each partition | bank 52.97%, link 52.98% at the floorplan | `scripts/check_floorplan.py` in `make place-bank place-link` |
+| Channels between partitions | at most 12 um | 10.368 um | `make place-top` (`scripts/check_channels.py`) |
+| Die aspect | about 5:1 | 700.5 x 136.1 um, 5.15:1 | `make place-top` |
+| Coverage | 90% of lines and branches | 100% and 100% in each partition's sign-off | sign-off coverage |
+| Mutants | 85% caught, 70% in control | bank 29 of 30, link 30 of 30, top 30 of 30; 20 of 20 in control at each level | sign-off mutants |
+| Static IR drop | 2.5% top, 0.5% per partition | bank 0.15%, link 0.23%; top: see `runs/rme_top/signoff.txt` | sign-off ir, `make ir-share` |
+| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` |
+| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` |
 
 `LOCK_ENTRIES` is 8, set from trial synthesis at 8, 16 and 32 entries
 (`make trial-bank`), which comes nearest the planned 21,000 placed cells per
@@ -50,8 +56,14 @@ Open items:
   recovered by the endpoint alone (design review DR-12). The specification
   gives the handshake that a later version must build; until then all
   endpoints of a link are reset together.
-- Clock trees, routing, GDS and the whole sign-off of each level are in
-  progress; misses are listed in `signoff/pending` as they are found.
+- The misses of the top's sign-off, if any, are listed in `signoff/pending`
+  with their figures.
+
+### RTL freeze
+
+The RTL is frozen at commit f197587. Later RTL changes need a reason from a
+report, a review or a failing test. The landing check runs the coverage of
+the top's bench from the freeze on.
 
 ## Building
 
@@ -64,7 +76,12 @@ models need the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing check (the test command): function sign-off of the top with mutants, the bank's flow through placement with its floorplan checks, equivalence of that netlist with the RTL, early sign-off of every level |
+| `make` | every level from its sources to GDS, and its hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) gathered in `build/handoff` |
+| `make signoff` | the same build, then the whole sign-off of each level, one at a time, and the project's own checks (`make own-checks`) |
+| `make ci` | the landing check (the test command): function sign-off of the top with mutants and coverage, the latency and unknown-output checks, the bank's flow through placement with its floorplan checks, equivalence of that netlist with the RTL, early sign-off of every level |
+| `make final-bank final-link final-top` | one level to its routed, filled database, GDS and picture |
+| `make flat-top` | flat timing of the top with every partition's netlist and SPEF, both modes at SS and FF |
+| `make own-checks` | utilization, channels, SLVT share, supply sources, latency, unknown outputs, scan shift, IR share and flat timing |
 | `make synth-bank synth-link synth-top` | synthesis of one level into `build/LEVEL/synth` |
 | `make trial-bank` | the bank at 8, 16 and 32 lock entries |
 | `make place-bank place-link place-top` | floorplan, grid, scan, placement of one level |
