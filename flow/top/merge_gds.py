@@ -48,14 +48,20 @@ for path in settings["partitions"].split():
 
 # PARTITION PINS
 # The partitions' pins lie on the pin datatype alone (251), which is no
-# metal to a trace of the merged layout. Each pin shape is copied to its
-# metal's drawing datatype in the partition's own cell, so that the top's
-# wire and the partition's wire meet in metal.
+# metal to a trace of the merged layout. Each pin shape of every partition
+# instance is drawn on its metal's drawing datatype in the top cell, so that
+# the top's wire and the partition's wire meet in metal and the partition's
+# own cell stays as its GDS has it.
+top = layout.cell(settings["top"])
 copied = 0
 for name in partitions:
     cell = layout.cell(name)
     if cell.is_empty() or cell.is_ghost_cell():
         print(f"ERROR: partition {name} has no layout after its GDS was read")
+        sys.exit(1)
+    instances = [inst for inst in top.each_inst() if inst.cell_index == cell.cell_index()]
+    if not instances:
+        print(f"ERROR: the top cell places no {name}")
         sys.exit(1)
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -63,14 +69,15 @@ for name in partitions:
             continue
         drawing = layout.layer(info.layer, 0)
         for shape in cell.shapes(index).each():
-            if shape.is_box() or shape.is_polygon() or shape.is_path():
-                cell.shapes(drawing).insert(shape)
+            if not (shape.is_box() or shape.is_polygon() or shape.is_path()):
+                continue
+            for inst in instances:
+                top.shapes(drawing).insert(shape.polygon.transformed(inst.cplx_trans))
                 copied += 1
-print(f"note: {copied} partition pin shapes copied to their drawing layers")
+print(f"note: {copied} partition pin shapes drawn in the top cell")
 
 # Every cell used by the design must now have a layout, unless it is a macro
 # that the kit ships without one.
-top = layout.cell(settings["top"])
 allowed = re.compile(settings["allow_empty"]) if settings["allow_empty"] else None
 empty = []
 for index in top.called_cells():
