@@ -1,19 +1,18 @@
 # TOP LAYOUT FLOW
 # The stages of rme_top read the partitions as abstracts from
-# build/rme_top/abstract. Once a partition's flow has written its hand-off
-# views (abstract LEF and a timing view for each corner), those are copied
-# in. Before that, an abstract comes from the latest stage database of its
-# own flow (TOP_VIEW_STAGE_LEVEL), with a slow timing view from placement,
-# and a level whose flow has no database yet takes the stand-in named by
-# TOP_STANDIN_LEVEL, if any.
+# build/rme_top/abstract, copied from each partition's hand-off views
+# (abstract LEF and a timing view for each corner), so the top waits for
+# the partitions' layouts. With TOP_EARLY_ABSTRACTS=1 an abstract comes
+# instead from the latest stage database of the partition's own flow, with
+# a slow timing view from placement, and a level whose flow has no database
+# yet takes the stand-in named by TOP_STANDIN_LEVEL, if any.
 TOP_BUILD := $(BUILD)/rme_top
 TOP_NETLIST ?= $(TOP_BUILD)/synth/synth.v
 TOP_ABSTRACTS := $(TOP_BUILD)/abstract
 TOP_VIEW_STAGES := route/routed.odb cts/cts.odb place/placed.odb pdn/pdn.odb floorplan/floorplan.odb
 TOP_VIEW_STAGE_rme_bank ?= $(firstword $(wildcard $(addprefix $(BUILD)/rme_bank/,$(TOP_VIEW_STAGES))))
 TOP_VIEW_STAGE_rme_link ?= $(firstword $(wildcard $(addprefix $(BUILD)/rme_link/,$(TOP_VIEW_STAGES))))
-TOP_HANDOFF_rme_bank ?= $(wildcard $(BUILD)/rme_bank/abstract/rme_bank_ss.lib)
-TOP_HANDOFF_rme_link ?= $(wildcard $(BUILD)/rme_link/abstract/rme_link_ss.lib)
+TOP_EARLY_ABSTRACTS ?= 0
 TOP_STANDIN_rme_bank ?=
 TOP_STANDIN_rme_link ?=
 TOP_CORNERS := SS FF
@@ -30,19 +29,19 @@ top_run = $(top_env) $(PNR) flow/top/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); ex
 
 # $(1) level
 define top_abstract
-ifneq ($(TOP_HANDOFF_$(1)),)
-$(TOP_ABSTRACTS)/$(1).lef: $(TOP_HANDOFF_$(1))
+ifneq ($(TOP_EARLY_ABSTRACTS),1)
+$(TOP_ABSTRACTS)/$(1).lef: $(BUILD)/$(1)/abstract/$(1)_ss.lib
 	@mkdir -p $$(@D)
 	rm -f $(TOP_ABSTRACTS)/$(1)_*.lib
 	cp $(BUILD)/$(1)/abstract/$(1).lef $$@
 	$$(foreach corner,ss tt ff,cp $(BUILD)/$(1)/abstract/$(1)_$$(corner).lib $(TOP_ABSTRACTS)/ &&) true
-	@echo "ABSTRACT $(1): hand-off views of $$$$(date -r $(TOP_HANDOFF_$(1)) '+%F %T')"
+	@echo "ABSTRACT $(1): hand-off views of $$$$(date -r $(BUILD)/$(1)/abstract/$(1)_ss.lib '+%F %T')"
 else
 $(TOP_ABSTRACTS)/$(1).lef: $(TOP_VIEW_STAGE_$(1)) $(TOP_STANDIN_$(1)) flow/top/abstract.tcl
 	@mkdir -p $$(@D)
 	@if [ -n "$(TOP_VIEW_STAGE_$(1))" ]; then \
 	  FLOW_LEVEL=$(1) FLOW_PLATFORM=$(ASAP7) FLOW_DIR=flow FLOW_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(PNR_THREADS) \
-	    FLOW_SDC=constraints/$(1).func.sdc ABSTRACT_DB=$(TOP_VIEW_STAGE_$(1)) ABSTRACT_OUT=$(TOP_ABSTRACTS)/$(1) \
+	    FLOW_HOOKS=$(TOP_HOOKS) FLOW_SDC=constraints/$(1).func.sdc ABSTRACT_DB=$(TOP_VIEW_STAGE_$(1)) ABSTRACT_OUT=$(TOP_ABSTRACTS)/$(1) \
 	    $(PNR) flow/top/abstract.tcl > $(TOP_ABSTRACTS)/$(1).log 2>&1 || { tail -30 $(TOP_ABSTRACTS)/$(1).log; exit 1; }; \
 	  grep -h -E '^(ABSTRACT|STAGE)' $(TOP_ABSTRACTS)/$(1).log; \
 	elif [ -n "$(TOP_STANDIN_$(1))" ]; then \
