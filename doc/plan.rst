@@ -919,17 +919,16 @@ RTL freeze
 The RTL is frozen at commit f197587, the last change to ``rtl/``, which
 only made the RTL's assertions wait for a reset of four edges. A later RTL
 change needs a reason from a report, a review or a failing test, and is
-named here with it. At the freeze the sign-off coverage of the bench stood at
-100% of 243 lines and 100% of 163 branches in the bank, with no exclusion,
-and the landing check runs the coverage check of the top from here on.
+named here with it. At the freeze the top's bench covered 100% of 843 lines
+and 100% of 399 branches (its whole sign-off, with no exclusion), and the
+landing check runs the coverage check of the top from here on.
 
-The first whole sign-off of the top misses setup by about 160 ps at SS on
-the request spans (lane launch registers at the west end to ``u_bank3``). The
-routed span takes about 770 ps of repeaters where the spine spans table
-plans 280 ps on repeated M6, so the fix is sought in the layout first. A
-pipeline stage on the lanes would add one cycle to every bank alike, within
-the 10-cycle latency limit, and would be the RTL change should the layout not
-close.
+The first routed top missed setup by about 160 ps at SS on the request
+spans, where the spine spans table plans 280 ps on repeated M6. Repair on
+extracted parasitics in the ECO stage closed it (+2.4 ps in the top's
+sign-off), so the request lanes keep their single cycle. A pipeline stage on
+the lanes, one cycle more for every bank alike and within the 10-cycle
+limit, stays the RTL change should a later layout lose that margin.
 
 Figures from runs
 -----------------

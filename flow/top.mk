@@ -80,7 +80,7 @@ $(TOP_BUILD)/place/placed.png: $(TOP_BUILD)/place/placed.odb flow/top/picture.tc
 	  > $(TOP_BUILD)/place/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/place/picture.log; exit 1; }
 
 $(TOP_BUILD)/place/channels.txt: $(TOP_BUILD)/place/placed.odb scripts/check_channels.py
-	python3 scripts/check_channels.py $(TOP_BUILD)/place/placed.def > $@.new
+	python3 scripts/check_channels.py $(TOP_BUILD)/place/placed.def --lef $(TOP_VIEWS) > $@.new
 	mv $@.new $@
 	@cat $@
 

@@ -120,12 +120,12 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - Top-level detailed routing
    * - top with ECO on the routes
      - rme_top
-     - final, whole sign-off
-     - +0.5 (flow final)
+     - whole sign-off, FAIL (drc, levels)
+     - +2.4 (sign-off)
      - 0
-     - +6.1 at FF (flow final)
+     - +5.7 at FF (sign-off)
      - none reported
-     - 0 router markers
+     - 0 router markers, 10 deck markers (M4.S.2, inside the banks)
      - 28,062
      - Top level from placement to GDS
 

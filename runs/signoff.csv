@@ -29,3 +29,19 @@ rme_link,setup_slack_ns,0.011107
 rme_link,synth_cells,22260
 rme_link,timed_endpoints,48716
 rme_link,wire_length_um,363410
+rme_top,bench_chain_cycles_per_atomic,3
+rme_top,bench_read_latency_spread_cycles,0
+rme_top,bench_remote_atomics_per_cycle,0.994
+rme_top,cell_area_um2,3642.54
+rme_top,core_area_um2,93664.7
+rme_top,die_area_um2,95322.4
+rme_top,excepted_endpoints,36
+rme_top,exceptions,8
+rme_top,hold_slack_ns,0.005655
+rme_top,max_delays_ns,5.941
+rme_top,period_ns,0.941
+rme_top,power_mw,16.7451
+rme_top,setup_slack_ns,0.002414
+rme_top,synth_cells,10742
+rme_top,timed_endpoints,20612
+rme_top,wire_length_um,980982

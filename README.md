@@ -21,28 +21,37 @@ design review (`doc/design_review.rst`) and the protocol models
 
 ## Status
 
-Both partitions are signed off: the whole sign-off of `rme_bank` and of
-`rme_link` ends in SIGNOFF PASS (runs recorded in `runs/signoff.csv`, console
-output in `runs/rme_bank/signoff.txt` and `runs/rme_link/signoff.txt`). The
-top is routed, merged into one GDS and has had its whole sign-off run; its
-verdict and open items are in `runs/rme_top/signoff.txt` and
-`signoff/pending`. The RTL is frozen at commit f197587 (see RTL freeze below).
+The design is not signed off. Both partitions passed their whole sign-off
+(SIGNOFF PASS, recorded in `runs/signoff.csv`, console output in
+`runs/rme_bank/signoff.txt` and `runs/rme_link/signoff.txt`). The top is
+routed with no router markers, merged into one GDS, and passes every check
+of its whole sign-off but two, which are listed in `signoff/pending`:
+
+- drc: 10 markers of M4.S.2 (31 nm against 40 nm) inside two banks, where a
+  signal wire on M4 ends beside a supply via on a bank's M5 strap. The
+  bank's own run sampled 36 of its 154 windows and did not reach them, so
+  the bank is not DRC clean either.
+- levels: the partitions' recorded runs read GDS files that were written
+  again (without time stamps) after them, so their whole sign-off must run
+  again on the current files. The layouts are unchanged.
+
+The RTL is frozen at commit f197587 (see RTL freeze below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench, `+test=workload` |
 | Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench, `+test=chain` |
 | Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles on every bank and lane at the link boundary; spread 0 at the ports | `make latency`; sign-off bench, `+test=latency` |
-| Setup, every mode and corner, extracted | met | bank +6.0 ps, link +11.1 ps (sign-off); top: see `runs/rme_top/signoff.txt` | whole sign-off of each level |
-| Hold, every mode and corner, extracted | met | bank +11.8 ps, link +10.5 ps (sign-off); top: see `runs/rme_top/signoff.txt` | whole sign-off of each level |
-| Flat timing over both levels | met | see `runs/rme_top/flat.txt` | `make flat-top` |
-| SLVT share | at most 25% of cells | bank 1.0%, link 4.9%, top: see `runs/rme_top/flow.txt` | `make slvt-final` |
+| Setup, every mode and corner, extracted | met | bank +6.0 ps, link +11.1 ps, top +2.4 ps (SS) | whole sign-off of each level |
+| Hold, every mode and corner, extracted | met | bank +11.8 ps, link +10.5 ps, top +5.7 ps (FF) | whole sign-off of each level |
+| Flat timing over both levels | met | not met: func SS setup -24.4 ps (`axi_rready` into a clock gate enable inside `u_link`), scan_shift hold -6.4 ps at SS (`csr_rdata[0]`); func FF hold +7.6 ps | `make flat-top`, `runs/rme_top/flat.txt` |
+| SLVT share | at most 25% of cells | bank 1.0%, link 4.9%, top 18.7% of the final cells | `make slvt-final` |
 | Utilization | 53% in each partition | bank 52.97%, link 52.98% at the floorplan | `scripts/check_floorplan.py` in `make place-bank place-link` |
 | Channels between partitions | at most 12 um | 10.368 um | `make place-top` (`scripts/check_channels.py`) |
 | Die aspect | about 5:1 | 700.5 x 136.1 um, 5.15:1 | `make place-top` |
-| Coverage | 90% of lines and branches | 100% and 100% in each partition's sign-off | sign-off coverage |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level (top: 843 lines, 399 branches) | sign-off coverage |
 | Mutants | 85% caught, 70% in control | bank 29 of 30, link 30 of 30, top 30 of 30; 20 of 20 in control at each level | sign-off mutants |
-| Static IR drop | 2.5% top, 0.5% per partition | bank 0.15%, link 0.23%; top: see `runs/rme_top/signoff.txt` | sign-off ir, `make ir-share` |
+| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.24%, bank 0.15%, link 0.23%; top and link together 2.47% | sign-off ir, `make ir-share` |
 | Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` |
 | Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` |
 
@@ -56,8 +65,12 @@ Open items:
   recovered by the endpoint alone (design review DR-12). The specification
   gives the handshake that a later version must build; until then all
   endpoints of a link are reset together.
-- The misses of the top's sign-off, if any, are listed in `signoff/pending`
-  with their figures.
+- The top's DRC and levels checks (see above), listed in `signoff/pending`.
+- Flat timing across both levels misses where the partition's timing view
+  does not show it: a setup path from `axi_rready` to a clock gate enable
+  inside `u_link` (-24.4 ps at SS) and the hold of `csr_rdata[0]` in
+  scan_shift (-6.4 ps at SS), which the top's own sign-off reads as +97 ps.
+  The second difference is not explained yet.
 
 ### RTL freeze
 
