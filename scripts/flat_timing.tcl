@@ -138,5 +138,18 @@ proc worst_path {side} {
   return "[get_full_name [$path startpoint]] -> [get_full_name [$path endpoint]]"
 }
 puts [format "FLAT %s %s setup %.1f ps (TNS %.1f), hold %.1f ps, %d s" $mode $corner $setup $tns $hold [expr {[clock seconds] - $started}]]
+
+# Port paths count from the mean flop arrival, which flat takes over the
+# flops of both levels and the top alone over its own, so the paths between
+# registers are given apart.
+proc register_slack {side} {
+  set paths [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format "%.1f ps" [expr {1e12 * [[lindex $paths 0] slack]}]]
+}
+puts "FLAT $mode $corner between registers: setup [register_slack max], hold [register_slack min]"
 puts "FLAT $mode $corner worst setup path: [worst_path max]"
 puts "FLAT $mode $corner worst hold path: [worst_path min]"

@@ -44,7 +44,7 @@ The RTL is frozen at commit f197587 (see RTL freeze below).
 | Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles on every bank and lane at the link boundary; spread 0 at the ports | `make latency`; sign-off bench, `+test=latency` |
 | Setup, every mode and corner, extracted | met | bank +6.0 ps, link +11.1 ps, top +2.4 ps (SS) | whole sign-off of each level |
 | Hold, every mode and corner, extracted | met | bank +11.8 ps, link +10.5 ps, top +5.7 ps (FF) | whole sign-off of each level |
-| Flat timing over both levels | met | not met: func SS setup -24.4 ps (`axi_rready` into a clock gate enable inside `u_link`), scan_shift hold -6.4 ps at SS (`csr_rdata[0]`); func FF hold +7.6 ps | `make flat-top`, `runs/rme_top/flat.txt` |
+| Flat timing over both levels | met | between registers: setup +2.3 ps at SS, hold +7.6 ps at FF (both modes); port paths: func SS setup -24.4 ps (`axi_rready`), scan_shift hold -6.4 ps (`csr_rdata[0]`) | `make flat-top`, `runs/rme_top/flat.txt` |
 | SLVT share | at most 25% of cells | bank 1.0%, link 4.9%, top 18.7% of the final cells | `make slvt-final` |
 | Utilization | 53% in each partition | bank 52.97%, link 52.98% at the floorplan | `scripts/check_floorplan.py` in `make place-bank place-link` |
 | Channels between partitions | at most 12 um | 10.368 um | `make place-top` (`scripts/check_channels.py`) |
@@ -66,11 +66,13 @@ Open items:
   gives the handshake that a later version must build; until then all
   endpoints of a link are reset together.
 - The top's DRC and levels checks (see above), listed in `signoff/pending`.
-- Flat timing across both levels misses where the partition's timing view
-  does not show it: a setup path from `axi_rready` to a clock gate enable
-  inside `u_link` (-24.4 ps at SS) and the hold of `csr_rdata[0]` in
-  scan_shift (-6.4 ps at SS), which the top's own sign-off reads as +97 ps.
-  The second difference is not explained yet.
+- Flat timing meets every path between registers, but misses on port
+  paths: `axi_rready` into a clock gate enable inside `u_link` (-24.4 ps at
+  SS) and `csr_rdata[0]` in scan_shift (hold -6.4 ps). Port budgets count
+  from the mean flop arrival, which flat takes over the flops of both levels
+  (611.8 ps at SS) and the top's own timing over the top's flops (542.0 ps),
+  where these paths pass (+2.4 ps and +97 ps). Which reference the
+  integrator's budgets mean is still to be settled.
 
 ### RTL freeze
 
