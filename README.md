@@ -31,9 +31,10 @@ of its whole sign-off but two, which are listed in `signoff/pending`:
   signal wire on M4 ends beside a supply via on a bank's M5 strap. The
   bank's own run sampled 36 of its 154 windows and did not reach them, so
   the bank is not DRC clean either.
-- levels: the partitions' recorded runs read GDS files that were written
-  again (without time stamps) after them, so their whole sign-off must run
-  again on the current files. The layouts are unchanged.
+- levels: the link's recorded run read its GDS before it was written
+  again without time stamps, so its whole sign-off must run again on the
+  current files. Its layout is unchanged, and the bank has passed again on
+  its current files.
 
 The RTL is frozen at commit f197587 (see RTL freeze below).
 
