@@ -23,3 +23,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE AT 53% UTILIZATION
+[[goal]]
+figure = "die_area_um2"
+max = 13450

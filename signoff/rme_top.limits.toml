@@ -67,3 +67,8 @@ max = 0.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# OUTLINE AT 53% UTILIZATION
+[[goal]]
+figure = "die_area_um2"
+max = 97000
