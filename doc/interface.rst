@@ -658,7 +658,7 @@ Request packets
      - Content
    * - [1:0]
      - cmd
-     - READ, WRITE or ATOMIC
+     - READ, WRITE, ATOMIC or NOTICE (3)
    * - [5:2]
      - atop
      - Atomic function, free for READ and WRITE
@@ -679,10 +679,14 @@ Request packets
      - This endpoint's ``SOCKET_ID``
    * - [33:27]
      - tag
-     - The requester's reorder buffer entry
-   * - [39:34]
+     - The requester's reorder buffer entry, zero in a NOTICE
+   * - [36:34]
      - none
      - Zero
+   * - [39:37]
+     - epoch
+     - READ, WRITE and ATOMIC: the destination's epoch as this endpoint last
+       learned it. NOTICE: this endpoint's own epoch
 
 The data of a WRITE or ATOMIC packet is the AXI write data beat as received,
 with operands on their byte lanes. Its strobes are the beat's ``WSTRB`` as
@@ -708,13 +712,26 @@ Response packets
      - The requester's socket (the request's source field)
    * - [10:4]
      - tag
-     - The request's tag, unchanged
-   * - [39:11]
+     - The request's tag, unchanged. Zero in an ACK
+   * - [12:11]
+     - source
+     - This endpoint's ``SOCKET_ID``
+   * - [15:13]
+     - epoch
+     - This endpoint's own epoch
+   * - [16]
+     - kind
+     - 0 for a response, 1 for an ACK
+   * - [19:17]
+     - notice epoch
+     - ACK: the epoch field of the NOTICE it answers. Zero in a response
+   * - [39:20]
      - none
      - Zero
 
 The data is the whole word for a READ, the old word for an ATOMIC, and zero for
-a WRITE acknowledge or an error. The endpoint sends zero strobes in a response
+a WRITE acknowledge, an error, a NOTICE or an ACK. The status of an ACK is
+OKAY. The endpoint sends zero strobes in a response
 packet and ignores them in one it receives.
 
 Receiving
@@ -723,11 +740,16 @@ Receiving
 An incoming request packet is served from this endpoint's slice whatever its
 destination field holds, because the link controller routes by destination.
 Its answer goes back as a response packet with the request's source and tag.
-Request packets are served whatever ``CTRL.ENABLE`` is.
+Request packets are served whatever ``CTRL.ENABLE`` is. A request whose epoch
+field differs from this endpoint's own epoch is discarded without an answer,
+and its receive buffer entry is still freed (see Core-only reset across the
+link).
 
 An incoming response packet completes the reorder buffer entry named by its
-tag. A response whose entry is not waiting for a remote response is discarded,
-and its receive buffer entry is still freed.
+tag. It is discarded when its entry is not waiting for a remote response,
+when its epoch differs from the epoch last learned for its source, or while
+this endpoint still waits for its source's ACK. Its receive buffer entry is
+freed in every case.
 
 Control and status registers
 ----------------------------
@@ -867,7 +889,8 @@ Reset of one domain
      - Every request inside the endpoint is dropped. AXI5 requests already
        accepted get no response, so the AXI5 master must be reset with the
        core domain. Remote requests taken from the flit interface get no
-       response packet
+       response packet, and their requesters complete them with SLVERR when
+       the reset notice arrives
      - Not affected. Accepted AXI5 bursts complete
    * - Ports that stop
      - ``flit_ready`` low, ``axi_awready``, ``axi_wready`` and
@@ -912,7 +935,9 @@ core reset the endpoint and the link controller follow these rules.
   not returned a second time.
 - A flit sent in the first cycle in which the controller holds a credit, and
   an AXI5 address presented while ``axi_awready`` or ``axi_arready`` first
-  rises, are served normally.
+  rises, are served normally. After a core-only reset the endpoint then sends
+  its reset notices, and a beat for another socket waits until that socket has
+  answered (see Core-only reset across the link).
 
 Where requests meet
 -------------------
@@ -981,31 +1006,118 @@ Register access
 Core-only reset across the link
 -------------------------------
 
-A core-only reset of one endpoint while its link controller and peers keep
-running is not recovered by the endpoint alone in this version. Two faults
-remain.
+A core reset (``rst_n``) of one endpoint while its link controller and its
+peers keep running is recovered by a handshake over the flit interface.
+Without it, an answer to a request issued before the reset could fill a
+reorder buffer entry that has been allocated again, and a peer's request
+dropped in the reset would never be answered (flit link model, variant
+``link_core_only_reset``, in the note "Protocol models").
 
-- The controller and the peers still hold requests with the old reorder
-  buffer tags and answer them after ``flit_ready`` rises. Such a response can
-  fill an entry that is free or has been allocated again, so a new request
-  completes with old data.
-- A peer's request taken before the reset is dropped and never answered, so
-  the peer waits for ever.
+Epochs
+~~~~~~
 
-Until a later version adds the handshake below, the chip must reset all
-endpoints of a link and their link controllers together. The flit link model
-shows the first fault (note "Protocol models", variant
-``link_core_only_reset``).
+- Each endpoint keeps a 3-bit epoch of its own and, for each of the four
+  sockets, the epoch it last learned for that socket. Both are cleared only
+  while both resets are asserted together, and are kept through a core-only
+  reset. The endpoint's own epoch is incremented once, at the end of each
+  core-only reset.
+- A READ, WRITE or ATOMIC packet carries the destination's epoch as the
+  requester last learned it. A response packet carries the responder's own
+  epoch.
+- After a reset of both domains every epoch is 0 and no handshake is made,
+  because all endpoints of a link receive the power-on reset together and
+  ``SOCKET_ID`` is written only after it. A reset of both domains of one
+  endpoint while its peers run is not recovered.
 
-The handshake a later version must implement:
+Messages
+~~~~~~~~
 
-- While ``flit_ready`` is low, the controller discards every request and
-  response that it holds for the endpoint.
-- After ``flit_ready`` rises, the reset endpoint sends a reset notice to each
-  peer and issues no new remote requests until that peer's acknowledgement
-  has arrived. Responses that reach it before the acknowledgement are
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 30 46
+
+   * - Packet
+     - Channel
+     - Sent by
+     - When, and what it carries
+   * - NOTICE
+     - request
+     - the endpoint that was reset (A), to each socket other than its own
+       ``SOCKET_ID``
+     - Once after each core-only reset, from the first cycle in which
+       ``flit_ready`` is high and a request credit is held, ahead of every
+       request of A. It carries A's new epoch.
+   * - ACK
+     - response
+     - each peer (B) that takes the NOTICE
+     - After B has answered every remote request that it took before the
+       NOTICE. It carries B's own epoch and, as notice epoch, the NOTICE's
+       epoch.
+
+The link controller routes both by their destination fields like any other
+packet, and keeps the order of each channel between one source and one
+destination. Its rules around a reset are unchanged: while ``flit_ready`` is
+low it discards every flit that it holds for the endpoint.
+
+The endpoint that was reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- After a core-only reset A waits for each other socket. While it waits for a
+  socket it discards every response from that socket and issues no request to
+  it. A beat for that socket waits in the issue stage and holds back the beats
+  behind it, as a beat without a credit does.
+- The wait for a socket ends when an ACK from it arrives whose notice epoch
+  equals A's own epoch, or when a NOTICE from it arrives. Either sets the
+  epoch that A has learned for that socket. An ACK with another notice epoch
+  answers an earlier NOTICE and is discarded.
+- A serves requests from the first cycle in which ``flit_ready`` is high. A
+  request whose epoch field differs from A's own epoch was issued before its
+  sender took the NOTICE, and is discarded without an answer.
+
+A peer
+~~~~~~
+
+- When a NOTICE from A reaches the head of B's request receive buffer, B
+  completes with SLVERR, and zero data for a read, every reorder buffer entry
+  that waits for a response from A, and records the NOTICE's epoch as A's.
+  Requests to A issued from the next cycle on carry that epoch.
+- B then takes no further request packet until every remote request that it
+  took earlier has been answered. It sends the ACK after those answers and
+  frees the NOTICE's receive buffer entry.
+- A response from A whose epoch differs from the one B has recorded for A is
   discarded.
-- A peer that receives the reset notice completes each of its outstanding
-  requests to the reset endpoint with SLVERR, discards any later response from
-  that endpoint to requests issued before the notice, and then sends its
-  acknowledgement.
+
+Why the order holds
+~~~~~~~~~~~~~~~~~~~
+
+- A's requests from before its reset travel ahead of the NOTICE on A's
+  request channel, so B answers them before it sends the ACK, and they reach
+  A ahead of the ACK, while A still discards. A sends its first request to B
+  after the ACK, so every response that A takes afterwards answers a request
+  of the new epoch.
+- B's requests to A that A dropped in its reset are completed with SLVERR at
+  the NOTICE. Requests that B issued before it took the NOTICE carry A's old
+  epoch, so A answers none of them after its reset. Answers that A sent before
+  its reset and that arrive after the NOTICE carry A's old epoch and are
+  discarded by B, so no entry that the NOTICE completed is filled again.
+- A second reset of A during the handshake moves A's epoch on and sends a new
+  NOTICE. The ACK to the first NOTICE is then discarded by the controller or
+  by A, and B's second sweep completes with SLVERR the requests that B issued
+  to A between the two.
+- When B is reset while A waits for it, A's NOTICE may be lost. B then sends
+  its own NOTICE, which ends A's wait, and B's answers from before its reset
+  carry B's old epoch and are discarded.
+
+Limits
+~~~~~~
+
+- Epochs repeat after 8 core-only resets of one endpoint. A packet sent
+  before a core-only reset must therefore have left the link before the same
+  endpoint has been reset 8 more times.
+- A request to a socket that never takes the NOTICE (absent, or held in
+  reset) waits for ever and holds back the beats behind it. The master must
+  not address such a socket.
+- While B waits for the end of the remote requests ahead of a NOTICE, remote
+  requests of every source wait in its receive buffer. The answers of B's
+  requests to A that were in flight at the NOTICE are SLVERR, also where A
+  had answered before its reset and the answer is still on its way.
