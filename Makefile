@@ -243,7 +243,7 @@ signoff: handoff
 
 own-checks:
 	@status=0; \
-	for target in $(OWN_CHECKS) slvt-final power-sources latency xcheck scan-sim ir-share flat-top; do \
+	for target in $(OWN_CHECKS) slvt-final power-sources strap-ends latency xcheck scan-sim ir-share flat-top; do \
 	  echo "== $$target"; $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
 	done; \
 	exit $$status

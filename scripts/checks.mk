@@ -57,3 +57,22 @@ power-sources: $(BUILD)/rme_top/pdn/pdn.odb
 	@cmp -s $(CHECKS_OUT)/sources_grid.txt $(CHECKS_OUT)/sources_signoff.txt || \
 	  { echo "power-sources: signoff/rme_top.toml differs from $(BUILD)/rme_top/pdn/power_sources.toml"; exit 1; }
 	@echo "power-sources: $$(wc -l < $(CHECKS_OUT)/sources_grid.txt) feed points, the same in the grid and in sign-off"
+
+# M4 LINE ENDS AT SUPPLY VIAS
+# The partitions' own DRC samples windows, so every final layout is measured
+# in full for signal wire ends on M4 that face a supply via's M4 pad closer
+# than the kit's 40 nm line-end spacing.
+STRAP_ENDS_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: strap-ends
+strap-ends: $(BUILD)/rme_bank/final/final.def $(BUILD)/rme_link/final/final.def
+	@mkdir -p $(CHECKS_OUT)/strap_ends
+	@status=0; \
+	for level in rme_bank:fakeram_256x64 rme_link:fakeregfile_128x64; do \
+	  name=$${level%%:*}; macro=$${level##*:}; \
+	  $(OPENROAD) -python -exit scripts/strap_line_ends.py $(BUILD)/$$name/final/final.def $(STRAP_ENDS_LEFS) \
+	    $(KIT_LEF_DIR)/$$macro.lef > $(CHECKS_OUT)/strap_ends/$$name.log 2>&1 || status=1; \
+	  grep -A12 'supply via pads' $(CHECKS_OUT)/strap_ends/$$name.log | sed "s/^/$$name: /" | head -6; \
+	  grep -q 'supply via pads' $(CHECKS_OUT)/strap_ends/$$name.log || { tail -5 $(CHECKS_OUT)/strap_ends/$$name.log; status=1; }; \
+	done; \
+	exit $$status

@@ -27,7 +27,12 @@ set max_routing_layer M5
 set pin_length 0.4
 
 # POWER
+# The M5 straps stand 1.28 um or more from the SRAMs' pin edges (x 18.9 and
+# 113.724 um). At an offset of 1.5 um a strap crossed the east pair 48 nm
+# inside the pin edge, and its M4 pads stood 31 nm from the ends of the pin
+# wires, under the kit's 40 nm line-end spacing.
 set supply_pin_layer M5
+set strap_offset 0.108
 set tap_distance 25
 
 # SCAN

@@ -29,6 +29,7 @@ set pin_length 0.4
 
 # POWER
 set supply_pin_layer M5
+set strap_offset 1.5
 set tap_distance 25
 
 # SCAN
