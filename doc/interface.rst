@@ -292,7 +292,8 @@ function, an operand size and an offset.
        old word
    * - 3
      - reserved
-     - SLVERR, no access
+     - SLVERR, no access. On the flit interface cmd 3 is the reset notice
+       (see Core-only reset across the link), which never reaches a bank
 
 Function, size and offset matter only for atomics. The endpoint sends READ and
 WRITE requests with function 0, size 0 and the beat's address bits [4:0] as
@@ -740,16 +741,17 @@ Receiving
 An incoming request packet is served from this endpoint's slice whatever its
 destination field holds, because the link controller routes by destination.
 Its answer goes back as a response packet with the request's source and tag.
-Request packets are served whatever ``CTRL.ENABLE`` is. A request whose epoch
-field differs from this endpoint's own epoch is discarded without an answer,
-and its receive buffer entry is still freed (see Core-only reset across the
-link).
+Request packets are served whatever ``CTRL.ENABLE`` is. A READ, WRITE or
+ATOMIC packet whose epoch field differs from this endpoint's own epoch is
+discarded without an answer, and its receive buffer entry is still freed. A
+NOTICE is handled as described under Core-only reset across the link.
 
-An incoming response packet completes the reorder buffer entry named by its
-tag. It is discarded when its entry is not waiting for a remote response,
-when its epoch differs from the epoch last learned for its source, or while
-this endpoint still waits for its source's ACK. Its receive buffer entry is
-freed in every case.
+An incoming response packet (kind 0) completes the reorder buffer entry named
+by its tag. It is discarded when that entry is not waiting for a response
+from the packet's source socket, when its epoch differs from the epoch last
+learned for its source, or while this endpoint still waits for its source
+after a reset. An ACK (kind 1) never completes an entry. The receive buffer
+entry is freed in every case.
 
 Control and status registers
 ----------------------------
@@ -776,7 +778,8 @@ decode ignores address bits [1:0]. The register block runs on ``reg_clk``.
      - RW
      - 0
      - [0] ENABLE, AXI5 requests are accepted only when 1. [5:4] SOCKET_ID,
-       the socket that owns this slice. Other bits read 0
+       the socket that owns this slice, cleared only by a joint reset (both
+       resets asserted together). Other bits read 0
    * - 0x08
      - STATUS
      - RO
@@ -902,10 +905,10 @@ Reset of one domain
        domain
    * - Registers
      - CTRL keeps its value. STATUS reads 0. The counters read 0
-     - CTRL returns to 0. ENABLE is cleared, so the AXI5 slave stops
-       accepting new addresses until software sets it again, and SOCKET_ID
-       returns to 0. ID and STATUS are unchanged, and the counters, which are
-       in the core domain, keep counting
+     - ENABLE is cleared, so the AXI5 slave stops accepting new addresses
+       until software sets it again. SOCKET_ID keeps its value, so that the
+       core domain's packets keep their source. ID and STATUS are unchanged,
+       and the counters, which are in the core domain, keep counting
    * - Credits
      - Receive and transmit credits restart as below
      - Not affected
@@ -1017,17 +1020,23 @@ Epochs
 ~~~~~~
 
 - Each endpoint keeps a 3-bit epoch of its own and, for each of the four
-  sockets, the epoch it last learned for that socket. Both are cleared only
-  while both resets are asserted together, and are kept through a core-only
-  reset. The endpoint's own epoch is incremented once, at the end of each
-  core-only reset.
+  sockets, the epoch it last learned for that socket. Both are cleared while
+  both resets are asserted together, and are kept through any other reset.
+- A core reset during which the register reset was asserted at the same time
+  in at least one cycle (after both synchronizers) counts as a joint reset.
+  Any other core reset is a core-only reset. The endpoint's own epoch is
+  incremented once, at the end of each core-only reset.
 - A READ, WRITE or ATOMIC packet carries the destination's epoch as the
   requester last learned it. A response packet carries the responder's own
   epoch.
-- After a reset of both domains every epoch is 0 and no handshake is made,
-  because all endpoints of a link receive the power-on reset together and
-  ``SOCKET_ID`` is written only after it. A reset of both domains of one
-  endpoint while its peers run is not recovered.
+- After a joint reset every epoch is 0 and no handshake is made. Every
+  endpoint of a link must therefore receive the power-on reset, both pins
+  asserted together, at the same time as the others, and ``SOCKET_ID`` is
+  written after it. A joint reset of one endpoint while its peers run is not
+  recovered.
+- ``SOCKET_ID`` keeps its value through a register-only reset, so that the
+  source fields stay right while the core domain runs on. It must not be
+  written while requests are in flight.
 
 Messages
 ~~~~~~~~
@@ -1050,14 +1059,21 @@ Messages
    * - ACK
      - response
      - each peer (B) that takes the NOTICE
-     - After B has answered every remote request that it took before the
-       NOTICE. It carries B's own epoch and, as notice epoch, the NOTICE's
-       epoch.
+     - After the answers to every remote request that B took before the
+       NOTICE have left on ``flit_tx_*``. It carries B's own epoch and, as
+       notice epoch, the NOTICE's epoch.
 
-The link controller routes both by their destination fields like any other
-packet, and keeps the order of each channel between one source and one
-destination. Its rules around a reset are unchanged: while ``flit_ready`` is
-low it discards every flit that it holds for the endpoint.
+The link controller must:
+
+- route every packet, NOTICE and ACK included, by its destination field;
+- keep the order of each channel between one source and one destination,
+  while the order between the two channels is free;
+- keep the two channels independent from end to end, so that a packet of one
+  never waits behind a packet of the other;
+- discard every flit that it holds for an endpoint, or that is sent to it,
+  while that endpoint's ``flit_ready`` is low, and keep the credit rules
+  around a core reset given above;
+- drop a flit to a socket without an endpoint without holding back others.
 
 The endpoint that was reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1066,10 +1082,10 @@ The endpoint that was reset
   socket it discards every response from that socket and issues no request to
   it. A beat for that socket waits in the issue stage and holds back the beats
   behind it, as a beat without a credit does.
-- The wait for a socket ends when an ACK from it arrives whose notice epoch
-  equals A's own epoch, or when a NOTICE from it arrives. Either sets the
-  epoch that A has learned for that socket. An ACK with another notice epoch
-  answers an earlier NOTICE and is discarded.
+- An ACK from a socket ends the wait for it only while A waits for that socket
+  and the ACK's notice epoch equals A's own epoch. It then sets the epoch that
+  A has learned for that socket. Every other ACK is discarded.
+- A NOTICE from a socket with a new epoch also ends the wait for it, as below.
 - A serves requests from the first cycle in which ``flit_ready`` is high. A
   request whose epoch field differs from A's own epoch was issued before its
   sender took the NOTICE, and is discarded without an answer.
@@ -1077,13 +1093,19 @@ The endpoint that was reset
 A peer
 ~~~~~~
 
-- When a NOTICE from A reaches the head of B's request receive buffer, B
+- A NOTICE acts only when it reaches the head of B's request receive buffer.
+  If its epoch differs from the one B has learned for A, B, in that one cycle,
   completes with SLVERR, and zero data for a read, every reorder buffer entry
-  that waits for a response from A, and records the NOTICE's epoch as A's.
-  Requests to A issued from the next cycle on carry that epoch.
-- B then takes no further request packet until every remote request that it
-  took earlier has been answered. It sends the ACK after those answers and
-  frees the NOTICE's receive buffer entry.
+  that waits for a response from A, records the NOTICE's epoch as A's, and
+  ends its own wait for A if it waits. No beat to A is issued in that cycle.
+  If the epochs are equal, B has taken this epoch before, from an ACK, and
+  none of this is done.
+- The epoch of a request is fixed when its beat takes its reorder buffer
+  entry. A packet of an entry that the NOTICE completed and that has not left
+  yet is still sent, with the old epoch, and A discards it.
+- In either case B then takes no further request packet until the answers to
+  every remote request that it took earlier have left on ``flit_tx_*``. It
+  then sends the ACK and frees the NOTICE's receive buffer entry.
 - A response from A whose epoch differs from the one B has recorded for A is
   discarded.
 
@@ -1121,3 +1143,8 @@ Limits
   requests of every source wait in its receive buffer. The answers of B's
   requests to A that were in flight at the NOTICE are SLVERR, also where A
   had answered before its reset and the answer is still on its way.
+- The SLVERR answers of the NOTICE are made in ``u_link`` and are not counted
+  in ERRORS. No register shows that the endpoint waits for a socket.
+- Memory results keep the rule of some single order per word, but a request
+  that completes with SLVERR at a NOTICE may still have been performed by A
+  before its reset.
