@@ -56,3 +56,10 @@ proc hook_end_trial {keep} {
     end_trial -undo
   }
 }
+
+# Estimates forecast the extraction rules from here on. Without them the
+# top's clock tree read 652 ps at global route where extraction gave 542, so
+# repair on the routes worked against a clock 100 ps too late.
+proc hook_estimate_rules {rules} {
+  set_extraction_rules_file $rules
+}

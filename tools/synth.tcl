@@ -59,8 +59,12 @@ if {[setting SYNTH_RESETS] ne ""} {
 
 # CLOCK GATING
 if {[setting SYNTH_CLOCK_GATE] ne ""} {
+  set except [list]
+  if {[setting SYNTH_CLOCK_GATE_EXCEPT] ne ""} {
+    set except [list -except [setting SYNTH_CLOCK_GATE_EXCEPT]]
+  }
   set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 4] \
-    -max_bits [setting SYNTH_CLOCK_GATE_MAX_BITS 0]
+    -max_bits [setting SYNTH_CLOCK_GATE_MAX_BITS 0] {*}$except
 }
 
 # CONSTRAINTS
