@@ -8,9 +8,9 @@ create_generated_clock -name reg_clk -source [get_ports clk] -edges {1 2 3} [get
 source constraints/rme_margins.sdc
 
 # MODE
-# Shift mode selects the scan inputs of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-# The tester drives the resets directly through the synchronizers' bypass.
+# scan_en is timed as an input at the shift clock, so that its tree to every
+# flop and clock gate is checked. The tester drives the resets directly
+# through the synchronizers' bypass.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/rme_ports.sdc
@@ -19,7 +19,7 @@ source constraints/rme_ports.sdc
 # Every port is timed at 40% of the shift period against clk.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set timed_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en test_mode rst_n reg_rst_n}]]
+set timed_inputs [delete_from_list [all_inputs] [get_ports {clk test_mode rst_n reg_rst_n}]]
 set_input_delay {*}$clk_outside -max 4000 $timed_inputs
 set_input_delay {*}$clk_outside -min 0 $timed_inputs
 set_output_delay {*}$clk_outside -max 4000 [all_outputs]
