@@ -73,6 +73,11 @@ SYNTH_MACRO_LIBS_rme_top :=
 else
 SYNTH_MACRO_LIBS_rme_top := $(BUILD)/rme_bank/abstract/rme_bank_ss.lib $(BUILD)/rme_link/abstract/rme_link_ss.lib
 endif
+# The AXI5 read data and write response registers load while the master's
+# ready is high. Behind a clock gate that port path had to settle before the
+# gate's early clock and missed by 24 ps in flat timing, so these registers
+# keep a hold multiplexer and meet their own clock.
+SYNTH_CLOCK_GATE_EXCEPT_rme_link := u_rob.axi_r* u_rob.axi_b*
 SYNTH_RESETS_rme_bank := rst_n
 SYNTH_RESETS_rme_link := rst_n
 
@@ -82,7 +87,7 @@ SYNTH_RESETS_rme_link := rst_n
 define synth_job
 $(1)/inputs.sha: FORCE $(SYNTH_MACRO_LIBS_$(2)) | $(LIBS_SS)
 	@mkdir -p $(1)
-	@{ echo '$(2) $(4) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MAX_BITS) $(VT_FLAVOURS) $(SYNTH_BLACKBOXES_$(2))'; \
+	@{ echo '$(2) $(4) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MAX_BITS)$(if $(SYNTH_CLOCK_GATE_EXCEPT_$(2)), $(SYNTH_CLOCK_GATE_EXCEPT_$(2))) $(VT_FLAVOURS) $(SYNTH_BLACKBOXES_$(2))'; \
 	  $(SYNTH_VERSION); \
 	  sha256sum $(3) $(5) $(SDC_PARTS) $(SYNTH_SCRIPT) $(LIBS_SS) $(MACRO_LIBS) $(SYNTH_MACRO_LIBS_$(2)) \
 	    $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(KIT_RC); } | sha256sum > $(1)/inputs.new
@@ -92,7 +97,7 @@ $(1)/synth.v: $(1)/inputs.sha $(LIBS_SS)
 	SYNTH_TOP='$(2)' SYNTH_OUT='$(1)' SYNTH_FILES='$(3)' SYNTH_PARAMETERS='$(4)' SYNTH_SDC='$(5)' \
 	SYNTH_LIBS='$(LIBS_SS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS) $(SYNTH_MACRO_LIBS_$(2))' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 	SYNTH_RC='$(KIT_RC)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_CLOCK_GATE_MAX_BITS='$(SYNTH_CLOCK_GATE_MAX_BITS)' \
-	SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$(2))' SYNTH_RESETS='$(SYNTH_RESETS_$(2))' \
+	SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$(2))' SYNTH_RESETS='$(SYNTH_RESETS_$(2))' SYNTH_CLOCK_GATE_EXCEPT='$(SYNTH_CLOCK_GATE_EXCEPT_$(2))' \
 	SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(1) --notes > $(1)/summary.txt
