@@ -76,6 +76,44 @@ proc read_constraints {file} {
   }
 }
 
+# Clock insertion from the clk port to the flops in the session's one
+# corner, at a few input slews: min, max and mean over every flop of the
+# middle of early and late arrival. Most flops sit behind clock gates, so the
+# mean lies well above the middle of the timing view's clock tree arcs, and
+# the top balances its own flops to this mean.
+proc write_clock_insertion {file} {
+  set pins [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set pin [get_pins -quiet [$inst getName]/CLK]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  set handle [open $file w]
+  foreach slew {5 10 20 30 40} {
+    set_input_transition $slew [get_ports clk]
+    set arrivals [list]
+    foreach pin $pins {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {$late ne "" && $early ne "" && abs($late) < 1e9} {
+        lappend arrivals [expr {($early + $late) / 2.0}]
+      }
+    }
+    if {![llength $arrivals]} {
+      fatal "no flop has a clock arrival for $file"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    puts $handle [format "slew_ps %d flops %d min_ps %.2f max_ps %.2f mean_ps %.2f" $slew [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+  }
+  close $handle
+  set_input_transition 0 [get_ports clk]
+}
+
 # Every supply pin must be on a net, and each supply net one connected grid.
 proc check_supplies {} {
   foreach net {VDD VSS} {

@@ -32,9 +32,9 @@ define top_abstract
 ifneq ($(TOP_EARLY_ABSTRACTS),1)
 $(TOP_ABSTRACTS)/$(1).lef: $(BUILD)/$(1)/abstract/$(1)_ss.lib
 	@mkdir -p $$(@D)
-	rm -f $(TOP_ABSTRACTS)/$(1)_*.lib
+	rm -f $(TOP_ABSTRACTS)/$(1)_*.lib $(TOP_ABSTRACTS)/$(1)_*.clock
 	cp $(BUILD)/$(1)/abstract/$(1).lef $$@
-	$$(foreach corner,ss tt ff,cp $(BUILD)/$(1)/abstract/$(1)_$$(corner).lib $(TOP_ABSTRACTS)/ &&) true
+	$$(foreach corner,ss tt ff,cp $(BUILD)/$(1)/abstract/$(1)_$$(corner).lib $(BUILD)/$(1)/abstract/$(1)_$$(corner).clock $(TOP_ABSTRACTS)/ &&) true
 	@echo "ABSTRACT $(1): hand-off views of $$$$(date -r $(BUILD)/$(1)/abstract/$(1)_ss.lib '+%F %T')"
 else
 $(TOP_ABSTRACTS)/$(1).lef: $(TOP_VIEW_STAGE_$(1)) $(TOP_STANDIN_$(1)) flow/top/abstract.tcl
@@ -46,7 +46,7 @@ $(TOP_ABSTRACTS)/$(1).lef: $(TOP_VIEW_STAGE_$(1)) $(TOP_STANDIN_$(1)) flow/top/a
 	  grep -h -E '^(ABSTRACT|STAGE)' $(TOP_ABSTRACTS)/$(1).log; \
 	elif [ -n "$(TOP_STANDIN_$(1))" ]; then \
 	  echo "ABSTRACT $(1): no database from its flow, so the stand-in $(TOP_STANDIN_$(1)) is used"; \
-	  rm -f $(TOP_ABSTRACTS)/$(1)_*.lib; cp $(TOP_STANDIN_$(1)) $$@; \
+	  rm -f $(TOP_ABSTRACTS)/$(1)_*.lib $(TOP_ABSTRACTS)/$(1)_*.clock; cp $(TOP_STANDIN_$(1)) $$@; \
 	else \
 	  echo "ABSTRACT $(1): no database from its flow and no TOP_STANDIN_$(1)"; exit 1; \
 	fi
@@ -177,6 +177,9 @@ route-top: $(TOP_BUILD)/route/routed.odb
 eco-top: $(TOP_BUILD)/eco/eco.odb
 final-top: $(addprefix $(TOP_BUILD)/final/,final.odb rme_top.gds final.png)
 flat-top: $(FLAT_BUILD)/summary.txt
+	@test $$(grep -c 'verdict' $<) -eq 4 || { echo "flat-top: a mode or corner gave no verdict"; exit 1; }
+	@! grep -q 'verdict FAIL' $< || { echo "flat-top: flat timing fails (see $<)"; exit 1; }
+	@echo "flat-top: every mode and corner meets, and the top's mean flop arrival is within 10 ps of the flat mean"
 views-top: $(TOP_HANDOFF_FILES)
 
 .PHONY: abstracts-top floorplan-top pdn-top scan-top place-top

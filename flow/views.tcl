@@ -18,6 +18,8 @@ read_built_constraints $::env(FLOW_SDC)
 read_spef $build/final/$level.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 puts "VIEWS $level timing view $out/${level}_$corner.lib"
+write_clock_insertion $out/${level}_$corner.clock
+puts "VIEWS $level clock insertion $out/${level}_$corner.clock: [string trim [read [open $out/${level}_$corner.clock]]]"
 
 # ABSTRACT
 if {$corner eq "ss"} {

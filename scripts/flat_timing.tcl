@@ -153,3 +153,51 @@ proc register_slack {side} {
 puts "FLAT $mode $corner between registers: setup [register_slack max], hold [register_slack min]"
 puts "FLAT $mode $corner worst setup path: [worst_path max]"
 puts "FLAT $mode $corner worst hold path: [worst_path min]"
+
+# CLOCK REFERENCE
+# Port budgets count from the mean flop arrival over every register of the
+# assembled block. The top's own timing takes the mean over its own flops,
+# so the two must agree for both to judge the ports alike.
+set all_arrivals [list]
+set top_arrivals [list]
+foreach cell [all_registers -edge_triggered] {
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master] || [string match fake* $master]} {
+    continue
+  }
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin eq ""} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e9} {
+    continue
+  }
+  set arrival [expr {($early + $late) / 2.0}]
+  lappend all_arrivals $arrival
+  if {[string first / [get_full_name $cell]] < 0} {
+    lappend top_arrivals $arrival
+  }
+}
+if {![llength $all_arrivals] || ![llength $top_arrivals]} {
+  fatal "no flop clock arrivals to compare"
+}
+set all_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / double([llength $all_arrivals])}]
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / double([llength $top_arrivals])}]
+set offset [expr {$top_mean - $all_mean}]
+puts [format "FLAT %s %s mean flop arrival: %.1f ps over all %d flops, %.1f ps over the top's %d, top %+.1f ps" \
+  $mode $corner $all_mean [llength $all_arrivals] $top_mean [llength $top_arrivals] $offset]
+
+# VERDICT
+set misses [list]
+if {$setup < 0} {
+  lappend misses "setup"
+}
+if {$hold < 0} {
+  lappend misses "hold"
+}
+if {abs($offset) > 10.0} {
+  lappend misses "the top's mean flop arrival is over 10 ps from the flat mean"
+}
+puts "FLAT $mode $corner verdict [expr {[llength $misses] ? "FAIL: [join $misses {, }]" : "PASS"}]"

@@ -31,6 +31,7 @@ if {$cells > 0 && $placed == $cells} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
   write_timing_model -library_name ${level}_ss -cell_name $level ${out}_ss.lib
+  write_clock_insertion ${out}_ss.clock
   puts "ABSTRACT timing view ${out}_ss.lib at SS from the placed database"
 } else {
   puts "ABSTRACT no timing view: $placed of $cells cells are placed"

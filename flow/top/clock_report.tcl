@@ -71,6 +71,28 @@ proc view_insertion {file} {
   return $tables
 }
 
+# A partition's mean flop arrival behind its clock pin at a slew, from the
+# insertion table written with its views.
+proc view_mean_insertion {file slew} {
+  if {![file exists $file]} {
+    fatal "$file is missing: the partition's views hold no clock insertion"
+  }
+  set handle [open $file]
+  set slews [list]
+  set means [list]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {slew_ps ([0-9.]+) .* mean_ps ([-0-9.]+)} $line -> x y]} {
+      lappend slews $x
+      lappend means $y
+    }
+  }
+  close $handle
+  if {[llength $slews] < 2} {
+    fatal "$file has no insertion table"
+  }
+  return [table_value $slews $means $slew]
+}
+
 proc summary {values} {
   set count [llength $values]
   if {!$count} {
@@ -166,7 +188,8 @@ proc partition_clock_offsets {corner} {
     lassign [clock_edge [get_pins $name/clk] $corner] clock arrival slew
     set tables [view_insertion $::env(FLOW_ABSTRACTS)/${master}_[string tolower $corner].lib]
     set middle [expr {([table_value {*}[dict get $tables min] $slew] + [table_value {*}[dict get $tables max] $slew]) / 2.0}]
-    dict set offsets $name [expr {$top_mean - $arrival - $middle}]
+    set mean [view_mean_insertion $::env(FLOW_ABSTRACTS)/${master}_[string tolower $corner].clock $slew]
+    dict set offsets $name [expr {$top_mean - $arrival - $mean}]
   }
   return $offsets
 }

@@ -35,6 +35,18 @@ if {[info exists ::env(FLOW_CORNERS)] && [string trim $::env(FLOW_CORNERS)] ne "
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
+# Extracts the routed wires, reads them back as SPEF and the SDC again.
+# Timed straight from the extraction, both corners read FF-like clock
+# arrivals (routed setup -32 ps where the SPEF gave +11). Port budgets count
+# from the mean flop arrival at the time the SDC is read, so it is read
+# again once the wires have parasitics.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $spef
+  read_spef $spef
+  read_built_constraints $::env(FLOW_SDC)
+}
+
 proc corner_option {corner} {
   return [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
 }

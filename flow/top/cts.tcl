@@ -10,6 +10,7 @@ file mkdir $reports
 read_constraints $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+hook_estimate_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* SDF* *_SL}
 set_max_fanout $max_fanout [current_design]
@@ -53,6 +54,35 @@ dict for {name offset} [partition_clock_offsets SS] {
   puts [format "CTS %s flops' middle %+.1f ps from the top's mean at SS" $name [expr {-$offset}]]
 }
 hook_net_layers [sta::find_all_clk_nets] $clock_layers
+
+# CLOCK WIRES
+# The nets above the tree's leaves cross up to 700 um of die. They take twice
+# the spacing on the clock layers, for less coupling; the leaves keep the
+# default rule to reach the crowded bands. Twice the width was tried: the
+# router kept the least width wherever the cuts below could not widen, and
+# the trunks came out 60 ps slower than the tree had them.
+set ndr_layers [string map {- :} $clock_layers]
+create_ndr -name clock_trunk -spacing [list $ndr_layers *2]
+set trunk_nets 0
+foreach net [sta::find_all_clk_nets] {
+  set db_net [$block findNet [get_full_name $net]]
+  set leaf 0
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$db_net getName]
+    incr trunk_nets
+  }
+}
+puts "CTS $trunk_nets clock nets above the leaves take the rule clock_trunk"
 estimate_parasitics -placement
 puts [format "STAGE clock tree at %d s" [expr {[clock seconds] - $stage_start}]]
 report_clock_tree $reports/tree_built.rpt

@@ -9,25 +9,65 @@ file mkdir $reports
 # mean flop arrival at that time.
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 read_built_constraints $::env(FLOW_SDC)
+extract_for_timing $reports/routed.spef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* SDF*}
 hook_repair_settings
 set_opt_config -area_per_period $area_per_period
 report_corner_slacks routed
 
 # SLACK FOR POWER
-# The repairs before routing freed SLVT once setup failed, and left 46% of
-# the cells SLVT against a cap of 25%. Slack beyond the margin goes back to
-# smaller and slower cells (18% SLVT on the same layout), and the moved
-# cells are routed again.
-global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $eco_setup_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 0
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-read_built_constraints $::env(FLOW_SDC)
+# The repairs before routing free SLVT once setup fails, and leave about half
+# of the cells SLVT against a cap of 25%. Cells with slack to spare go back
+# to LVT, whose cells have the same footprint and pins, so no wire moves. A
+# pass that takes setup below the margin is undone. repair_timing
+# -recover_power gave nothing back here once setup was met.
+proc slvt_cells {} {
+  set cells [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![string match clk* $name]
+        && ![string match *clock_delay* $name]} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+proc cell_slack {name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set total [llength [[ord::get_db_block] getInsts]]
+foreach threshold $vt_recovery_thresholds {
+  set swapped [list]
+  foreach name [slvt_cells] {
+    if {[cell_slack $name] > $threshold} {
+      set master [get_property [get_cells $name] ref_name]
+      replace_cell [get_cells $name] [regsub {_SL$} $master _L]
+      lappend swapped [list $name $master]
+    }
+  }
+  set worst [expr {1e12 * [sta::worst_slack_cmd max]}]
+  if {$worst < $eco_setup_margin} {
+    foreach entry $swapped {
+      replace_cell [get_cells [lindex $entry 0]] [lindex $entry 1]
+    }
+    puts [format "VT %d cells with over %.0f ps to LVT took setup to %.1f ps, undone" [llength $swapped] $threshold $worst]
+    break
+  }
+  puts [format "VT %d cells with over %.0f ps to LVT, setup %.1f ps, %d SLVT cells left" [llength $swapped] $threshold $worst [llength [slvt_cells]]]
+}
 report_corner_slacks recovered
 
 # TIMING REPAIR ON THE ROUTES

@@ -25,14 +25,7 @@ read_built_constraints $::env(FLOW_SDC)
 source $platform/setRC.tcl
 # Shorts or opens left by the router are judged by the route stage and by
 # sign-off; extraction keeps going over them, so that timing is still read.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $reports/$level.spef
-read_spef $reports/$level.spef
-# Port budgets count from the mean flop arrival at the time the SDC is
-# read, so it is read again once the wires have parasitics. Read without
-# them, the mean came out 10 ps early and the flow timed the input paths
-# 10 ps better than sign-off did.
-read_built_constraints $::env(FLOW_SDC)
+extract_for_timing $reports/$level.spef
 puts [format "STAGE extraction at %d s" [expr {[clock seconds] - $stage_start}]]
 
 # REPORTS

@@ -9,6 +9,7 @@ file mkdir $reports
 read_built_constraints $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+hook_estimate_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* SDF* *_SL}
 set_max_fanout $max_fanout [current_design]
@@ -62,11 +63,14 @@ for {set round 2} {$round <= $route_repair_rounds && [sta::worst_slack_cmd max] 
 
 # HOLD
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+# The ECO stage repairs hold to the full margin on extracted wires. Here only
+# real misses are mended: at a margin of 3 ps the repair also padded ends
+# that met narrowly, and the global routes took 1,500 hold buffers.
+repair_timing -hold -hold_margin $route_hold_margin
 
 # SHIFT PATHS
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

@@ -11,6 +11,7 @@ source $flow_dir/top/spine.tcl
 # CONSTRAINTS
 read_constraints $::env(FLOW_SDC)
 source $platform/setRC.tcl
+hook_estimate_rules $platform/rcx_patterns.rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* *_SL}
 set_max_fanout $max_fanout [current_design]

@@ -85,9 +85,12 @@ set shift_hold_margin 3
 set area_per_period 100
 set route_setup_margin 5
 set route_adjustment 0.3
+set route_hold_margin -0.001
 
 # ECO
 set eco_setup_margin 5
+# SLVT cells whose slack is over each figure in turn go back to LVT.
+set vt_recovery_thresholds {200 100 60 40 25}
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
