@@ -844,6 +844,16 @@ stages, the partition's reset register and the port's own register). With
 ``test_mode`` set, a core reset edge reaches ``flit_ready`` two ``clk`` cycles
 sooner. The register domain takes longer, as described below.
 
+Port timing
+~~~~~~~~~~~
+
+Every port budget counts from the mean arrival of the rising ``clk`` edge
+over every register of the assembled block, the partitions' registers
+included, with each register's arrival taken as the middle of its early and
+late arrival. The top's own timing sees only its own registers, so its
+clock tree is balanced to bring their mean within 10 ps of the block's at
+SS and FF. Flat timing (``make flat-top``) checks both on the final layouts.
+
 Divider
 ~~~~~~~
 

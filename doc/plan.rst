@@ -31,7 +31,8 @@ Units
      - AXI5 slave and address decode, burst split, request packetizer, flit
        transmitter (two virtual channels with credits), flit receiver and
        depacketizer, reorder buffer with per-ID response return, crossbar port
-       queues
+       queues, the core-only reset handshake (epochs, reset notices and ACKs,
+       the sweep of entries waiting for a reset peer)
      - 4 x ``fakeregfile_128x64`` (1R1W), used as 128 entries of 256 bits
      - 20,000
    * - ``rme_bank``
@@ -858,6 +859,11 @@ margin.
      - in
      - partition reset register in the top
      - 400 ps
+   * - ``rst_joint_n``
+     - in
+     - a second partition reset register in the top, low while both
+       synchronized resets are low
+     - 400 ps
    * - ``scan_in``, ``scan_out``
      - in, out
      - the flit budget
@@ -870,8 +876,9 @@ delay), and its global routes moved its own flops up to 80 ps later than
 the partitions' flops, so the link takes that whole range into its flit
 budgets. Every other budget counts a minimum delay of 0 ps.
 
-In ``scan_shift`` every port of both partitions but the clock and
-``scan_en`` is budgeted at 4.0 ns of the 10 ns period. In ``func`` the scan
+In ``scan_shift`` every port of both partitions but the clock, ``scan_en``
+included, is budgeted at 4.0 ns of the 10 ns period, so that the scan
+enable's tree to every flop and clock gate is timed. In ``func`` the scan
 enable is held at 0. Every port figure above stands once in the partition's
 SDC and in its sign-off configuration.
 
@@ -922,6 +929,15 @@ change needs a reason from a report, a review or a failing test, and is
 named here with it. At the freeze the top's bench covered 100% of 843 lines
 and 100% of 399 branches (its whole sign-off, with no exclusion), and the
 landing check runs the coverage check of the top from here on.
+
+The core-only reset handshake (design review DR-12) is the one change to
+the RTL after the freeze. It adds to ``u_link`` the epochs and the learned
+epoch of each socket, cleared only by a joint reset through the new input
+``rst_joint_n``, the reset notice and its ACK on the flit interface, a
+socket field and a sweep input on the reorder buffer entries, and a count
+of remote requests in flight for the drain ahead of an ACK. In the top,
+``SOCKET_ID`` is kept through a register-only reset. The rules are in the
+interface specification, section Core-only reset across the link.
 
 The first routed top missed setup by about 160 ps at SS on the request
 spans, where the spine spans table plans 280 ps on repeated M6. Repair on
