@@ -43,3 +43,8 @@ set_input_delay {*}$clk_outside -max 376 [get_ports scan_in]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_in]
 set_output_delay {*}$clk_outside -max 376 [get_ports scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out]
+# scan_en is held at 0 above. Its delays time its tree into every flop and
+# clock gate where the layout flow lifts that constant to repair the shift
+# paths, since scan_shift mode times it as an input.
+set_input_delay {*}$clk_outside -max 376 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/scan/scan.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $build/place
 file mkdir $reports
 
@@ -48,6 +49,20 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin
 }
 puts [format "STAGE repair at %d s" [expr {[clock seconds] - $stage_start}]]
+
+# SCAN ENABLE PORT BUFFER
+# buffer_ports passes over an input held by case analysis, but scan_en
+# switches in scan_shift mode, so its port gets a buffer of its own that
+# takes every load of the port's net.
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_loads [list]
+foreach iterm [$enable_net getITerms] {
+  lappend enable_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+lassign [[$block findBTerm scan_en] getFirstPinLocation] found enable_x enable_y
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $enable_loads \
+  -location [list [expr {$enable_x / double($dbu)}] [expr {$enable_y / double($dbu)}]] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_port_net
 
 # DETAILED PLACEMENT
 detailed_placement
