@@ -93,6 +93,20 @@ proc view_mean_insertion {file slew} {
   return [table_value $slews $means $slew]
 }
 
+# A partition's flop count, from the insertion table written with its views.
+proc view_flop_count {file} {
+  if {![file exists $file]} {
+    fatal "$file is missing: the partition's views hold no clock insertion"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {flops ([0-9]+)} $text -> count] || $count == 0} {
+    fatal "$file gives no flop count"
+  }
+  return $count
+}
+
 proc summary {values} {
   set count [llength $values]
   if {!$count} {
@@ -192,4 +206,43 @@ proc partition_clock_offsets {corner} {
     dict set offsets $name [expr {$top_mean - $arrival - $mean}]
   }
   return $offsets
+}
+
+# PARTITION CLOCK BALANCE
+# A partition whose flops come early on average is fed through buffers at its
+# clock pin until the mean of its flops comes within half a buffer of the
+# top's mean at SS, or for a partition in partition_early_limit until it is
+# no longer early. A buffer at a pin only delays, so a partition that the
+# builder leaves late stays so. Giving the top's own leaf buffers a buffer
+# each ahead of them, to move the top's flops later instead, was tried: it
+# moved them 46 ps and raised their skew from 28 to 60 ps.
+proc balance_partition_clocks {estimate} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set pass 0} {$pass < $::partition_delay_passes} {incr pass} {
+    set added 0
+    dict for {name offset} [partition_clock_offsets SS] {
+      set limit [expr {$::partition_delay_step / 2.0}]
+      if {[dict exists $::partition_early_limit $name]} {
+        set limit [dict get $::partition_early_limit $name]
+      }
+      if {$offset <= $limit} {
+        continue
+      }
+      set iterm [[$block findInst $name] findITerm clk]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $::partition_delay_cell -load_pins [get_pins $name/clk] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+    estimate_parasitics $estimate
+  }
+
+  dict for {name offset} [partition_clock_offsets SS] {
+    puts [format "CTS %s flops' mean %+.1f ps from the top's mean at SS" $name [expr {-$offset}]]
+  }
 }

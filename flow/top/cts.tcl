@@ -29,30 +29,11 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 # The tree balances the top's flops against the last flop inside each
 # partition, which left them about 40 ps after the partitions' middle at SS.
 # Each partition's outputs then launched early into the top's hold checks and
-# its inputs were captured early. Its clock pin is fed through buffers until
-# the middle of its flops comes within half a buffer of the top's mean.
+# its inputs were captured early. The partitions and the top's flops are
+# brought within half a buffer of each other, here and again on the global
+# routes (balance_partition_clocks in clock_report.tcl).
 estimate_parasitics -placement
-for {set pass 0} {$pass < $partition_delay_passes} {incr pass} {
-  set added 0
-  dict for {name offset} [partition_clock_offsets SS] {
-    if {$offset < $partition_delay_step / 2.0} {
-      continue
-    }
-    set iterm [[$block findInst $name] findITerm clk]
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $partition_delay_cell -load_pins [get_pins $name/clk] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-    incr added
-  }
-  if {!$added} {
-    break
-  }
-  estimate_parasitics -placement
-}
-dict for {name offset} [partition_clock_offsets SS] {
-  puts [format "CTS %s flops' middle %+.1f ps from the top's mean at SS" $name [expr {-$offset}]]
-}
+balance_partition_clocks -placement
 hook_net_layers [sta::find_all_clk_nets] $clock_layers
 
 # CLOCK WIRES

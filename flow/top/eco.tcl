@@ -20,7 +20,7 @@ report_corner_slacks routed
 # The repairs before routing free SLVT once setup fails, and leave about half
 # of the cells SLVT against a cap of 25%. Cells with slack to spare go back
 # to LVT, whose cells have the same footprint and pins, so no wire moves. A
-# pass that takes setup below the margin is undone. repair_timing
+# pass that lowers setup below the margin is undone. repair_timing
 # -recover_power gave nothing back here once setup was met.
 proc slvt_cells {} {
   set cells [list]
@@ -50,6 +50,7 @@ proc cell_slack {name} {
 
 set total [llength [[ord::get_db_block] getInsts]]
 foreach threshold $vt_recovery_thresholds {
+  set before [expr {1e12 * [sta::worst_slack_cmd max]}]
   set swapped [list]
   foreach name [slvt_cells] {
     if {[cell_slack $name] > $threshold} {
@@ -59,7 +60,7 @@ foreach threshold $vt_recovery_thresholds {
     }
   }
   set worst [expr {1e12 * [sta::worst_slack_cmd max]}]
-  if {$worst < $eco_setup_margin} {
+  if {$worst < $eco_setup_margin && $worst < $before - 0.05} {
     foreach entry $swapped {
       replace_cell [get_cells [lindex $entry 0]] [lindex $entry 1]
     }

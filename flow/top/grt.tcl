@@ -28,6 +28,17 @@ read_built_constraints $::env(FLOW_SDC)
 puts [format "STAGE global route at %d s" [expr {[clock seconds] - $stage_start}]]
 report_corner_slacks routed
 
+# PARTITION CLOCK BALANCE
+# The partitions' clock pins moved by up to 25 ps from the tree's placement
+# estimates to the global routes, so they are balanced again on the routes.
+global_route -start_incremental
+balance_partition_clocks -global_routing
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_after_balance.rpt
+estimate_parasitics -global_routing
+read_built_constraints $::env(FLOW_SDC)
+report_corner_slacks balanced
+
 # TIMING REPAIR
 # Wires on their global routes replace the placement estimates. Cells that
 # repair adds or moves are routed again incrementally, and later rounds time

@@ -72,6 +72,11 @@ set clock_layers M5-M7
 set partition_delay_cell BUFx4_ASAP7_75t_R
 set partition_delay_step 20
 set partition_delay_passes 8
+# How early a partition's mean may stay before it gets a buffer; half a
+# buffer elsewhere. The AXI5 inputs reach u_link with no room for an early
+# link clock (470 ps at the top and 20 ps of wire against 490 ps inside),
+# while its flit budgets allow it to run up to 30 ps late.
+set partition_early_limit {u_link 0}
 
 # TIMING REPAIR AFTER THE TREE
 # Flat timing reads hold inside a partition a few ps worse than its views
