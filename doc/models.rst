@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two protocols of the endpoint read state in one place and write it in another: the bank pipeline (lock table, held requests, replay, the bypass register, SRAM port slots, output queues with announce and grant) and the flit link (virtual channels, credits, reset, the ROB and the response ports). Both are written in Murphi and checked with Rumur before their RTL. The models stand in ``model/murphi``, and ``make -C model/murphi`` runs them outside CI. Each run translates the model, compiles the checker with ``gcc -std=c11 -O2 -mcx16`` and runs it on two threads with a limit of 300 s. A run that times out, does not compile or ends in an unexpected way fails.
+Two protocols of the endpoint read state in one place and write it in another: the bank pipeline (lock table, held requests, replay, the bypass register, SRAM port slots, output queues with announce and grant) and the flit link (virtual channels, credits, reset, the ROB and the response ports). Both are written in Murphi and checked with Rumur before their RTL. The models stand in ``model/murphi``, and ``make -C model/murphi`` runs them outside CI. Each run translates the model, compiles the checker with ``gcc -std=c11 -O2 -mcx16`` and runs it on four threads with a limit of 300 s. A run that times out, does not compile or ends in an unexpected way fails.
 
 Idle fields (the fields of a free request, an empty pipeline stage or an empty buffer entry) are undefined, so equal states compare equal.
 
@@ -101,16 +101,99 @@ Flit link model
 - The remote socket keeps up to 2 requests outstanding on the link. The endpoint passes each incoming request to the banks (one at a time, standing for the remote request port and the remote response queue) and sends the response flit when it has a response credit.
 - The controller serves the endpoint's requests one at a time and answers in any order.
 - Response flits at the endpoint fill the ROB entry named by their tag. The ROB returns completed entries in per-ID order.
-- Core reset: ``flit_ready`` falls, the endpoint drops its requests, buffers and credits, and the controller zeroes both credit counts. When ``flit_ready`` rises the endpoint owes its full receive credit for each channel and the controller owes its free entries. Two resets can occur in one run.
+- Joint reset: ``flit_ready`` falls, the endpoint drops its requests, buffers and credits, the controller zeroes both credit counts, and the remote socket drops its outstanding requests in the same step. When ``flit_ready`` rises the endpoint owes its full receive credit for each channel and the controller owes its free entries. Two resets can occur in one run.
 
 A flit that its receiver does not expect is an error: a response to a ROB entry that is not waiting, or one whose request was reissued after a reset (a generation bit, kept outside the design's state, pairs each response with its request), or a response to a controller slot that is not outstanding.
 
-Properties: both credit balances (sender's credit + receiver's occupancy + credits owed equals the depth, while ``flit_ready`` is high), every credit at most the depth, no flit sent while ``flit_ready`` is low, no flit held in the endpoint during reset, per-ID order at the AXI side, each response matched to exactly one outstanding request, and no deadlock (Rumur's stutter check, with the reset budget used up). The checked configuration uses joint resets only: the controller drops its state for the endpoint in the same step.
+Properties: both credit balances (sender's credit + receiver's occupancy + credits owed equals the depth, while ``flit_ready`` is high), every credit at most the depth, no flit sent while ``flit_ready`` is low, no flit held in the endpoint during reset, per-ID order at the AXI side, each response matched to exactly one outstanding request, and no deadlock (Rumur's stutter check, with the reset budget used up). A reset of the endpoint alone, with the controller and the remote socket running on, is the subject of the next model.
+
+Core-only reset model
+---------------------
+
+``link_pair.m`` checks the handshake of the interface specification (section Core-only reset across the link) between two real endpoints, A and B, and the link controller between them. It is a message model like ``link.m``. Either endpoint can be reset alone at any point, also while the other one is in reset and in the middle of a handshake.
+
+Each endpoint has:
+
+- ``flit_ready``, its own epoch, the epoch it has learned for the other endpoint, a wait bit and a NOTICE to send;
+- a ROB of 2 entries. The master issues remote requests only, into any free entry, so a tag is used again as soon as its entry is free. An entry completes with OKAY (an answer) or SLVERR (a sweep), and the master takes completed entries in any order;
+- a receive buffer and a credit count per channel;
+- one service stage standing for the remote request path and the banks. A request whose epoch field equals the endpoint's own epoch enters it, another is discarded, and the answer leaves with a response credit and the endpoint's own epoch;
+- the NOTICE rule. A NOTICE at the head of the request buffer is taken (sweep, learned epoch, end of the wait), stays there and holds back the requests behind it until the service stage is empty, and is then freed as its ACK is sent;
+- the transmitter's priority: no request or NOTICE is sent while an answer or an ACK holds a credit. The NOTICE due after a reset goes ahead of every request.
+
+The controller keeps a FIFO per source and channel, which is also its receive buffer for that source, and forwards its head when it holds a receive credit of the destination and the destination's ``flit_ready`` is high. While an endpoint's ``flit_ready`` is low, the controller discards every flit that it holds for it or that is sent to it, and holds no credit for it. Credits are returned in the step that frees their entry, so credit pulses in flight are left to ``link.m``. When ``flit_ready`` rises, the endpoint's whole receive credit and the controller's free entries for it are returned at once.
+
+Epochs are 3 bits wide and move on at the end of each core-only reset, as in the RTL. A run has at most 3 resets, so the wrap after 8 is not reached, which the specification's limit on packets in flight allows.
+
+Each request and answer flit carries a ``live`` bit that is not on the wire. It is set when the request is issued and cleared, wherever the flit is, when its ROB entry stops waiting (answer, sweep or reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - ``link_core_only_reset``
+     - ``link_core_only_reset_deep``
+     - RTL
+   * - Sockets
+     - 2
+     - 2
+     - 4
+   * - Endpoint receive entries per channel
+     - 1
+     - 2
+     - 8
+   * - Controller entries per source and channel
+     - 1
+     - 2
+     - controller's choice (8 in the testbench)
+   * - ROB entries
+     - 2
+     - 2
+     - 128
+   * - Requests in the service stage
+     - 1
+     - 1
+     - remote request path and banks
+   * - Core-only resets per run
+     - 3
+     - 2
+     - unbounded, epochs wrap after 8
+
+Tags collide with one ROB entry already. Two entries let an endpoint keep a request waiting while the other entry is used again, and 3 resets cover a second reset of A during its handshake together with a reset of B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - Ownership
+     - an answer that passes the wait and epoch checks must find its entry waiting (response to a ROB entry that is not waiting) and must be live (response to a ROB entry that was issued again)
+   * - Data
+     - not modelled as values. The service stage answers the request it holds, so a read that returns its own request's data is the ownership check, and a sweep completes with SLVERR
+   * - No lost answer
+     - a discarded answer must not be live: an answer is discarded only after its request has completed otherwise
+   * - Credits
+     - sender's credit + receiver's occupancy equals the depth, per endpoint and channel, while ``flit_ready`` is high, and no credit passes the depth
+   * - Reset
+     - while an endpoint's ``flit_ready`` is low, its receive buffers, the controller's queues to it and both credit counts for it are empty
+   * - No deadlock
+     - Rumur's stutter check
+   * - Progress
+     - Rumur's ``liveness`` property: from every reachable state, a state is reachable in which no ROB entry and no endpoint waits. This covers the peer's requests after a reset of A, which must complete with an answer or SLVERR
+
+Requests and NOTICEs are expected in every state, and an ACK of another notice epoch is discarded by rule, so the checks on unexpected packets are those on answers. The liveness property does not report a request kept waiting by an unfair schedule, only one that can no longer complete.
+
+Core-only reset, first draft
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake as first written failed (``link_every_notice_sweeps``) when both endpoints are reset and one learns the other's new epoch from an ACK before the other's NOTICE arrives. The NOTICE then completes with SLVERR a request that carries the new epoch, and the answer to that request is taken later. A second failure needs three resets: an ACK can bring an epoch newer than a NOTICE of the same sender that is still in the request channel (``link_notice_known_epoch``). Both come from the two channels that bring epochs, NOTICE on the request channel and ACK on the response channel, and that keep no order between them.
+
+The specification now has the NOTICE rule N1 to N3 (below) in its place, and the model passes with it (``link_core_only_reset``, ``link_core_only_reset_deep``). The epoch learned for a socket then follows the order of that socket's request channel. ``link_no_reply`` shows that the NOTICE sent in answer is needed when a NOTICE is lost in the receiver's reset. The reference model in ``model/rme_model.py`` (``LinkEndpoint``) follows the same rule at the level of packets, with the header fields, and its tests in ``model/test_model.py`` replay these cases.
 
 Results
 -------
 
-Run with ``make -C model/murphi all`` (Rumur v2025.02.02, two threads); the whole target took 4 min 41 s.
+Run with ``make -C model/murphi all`` (Rumur v2025.02.02, four threads). The whole target took 26 min on a machine shared with other jobs, most of it in compiling the checkers, and every run gave its expected result. The times below are those of the checkers.
 
 .. list-table::
    :header-rows: 1
@@ -124,74 +207,151 @@ Run with ``make -C model/murphi all`` (Rumur v2025.02.02, two threads); the whol
      - pass
      - no error found
      - 316,212
-     - 29 s
+     - 15 s
    * - ``bank_stream``
      - pass
      - no error found
      - 95,086
-     - 10 s
+     - 5 s
    * - ``link``
      - pass
      - no error found
      - 9,676,385
-     - 120 s
+     - 54 s
+   * - ``link_core_only_reset``
+     - pass
+     - no error found
+     - 2,839,377
+     - 88 s
+   * - ``link_core_only_reset_deep``
+     - pass
+     - no error found
+     - 4,367,874
+     - 169 s
    * - ``bank_no_bypass``
      - data
      - response differs from the sequential model
-     - 133,854
-     - 6 s
+     - 149,082
+     - 4 s
    * - ``bank_read_in_a3``
      - port
      - two SRAM operations at one clock edge
-     - 69,533
-     - 2 s
+     - 14,560
+     - 0 s
    * - ``bank_replay_no_lock``
      - data
      - response differs from the sequential model
-     - 135,733
-     - 6 s
+     - 158,805
+     - 4 s
    * - ``bank_wake_on_write``
      - deadlock
      - deadlock
-     - 140,617
-     - 6 s
+     - 63,428
+     - 1 s
    * - ``bank_no_oq_check``
      - overflow
      - output queue overflow
-     - 14,204
-     - 1 s
+     - 19,921
+     - 0 s
    * - ``bank_no_age_bound``
      - bounded wait
      - bounded wait of the oldest held request
-     - 140,033
-     - 14 s
-   * - ``link_core_only_reset``
-     - unexpected response
-     - response to a ROB entry that is not waiting
-     - 41,675
-     - 0 s
+     - 98,948
+     - 4 s
    * - ``link_keep_credits``
      - credit balance
      - endpoint receive credits balance
-     - 120
+     - 198
      - 0 s
    * - ``link_shared_buffer``
      - deadlock
      - deadlock
-     - 91,172
-     - 1 s
+     - 62,602
+     - 0 s
    * - ``link_rob_any_order``
      - order
      - response out of order for its ID
-     - 198
+     - 424
+     - 0 s
+   * - ``link_every_notice_sweeps``
+     - ownership
+     - response to a ROB entry that is not waiting
+     - 12,246
+     - 0 s
+   * - ``link_notice_known_epoch``
+     - ownership
+     - response to a ROB entry that is not waiting
+     - 246,467
+     - 2 s
+   * - ``link_ack_sets_epoch``
+     - lost answer
+     - answer to a waiting request discarded
+     - 17,175
+     - 0 s
+   * - ``link_no_handshake``
+     - ownership
+     - response to a ROB entry that is not waiting
+     - 366
+     - 0 s
+   * - ``link_no_handshake_reissue``
+     - ownership
+     - response to a ROB entry that was issued again
+     - 1,028
+     - 0 s
+   * - ``link_no_request_epoch``
+     - lost answer
+     - answer to a waiting request discarded
+     - 155
+     - 0 s
+   * - ``link_no_response_epoch``
+     - ownership
+     - response to a ROB entry that is not waiting
+     - 1,721
+     - 0 s
+   * - ``link_wait_takes_responses``
+     - ownership
+     - response to a ROB entry that is not waiting
+     - 336
+     - 0 s
+   * - ``link_no_drain``
+     - ownership
+     - response to a ROB entry that is not waiting
+     - 5,812
+     - 0 s
+   * - ``link_ack_any_epoch``
+     - ownership
+     - response to a ROB entry that is not waiting
+     - 18,573
+     - 0 s
+   * - ``link_no_sweep``
+     - deadlock
+     - deadlock
+     - 742,238
+     - 7 s
+   * - ``link_no_reply``
+     - progress
+     - liveness property every request and every wait ends
+     - 418,332
+     - 14 s
+   * - ``link_discard_keeps_credit``
+     - credit balance
+     - endpoint receive credits balance
+     - 53
+     - 0 s
+   * - ``link_reset_keeps_credits``
+     - reset
+     - nothing held for an endpoint in reset
+     - 1
      - 0 s
 
-The state counts of the broken variants are those explored up to the first error, and they change a little from run to run because two threads search. ``run.sh`` also fails when a switch names a constant that the model does not have, and when a variant reports an error other than the expected one. Both were tried once (a misspelt ``FAULT`` and a variant given the wrong message).
+``link_every_notice_sweeps`` is the handshake as first written, and its failure was a finding on the specification. ``link_notice_known_epoch`` shows that rule N2 below does not suffice alone, and ``link_ack_sets_epoch`` why rule L7 is needed while an ACK still sets the learned epoch.
+
+The state counts of the broken variants are those explored up to the first error, and they change from run to run because four threads search. For the same reason a variant can stop at another error of the same property first, so an expected error can name alternatives (``bank_no_bypass`` and ``bank_replay_no_lock`` have stopped at the idle-word check). ``run.sh`` also fails when a switch names a constant that the model does not have, and when a variant reports an error other than the expected one. Both were tried once (a misspelt ``FAULT`` and a variant given the wrong message).
 
 Counterexamples
 ---------------
 
-Each broken variant is made by setting one constant in the model, as the Makefile shows. The traces below are the checker's, cut to the signals that matter. Cycle c*n* of the bank traces is one clock cycle; an arrival at c*n* is in the input register in c*n*+1. Each trace names the bench case of ``+test=dr_cases`` that must cover it.
+Each broken variant is made by setting one constant in the model, as the Makefile shows. The traces below are the checker's, cut to the signals that matter, and those of ``link_pair.m`` come from runs on one thread, which give the shortest trace. Cycle c*n* of the bank traces is one clock cycle; an arrival at c*n* is in the input register in c*n*+1. Each trace names the bench case of ``+test=dr_cases`` that must cover it.
 
 DR-4, no bypass register (``FAULT=1``)
    c0 partial write P to word 0 (value 0) arrives. c1 P accepted, atomic Y to word 1 (value 2) arrives. c2 Y accepted, atomic Z to word 0 arrives. c3 Z held behind P. c4 P writes 1 back (A+3), Z replayed. c5 the write-back register already holds Y's 3, so Z reads 3 where the sequential model gives 1. Bench case: the DR-4 sequence (atomic to W, atomic to V one cycle later, atomic to W held), checking Z's old value and both words.
@@ -211,9 +371,6 @@ DR-3, no output-queue check (``FAULT=5``)
 Starvation, no wait bound (``FAULT=6``, endless stream)
    An atomic to word 0 is held behind an owner that writes back while lane L is full, so it is not replayed. From then on a chain of atomics to word 1 runs at one every three cycles, each replayed in A+3, and each lane L grant frees a slot exactly in a replay cycle, which the replay takes. The held atomic sees a free slot every third cycle and loses it each time: the wait counter passes its bound. Bench case: a chain of atomics to one word on lane L with the lane's grants paced at one per three cycles, and one atomic to another word held behind it, which must complete within the bound.
 
-Core-only reset (``FAULT=1``)
-   The master sends a remote request in ROB entry 1. The controller takes it. ``rst_n`` alone is asserted and released, and the endpoint returns its credits. The controller answers with tag 1, which names a free ROB entry (had entry 1 been reissued, the generation check would fail the same way). Bench case: ``rst_n`` alone with a remote request outstanding at the controller; this needs the handshake rule below before it can pass.
-
 DR-8, controller keeps its credits (``FAULT=2``)
    ``flit_ready`` rises and the endpoint returns one request credit. A core reset falls and rises, and the endpoint returns its full credit again: the controller now holds 3 credits for 2 entries. Bench case: the DR-8 case (``rst_n`` alone in mid-traffic, no flit taken in reset, credits balanced after, and a flit in the first cycle after reset).
 
@@ -222,6 +379,50 @@ Shared receive buffer (``FAULT=3``, one entry shared by both channels)
 
 ROB in any order (``FAULT=4``)
    Two local requests with ID 0. The second completes first and is returned first. Bench case: two reads with one ID to two banks, the first to a bank kept busy, checking the order of R.
+
+The core-only reset traces name A and B as the checker does. Their bench cases need the controller model to act as the peer endpoint.
+
+Handshake as first written (``NOTICE_RULE=0``)
+   A and B are reset together and both take epoch 1. Each sends its NOTICE. A takes B's NOTICE, which ends its wait, and sends its ACK. B takes the ACK before A's NOTICE, ends its wait, learns A's epoch 1 and issues request r in entry 0 with it. A's NOTICE then reaches the head of B's request buffer and completes entry 0 with SLVERR. A serves r, whose epoch is its own, and B takes the answer, of the learned epoch, for an entry that does not wait (had entry 0 been issued again, the answer would fill the new request). The failure stays when a NOTICE is taken before any other packet once it is at the head. Bench case: ``rst_n`` alone while the peer is reset too, the peer's ACK delivered before its NOTICE and a request issued in between.
+
+NOTICE of a known epoch only acknowledged (``NOTICE_RULE=1``)
+   B is reset once and A twice. A's NOTICE of epoch 1 is still on its way when A is reset again (epoch 2). A takes B's NOTICE and sends its ACK, of epoch 2. B takes the ACK, ends its wait, learns epoch 2 and issues r with it. A's old NOTICE reaches B, differs from the learned epoch, completes r with SLVERR and sets the learned epoch back to 1. A's NOTICE of epoch 2 follows. A serves r and its answer meets an entry that does not wait. Bench case: two resets of the peer in a row with its first NOTICE held back in the controller model, and a request issued after the ACK.
+
+ACK outside a wait sets the epoch (``NOTICE_RULE=1``, ``FAULT=7``)
+   B is reset. A takes B's NOTICE and sends its ACK (A's epoch 0). A is reset (epoch 1). B takes A's NOTICE, which ends its wait and sets A's epoch to 1, and issues r. A's old ACK arrives after it, and B, which no longer waits, sets A's epoch back to 0. A serves r, and B discards the answer of epoch 1. This is the literal reading of the specification's "Either sets the epoch", which the model otherwise does not take. Bench case: an ACK from the peer delivered after the peer's NOTICE has ended the wait, followed by a request.
+
+No handshake (``FAULT=1``)
+   B issues r in entry 1 and is reset alone. A serves r and answers with tag 1, which names a free entry. This is the failure that led to the handshake. Bench case: ``rst_n`` alone with a remote request outstanding at the controller model, which must discard its answer.
+
+No handshake, free entries discarded (``FAULT=1``, ``CHECK_WAITING=0``)
+   A response to an entry that does not wait is discarded, as the specification says. B issues r in entry 1, is reset and issues entry 1 again. A's answer to r fills the new request. Bench case: as above, with the entry issued again before the old answer arrives.
+
+No epoch check on requests (``FAULT=2``)
+   B is reset (epoch 1). A issues r with B's old epoch 0. B serves it anyway and answers with epoch 1, and A, which has learned 0, discards the answer: r was performed but can only complete with SLVERR. Bench case: a request from the controller model with an old epoch after ``rst_n`` alone, which must get no answer.
+
+No epoch check on responses (``FAULT=3``)
+   A serves B's request r, and its answer is on its way when A is reset. A's NOTICE completes r at B with SLVERR, and the old answer (epoch 0) arrives after it and is taken. Bench case: the endpoint as B, with an answer of the peer's old epoch delivered after the peer's NOTICE.
+
+Responses taken during the wait (``FAULT=9``)
+   B issues r and is reset. A serves r and B takes the answer during its wait, for a free entry. Bench case: the answer to a request from before ``rst_n`` delivered before the ACK.
+
+No drain before the ACK (``FAULT=4``)
+   B issues r and is reset. A takes r into its service stage, takes B's NOTICE and sends its ACK at once. B ends its wait and then takes A's answer to r, of the learned epoch, for a free entry. Bench case: the endpoint as the peer, with a remote request in its banks when the NOTICE arrives, checking that the ACK follows the answer.
+
+ACK taken whatever its notice epoch (``FAULT=5``)
+   B is reset. A takes B's NOTICE and answers with its ACK and a NOTICE of its own epoch 0 (rule N3). A issues r and is reset (epoch 1). B takes A's NOTICE of epoch 0, which it knows, and only acknowledges it. A takes that ACK as the end of its wait, B serves the old r, and A takes its answer for a free entry. Bench case: an ACK of the previous notice epoch delivered after a second ``rst_n``.
+
+No sweep at the NOTICE (``FAULT=6``, ``CHECK_DISCARD=0``)
+   A is reset twice and B once. B's two requests to A are dropped while A is in its second reset, and A's second NOTICE completes neither. A's wait ends on B's ACK before it takes B's NOTICE, so A's two requests carry B's old epoch and are discarded, and B's NOTICE completes neither. All four entries wait for ever: deadlock. With ``CHECK_DISCARD`` at 1 an answer discarded for a waiting entry is reported first. Bench case: the endpoint as B with requests to the peer outstanding when the peer's NOTICE arrives, all completing with SLVERR.
+
+No NOTICE in answer (``FAULT=8``)
+   B is reset and A twice. B's NOTICE of epoch 1 is sent while A is in its second reset and is lost. A's NOTICE ends B's wait and B's ACK ends A's, but nothing brings B's epoch 1 to A. A's requests carry epoch 0, B discards them, and they can never complete: the liveness property fails. Bench case: ``rst_n`` alone while the peer's NOTICE is on its way, checking that a request after the handshake completes.
+
+Discarded packets keep their credit (``FAULT=10``)
+   B is reset and discards A's request of the old epoch without returning its credit: the endpoint's receive credits no longer balance. Bench case: requests of an old epoch after ``rst_n`` alone, more of them than receive entries, checking that their credits return.
+
+Controller keeps its credits (``FAULT=11``)
+   At the first reset the controller still holds credits for the endpoint while ``flit_ready`` is low. This is ``link_keep_credits`` in the pair model.
 
 What the models leave out
 -------------------------
@@ -232,7 +433,8 @@ What the models leave out
 - The top: the crossbar, station registers and request credits are reduced to one request per cycle into the input queue.
 - Link timing: transfers are atomic steps, so a flit or credit pulse in flight on the wires when ``flit_ready`` falls is not modelled (see rule L1 below).
 - The link model has 2 receive entries per channel (8 in the RTL), 2 ROB entries (128) and 2 outstanding remote requests. The broken variant with a shared buffer has 1 entry.
-- A reset of the controller alone.
+- A reset of the controller alone, and a reset of both domains of one endpoint while its peers run, which the specification does not recover.
+- In the core-only reset model: more than two sockets, local requests, AXI IDs and the return order (checked in ``link.m``), credit pulses in flight, more than one request in the banks, and more than 3 resets in a run (2 in ``link_core_only_reset_deep``). With one peer, a late answer cannot name an entry that waits for a third socket. The specification discards a response whose source is not the socket that its entry waits for, which the model cannot show with one peer and the reference model's tests cover.
 
 Rules decided for the specification
 -----------------------------------
@@ -271,4 +473,14 @@ L4. The endpoint frees a request-channel entry, and returns its credit, when the
 
 L5. A local request to another socket is packetized only when a request credit is available. Until then it waits on the AXI side.
 
-L6. A core-only reset of the endpoint while the controller keeps running is not safe as specified. The controller still holds requests with the old ROB tags and answers them after ``flit_ready`` rises, and those tags now name free or reissued entries. The controller's own requests to the endpoint are also dropped without an answer. The specification needs a handshake rule: after ``flit_ready`` falls, the controller must discard every request and response that it holds for the endpoint, and its remote socket must treat its outstanding requests as failed, before it returns credits on the rise. This rule is not yet built, so the checked configuration uses joint resets only.
+L6. A core-only reset of one endpoint while the controller and its peers keep running is recovered by the handshake of the interface specification (section Core-only reset across the link). Without it, answers to requests from before the reset fill free or reissued ROB entries, and the peers' requests dropped in the reset are never answered (``link_no_handshake``).
+
+L7. An ACK acts only while its receiver waits for its source. Any other ACK is discarded, whatever its notice epoch.
+
+The handshake as first written failed in the model (section Core-only reset, first draft). The specification took the following NOTICE rule in its place, with which the model passes.
+
+N1. The epoch learned for a socket is set only by a NOTICE from that socket, never by an ACK.
+
+N2. A NOTICE whose epoch equals the epoch learned for its source is only acknowledged, after the same drain. It completes no ROB entry and ends no wait.
+
+N3. A NOTICE with another epoch completes the entries waiting for its source with SLVERR, sets the learned epoch and ends the wait for its source. Besides its ACK, it is answered with a NOTICE that carries the receiver's own epoch, sent like a reset notice but without holding back the receiver's requests.

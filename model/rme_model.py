@@ -283,3 +283,159 @@ class Slice:
             self.store(index, new)
             return RESP_OKAY, old
         return RESP_SLVERR, 0
+
+
+# FLIT HEADERS
+
+SOCKETS = 4
+EPOCHS = 8
+CMD_NOTICE = 3
+KIND_RESPONSE = 0
+KIND_ACK = 1
+
+# (field, low bit, width); bits not listed are zero
+REQUEST_FIELDS = (
+    ("cmd", 0, 2),
+    ("atop", 2, 4),
+    ("size", 6, 2),
+    ("offset", 8, 5),
+    ("index", 13, 10),
+    ("destination", 23, 2),
+    ("source", 25, 2),
+    ("tag", 27, 7),
+    ("epoch", 37, 3),
+)
+RESPONSE_FIELDS = (
+    ("status", 0, 2),
+    ("destination", 2, 2),
+    ("tag", 4, 7),
+    ("source", 11, 2),
+    ("epoch", 13, 3),
+    ("kind", 16, 1),
+    ("notice_epoch", 17, 3),
+)
+HEADER_BITS = 40
+
+
+def pack(fields, **values):
+    header = 0
+    for name, low, width in fields:
+        value = values.pop(name, 0)
+        if not 0 <= value < 1 << width:
+            raise ValueError(f"{name} {value} does not fit {width} bits")
+        header |= value << low
+    if values:
+        raise ValueError(f"no field {', '.join(values)}")
+    return header
+
+
+def unpack(fields, header):
+    used = 0
+    values = {}
+    for name, low, width in fields:
+        values[name] = (header >> low) & ((1 << width) - 1)
+        used |= ((1 << width) - 1) << low
+    if header & ~used or header >> HEADER_BITS:
+        raise ValueError(f"header {header:#x} sets a reserved bit")
+    return values
+
+
+def pack_request(**values):
+    return pack(REQUEST_FIELDS, **values)
+
+
+def unpack_request(header):
+    return unpack(REQUEST_FIELDS, header)
+
+
+def pack_response(**values):
+    return pack(RESPONSE_FIELDS, **values)
+
+
+def unpack_response(header):
+    return unpack(RESPONSE_FIELDS, header)
+
+
+# CORE-ONLY RESET HANDSHAKE
+
+# The NOTICE rule here is the one proposed in the note "Protocol models":
+# only a NOTICE sets the epoch learned for its source, a NOTICE of the epoch
+# already learned is only acknowledged, and one that takes effect is answered
+# with a NOTICE of the receiver's own epoch.
+class LinkEndpoint:
+    """Epochs, waits and ROB entries of one endpoint, at the level of packets."""
+
+    def __init__(self, socket):
+        self.socket = socket
+        self.epoch = 0
+        self.learned = [0] * SOCKETS
+        self.waiting = set()
+        self.rob = {}  # tag: destination of a request waiting for its response
+
+    def others(self):
+        return [socket for socket in range(SOCKETS) if socket != self.socket]
+
+    def notice(self, destination):
+        return pack_request(cmd=CMD_NOTICE, destination=destination, source=self.socket, epoch=self.epoch)
+
+    def core_reset(self):
+        """Drops every request and returns the NOTICE packets, one per other socket."""
+        self.rob.clear()
+        self.epoch = (self.epoch + 1) % EPOCHS
+        self.waiting = set(self.others())
+        return [self.notice(socket) for socket in self.others()]
+
+    def can_issue(self, destination):
+        return destination not in self.waiting
+
+    def issue(self, tag, destination, cmd=CMD_READ, index=0):
+        if not self.can_issue(destination):
+            raise ValueError(f"socket {destination} has not answered the NOTICE")
+        if tag in self.rob:
+            raise ValueError(f"ROB entry {tag} is in use")
+        self.rob[tag] = destination
+        return pack_request(cmd=cmd, index=index, destination=destination, source=self.socket,
+                            tag=tag, epoch=self.learned[destination])
+
+    def answer(self, request, status=RESP_OKAY):
+        fields = unpack_request(request)
+        return pack_response(status=status, destination=fields["source"], tag=fields["tag"],
+                             source=self.socket, epoch=self.epoch, kind=KIND_RESPONSE)
+
+    def acknowledge(self, notice):
+        """The ACK, sent once every request taken before the NOTICE has been answered."""
+        fields = unpack_request(notice)
+        return pack_response(destination=fields["source"], source=self.socket, epoch=self.epoch,
+                             kind=KIND_ACK, notice_epoch=fields["epoch"])
+
+    def take_request(self, request):
+        """Returns "serve" or "discard" for a request, and for a NOTICE the
+        tags completed with SLVERR and the NOTICE to send back, or None."""
+        fields = unpack_request(request)
+        source = fields["source"]
+        if fields["cmd"] != CMD_NOTICE:
+            return "serve" if fields["epoch"] == self.epoch else "discard"
+        if fields["epoch"] == self.learned[source]:
+            return [], None
+        swept = sorted(tag for tag, destination in self.rob.items() if destination == source)
+        for tag in swept:
+            del self.rob[tag]
+        self.learned[source] = fields["epoch"]
+        self.waiting.discard(source)
+        return swept, self.notice(source)
+
+    def take_response(self, response):
+        """Returns "fill", "discard" or "ack"."""
+        fields = unpack_response(response)
+        source = fields["source"]
+        if fields["kind"] == KIND_ACK:
+            if source in self.waiting and fields["notice_epoch"] == self.epoch:
+                self.waiting.discard(source)
+                return "ack"
+            return "discard"
+        if source in self.waiting or fields["epoch"] != self.learned[source]:
+            return "discard"
+        if fields["tag"] not in self.rob:
+            return "discard"
+        del self.rob[fields["tag"]]
+        return "fill"

@@ -302,6 +302,186 @@ def test_vector_file():
                 assert {key[4] for key in here} == {"hit", "other"}, f"CAS size {size}: no hit and miss"
 
 
+# FLIT HEADERS
+
+def test_request_header():
+    header = rme.pack_request(cmd=rme.CMD_ATOMIC, atop=rme.ATOP_CAS, size=3, offset=24, index=0x3FF,
+                              destination=2, source=1, tag=127, epoch=5)
+    assert header == 0xA3FB7FF8E6
+    assert rme.unpack_request(header)["epoch"] == 5
+    assert rme.unpack_request(header)["tag"] == 127
+    notice = rme.pack_request(cmd=rme.CMD_NOTICE, destination=3, source=0, epoch=7)
+    assert notice == (3 | 3 << 23 | 7 << 37)
+    for bad in (dict(epoch=8), dict(tag=128), dict(size=4), dict(kind=1)):
+        try:
+            rme.pack_request(**bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"{bad} packed")
+    for reserved in (34, 36, 40):
+        try:
+            rme.unpack_request(notice | 1 << reserved)
+        except ValueError:
+            continue
+        raise AssertionError(f"bit {reserved} unpacked")
+
+
+def test_response_header():
+    response = rme.pack_response(status=rme.RESP_SLVERR, destination=3, tag=0x55, source=2, epoch=6)
+    assert response == (2 | 3 << 2 | 0x55 << 4 | 2 << 11 | 6 << 13)
+    ack = rme.pack_response(destination=1, source=0, epoch=2, kind=rme.KIND_ACK, notice_epoch=4)
+    assert ack == (1 << 2 | 2 << 13 | 1 << 16 | 4 << 17)
+    assert rme.unpack_response(ack) == dict(status=0, destination=1, tag=0, source=0, epoch=2,
+                                            kind=1, notice_epoch=4)
+    try:
+        rme.unpack_response(ack | 1 << 20)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("bit 20 unpacked")
+
+
+# CORE-ONLY RESET HANDSHAKE
+
+def test_reset_sends_notices_and_waits():
+    a = rme.LinkEndpoint(1)
+    a.issue(5, 0)
+    notices = a.core_reset()
+    assert [rme.unpack_request(notice)["destination"] for notice in notices] == [0, 2, 3]
+    assert all(rme.unpack_request(notice)["epoch"] == 1 for notice in notices)
+    assert all(rme.unpack_request(notice)["tag"] == 0 for notice in notices)
+    assert a.rob == {} and not a.can_issue(0) and not a.can_issue(3)
+    try:
+        a.issue(0, 2)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("request issued during the wait")
+    for _ in range(7):
+        a.core_reset()
+    assert a.epoch == 0
+
+
+def test_reset_endpoint_serves_its_own_epoch():
+    a = rme.LinkEndpoint(0)
+    b = rme.LinkEndpoint(1)
+    old = b.issue(3, 0)
+    a.core_reset()
+    assert a.take_request(old) == "discard"
+    assert a.take_request(rme.pack_request(source=1, tag=3, epoch=1)) == "serve"
+
+
+def test_wait_ends_on_ack_of_own_notice():
+    a = rme.LinkEndpoint(0)
+    b = rme.LinkEndpoint(1)
+    first = a.core_reset()[0]
+    b.take_request(first)
+    late_ack = b.acknowledge(first)
+    second = a.core_reset()[0]
+    stale = b.answer(rme.pack_request(source=0, tag=0, epoch=0))
+    assert a.take_response(stale) == "discard"
+    assert a.take_response(late_ack) == "discard"
+    assert not a.can_issue(1)
+    assert b.take_request(second)[0] == []
+    assert a.take_response(b.acknowledge(second)) == "ack"
+    assert a.can_issue(1) and not a.can_issue(2)
+    assert a.take_response(b.acknowledge(second)) == "discard"
+
+
+def test_wait_covers_every_tag():
+    # A response is not checked against its entry's destination, so the wait
+    # for B keeps B's late answer out of an entry that now waits for C.
+    a = rme.LinkEndpoint(0)
+    b = rme.LinkEndpoint(1)
+    c = rme.LinkEndpoint(2)
+    old = a.issue(5, 1)
+    notices = a.core_reset()
+    c.take_request(notices[1])
+    assert a.take_response(c.acknowledge(notices[1])) == "ack"
+    a.issue(5, 2)
+    assert a.take_response(b.answer(old)) == "discard"
+    assert a.rob == {5: 2}
+
+
+def test_notice_sweeps_the_peer():
+    a = rme.LinkEndpoint(0)
+    b = rme.LinkEndpoint(1)
+    b.issue(0, 0)
+    b.issue(1, 2)
+    b.issue(2, 0)
+    old_answer = a.answer(rme.pack_request(source=1, tag=0, epoch=0))
+    swept, reply = b.take_request(a.core_reset()[0])
+    assert swept == [0, 2] and b.learned[0] == 1 and b.rob == {1: 2}
+    assert rme.unpack_request(reply)["cmd"] == rme.CMD_NOTICE
+    assert rme.unpack_request(reply)["epoch"] == 0
+    assert a.take_request(reply) == ([], None)
+    assert b.take_response(old_answer) == "discard"
+    request = b.issue(0, 0)
+    assert rme.unpack_request(request)["epoch"] == 1
+    assert a.take_request(request) == "serve"
+    assert b.take_response(a.answer(request)) == "fill"
+
+
+def test_peer_notice_ends_the_wait():
+    a = rme.LinkEndpoint(0)
+    b = rme.LinkEndpoint(1)
+    a.core_reset()
+    notice = b.core_reset()[0]
+    b_old_answer = b.answer(rme.pack_request(source=0, tag=1, epoch=0))
+    swept, reply = a.take_request(notice)
+    assert swept == [] and rme.unpack_request(reply)["epoch"] == 1
+    assert a.can_issue(1) and a.learned[1] == 1
+    assert a.take_response(b_old_answer) == "discard"
+
+
+def test_both_reset_ack_before_notice():
+    # B ends its wait on A's ACK before A's NOTICE reaches it. The request it
+    # issues then carries A's old epoch, is dropped by A and is swept.
+    a = rme.LinkEndpoint(0)
+    b = rme.LinkEndpoint(1)
+    b_notice = b.core_reset()[0]
+    a_notice = a.core_reset()[0]
+    assert a.take_request(b_notice)[0] == []
+    assert b.take_response(a.acknowledge(b_notice)) == "ack"
+    assert b.learned[0] == 0
+    request = b.issue(1, 0)
+    assert a.take_request(request) == "discard"
+    swept, _ = b.take_request(a_notice)
+    assert swept == [1] and b.learned[0] == 1
+
+
+def test_ack_sets_no_epoch():
+    # A learns B's epoch only from B's NOTICEs, which keep their order, so an
+    # older NOTICE still on its way cannot undo what an ACK brought.
+    a = rme.LinkEndpoint(0)
+    b = rme.LinkEndpoint(1)
+    b_first = b.core_reset()[0]
+    b_second = b.core_reset()[0]
+    a_notice = a.core_reset()[0]
+    b.take_request(a_notice)
+    assert a.take_response(b.acknowledge(a_notice)) == "ack"
+    assert a.learned[1] == 0
+    assert a.take_request(b_first)[0] == [] and a.learned[1] == 1
+    request = a.issue(4, 1)
+    assert b.take_request(request) == "discard"
+    assert a.take_request(b_second)[0] == [4] and a.learned[1] == 2
+    assert a.take_request(b.notice(0)) == ([], None)
+
+
+def test_lost_notice_is_sent_again():
+    # B's NOTICE is lost while A is in reset; B's answer to A's NOTICE brings it.
+    a = rme.LinkEndpoint(0)
+    b = rme.LinkEndpoint(1)
+    b.core_reset()
+    a_notice = a.core_reset()[0]
+    swept, reply = b.take_request(a_notice)
+    assert a.take_response(b.acknowledge(a_notice)) == "ack"
+    assert a.learned[1] == 0
+    assert a.take_request(reply) == ([], a.notice(1))
+    assert a.learned[1] == 1
+    assert b.take_request(a.notice(1)) == ([], None)
+
+
 def main():
     global vector_path
     if len(sys.argv) > 1:

@@ -3,7 +3,6 @@ const
   FAULT: 0;
 
   FAULT_NONE: 0;
-  FAULT_CORE_ONLY_RESET: 1;   -- endpoint reset while the controller keeps running
   FAULT_KEEP_CREDITS: 2;      -- controller keeps its credits while flit_ready is low
   FAULT_SHARED_BUFFER: 3;     -- one receive buffer and credit count for both channels
   FAULT_ROB_ANY_ORDER: 4;     -- reorder buffer returns any completed entry
@@ -166,9 +165,7 @@ rule "core reset asserted"
 begin
   resets_left := resets_left - 1;
   reset_endpoint();
-  if FAULT != FAULT_CORE_ONLY_RESET then
-    reset_peer();
-  endif;
+  reset_peer();
   -- controller sees flit_ready low
   if FAULT != FAULT_KEEP_CREDITS then
     for v: vc_t do

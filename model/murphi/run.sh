@@ -43,6 +43,10 @@ timeout "$TIME_LIMIT" "$out/$run" > "$out/$run.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$out/$run.log" | cut -d' ' -f1)
+reason=$(grep -m1 -A2 'error trace for' "$out/$run.log" | tail -1 | sed 's/^[[:space:]]*//')
+if [ -z "$reason" ]; then
+  reason=$(grep -m1 'liveness property .* violated' "$out/$run.log" | sed 's/^[[:space:]]*//')
+fi
 
 if [ "$status" -eq 124 ]; then
   echo "FAIL $run: no result within $TIME_LIMIT s"
@@ -53,10 +57,11 @@ if [ "$expect" = pass ]; then
     echo "PASS $run: ${states:-?} states, $seconds s"
     exit 0
   fi
-  echo "FAIL $run: $(grep -m1 -A2 'error trace for' "$out/$run.log" | tail -1 | sed 's/^[[:space:]]*//')"
+  echo "FAIL $run: $reason"
   exit 1
 fi
-if [ "$status" -ne 0 ] && grep -A2 'error trace for' "$out/$run.log" | grep -qF "$expect"; then
+# An expected error can name alternatives, separated by |
+if [ "$status" -ne 0 ] && printf '%s\n' "$reason" | grep -qF "$(printf '%s' "$expect" | tr '|' '\n')"; then
   echo "PASS $run: fails as intended ($expect), ${states:-?} states, $seconds s"
   exit 0
 fi
