@@ -1,11 +1,24 @@
 CHECKS_OUT ?= $(BUILD)/checks
 
 # LATENCY
+# The same bench on the RTL and on the final netlists of every level. The
+# netlists are read as they are, so the layouts must be built first.
+LATENCY_OUT ?= $(CHECKS_OUT)/latency
 LATENCY_FILES ?= tb/files.f
+LATENCY_BENCH ?= tests/latency/tb_latency.sv
+LATENCY_NETLIST_rme_top ?= $(BUILD)/rme_top/final/final.v
+LATENCY_NETLIST_rme_link ?= $(BUILD)/rme_link/final/final.v
+LATENCY_NETLIST_rme_bank ?= $(BUILD)/rme_bank/final/final.v
+LATENCY_RUN = python3 scripts/latency_check.py run --sim '$(SIM)' --files $(LATENCY_FILES) --bench $(LATENCY_BENCH)
 
-.PHONY: latency
+.PHONY: latency latency-gates
 latency:
-	python3 scripts/latency_check.py --sim '$(SIM)' --files $(LATENCY_FILES) --out $(CHECKS_OUT)/latency
+	$(LATENCY_RUN) --mode rtl --out $(LATENCY_OUT)/rtl
+
+latency-gates: latency
+	$(LATENCY_RUN) --mode gates --top-netlist $(LATENCY_NETLIST_rme_top) --link-netlist $(LATENCY_NETLIST_rme_link) \
+	  --bank-netlist $(LATENCY_NETLIST_rme_bank) --out $(LATENCY_OUT)/gates
+	@python3 scripts/latency_check.py table $(LATENCY_OUT)/rtl $(LATENCY_OUT)/gates --out $(LATENCY_OUT)/latency.txt
 
 # SCAN SHIFT
 # LEVEL picks one level; the top runs with the partitions' netlists in place
@@ -75,4 +88,81 @@ strap-ends: $(BUILD)/rme_bank/final/final.def $(BUILD)/rme_link/final/final.def
 	  grep -A12 'supply via pads' $(CHECKS_OUT)/strap_ends/$$name.log | sed "s/^/$$name: /" | head -6; \
 	  grep -q 'supply via pads' $(CHECKS_OUT)/strap_ends/$$name.log || { tail -5 $(CHECKS_OUT)/strap_ends/$$name.log; status=1; }; \
 	done; \
+	exit $$status
+
+# CLOCK INSERTION
+# Mean arrival and skew of the rising edge at every register of the flat
+# design (the top's final netlist with each partition's netlist and SPEF),
+# one session a corner. Figures in the integration notes come from here.
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_OUT := $(CHECKS_OUT)/clock
+
+.PHONY: clock-insertion
+clock-insertion:
+	@mkdir -p $(CLOCK_OUT)
+	@rm -f $(CLOCK_OUT)/summary.txt
+	@for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_PLATFORM=$(ASAP7) CLOCK_CORNER=$$corner CLOCK_MODE=func CLOCK_TOP=$(BUILD)/rme_top/final \
+	  CLOCK_PARTITIONS='rme_bank:$(BUILD)/rme_bank/abstract rme_link:$(BUILD)/rme_link/abstract' \
+	  $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/clock_insertion.tcl > $(CLOCK_OUT)/$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_OUT)/$$corner.log; exit 1; }; \
+	  grep -h '^CLOCK' $(CLOCK_OUT)/$$corner.log >> $(CLOCK_OUT)/summary.txt || { echo "clock-insertion: no figures in $(CLOCK_OUT)/$$corner.log"; exit 1; }; \
+	done
+	@cat $(CLOCK_OUT)/summary.txt
+
+# PIN TABLES
+# The pin tables of the integration notes, written from the pin orders and
+# the RTL port lists alone, of the work tree or of PIN_TABLES_REV.
+# pin-tables-check fails when the committed file differs from what the
+# script writes. pin-tables-def writes the same tables with each section's
+# span measured in the final DEFs, outside doc/; its pin layers must match.
+PIN_TABLES := doc/integration_pins.rst
+PIN_TABLES_REV ?=
+PIN_TABLES_RUN = python3 scripts/pin_tables.py $(if $(PIN_TABLES_REV),--rev $(PIN_TABLES_REV))
+
+.PHONY: pin-tables pin-tables-check pin-tables-def
+pin-tables:
+	$(PIN_TABLES_RUN) --out $(PIN_TABLES)
+
+pin-tables-check:
+	$(PIN_TABLES_RUN) --check --out $(PIN_TABLES)
+
+pin-tables-def:
+	@mkdir -p $(CHECKS_OUT)/pins
+	$(PIN_TABLES_RUN) --def $(BUILD) --out $(CHECKS_OUT)/pins/integration_pins.rst
+
+# HAND-OFF VIEWS
+# Each partition's abstract against its final DEF, and its Liberty views
+# against its own netlist and SPEF, timed one corner a session from the SDC
+# without port drivers as the views were made. Then the top's GDS and its
+# sign-off's use of the views. Every step runs, and the target fails if a
+# step failed or found a difference. Ports are timed at a slew of 0, as the
+# views were made, and at 40 ps, an index of the views' tables.
+VIEWS_OUT ?= $(CHECKS_OUT)/views
+VIEWS_LEVELS := rme_bank rme_link
+VIEWS_SLEWS ?= 0 40
+VIEWS_TOLERANCE_PS ?= 3
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_CELL_LEFS := $(foreach flavour,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+views_macros = $(foreach level,$(VIEWS_LEVELS),$(level):$(FLOW_MACRO_$(level)))
+
+.PHONY: check-views
+check-views:
+	@mkdir -p $(VIEWS_OUT)
+	@rm -f $(VIEWS_OUT)/*.timing $(VIEWS_OUT)/*.txt
+	@status=0; \
+	for entry in $(views_macros); do \
+	  level=$${entry%%:*}; \
+	  for corner in ss tt ff; do \
+	    SDC_NO_DRIVERS=1 VIEWS_LEVEL=$$level VIEWS_CORNER=$$corner VIEWS_PLATFORM=$(ASAP7) VIEWS_MACROS=$${entry#*:} \
+	    VIEWS_NETLIST=$(BUILD)/$$level/abstract/$$level.v VIEWS_SPEF=$(BUILD)/$$level/abstract/$$level.spef \
+	    VIEWS_SDC=constraints/$$level.func.sdc VIEWS_SLEWS='$(VIEWS_SLEWS)' VIEWS_TIMING=$(VIEWS_OUT)/$${level}_$$corner.timing \
+	    $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/check_views_timing.tcl \
+	      > $(VIEWS_OUT)/$${level}_$$corner.log 2>&1 || { tail -5 $(VIEWS_OUT)/$${level}_$$corner.log; status=1; }; \
+	    grep -h '^VIEWS' $(VIEWS_OUT)/$${level}_$$corner.log; \
+	  done; \
+	done; \
+	$(VIEWS_PYTHON) scripts/check_views.py --build $(BUILD) --timing $(VIEWS_OUT) --out $(VIEWS_OUT) \
+	  --tech-lef $(TECH_LEF) --cell-lefs $(VIEWS_CELL_LEFS) $(MACRO_LEFS) --macros $(views_macros) \
+	  --tolerance $(VIEWS_TOLERANCE_PS) || status=1; \
 	exit $$status

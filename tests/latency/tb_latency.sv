@@ -1,7 +1,6 @@
 // Uncontended read latency to each bank, measured at the link partition's request and response ports.
 module tb_latency;
 
-  localparam int LIMIT_EDGES = 10;
   localparam int WORDS_PER_BANK = 3;
   localparam int OWN_SOCKET = 1;
   localparam int PEER_SOCKET = 2;
@@ -9,6 +8,8 @@ module tb_latency;
   localparam int TIMEOUT_CYCLES = 200;
   localparam int LOCAL = 0;
   localparam int REMOTE = 1;
+
+  localparam real SKEW_NS = 0.1;
 
   // DUT PINS
   logic         clk = 1'b0;
@@ -61,26 +62,66 @@ module tb_latency;
 
   always #0.4705 clk = !clk;
 
+  // SKEWED CLOCK AND INPUTS
+  // The endpoint is clocked SKEW_NS after the bench, and every input the bench
+  // drives reaches it 2 * SKEW_NS after the bench's edge. Sampling and driving
+  // then fall between the endpoint's edges, so a gate netlist whose clock tree
+  // has no delay reads the same as the RTL, whatever order the simulator runs
+  // the processes of one time step in.
+  wire          dut_clk;
+  wire          dut_rst_n;
+  wire          dut_reg_rst_n;
+  wire          dut_flit_rx_valid;
+  wire          dut_flit_rx_vc;
+  wire [39:0]   dut_flit_rx_hdr;
+  wire [31:0]   dut_flit_rx_strb;
+  wire [255:0]  dut_flit_rx_data;
+  wire [1:0]    dut_flit_tx_credit;
+  wire [3:0]    dut_axi_arid;
+  wire [31:0]   dut_axi_araddr;
+  wire          dut_axi_arvalid;
+  wire [7:0]    dut_csr_awaddr;
+  wire          dut_csr_awvalid;
+  wire [31:0]   dut_csr_wdata;
+  wire          dut_csr_wvalid;
+
+  assign #(SKEW_NS) dut_clk = clk;
+  assign #(2 * SKEW_NS) dut_rst_n = rst_n;
+  assign #(2 * SKEW_NS) dut_reg_rst_n = reg_rst_n;
+  assign #(2 * SKEW_NS) dut_flit_rx_valid = flit_rx_valid;
+  assign #(2 * SKEW_NS) dut_flit_rx_vc = flit_rx_vc;
+  assign #(2 * SKEW_NS) dut_flit_rx_hdr = flit_rx_hdr;
+  assign #(2 * SKEW_NS) dut_flit_rx_strb = flit_rx_strb;
+  assign #(2 * SKEW_NS) dut_flit_rx_data = flit_rx_data;
+  assign #(2 * SKEW_NS) dut_flit_tx_credit = flit_tx_credit;
+  assign #(2 * SKEW_NS) dut_axi_arid = axi_arid;
+  assign #(2 * SKEW_NS) dut_axi_araddr = axi_araddr;
+  assign #(2 * SKEW_NS) dut_axi_arvalid = axi_arvalid;
+  assign #(2 * SKEW_NS) dut_csr_awaddr = csr_awaddr;
+  assign #(2 * SKEW_NS) dut_csr_awvalid = csr_awvalid;
+  assign #(2 * SKEW_NS) dut_csr_wdata = csr_wdata;
+  assign #(2 * SKEW_NS) dut_csr_wvalid = csr_wvalid;
+
   rme_top dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .reg_rst_n      (reg_rst_n),
+    .clk            (dut_clk),
+    .rst_n          (dut_rst_n),
+    .reg_rst_n      (dut_reg_rst_n),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        (24'd0),
     .scan_out       (scan_out),
-    .flit_rx_valid  (flit_rx_valid),
-    .flit_rx_vc     (flit_rx_vc),
-    .flit_rx_hdr    (flit_rx_hdr),
-    .flit_rx_strb   (flit_rx_strb),
-    .flit_rx_data   (flit_rx_data),
+    .flit_rx_valid  (dut_flit_rx_valid),
+    .flit_rx_vc     (dut_flit_rx_vc),
+    .flit_rx_hdr    (dut_flit_rx_hdr),
+    .flit_rx_strb   (dut_flit_rx_strb),
+    .flit_rx_data   (dut_flit_rx_data),
     .flit_rx_credit (flit_rx_credit),
     .flit_tx_valid  (flit_tx_valid),
     .flit_tx_vc     (flit_tx_vc),
     .flit_tx_hdr    (flit_tx_hdr),
     .flit_tx_strb   (flit_tx_strb),
     .flit_tx_data   (flit_tx_data),
-    .flit_tx_credit (flit_tx_credit),
+    .flit_tx_credit (dut_flit_tx_credit),
     .flit_ready     (flit_ready),
     .axi_awid       (4'd0),
     .axi_awaddr     (32'd0),
@@ -99,12 +140,12 @@ module tb_latency;
     .axi_bresp      (axi_bresp),
     .axi_bvalid     (axi_bvalid),
     .axi_bready     (1'b1),
-    .axi_arid       (axi_arid),
-    .axi_araddr     (axi_araddr),
+    .axi_arid       (dut_axi_arid),
+    .axi_araddr     (dut_axi_araddr),
     .axi_arlen      (8'd0),
     .axi_arsize     (3'd5),
     .axi_arburst    (2'd1),
-    .axi_arvalid    (axi_arvalid),
+    .axi_arvalid    (dut_axi_arvalid),
     .axi_arready    (axi_arready),
     .axi_rid        (axi_rid),
     .axi_rdata      (axi_rdata),
@@ -112,12 +153,12 @@ module tb_latency;
     .axi_rlast      (axi_rlast),
     .axi_rvalid     (axi_rvalid),
     .axi_rready     (1'b1),
-    .csr_awaddr     (csr_awaddr),
-    .csr_awvalid    (csr_awvalid),
+    .csr_awaddr     (dut_csr_awaddr),
+    .csr_awvalid    (dut_csr_awvalid),
     .csr_awready    (csr_awready),
-    .csr_wdata      (csr_wdata),
+    .csr_wdata      (dut_csr_wdata),
     .csr_wstrb      (4'hF),
-    .csr_wvalid     (csr_wvalid),
+    .csr_wvalid     (dut_csr_wvalid),
     .csr_wready     (csr_wready),
     .csr_bresp      (csr_bresp),
     .csr_bvalid     (csr_bvalid),
@@ -133,7 +174,8 @@ module tb_latency;
   );
 
   // LINK BOUNDARY PROBES
-  // The ports of u_link, seen as the values sampled at each rising edge.
+  // The ports of u_link, which are the pins of its instance in a gate
+  // netlist of the top, as sampled at each rising edge of the bench.
   wire       lreq_valid = dut.u_link.lreq_valid;
   wire [1:0] lreq_bank = dut.u_link.lreq_bank;
   wire [8:0] lreq_tag = dut.u_link.lreq_tag;
@@ -163,47 +205,51 @@ module tb_latency;
     errors++;
   endtask
 
+  // A netlist that starts in a random state can show valids at the boundary
+  // until its reset has acted, so the monitor starts once the endpoint is up.
   always @(posedge clk) begin
     cycle++;
-    if (lreq_valid === 1'b1) begin
-      requests_seen[LOCAL]++;
-      request_cycle[LOCAL] = cycle;
-      request_bank[LOCAL] = lreq_bank;
-      request_tag[LOCAL] = lreq_tag;
+    if (out_of_reset) begin
+      if (lreq_valid === 1'b1) begin
+        requests_seen[LOCAL]++;
+        request_cycle[LOCAL] = cycle;
+        request_bank[LOCAL] = lreq_bank;
+        request_tag[LOCAL] = lreq_tag;
+      end
+      if (rreq_valid === 1'b1) begin
+        requests_seen[REMOTE]++;
+        request_cycle[REMOTE] = cycle;
+        request_bank[REMOTE] = rreq_bank;
+        request_tag[REMOTE] = rreq_tag;
+      end
+      if (lrsp_valid === 1'b1) begin
+        responses_seen[LOCAL]++;
+        response_cycle[LOCAL] = cycle;
+        response_status[LOCAL] = lrsp_status;
+        if (lrsp_tag !== request_tag[LOCAL][8:0])
+          complain($sformatf("local response tag %h, request tag %h", lrsp_tag, request_tag[LOCAL]));
+      end
+      if (rrsp_valid === 1'b1) begin
+        responses_seen[REMOTE]++;
+        response_cycle[REMOTE] = cycle;
+        response_status[REMOTE] = rrsp_status;
+        if (rrsp_tag !== request_tag[REMOTE][8:0])
+          complain($sformatf("remote response tag %h, request tag %h", rrsp_tag, request_tag[REMOTE]));
+      end
+      if (lreq_valid === 1'bx || rreq_valid === 1'bx || lrsp_valid === 1'bx || rrsp_valid === 1'bx)
+        complain("unknown valid at the link boundary");
     end
-    if (rreq_valid === 1'b1) begin
-      requests_seen[REMOTE]++;
-      request_cycle[REMOTE] = cycle;
-      request_bank[REMOTE] = rreq_bank;
-      request_tag[REMOTE] = rreq_tag;
-    end
-    if (lrsp_valid === 1'b1) begin
-      responses_seen[LOCAL]++;
-      response_cycle[LOCAL] = cycle;
-      response_status[LOCAL] = lrsp_status;
-      if (lrsp_tag !== request_tag[LOCAL][8:0])
-        complain($sformatf("local response tag %h, request tag %h", lrsp_tag, request_tag[LOCAL]));
-    end
-    if (rrsp_valid === 1'b1) begin
-      responses_seen[REMOTE]++;
-      response_cycle[REMOTE] = cycle;
-      response_status[REMOTE] = rrsp_status;
-      if (rrsp_tag !== request_tag[REMOTE][8:0])
-        complain($sformatf("remote response tag %h, request tag %h", rrsp_tag, request_tag[REMOTE]));
-    end
-    if (out_of_reset && (lreq_valid === 1'bx || rreq_valid === 1'bx || lrsp_valid === 1'bx || rrsp_valid === 1'bx))
-      complain("unknown valid at the link boundary");
   end
 
   // LINK CONTROLLER
   // The controller hands out 8 transmit credits per channel once flit_ready
-  // is high, and one more for every response flit it takes.
+  // is high after reset, and one more for every response flit it takes.
   int rx_credits = 0;
   int tx_credits_given = 0;
   int response_flits = 0;
 
   always @(posedge clk) begin
-    if (flit_ready === 1'b1) begin
+    if (rst_n && flit_ready === 1'b1) begin
       rx_credits += flit_rx_credit[0];
       if (tx_credits_given < 8) begin
         flit_tx_credit <= 2'b11;
@@ -323,7 +369,7 @@ module tb_latency;
   task automatic measure(int lane, int bank, int index, int number);
     int seen_requests = requests_seen[lane];
     int seen_responses = responses_seen[lane];
-    int edges;
+    int cycles;
     if (lane == LOCAL)
       local_read(index, number % 16);
     else
@@ -340,18 +386,16 @@ module tb_latency;
     if (response_status[lane] != 0)
       complain($sformatf("word 0x%03h answered status %0d", index, response_status[lane]));
 
-    // The edge that ends the request's cycle is the first; the edge at
-    // which u_link captures the response is the last.
-    edges = response_cycle[lane] - request_cycle[lane] + 1;
-    lowest[lane][bank] = (edges < lowest[lane][bank]) ? edges : lowest[lane][bank];
-    highest[lane][bank] = (edges > highest[lane][bank]) ? edges : highest[lane][bank];
+    // Cycles are counted in clk edges. The edge that ends the request's
+    // cycle is the first, and the edge at which u_link captures the response
+    // is the last.
+    cycles = response_cycle[lane] - request_cycle[lane] + 1;
+    lowest[lane][bank] = (cycles < lowest[lane][bank]) ? cycles : lowest[lane][bank];
+    highest[lane][bank] = (cycles > highest[lane][bank]) ? cycles : highest[lane][bank];
   endtask
 
   initial begin
     int number;
-    int reference;
-    bit equal;
-    bit in_limit;
 
     for (int lane = 0; lane < 2; lane++) begin
       requests_seen[lane] = 0;
@@ -386,27 +430,16 @@ module tb_latency;
       end
     end
 
-    // VERDICT
-    reference = lowest[LOCAL][0];
-    equal = 1;
-    in_limit = 1;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        $display("LATENCY bank %0d %s: %0d edges (%0d reads, lowest %0d, highest %0d)", bank,
+    // FIGURES
+    // The limit and the comparison between banks are judged by the script
+    // that runs this bench.
+    for (int bank = 0; bank < 4; bank++)
+      for (int lane = 0; lane < 2; lane++)
+        $display("LATENCY bank %0d %s: %0d cycles (%0d reads, lowest %0d, highest %0d)", bank,
                  lane == LOCAL ? "local " : "remote", highest[lane][bank], WORDS_PER_BANK,
                  lowest[lane][bank], highest[lane][bank]);
-        if (lowest[lane][bank] != reference || highest[lane][bank] != reference)
-          equal = 0;
-        if (highest[lane][bank] > LIMIT_EDGES || highest[lane][bank] < 1)
-          in_limit = 0;
-      end
-    end
-    if (!equal)
-      complain("read latency differs between banks or lanes");
-    if (!in_limit)
-      complain($sformatf("read latency outside 1 to %0d edges", LIMIT_EDGES));
     if (errors == 0) begin
-      $display("LATENCY PASS");
+      $display("LATENCY MEASURED");
       $finish;
     end
     $fatal(1, "LATENCY FAIL with %0d errors", errors);

@@ -1,0 +1,919 @@
+Arkab-RME integration notes
+===========================
+
+``rme_top`` is a hard block of 700.488 x 136.080 um in ASAP7 with one clock
+pin, two reset pins and 24 scan chains. It holds the link partition
+``u_link`` at its west end and the four bank partitions ``u_bank0`` to
+``u_bank3`` east of it, between a request band along the north edge and a
+response band along the south edge. The flit interface leaves on the west
+edge, the AXI5 slave on the western part of the north edge, and the
+AXI4-Lite port, clock, resets and test pins on the south edge. The east edge
+has no pin. The block is meant to stand with its north edge towards the
+tensor-cluster row and its south edge towards the HBM controller row, as in
+the plan (section Floorplan).
+
+Behaviour at the ports is given in the interface specification, and the
+derivation of sizes and budgets in the plan. Measured figures come from the
+build of commit 0593db2 in ``build/``. Each table names the file or the
+command that gives its figures, so that we can take them again from a later
+build.
+
+Outline
+-------
+
+.. list-table:: Die and rows (``build/rme_top/floorplan/floorplan.log``, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 700.488 x 136.080 um, 5.15 : 1
+   * - Core
+     - from x 0 to 699.408 um and y 1.080 to 135.000 um
+   * - South and north bands
+     - 14.04 um each, y 1.080 to 15.120 and 120.960 to 135.000 um
+   * - Partition row
+     - y 15.120 to 120.960 um (105.84 um)
+   * - Strip for the flit port buffers
+     - x 0 to 4.320 um, west of ``u_link``
+   * - Channels between partitions
+     - 10.368 um
+
+.. list-table:: Partitions in the top (``build/rme_top/floorplan/floorplan.log``, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Outline (um)
+     - Orientation
+   * - ``u_link``
+     - ``rme_link``
+     - 4.320, 15.120
+     - 123.120 x 105.840
+     - R0
+   * - ``u_bank0``
+     - ``rme_bank``
+     - 137.808, 15.120
+     - 132.624 x 105.840
+     - R0
+   * - ``u_bank1``
+     - ``rme_bank``
+     - 280.800, 15.120
+     - 132.624 x 105.840
+     - R0
+   * - ``u_bank2``
+     - ``rme_bank``
+     - 423.792, 15.120
+     - 132.624 x 105.840
+     - R0
+   * - ``u_bank3``
+     - ``rme_bank``
+     - 566.784, 15.120
+     - 132.624 x 105.840
+     - R0
+
+Layers:
+
+- Signal pins of the top are on M3, M4 and M5. Its own signal routing uses
+  M2 to M7, and the supply grid reaches M9. Nothing of the block lies above
+  M9.
+- The partitions route M1 to M5 and have their pins on M3 to M5. The top keeps
+  M1 to M5 clear over each partition except a 1.0 um margin along its edges,
+  so it crosses them on M6 and M7.
+- In the block's abstract (``rme_top.lef`` of the hand-off views) the VDD
+  and VSS pins include the full-height M9 straps.
+
+Pins
+----
+
+Every pin is 0.4 um deep into the die. The pins of one section of a pin order
+file are spread evenly over the section's span and take its layers in turn,
+so north and south pins alternate between M5 and M3 and west and east pins
+are on M4. Pins on one layer stand at least two tracks apart. A section of
+the top that is aligned to a partition takes, for each port, the position
+and layer of the partition pin that its net reaches. The top's west and north
+pins therefore run in ``u_link``'s order, and each partition's scan pins of
+the top stand below that partition's own scan pins. The partitions are placed
+in R0, so their edges keep their names in the top, and a partition pin lies
+at its own coordinates plus the instance's origin.
+
+The tables below are written by ``make pin-tables`` from the pin order files
+and the RTL port lists, and ``make pin-tables-check`` fails when they differ
+from what those files give. The measured spans come from ``make
+pin-tables-def PIN_TABLES_REV=0593db2``, which writes the same tables with
+each section's first and last pin centre read from the final DEFs and fails
+when a pin's layer there differs from its pin order.
+
+.. list-table:: Pins of the top along its edges (``make pin-tables-def PIN_TABLES_REV=0593db2``, final DEFs of the build of commit 0593db2)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span (um)
+     - Layers
+   * - west
+     - ``flit_*``, 665 pins from ``flit_tx_data[0]`` to ``flit_rx_data[255]``
+     - y 18.348 to 117.708
+     - M4
+   * - north
+     - ``axi_*``, 672 pins from ``axi_rdata[0]`` to ``axi_wready``
+     - x 6.876 to 103.869
+     - M5, M3
+   * - south
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - x 51.165 to 63.756
+     - M5, M3
+   * - south
+     - ``csr_*``, 98 pins
+     - x 77.388 to 139.761
+     - M5, M3
+   * - south
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - x 202.833 to 205.461
+     - M5, M3
+   * - south
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - x 345.825 to 348.453
+     - M5, M3
+   * - south
+     - ``clk``
+     - x 350.268
+     - M5
+   * - south
+     - ``rst_n``, ``reg_rst_n``, ``test_mode``, ``scan_en``, ``reg_phase``
+     - x 353.532 to 363.084
+     - M5, M3
+   * - south
+     - ``scan_in[23:20]``, ``scan_out[23:20]``
+     - x 365.148 to 377.397
+     - M5, M3
+   * - south
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - x 488.817 to 491.445
+     - M5, M3
+   * - south
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - x 631.809 to 634.437
+     - M5, M3
+
+The AXI5 pins end at x = 103.869 um, inside the 118 um next to the NoC
+router. The flit pins face ``u_link``'s west pins across the 4.32 um strip,
+which holds one buffer for each flit port.
+
+.. include:: integration_pins.rst
+
+Port budgets
+------------
+
+Top ports
+~~~~~~~~~
+
+The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that
+every output drives 4 fF. An input delay is the part of the cycle spent outside the block before
+the pin, and an output delay the part spent outside after it. Both count from
+the mean clock arrival at the top's own registers, which the SDC takes from
+the register nearest that mean at each corner. The same figures hold at every
+corner. Setup is judged against the maximum at SS and hold against the
+minimum at FF, and sign-off times both at TT as well.
+
+.. list-table:: Budgets of the top's ports (constraints of each mode, sign-off limits)
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - Ports
+     - Clock
+     - ``func`` max
+     - ``func`` min
+     - ``scan_shift``
+   * - ``flit_*``
+     - ``clk``
+     - 376 ps
+     - 0 ps
+     - 4.0 ns max, 0 min
+   * - ``axi_*``
+     - ``clk``
+     - 470 ps
+     - 0 ps
+     - 4.0 ns max, 0 min
+   * - ``reg_phase`` (output)
+     - ``clk``
+     - 470 ps
+     - 0 ps
+     - 4.0 ns max, 0 min
+   * - ``csr_*``
+     - ``reg_clk``
+     - 847 ps
+     - 0 ps
+     - 4.0 ns max, 0 min, against ``clk``
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 376 ps
+     - 0 ps
+     - 4.0 ns max, 0 min
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - 941 ps from the pin, no hold check
+     -
+     - 5.0 ns from the pin, no hold check
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     -
+     - held at 1
+
+.. list-table:: Reference of the budgets, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 544.8 ps
+     - 393.5 ps
+     - 306.9 ps
+   * - ``reg_clk``
+     - 526.7 ps
+     - 377.0 ps
+     - 291.4 ps
+
+No input reaches an output without a register, because 376 ps on both sides
+of the flit port, or 470 ps on both sides of the AXI5 port, leave no time for
+logic between them.
+
+Flat timing of both levels counts the same budgets from the mean over the
+registers of both levels instead of the top's own, and then misses on two
+port paths: ``axi_rready`` into a clock gate enable inside ``u_link`` (setup
+-24.4 ps at SS) and ``csr_rdata[0]`` in ``scan_shift`` (hold -6.4 ps at SS and
+-1.6 ps at FF). The top's own sign-off, which counts from its own registers, meets both
+(``axi_rready`` has +2.4 ps at SS, its worst setup path). Which of the two
+references the integrator's budgets mean is still to be settled. Over both
+levels the mean at SS is 553.8 ps against 542.1 ps for the top's own registers
+(``make clock-insertion``), 11.7 ps later. Setup reports start an input delay
+at the reference register's late arrival, which is 603.1 ps in that session
+and 611.8 ps in ``runs/rme_top/flat.txt``.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Each partition's budgets follow from the top's ports and the spine's spans
+(plan, sections Spine spans and Partition ports). A cycle of 941 ps less the
+28 ps uncertainty leaves 913 ps. A span from a register in one level to a
+register at the other end of the strip gives the launching partition 200 ps
+from its clock pin to its output pin, the capturing partition 250 ps from its
+input pin to its register, and the top the other 463 ps. So an output that
+starts a span has 913 - 200 = 713 ps outside, and an input that ends one has
+913 - 250 = 663 ps outside. A port whose other end is a register beside the
+partition has 200 ps outside (clock-to-output 120 ps, a few um of wire and
+30 ps skew, rounded up). The partition reset comes from one register in the
+top, and 400 ps outside leave 513 ps for the reset tree inside.
+
+.. list-table:: ``rme_bank`` in ``func`` (its SDC and sign-off limits)
+   :header-rows: 1
+   :widths: 34 8 10 10 38
+
+   * - Ports
+     - Dir
+     - Max
+     - Min
+     - Outside the bank
+   * - ``req_*`` but ``req_credit``
+     - in
+     - 663 ps
+     - 0 ps
+     - end of the request span from the lane launch registers through the
+       station above the bank
+   * - ``rsp_gnt_l``, ``rsp_gnt_r``
+     - in
+     - 200 ps
+     - 0 ps
+     - grant register at the station beside the bank
+   * - ``req_credit``, ``rsp_ann_l``, ``rsp_ann_r``
+     - out
+     - 713 ps
+     - 0 ps
+     - start of a span to the west end
+   * - ``rsp_l_*``, ``rsp_r_*``
+     - out
+     - 713 ps
+     - 0 ps
+     - start of the response span through the station merges to ``u_link``
+   * - ``rst_n``
+     - in
+     - 400 ps
+     - 0 ps
+     - partition reset register in the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 376 ps
+     - 0 ps
+     - the top's scan budget
+
+.. list-table:: ``rme_link`` in ``func`` (its SDC and sign-off limits)
+   :header-rows: 1
+   :widths: 34 8 10 10 38
+
+   * - Ports
+     - Dir
+     - Max
+     - Min
+     - Outside ``u_link``
+   * - ``flit_rx_*``, ``flit_tx_credit``
+     - in
+     - 456 ps
+     - -30 ps
+     - the top's 376 ps, taken from 30 ps before to 80 ps after the link's
+       own mean flop arrival
+   * - ``flit_tx_*``, ``flit_rx_credit``, ``flit_ready``
+     - out
+     - 386 ps
+     - -80 ps
+     - the top's 376 ps and 10 ps of wire across the strip, held 80 ps for
+       the same offset
+   * - ``axi_*``
+     - in, out
+     - 490 ps
+     - 0 ps
+     - the top's 470 ps and 20 ps across the north band
+   * - ``lreq_*``, ``rreq_*``, ``rrsp_credit``
+     - out
+     - 713 ps
+     - 0 ps
+     - start of a span
+   * - ``lreq_credit``, ``rreq_credit``
+     - in
+     - 663 ps
+     - 0 ps
+     - end of a span from the west end
+   * - ``lrsp_*``, ``rrsp_*``
+     - in
+     - 663 ps
+     - 0 ps
+     - end of the response span, captured by registers at the pins
+   * - ``cfg_enable``, ``cfg_socket_id``
+     - in
+     - 663 ps
+     - 0 ps
+     - CTRL register on ``reg_clk`` in the south band, as the end of a span
+   * - ``rst_n``
+     - in
+     - 400 ps
+     - 0 ps
+     - partition reset register in the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 376 ps
+     - 0 ps
+     - the top's scan budget
+
+In ``scan_shift`` every port of both partitions but ``clk`` and ``scan_en``
+is budgeted at 4.0 ns of the 10 ns period, with a minimum of 0. Each
+partition counts its budgets from the mean arrival at its own registers.
+
+.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``rme_bank``
+     - 284.0 ps
+     - 202.1 ps
+     - 155.9 ps
+   * - ``rme_link``
+     - 308.6 ps
+     - 220.9 ps
+     - 171.4 ps
+
+The link's flit budgets hold only while the top's own mean stays within
+30 ps before and 80 ps after the link's mean. In this build the link's
+registers come 5.5 ps (SS) to 6.5 ps (TT) after the top's on average, so the
+top's mean lies 5.5 to 6.5 ps before the link's (see Clock).
+
+Clock
+-----
+
+``clk`` enters on M5 at x = 350.268 um of the south edge. The top's tree runs
+along the south band and up the channels to the top's registers in both bands
+and to each partition's clock pin, which lies on M5 at the middle of the
+partition's south edge (x = 65.868 um for ``u_link`` and 204.108, 347.100,
+490.092 and 633.084 um for ``u_bank0`` to ``u_bank3`` in the top). One
+``BUFx4_ASAP7_75t_R`` ahead of each partition pin brings the partition's
+registers close to the top's, since the registers at the two ends of every
+spine span must stay within 30 ps of each other. Inside the partitions the
+SRAM and register-file clock pins come off the tree ahead of the flops, by
+59 ps in the bank and 58 ps in the link at SS (``build/rme_bank/final/tree.rpt``
+and ``build/rme_link/final/tree.rpt``), so that the macros' hold is met by the
+tree.
+
+``make clock-insertion`` times the flat design (the top's final netlist and
+SPEF with each partition's netlist and SPEF) in ``func`` at SS, TT and FF
+and gives the rising-edge arrival at every register, midway between its
+early and late arrival, counted from the edge at the ``clk`` pin. The SDC's
+driving cell and the wire to the root buffer are inside that count, and the
+root buffer's input sees the edge 18.8 ps after the pin at SS. Skew is the
+spread between the earliest and the latest register of a group.
+
+.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 0593db2)
+   :header-rows: 1
+   :widths: 28 10 10 10 10 10 10 10
+
+   * - Registers
+     - Count
+     - SS mean
+     - SS skew
+     - TT mean
+     - TT skew
+     - FF mean
+     - FF skew
+   * - root buffer input
+     -
+     - 18.8
+     -
+     - 12.9
+     -
+     - 10.1
+     -
+   * - the top's own, on ``clk``
+     - 3,433
+     - 542.1
+     - 52.9
+     - 389.9
+     - 32.6
+     - 303.0
+     - 27.8
+   * - the top's own, on ``reg_clk``
+     - 57
+     - 522.0
+     - 1.2
+     - 371.9
+     - 0.9
+     - 286.3
+     - 0.8
+   * - ``u_link``
+     - 11,178
+     - 547.5
+     - 31.1
+     - 396.5
+     - 22.9
+     - 309.2
+     - 20.2
+   * - ``u_bank0``
+     - 7,799
+     - 550.3
+     - 33.6
+     - 393.9
+     - 19.7
+     - 304.5
+     - 17.1
+   * - ``u_bank1``
+     - 7,799
+     - 559.5
+     - 33.6
+     - 405.4
+     - 19.7
+     - 316.3
+     - 17.1
+   * - ``u_bank2``
+     - 7,799
+     - 561.2
+     - 33.6
+     - 405.1
+     - 19.7
+     - 315.4
+     - 17.1
+   * - ``u_bank3``
+     - 7,799
+     - 558.1
+     - 33.6
+     - 398.7
+     - 19.7
+     - 307.2
+     - 17.1
+   * - every flop on ``clk``, both levels
+     - 45,807
+     - 553.8
+     - 62.1
+     - 398.9
+     - 44.5
+     - 309.9
+     - 43.6
+
+Counted from the root buffer's input instead, the mean insertion of the top's
+own registers is 523.3 ps at SS, 377.1 ps at TT and 292.8 ps at FF, and that
+of all registers 535.0, 386.1 and 299.7 ps. The partitions' registers come
+1.5 to 19.1 ps after the top's own on average, the most in ``u_bank1`` and
+``u_bank2``, and the registers on ``reg_clk`` come 20.1 ps (SS) to 16.7 ps
+(FF) before the top's own registers on ``clk``.
+
+The top's own mean is within 4 ps of sign-off's (``clock_arrival_clk_func_*``
+in ``build/signoff/rme_top/report.json``: 544.8, 393.5 and 306.9 ps), which
+times the partitions from their views.
+
+Register clock
+~~~~~~~~~~~~~~
+
+``reg_clk`` is ``clk`` through one clock gate in the south band, opened in
+every other cycle, so it has a period of 1,882 ps and each of its rising
+edges is a ``clk`` rising edge. It clocks the 57 registers of the AXI4-Lite
+block and nothing else, and does not leave the block. The AXI4-Lite master
+runs on ``clk`` and reads ``reg_phase``, which is high in the ``clk`` cycle
+that ends with a ``reg_clk`` edge:
+
+- The master changes ``csr_*`` inputs only at a ``clk`` edge that ends a cycle
+  with ``reg_phase`` high, and samples ``csr_*`` outputs only at such edges.
+  Its logic then has the 847 ps of the ``csr_*`` budget on each side of the
+  1,882 ps ``reg_clk`` cycle.
+- ``reg_phase`` is a ``clk`` register, timed like the AXI5 outputs (470 ps).
+- ``reg_clk`` keeps dividing through a reset of either domain alone. During a
+  joint reset of both domains it runs at the ``clk`` rate and ``reg_phase``
+  is 1.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``func``
+     - ``scan_shift``
+   * - ``clk`` period
+     - 941 ps
+     - 10 ns
+   * - ``scan_en``
+     - 0
+     - 1, every flop takes its scan input and every clock gate is open
+   * - ``test_mode``
+     - 0
+     - 1, the reset pins bypass the synchronizers
+   * - ``reg_clk``
+     - ``clk`` divided by two
+     - equal to ``clk``
+   * - Port budgets
+     - as in the tables above
+     - 4.0 ns of the period, resets 5.0 ns
+   * - Uncertainty, derates
+     - 28 ps setup, 8 ps hold, 5% OCV (10% on the macros)
+     - the same
+
+Only shifting is constrained in ``scan_shift``. No capture mode, in which
+``scan_en`` falls for one or more functional edges, is timed.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer on ``clk``, so ``clk`` must run while a reset is
+asserted and a pulse must cover at least one rising edge of ``clk``.
+Registers behind the synchronizers have synchronous resets.
+
+.. list-table:: Each reset alone in this build (interface specification, section Clocks and resets, and the RTL of this build)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - ``rst_n`` (core)
+     - ``reg_rst_n`` (register domain)
+   * - Path inside
+     - synchronizer, then one register for the top's own logic and one for
+       each partition, so every level leaves reset on the same edge
+     - synchronizer, a hold of at least 4 ``clk`` cycles in the divider,
+       released on a ``clk`` edge that is not a ``reg_clk`` edge, then one
+       ``reg_clk`` register in the register block
+   * - Pin to ports
+     - within 5 ``clk`` cycles for an assertion or a release, and at
+       ``flit_ready`` 2 cycles sooner with ``test_mode`` set
+     - readies rise at the fifth ``reg_clk`` rising edge after the release (the
+       9th or 10th ``clk`` edge)
+   * - Ports while in reset
+     - ``flit_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``,
+       ``axi_bvalid``, ``axi_rvalid``, ``flit_tx_valid`` and ``flit_rx_credit``
+       low. No flit is taken and no credit is sent
+     - ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and
+       ``csr_rvalid`` low
+   * - Lost
+     - every request inside the endpoint, so the AXI5 master must be reset
+       with the core domain
+     - a register access in progress, so the AXI4-Lite master must be reset
+       with the register domain
+   * - Registers
+     - CTRL keeps its value, STATUS and the counters read 0
+     - CTRL returns to 0, so SOCKET_ID and ENABLE must be written again
+   * - ``reg_clk``
+     - keeps dividing
+     - keeps dividing
+
+Data outputs (``flit_tx_data``, ``axi_rdata``, ``csr_rdata`` and the rest)
+have no reset. They keep their last value while their valid is low, and are
+unknown after power-up until the first transfer.
+
+Order at power-up:
+
+#. Assert both resets together with ``clk`` running, so that both
+   synchronized resets are low at one ``clk`` edge at least. Only such a
+   joint reset restarts the divider's phase, with its gate held open.
+#. Release both. ``flit_ready`` rises within 5 cycles, and the controller then
+   receives the endpoint's whole receive credit as 8 pulses of
+   ``flit_rx_credit = 2'b11``.
+#. Wait for the AXI4-Lite readies, then write SOCKET_ID and ENABLE in CTRL.
+   SOCKET_ID may change only while ENABLE is 0 and no AXI5 request is
+   outstanding.
+
+Every endpoint of a link, and its link controller, must take the power-up
+reset together. A core-only reset of one endpoint while its peers keep
+running is not recovered by this build (design review, DR-12), so the chip
+must reset all endpoints of a link together. The interface specification,
+section Core-only reset across the link, gives the handshake that a later
+version builds for that case: the endpoint that was reset sends a reset
+notice with a new epoch to every other socket, each peer completes its own
+requests to it with SLVERR and acknowledges once it has answered what it took
+before the notice, and the endpoint issues nothing to a socket until that
+socket's acknowledgement arrives. The link controller's own duties around a
+reset (``flit_ready`` low, credits zeroed and returned) are given in the same
+specification, section Clocks and resets, and hold in this build.
+
+Test
+----
+
+``scan_en`` selects the scan input of every flop and forces every clock gate
+open, the register clock's included. ``test_mode`` bypasses both reset
+synchronizers, so that the tester drives the resets straight from the pins in
+step with ``clk``. Every flop is a scan flop except the first stage of each
+synchronizer. Chains are stitched by location after placement: the flops of a
+level are split by x into bands of equal count, one chain a band, and each
+chain climbs the west half of its band and comes down the east half, so that
+it starts and ends near the scan pins. In the partitions the flops behind one
+clock gate are kept together. The top's 57 flops on ``reg_clk`` form a chain
+of their own, so that no chain changes clock. ``SDFHx1`` has only an inverted
+output, so a chain of odd length inverts.
+
+.. list-table:: Scan chains (``SCAN`` lines of ``build/LEVEL/place/place.log``, ``build/checks/scan/rme_top/sim.log`` of ``make scan-sim``, build of commit 0593db2)
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Ports
+     - Flops
+     - Length
+     - Inverting
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``u_link``
+     - 2,794, 2,795, 2,794, 2,795
+     - chains 1 and 3
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - ``u_bank0``
+     - 1,949, 1,950, 1,950, 1,950
+     - chain 4
+   * - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - ``u_bank1``
+     - 1,949, 1,950, 1,950, 1,950
+     - chain 8
+   * - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - ``u_bank2``
+     - 1,949, 1,950, 1,950, 1,950
+     - chain 12
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - ``u_bank3``
+     - 1,949, 1,950, 1,950, 1,950
+     - chain 16
+   * - ``scan_in[22:20]``, ``scan_out[22:20]``
+     - the top's flops on ``clk``
+     - 1,143, 1,144, 1,144
+     - chain 20
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - the top's 57 flops on ``reg_clk``
+     - 57
+     - chain 23
+
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The longest
+chain has 2,795 flops, so a full load takes 2,795 shift cycles, 27.95 us at
+the 10 ns shift period. ``make scan-sim`` shifted a pattern through every
+chain of every level and found no wrong bit. Along the south edge the scan
+pins stand in groups below their partitions (see Pins): ``u_link``'s at
+x = 51 to 64 um, ``u_bank0``'s at 203 to 205 um, ``u_bank1``'s at 346 to
+348 um, the top's own at 365 to 377 um, ``u_bank2``'s at 489 to 491 um and
+``u_bank3``'s at 632 to 634 um. Within each group ``scan_in`` comes first,
+lowest bit to the west.
+
+No test patterns were generated and no fault coverage was measured. The
+capture cycle is not timed (see Modes).
+
+Power
+-----
+
+Supply
+~~~~~~
+
+The block takes VDD and VSS at 0.7 V nominal from two rows of bumps on a
+50 um pitch for each rail. Each bump stands over the M9 straps of its net,
+and the points where those straps pass under its 16 um pad are the
+feed points of sign-off's IR analysis. Below M9 the top has M8 straps across
+the whole die, M5 straps in the bands and channels, and M1 and M2 rails under
+its cells. Stacked vias join the M8 straps to each partition's M5 supply
+pins, which are the partitions' only supply connection.
+
+.. list-table:: Bumps (``build/rme_top/pdn/bumps.txt`` and the power sources in the top's sign-off configuration, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Row
+     - y (um)
+     - Bumps
+     - Feed points on M9
+   * - south
+     - 43.040
+     - x = 25 to 675 um every 25 um, VDD at 25, 75, ... 675 and VSS at 50,
+       100, ... 650 (14 VDD, 13 VSS)
+     - VDD 21, VSS 20
+   * - north
+     - 93.040
+     - x = 25 to 675 um every 25 um, VSS at 25, 75, ... 675 and VDD at 50,
+       100, ... 650 (14 VSS, 13 VDD)
+     - VDD 22, VSS 22
+   * - total
+     -
+     - 27 VDD, 27 VSS
+     - VDD 43, VSS 42
+
+.. list-table:: Supply straps of the top (grid stage settings, ``build/rme_top/pdn/pdn.def``, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Extent
+   * - M9, vertical
+     - 1.6 um
+     - 10 um, VDD and VSS 5 um apart (69 VDD, 68 VSS), with steps near
+       x = 219, 340, 483 and 625 um
+     - whole die height
+   * - M8, horizontal
+     - 1.6 um
+     - 12 um, VDD and VSS 6 um apart (11 of each, y = 4.16 to 130.16 um)
+     - whole die width
+   * - M5, vertical
+     - 0.12 um
+     - 5.4 um
+     - bands and channels, stopping at the partitions
+   * - M2 and M1
+     - 0.018 um
+     - rails on every 0.27 um row
+     - under the top's cells
+
+IR drop
+~~~~~~~
+
+The 3% limit of static drop on each rail is shared between the levels,
+because their drops add: 2.5% for the top (bumps to the partition pins and
+the top's cells) and 0.5% for each partition (its M5 pins to its cells and
+macros).
+
+.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Share
+     - Fed at
+   * - ``rme_top``
+     - 2.212%, 15.5 mV
+     - 2.238%, 15.7 mV
+     - 2.5%
+     - 43 and 42 feed points under the bumps
+   * - ``rme_bank``
+     - 0.145%, 1.01 mV
+     - 0.150%, 1.05 mV
+     - 0.5%
+     - 80 and 79 M5 pin shapes
+   * - ``rme_link``
+     - 0.229%, 1.60 mV
+     - 0.229%, 1.60 mV
+     - 0.5%
+     - 78 and 75 M5 pin shapes
+   * - top and link together
+     -
+     - 2.468%
+     - 3%
+     - ``make ir-share``
+
+Note that the top's run drew only the top's own 16.7 mW (``Total power`` in
+``build/signoff/rme_top/ir/VDD.log``). The partitions' cells and macros are
+on the grid there as nodes without current, so the top's 2.24% does not yet
+carry the partitions' current from the bumps to their pins, which the 2.5%
+share was set for.
+
+Macros and workload
+~~~~~~~~~~~~~~~~~~~
+
+The plan counts 2.0 mW for each ``fakeram_256x64`` and 1.5 mW for each
+``fakeregfile_128x64``, 38 mW for the 20 macros. Sign-off's power figure adds
+those values (``power.macro_mw`` in the partitions' sign-off limits) to the
+power that each macro's Liberty view gives at the workload's activity.
+
+.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Macro
+     - Liberty, each
+     - Added, each
+     - Count
+     - Total
+   * - ``fakeram_256x64``
+     - 3.00 mW
+     - 2.0 mW
+     - 4 in each bank
+     - 20.01 mW a bank
+   * - ``fakeregfile_128x64``
+     - 5.85 mW
+     - 1.5 mW
+     - 4 in ``u_link``
+     - 29.38 mW
+
+.. list-table:: Power of the workload run (``+test=workload``, 4,087 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 0593db2)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Macros
+     - Clock
+     - Leakage
+   * - ``rme_top``, own cells only
+     - 16.75 mW
+     - 0
+     - 1.77 mW
+     - 0.14 mW
+   * - ``rme_bank``, each
+     - 26.61 mW
+     - 20.01 mW
+     - 1.87 mW
+     - 0.53 mW
+   * - ``rme_link``
+     - 43.65 mW
+     - 29.38 mW
+     - 3.67 mW
+     - 0.54 mW
+   * - block, top and link and four banks
+     - 166.8 mW
+     - 109.4 mW
+     -
+     -
+
+The block's total is our sum of the level figures. The top's own run counts
+the five partition instances at zero (``build/signoff/rme_top/power/instances.tsv``).
+Activity comes from a run without cell delays, so glitch power is left out,
+and the macro figures are estimates.
+
+What was checked
+----------------
+
+.. list-table:: Sign-off of each level (``runs/rme_bank/signoff.txt``, ``runs/rme_link/signoff.txt``, ``runs/rme_top/signoff.txt``, ``runs/signoff.csv``, ``signoff/pending``)
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Level
+     - Result
+     - Notes
+   * - ``rme_bank``
+     - SIGNOFF PASS, 27 checks
+     - DRC ran on 36 of 154 windows. Equivalence and RTL comparison with
+       ``scan_en`` = 0 only, ``scan_out`` not compared. Paths through the
+       SRAMs are estimates, since their timing view is typical only. 29 of
+       30 mutants caught.
+   * - ``rme_link``
+     - SIGNOFF PASS, 27 checks
+     - DRC ran on 36 of 143 windows. The recorded run read the GDS before it
+       was written again without time stamps, so its sign-off must run again
+       on the current files. Otherwise as for the bank.
+   * - ``rme_top``
+     - SIGNOFF FAIL, 27 passed, ``drc`` and ``levels`` failed
+     - ``drc``: 10 markers of M4.S.2 (31 nm against 40 nm) inside
+       ``u_bank0`` and ``u_bank1``, on 199 of 994 windows. ``levels``: no
+       run of the partitions' own had judged their GDS; the bank's has since
+       passed again on its current files, and the link's must run again.
+       Setup +2.4 ps at SS, hold +5.7 ps at FF. The partitions are timed from
+       their views and traced to their pins only.
+   * - flat, both levels
+     - misses on two port paths
+     - between registers setup +2.3 ps at SS and hold +7.6 ps at FF; the
+       port paths as under Port budgets (``make flat-top``,
+       ``runs/rme_top/flat.txt``)
+   * - project checks
+     - pass
+     - scan shift of all 24 chains (``build/checks/scan/*/sim.log``), IR share
+       (``make ir-share``), supply sources (``make power-sources``), latency,
+       unknown outputs and SLVT share, as the project's status table records
+
+Not checked at any level:
+
+- antenna rules, which the kit does not have;
+- devices in LVS, since the kit has no LVS deck (metal and vias were traced to
+  the cells' pins);
+- the SRAM and register-file layouts, which the kit does not ship;
+- the scan capture cycle, test patterns and fault coverage;
+- clock domain crossings in ``scan_shift``, and the resets' path in
+  ``scan_shift``, which is listed with a reason and not verified;
+- recovery from a core-only reset of one endpoint (DR-12);
+- the top's IR drop with the partitions' current, and current density;
+- glitch power.
