@@ -76,10 +76,13 @@ endif
 # The AXI5 read data and write response registers load while the master's
 # ready is high. Behind a clock gate that port path had to settle before the
 # gate's early clock and missed by 24 ps in flat timing, so these registers
-# keep a hold multiplexer and meet their own clock.
-SYNTH_CLOCK_GATE_EXCEPT_rme_link := u_rob.axi_r* u_rob.axi_b*
+# keep a hold multiplexer and meet their own clock. Taking the return
+# pointers and the read stage off their gates too grew the link past its
+# outline goal, and their earlier clocks drew the mean flop arrival 38 ps
+# ahead of the gated port registers, which then missed their budgets.
+SYNTH_CLOCK_GATE_EXCEPT_rme_link := u_rob.axi_*
 SYNTH_RESETS_rme_bank := rst_n
-SYNTH_RESETS_rme_link := rst_n
+SYNTH_RESETS_rme_link := rst_n rst_joint_n
 
 # inputs.sha is rewritten only when a source, library or setting changes, so
 # that synthesis reruns on content rather than on time stamps.
@@ -248,7 +251,7 @@ signoff: handoff
 
 own-checks:
 	@status=0; \
-	for target in $(OWN_CHECKS) slvt-final power-sources strap-ends latency xcheck scan-sim ir-share flat-top; do \
+	for target in $(OWN_CHECKS) slvt-final power-sources strap-ends latency-gates xcheck scan-sim ir-share flat-top check-views pin-tables-check; do \
 	  echo "== $$target"; $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
 	done; \
 	exit $$status

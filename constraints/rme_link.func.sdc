@@ -53,11 +53,16 @@ set_input_delay {*}$clk_outside -max 663 [get_ports {cfg_enable cfg_socket_id}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {cfg_enable cfg_socket_id}]
 
 # RESET
-set_input_delay {*}$clk_outside -max 400 [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$clk_outside -max 400 [get_ports {rst_n rst_joint_n}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {rst_n rst_joint_n}]
 
 # SCAN
 set_input_delay {*}$clk_outside -max 376 [get_ports scan_in]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_in]
 set_output_delay {*}$clk_outside -max 376 [get_ports scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out]
+# scan_en is held at 0 above. Its delays time its tree into every flop and
+# clock gate where the layout flow lifts that constant to repair the shift
+# paths, since scan_shift mode times it as an input.
+set_input_delay {*}$clk_outside -max 376 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]

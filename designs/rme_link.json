@@ -26,6 +26,13 @@
     "active": "low",
     "sync": true
   },
+  "more_resets": [
+    {
+      "port": "rst_joint_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rme_tb",
     "files": [

@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=chain",
       "+test=latency",
-      "+test=reset_core",
+      "+test=reset_core,reset_stale",
       "+test=reset_reg",
       "+test=errors",
       "+test=credits",

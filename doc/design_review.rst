@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Every fault below was shown with its failing case
-and fixed in the plan, except DR-12, which is open. DR-12 to DR-14 are later
-cases in the reset and bank rules, worked through in the same way. Cycle
+and fixed in the plan. DR-12 to DR-14 are later cases in the reset and bank
+rules, worked through in the same way. DR-15 to DR-23 come from a fresh
+review of the core-only reset handshake that closes DR-12, and from the flit
+link model that checked it. Cycle
 names are those of the bank pipeline in the plan: a request accepted in A
 reads the SRAM at the end of A, modifies in A+2 and writes back at the end of
 A+3.
@@ -150,15 +152,16 @@ A+3.
        response to a request issued before the reset can arrive after it and
        fill a reorder buffer entry that has been allocated again. A peer's
        request dropped in the reset is never answered.
-     - Open. The interface specification states that the endpoint does not
-       recover alone in this version and requires the chip to reset all
-       endpoints of a link and their link controllers together. It gives the
-       handshake for a later version: the controller discards what it holds
-       for the endpoint while ``flit_ready`` is low, and a reset notice and
-       acknowledgement pass between the endpoint and each peer.
-     - not covered. ``make model`` (``link_core_only_reset``) shows the fault.
-       ``+test=reset_core`` checks only the endpoint's own rules (no flit
-       taken in reset, credits balanced)
+     - The core-only reset handshake of the interface specification (section
+       Core-only reset across the link): epochs kept through a core-only
+       reset, a reset notice to every other socket, an ACK after the peer's
+       drain, the sweep of entries waiting for the reset endpoint with
+       SLVERR, and the epoch checks on requests and responses.
+     - ``make model`` (``link_core_only_reset``, ``link_core_only_reset_deep``
+       and the broken variants of the handshake, ``link_no_handshake`` for
+       the old fault), bench ``+test=reset_core``, ``+test=reset_stale`` and
+       ``+test=reset_peer`` (two endpoints through a model of the link
+       controller)
    * - DR-13
      - high
      - A full-lane store to W is held while atomics chain on three other busy
@@ -190,6 +193,84 @@ A+3.
      - bench ``+test=reset_reg`` (reset during a register write, first access
        taken within 4 ``reg_clk`` cycles, readies at the fifth ``reg_clk`` edge
        after the release for pulses of one to four cycles at both phases)
+
+   * - DR-15
+     - high
+     - Two endpoints are reset together. A takes B's NOTICE and answers with
+       an ACK, which the rule for responses, as first written, took as a
+       response: it ended no wait, or completed a waiting read with zero
+       data.
+     - An ACK never completes an entry. It ends the wait for its sender only
+       while the endpoint waits and its notice epoch is the endpoint's own;
+       every other ACK is discarded.
+     - ``make model`` (``link_ack_any_epoch``, ``link_ack_sets_epoch``), bench
+       ``+test=reset_peer``
+   * - DR-16
+     - high
+     - A NOTICE whose epoch the peer had already learned from an ACK swept
+       requests that were being answered, so an atomic completed with SLVERR
+       after it had been performed.
+     - A NOTICE acts only at the head of the request receive buffer and
+       sweeps only when its epoch is new to the receiver.
+     - ``make model`` (``link_every_notice_sweeps``), bench
+       ``+test=reset_peer``
+   * - DR-17
+     - high
+     - An ACK can overtake an older NOTICE of its sender, since they travel on
+       different channels. With the ACK setting the learned epoch, the older
+       NOTICE then swept requests of the new epoch (three resets).
+     - Only a NOTICE sets the learned epoch. A NOTICE with a new epoch is
+       answered with a NOTICE of the receiver's own epoch, so that a NOTICE
+       lost in a reset is made good.
+     - ``make model`` (``link_notice_known_epoch``, ``link_no_reply``), bench
+       ``+test=reset_peer`` (second reset during the handshake)
+   * - DR-18
+     - medium
+     - cmd 3 was still listed as a reserved request, answered with SLVERR, and
+       the epoch check of requests would have discarded a NOTICE.
+     - cmd 3 on the flit interface is the NOTICE, which never reaches a bank.
+       The epoch check covers READ, WRITE and ATOMIC only.
+     - bench ``+test=errors``, ``+test=reset_core``
+   * - DR-19
+     - medium
+     - A beat to the reset socket issued in the cycle in which the NOTICE
+       acts carried the old epoch and missed the sweep, so it waited for
+       ever.
+     - The epoch is fixed when a beat takes its entry, and no beat to the
+       NOTICE's source is issued in the cycle in which it acts.
+     - RTL assertion ``request_to_waited_socket``, bench ``+test=reset_peer``
+   * - DR-20
+     - medium
+     - At power-up the register reset is released before the core reset, so
+       the end of the core reset looked like a core-only reset and every
+       endpoint sent NOTICEs with ``SOCKET_ID`` 0.
+     - A core reset during which both resets were asserted together in any
+       cycle is a joint reset: epochs are cleared and no NOTICE is sent.
+       ``u_link`` takes the joint reset on ``rst_joint_n``.
+     - bench ``+test=reset_core`` (joint and core-only resets)
+   * - DR-21
+     - medium
+     - A register-only reset cleared ``SOCKET_ID`` while the core domain ran
+       on, so answers carried a wrong source and later beats went out under
+       another socket's name.
+     - ``SOCKET_ID`` is kept through a register-only reset and cleared only
+       by a joint reset.
+     - bench ``+test=reset_reg``
+   * - DR-22
+     - medium
+     - The link controller's duties were spread over several sections, and a
+       controller that carried both channels between one pair in one queue
+       deadlocked two drains.
+     - One list of the controller's obligations, with the two channels
+       independent from end to end and no order between them.
+     - ``make model`` (``link_core_only_reset``: channels kept apart)
+   * - DR-23
+     - low
+     - The plan named none of the new state: the joint reset input, the
+       socket of each reorder buffer entry, the count of remote requests in
+       flight for the drain.
+     - The plan's units, partition ports and RTL freeze sections list them.
+     - review of the plan
 
 The same review recomputed the following and found them consistent: the SRAM
 sizes and the two-high stack, pins on every partition edge against the M4 and

@@ -1024,7 +1024,7 @@ peers keep running is recovered by a handshake over the flit interface.
 Without it, an answer to a request issued before the reset could fill a
 reorder buffer entry that has been allocated again, and a peer's request
 dropped in the reset would never be answered (flit link model, variant
-``link_core_only_reset``, in the note "Protocol models").
+``link_no_handshake``, in the note "Protocol models").
 
 Epochs
 ~~~~~~
@@ -1062,10 +1062,12 @@ Messages
    * - NOTICE
      - request
      - the endpoint that was reset (A), to each socket other than its own
-       ``SOCKET_ID``
+       ``SOCKET_ID``, and each endpoint that takes a NOTICE with a new epoch,
+       in answer to its sender
      - Once after each core-only reset, from the first cycle in which
        ``flit_ready`` is high and a request credit is held, ahead of every
-       request of A. It carries A's new epoch.
+       request of A, and ahead of the next request after a NOTICE that it
+       answers. It carries the sender's own epoch.
    * - ACK
      - response
      - each peer (B) that takes the NOTICE
@@ -1093,8 +1095,10 @@ The endpoint that was reset
   it. A beat for that socket waits in the issue stage and holds back the beats
   behind it, as a beat without a credit does.
 - An ACK from a socket ends the wait for it only while A waits for that socket
-  and the ACK's notice epoch equals A's own epoch. It then sets the epoch that
-  A has learned for that socket. Every other ACK is discarded.
+  and the ACK's notice epoch equals A's own epoch. Every other ACK is
+  discarded. An ACK sets no epoch: the epoch learned for a socket comes only
+  from that socket's NOTICEs, because an ACK can overtake an older NOTICE of
+  its sender on the other channel.
 - A NOTICE from a socket with a new epoch also ends the wait for it, as below.
 - A serves requests from the first cycle in which ``flit_ready`` is high. A
   request whose epoch field differs from A's own epoch was issued before its
@@ -1108,8 +1112,10 @@ A peer
   completes with SLVERR, and zero data for a read, every reorder buffer entry
   that waits for a response from A, records the NOTICE's epoch as A's, and
   ends its own wait for A if it waits. No beat to A is issued in that cycle.
-  If the epochs are equal, B has taken this epoch before, from an ACK, and
-  none of this is done.
+  B also sends A a NOTICE of its own, with B's epoch, since A may have missed
+  B's last one in its reset. B does not wait for A because of it. If the
+  epochs are equal, the NOTICE answers one of B's or repeats one that B has
+  taken, and none of this is done.
 - The epoch of a request is fixed when its beat takes its reorder buffer
   entry. A packet of an entry that the NOTICE completed and that has not left
   yet is still sent, with the old epoch, and A discards it.
@@ -1138,7 +1144,14 @@ Why the order holds
   to A between the two.
 - When B is reset while A waits for it, A's NOTICE may be lost. B then sends
   its own NOTICE, which ends A's wait, and B's answers from before its reset
-  carry B's old epoch and are discarded.
+  carry B's old epoch and are discarded. When B's NOTICE is lost in A's reset
+  instead, B answers A's NOTICE with one of its own, from which A learns B's
+  new epoch.
+- Two endpoints reset together each take the other's NOTICE and answer it.
+  An ACK from B can reach A before B's NOTICE, since they travel on
+  different channels. Had the ACK set B's epoch at A, B's NOTICE would then
+  have completed with SLVERR requests that B answers (found by the flit link
+  model, variants ``link_core_only_reset`` and ``link_notice_known_epoch``).
 
 Limits
 ~~~~~~

@@ -935,9 +935,13 @@ the RTL after the freeze. It adds to ``u_link`` the epochs and the learned
 epoch of each socket, cleared only by a joint reset through the new input
 ``rst_joint_n``, the reset notice and its ACK on the flit interface, a
 socket field and a sweep input on the reorder buffer entries, and a count
-of remote requests in flight for the drain ahead of an ACK. In the top,
+of remote requests in flight for the drain ahead of an ACK. The reorder
+buffer no longer keeps a zero-data flag per entry (a read whose status is
+not OKAY returns zero data), and the response receive buffer is built in
+place so that the epoch checks sit beside each entry. In the top,
 ``SOCKET_ID`` is kept through a register-only reset. The rules are in the
-interface specification, section Core-only reset across the link.
+interface specification, section Core-only reset across the link, and the
+reasons in the design review (DR-12, DR-15 to DR-23).
 
 The first routed top missed setup by about 160 ps at SS on the request
 spans, where the spine spans table plans 280 ps on repeated M6. Repair on

@@ -10,6 +10,7 @@ package rme_pkg;
   localparam int TAG_W = 9;
   localparam int ROB_W = 7;
   localparam int HDR_W = 40;
+  localparam int EPOCH_W = 3;
 
   // QUEUE DEPTHS
   localparam int INGRESS_DEPTH = 4;
@@ -22,6 +23,7 @@ package rme_pkg;
   localparam logic [1:0] CMD_READ = 2'd0;
   localparam logic [1:0] CMD_WRITE = 2'd1;
   localparam logic [1:0] CMD_ATOMIC = 2'd2;
+  localparam logic [1:0] CMD_NOTICE = 2'd3;
 
   // ATOMIC FUNCTIONS
   localparam logic [3:0] ATOP_ADD = 4'd0;

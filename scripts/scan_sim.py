@@ -344,7 +344,7 @@ def port_connection(direction, name, width):
         value = name
     elif direction != "input":
         value = ""
-    elif name in ("scan_en", "test_mode", "rst_n", "reg_rst_n"):
+    elif name in ("scan_en", "test_mode", "rst_n", "rst_joint_n", "reg_rst_n"):
         value = "1'b1"
     else:
         value = f"{width}'d0"

@@ -110,6 +110,11 @@ modes = ["func"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
+name = "rst_joint_n"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.376]

@@ -35,3 +35,4 @@ tb/rme_tb_link.sv
 tb/rme_tb_axi.sv
 tb/rme_tb_csr.sv
 tb/rme_tb.sv
+tb/rme_tb_pair.sv

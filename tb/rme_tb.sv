@@ -1,6 +1,7 @@
 // Self-checking top-level testbench of the remote-memory endpoint.
 
-module rme_tb;
+// PAIR adds a second endpoint on the link, for the two-endpoint bench rme_tb_pair.
+module rme_tb #(parameter bit PAIR = 1'b0);
   import rme_tb_pkg::*;
 
   // PORTS OF THE DESIGN
@@ -149,6 +150,196 @@ module rme_tb;
     .reg_phase      (reg_phase)
   );
 
+  // SECOND ENDPOINT
+  logic         peer_rst_n = 1'b0;
+  logic         peer_reg_rst_n = 1'b0;
+  bit           peer_core_reset_on = 1'b1;
+  bit           peer_reg_reset_on = 1'b1;
+  logic         peer_rx_valid;
+  logic         peer_rx_vc;
+  logic [39:0]  peer_rx_hdr;
+  logic [31:0]  peer_rx_strb;
+  logic [255:0] peer_rx_data;
+  logic [1:0]   peer_rx_credit;
+  logic         peer_tx_valid;
+  logic         peer_tx_vc;
+  logic [39:0]  peer_tx_hdr;
+  logic [31:0]  peer_tx_strb;
+  logic [255:0] peer_tx_data;
+  logic [1:0]   peer_tx_credit;
+  logic         peer_ready;
+  logic         peer_reg_phase;
+  logic [7:0]   peer_csr_addr = '0;
+  logic [31:0]  peer_csr_wdata = '0;
+  logic         peer_csr_awvalid = 1'b0;
+  logic         peer_csr_wvalid = 1'b0;
+  logic         peer_csr_arvalid = 1'b0;
+  logic         peer_csr_awready;
+  logic         peer_csr_wready;
+  logic         peer_csr_arready;
+  logic         peer_csr_bvalid;
+  logic [1:0]   peer_csr_bresp;
+  logic         peer_csr_rvalid;
+  logic [31:0]  peer_csr_rdata;
+  logic [1:0]   peer_csr_rresp;
+
+  if (PAIR) begin : pair
+    logic [3:0]   awid;
+    logic [31:0]  awaddr;
+    logic [7:0]   awlen;
+    logic [2:0]   awsize;
+    logic [1:0]   awburst;
+    logic [5:0]   awatop;
+    logic         awvalid;
+    logic         awready;
+    logic [255:0] wdata;
+    logic [31:0]  wstrb;
+    logic         wlast;
+    logic         wvalid;
+    logic         wready;
+    logic [3:0]   bid;
+    logic [1:0]   bresp;
+    logic         bvalid;
+    logic         bready;
+    logic [3:0]   arid;
+    logic [31:0]  araddr;
+    logic [7:0]   arlen;
+    logic [2:0]   arsize;
+    logic [1:0]   arburst;
+    logic         arvalid;
+    logic         arready;
+    logic [3:0]   rid;
+    logic [255:0] rdata;
+    logic [1:0]   rresp;
+    logic         rlast;
+    logic         rvalid;
+    logic         rready;
+    logic [23:0]  scan_out_unused;
+
+    rme_top peer (
+      .clk            (clk),
+      .rst_n          (peer_rst_n),
+      .reg_rst_n      (peer_reg_rst_n),
+      .scan_en        (1'b0),
+      .test_mode      (1'b0),
+      .scan_in        (24'd0),
+      .scan_out       (scan_out_unused),
+      .flit_rx_valid  (peer_rx_valid),
+      .flit_rx_vc     (peer_rx_vc),
+      .flit_rx_hdr    (peer_rx_hdr),
+      .flit_rx_strb   (peer_rx_strb),
+      .flit_rx_data   (peer_rx_data),
+      .flit_rx_credit (peer_rx_credit),
+      .flit_tx_valid  (peer_tx_valid),
+      .flit_tx_vc     (peer_tx_vc),
+      .flit_tx_hdr    (peer_tx_hdr),
+      .flit_tx_strb   (peer_tx_strb),
+      .flit_tx_data   (peer_tx_data),
+      .flit_tx_credit (peer_tx_credit),
+      .flit_ready     (peer_ready),
+      .axi_awid       (awid),
+      .axi_awaddr     (awaddr),
+      .axi_awlen      (awlen),
+      .axi_awsize     (awsize),
+      .axi_awburst    (awburst),
+      .axi_awatop     (awatop),
+      .axi_awvalid    (awvalid),
+      .axi_awready    (awready),
+      .axi_wdata      (wdata),
+      .axi_wstrb      (wstrb),
+      .axi_wlast      (wlast),
+      .axi_wvalid     (wvalid),
+      .axi_wready     (wready),
+      .axi_bid        (bid),
+      .axi_bresp      (bresp),
+      .axi_bvalid     (bvalid),
+      .axi_bready     (bready),
+      .axi_arid       (arid),
+      .axi_araddr     (araddr),
+      .axi_arlen      (arlen),
+      .axi_arsize     (arsize),
+      .axi_arburst    (arburst),
+      .axi_arvalid    (arvalid),
+      .axi_arready    (arready),
+      .axi_rid        (rid),
+      .axi_rdata      (rdata),
+      .axi_rresp      (rresp),
+      .axi_rlast      (rlast),
+      .axi_rvalid     (rvalid),
+      .axi_rready     (rready),
+      .csr_awaddr     (peer_csr_addr),
+      .csr_awvalid    (peer_csr_awvalid),
+      .csr_awready    (peer_csr_awready),
+      .csr_wdata      (peer_csr_wdata),
+      .csr_wstrb      (4'hF),
+      .csr_wvalid     (peer_csr_wvalid),
+      .csr_wready     (peer_csr_wready),
+      .csr_bresp      (peer_csr_bresp),
+      .csr_bvalid     (peer_csr_bvalid),
+      .csr_bready     (1'b1),
+      .csr_araddr     (peer_csr_addr),
+      .csr_arvalid    (peer_csr_arvalid),
+      .csr_arready    (peer_csr_arready),
+      .csr_rdata      (peer_csr_rdata),
+      .csr_rresp      (peer_csr_rresp),
+      .csr_rvalid     (peer_csr_rvalid),
+      .csr_rready     (1'b1),
+      .reg_phase      (peer_reg_phase)
+    );
+
+    rme_tb_axi_peer peer_master (
+      .clk         (clk),
+      .rst_n       (peer_rst_n),
+      .axi_awid    (awid),
+      .axi_awaddr  (awaddr),
+      .axi_awlen   (awlen),
+      .axi_awsize  (awsize),
+      .axi_awburst (awburst),
+      .axi_awatop  (awatop),
+      .axi_awvalid (awvalid),
+      .axi_awready (awready),
+      .axi_wdata   (wdata),
+      .axi_wstrb   (wstrb),
+      .axi_wlast   (wlast),
+      .axi_wvalid  (wvalid),
+      .axi_wready  (wready),
+      .axi_bid     (bid),
+      .axi_bresp   (bresp),
+      .axi_bvalid  (bvalid),
+      .axi_bready  (bready),
+      .axi_arid    (arid),
+      .axi_araddr  (araddr),
+      .axi_arlen   (arlen),
+      .axi_arsize  (arsize),
+      .axi_arburst (arburst),
+      .axi_arvalid (arvalid),
+      .axi_arready (arready),
+      .axi_rid     (rid),
+      .axi_rdata   (rdata),
+      .axi_rresp   (rresp),
+      .axi_rlast   (rlast),
+      .axi_rvalid  (rvalid),
+      .axi_rready  (rready)
+    );
+  end else begin : single
+    assign peer_rx_credit = '0;
+    assign peer_tx_valid = 1'b0;
+    assign peer_tx_vc = 1'b0;
+    assign peer_tx_hdr = '0;
+    assign peer_tx_strb = '0;
+    assign peer_tx_data = '0;
+    assign peer_ready = 1'b0;
+    assign peer_reg_phase = 1'b0;
+    assign peer_csr_awready = 1'b0;
+    assign peer_csr_wready = 1'b0;
+    assign peer_csr_arready = 1'b0;
+    assign peer_csr_bvalid = 1'b0;
+    assign peer_csr_bresp = '0;
+    assign peer_csr_rvalid = 1'b0;
+    assign peer_csr_rdata = '0;
+    assign peer_csr_rresp = '0;
+  end
+
   // BUS MODELS
   rme_tb_link link_model (
     .clk            (clk),
@@ -164,7 +355,20 @@ module rme_tb;
     .flit_tx_strb   (flit_tx_strb),
     .flit_tx_data   (flit_tx_data),
     .flit_tx_credit (flit_tx_credit),
-    .flit_ready     (flit_ready)
+    .flit_ready     (flit_ready),
+    .peer_rx_valid  (peer_rx_valid),
+    .peer_rx_vc     (peer_rx_vc),
+    .peer_rx_hdr    (peer_rx_hdr),
+    .peer_rx_strb   (peer_rx_strb),
+    .peer_rx_data   (peer_rx_data),
+    .peer_rx_credit (peer_rx_credit),
+    .peer_tx_valid  (peer_tx_valid),
+    .peer_tx_vc     (peer_tx_vc),
+    .peer_tx_hdr    (peer_tx_hdr),
+    .peer_tx_strb   (peer_tx_strb),
+    .peer_tx_data   (peer_tx_data),
+    .peer_tx_credit (peer_tx_credit),
+    .peer_ready     (peer_ready)
   );
 
   rme_tb_axi axi_master (
@@ -246,10 +450,18 @@ module rme_tb;
     end
   end
 
-  // Reset pins change only at clock edges, one cycle after a test asks for it.
+  // Reset pins change only at clock edges, one cycle after a test asks for it. A core reset counts as
+  // joint when the register reset is asserted with it in some cycle, at the pins as after the
+  // synchronizers, which delay both alike.
   always @(posedge clk) begin
     rst_n <= !core_reset_on;
     reg_rst_n <= !reg_reset_on;
+    peer_rst_n <= !peer_core_reset_on;
+    peer_reg_rst_n <= !peer_reg_reset_on;
+    if (!rst_n && !reg_rst_n)
+      joint_reset[0] = 1;
+    if (!peer_rst_n && !peer_reg_rst_n)
+      joint_reset[1] = 1;
   end
 
   // VERDICT
@@ -264,6 +476,8 @@ module rme_tb;
   endtask
 
   // PORT CHECKS
+  int turn_start = 0;
+  int joint_cycle = -100;                  // last cycle with both reset pins low
   int core_low = 0;
   int reg_low = 0;
   int armed_cycles = 0;
@@ -282,6 +496,8 @@ module rme_tb;
     now++;
     core_low = rst_n ? 0 : core_low + 1;
     reg_low = reg_rst_n ? 0 : reg_low + 1;
+    if (!rst_n && !reg_rst_n)
+      joint_cycle = now;
 
     // reset edges at the pins and their arrival at the ports
     if (rst_n !== core_pin_before) begin
@@ -318,6 +534,8 @@ module rme_tb;
         fail("R id, resp or last is unknown");
       if ((csr_bvalid === 1'b1 && $isunknown(csr_bresp)) || (csr_rvalid === 1'b1 && $isunknown(csr_rresp)))
         fail("CSR resp is unknown");
+      if (pair_mode && $isunknown({peer_ready, peer_rx_credit, peer_tx_valid, peer_reg_phase}))
+        fail("a control output of the second endpoint is unknown");
 
       if (core_low > CORE_RESET_REACH) begin
         if (flit_ready)
@@ -330,12 +548,13 @@ module rme_tb;
       if (reg_low > REG_RESET_REACH && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid))
         fail("a CSR ready or valid is high during register reset");
 
-      if (armed_cycles > 8 && reg_phase == phase_before)
+      // reg_clk runs at the clk rate while both resets are asserted
+      if (armed_cycles > 8 && reg_phase == phase_before && now - joint_cycle > 8)
         fail("reg_phase did not alternate");
       phase_before = reg_phase;
     end
-    if (error_count >= 10 || now > watchdog_cycles) begin
-      if (now > watchdog_cycles)
+    if (error_count >= 10 || now - turn_start > watchdog_cycles) begin
+      if (now - turn_start > watchdog_cycles)
         fail($sformatf("watchdog: test %s ran past %0d cycles", test, watchdog_cycles));
       finish_bench();
     end
@@ -396,8 +615,8 @@ module rme_tb;
       waited++;
     end
     if (!traffic_idle()) begin
-      fail($sformatf("%s: traffic did not drain in %0d cycles (remote %0d queued, %0d open; AXI %0d open; %0d replies)",
-                     where, limit, remote_queue.size(), remote_expect.size(), axi_pending(), replies_pending));
+      fail($sformatf("%s: traffic did not drain in %0d cycles (remote %0d queued, %0d open; AXI %0d and %0d open; %0d flits in the link)",
+                     where, limit, remote_queue.size(), remote_expect.size(), axi_pending(), peer_pending(), link_pending));
       report_open();
       return;
     end
@@ -405,6 +624,9 @@ module rme_tb;
     if (flit_ready && (rx_credit_count[0] != RX_DEPTH || rx_credit_count[1] != RX_DEPTH))
       fail($sformatf("%s: at idle the bench holds %0d and %0d receive credits, expected %0d", where,
                      rx_credit_count[0], rx_credit_count[1], RX_DEPTH));
+    if (pair_mode && peer_ready && (peer_rx_credit_count[0] != RX_DEPTH || peer_rx_credit_count[1] != RX_DEPTH))
+      fail($sformatf("%s: at idle the bench holds %0d and %0d receive credits of the second endpoint, expected %0d", where,
+                     peer_rx_credit_count[0], peer_rx_credit_count[1], RX_DEPTH));
   endtask
 
   function automatic void report_open();
@@ -412,9 +634,10 @@ module rme_tb;
     shown = 0;
     foreach (remote_expect[tag])
       if (shown < 6) begin
-        $display("  open: remote tag %0d.%0d word %0d (bank %0d) %s, sent in cycle %0d", tag / 128, tag % 128,
-                 remote_expect[tag].key % WORDS, bank_of(remote_expect[tag].key % WORDS),
-                 remote_expect[tag].writes ? "writes" : "reads", remote_expect[tag].sent);
+        $display("  open: remote tag %0d.%0d word %0d (bank %0d) %s, sent in cycle %0d, stale %0d, lost in a reset %0d",
+                 tag / 128, tag % 128, remote_expect[tag].key % WORDS, bank_of(remote_expect[tag].key % WORDS),
+                 remote_expect[tag].writes ? "writes" : "reads", remote_expect[tag].sent, remote_expect[tag].stale,
+                 remote_expect[tag].lost);
         shown++;
       end
     for (int id = 0; id < 16; id++)
@@ -433,8 +656,27 @@ module rme_tb;
       fail($sformatf("%s: the link did not come up with %0d credits per VC", where, RX_DEPTH));
   endtask
 
+  // Once both resets have passed their synchronizers, reg_clk runs at the clk rate, so reg_phase stays 1
+  // for the rest of a joint reset.
+  task automatic joint_reset_phase(string where);
+    int low;
+    tick(8);
+    low = 0;
+    repeat (8) begin
+      @(posedge clk);
+      if (reg_phase !== 1'b1)
+        low++;
+    end
+    if (low > 0)
+      fail($sformatf("%s: reg_phase was not 1 in %0d of the last 8 cycles of a joint reset", where, low));
+  endtask
+
+  // A later test of the same run powers up again, with the checks off during the joint reset.
   task automatic power_up(logic [1:0] socket);
+    bench_armed = 0;
+    armed_cycles = 0;
     own_socket = socket;
+    pair_mode = 0;
     random_seed(seed);
     model_clear();
     model_seed_peers();
@@ -445,11 +687,13 @@ module rme_tb;
     atomic_requests = 0;
     core_reset_on = 1;
     reg_reset_on = 1;
-    tick(16);
+    joint_reset_phase("power-up");
     core_reset_on = 0;
     reg_reset_on = 0;
     bench_armed = 1;
     wait_link_up("power-up");
+    if (handshake_on[0] || notices_seen[0] != 0)
+      fail("power-up: the endpoint started a reset handshake after a reset of both domains");
     csr_check(CSR_ID, ID_VALUE);
     csr_write(CSR_CTRL, ctrl_value(1));
     csr_check(CSR_CTRL, ctrl_value(1));
@@ -531,8 +775,8 @@ module rme_tb;
       remote_random_atomic(word);
   endtask
 
-  // one random AXI transaction to the window, on the own slice or another socket's
-  task automatic axi_random_op(int first, int count, bit other_sockets);
+  // one random AXI transaction to the window, on the own slice or another socket's, or on the given one
+  task automatic axi_random_op(int first, int count, bit other_sockets, int target = -1);
     int socket;
     int word;
     int kind;
@@ -546,6 +790,8 @@ module rme_tb;
     socket = int'(own_socket);
     if (other_sockets && random_below(STREAM_TEST, 10) < 3)
       socket = (socket + 1 + random_below(STREAM_TEST, 3)) % SOCKETS;
+    if (target >= 0)
+      socket = target;
     word = first + random_below(STREAM_TEST, count);
     kind = random_below(STREAM_TEST, 10);
 
@@ -612,10 +858,10 @@ module rme_tb;
     end
   endtask
 
-  task automatic axi_traffic(int first, int count, bit other_sockets, int percent);
+  task automatic axi_traffic(int first, int count, bit other_sockets, int percent, int target = -1);
     while (axi_traffic_on) begin
       if (axi_pending() < 24 && random_below(STREAM_TEST, 100) < percent)
-        axi_random_op(first, count, other_sockets);
+        axi_random_op(first, count, other_sockets, (target >= 0 && random_below(STREAM_TEST, 2) == 0) ? target : -1);
       @(posedge clk);
     end
   endtask
@@ -800,7 +1046,9 @@ module rme_tb;
   task automatic core_reset_in_traffic(int cycles, int known_word);
     int release_cycle;
     int downs;
+    int notices;
     downs = link_downs;
+    notices = notices_seen[0];
     core_reset_on = 1;
     if (cycles > CORE_RESET_REACH + 2) begin
       tick(CORE_RESET_REACH + 2);
@@ -823,7 +1071,10 @@ module rme_tb;
       @(posedge clk);
     if (link_downs == downs)
       fail("flit_ready did not fall during the core reset");
-    remote_read(known_word + 1);
+
+    // The first flit after the reset carries the new epoch, which no socket has learned yet, so that the
+    // endpoint must serve it. The traffic behind it carries the old epoch until the NOTICEs arrive.
+    remote_read(known_word + 1, 0, 0, epoch_after(endpoint_epoch[0], 1), 0, 1);
     while ((axi_first_accept_cycle < 0 || first_request_cycle < 0) && now < release_cycle + 60)
       @(posedge clk);
     tick(2);
@@ -837,12 +1088,231 @@ module rme_tb;
       fail("the endpoint did not return a credit in the cycle after flit_ready rose");
     if (first_request_cycle < 0 || first_request_cycle - first_credit_cycle != 1)
       fail("the first flit after reset was not sent in the cycle after the first credit");
+    wait_handshake("core reset");
+    if (notices_seen[0] - notices != 3)
+      fail($sformatf("core reset: the endpoint sent %0d NOTICEs, expected 3", notices_seen[0] - notices));
+  endtask
+
+  // LINK HANDSHAKE
+  function automatic int other_socket(int step);
+    return (int'(own_socket) + step) % SOCKETS;
+  endfunction
+
+  task automatic wait_handshake(string where, int port = 0, int limit = 300);
+    int waited;
+    waited = 0;
+    while ((handshake_on[port] || !((port == 0) ? flit_ready : peer_ready)) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (handshake_on[port])
+      fail($sformatf("%s: the handshake of endpoint %0d did not end in %0d cycles", where, port, limit));
+  endtask
+
+  task automatic wait_sockets(string where);
+    int waited;
+    waited = 0;
+    while ((socket_waiting[other_socket(1)][0] || socket_waiting[other_socket(2)][0] || socket_waiting[other_socket(3)][0])
+           && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int step = 1; step < SOCKETS; step++)
+      if (socket_waiting[other_socket(step)][0])
+        fail($sformatf("%s: socket %0d still waits for the endpoint", where, other_socket(step)));
+  endtask
+
+  task automatic wait_notices(string where, int count, int port = 0);
+    int waited;
+    waited = 0;
+    while (notices_seen[port] < count && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (notices_seen[port] < count)
+      fail($sformatf("%s: %0d NOTICEs seen, expected %0d", where, notices_seen[port], count));
+  endtask
+
+  // a core reset of the endpoint alone, until flit_ready has fallen
+  task automatic core_pulse(int cycles);
+    int downs;
+    int waited;
+    downs = link_downs;
+    core_reset_on = 1;
+    tick(cycles);
+    core_reset_on = 0;
+    waited = 0;
+    while (link_downs == downs && waited < 20) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (link_downs == downs)
+      fail("flit_ready did not fall during the core reset");
+  endtask
+
+  task automatic wait_axi(string where, int limit = 400);
+    int waited;
+    waited = 0;
+    while (axi_pending() != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (axi_pending() != 0)
+      fail($sformatf("%s: AXI transaction open after %0d cycles", where, limit));
+  endtask
+
+  // Requests that carry another epoch than the endpoint's are discarded without an answer and do not
+  // change the word, which the read behind them shows.
+  task automatic stale_requests(int word);
+    remote_write(word, random_data(STREAM_TEST), '1, 0, epoch_after(endpoint_epoch[0], 7), 1);
+    remote_read(word, 0, 0, epoch_after(endpoint_epoch[0], 3), 1);
+    remote_issue(CMD_ATOMIC, OP_ADD, 2'd3, 5'd0, word, operand_strobes(OP_ADD, 2'd3, 5'd0), 256'd1, 0, 0,
+                 epoch_after(endpoint_epoch[0], 5), 1, 0);
+    remote_write(word + 1, random_data(STREAM_TEST), lane_strobes(4'b0110), 0, epoch_after(endpoint_epoch[0], 1), 1);
+    remote_read(word);
+    remote_read(word + 1);
+    drain("requests with a stale epoch");
+  endtask
+
+  // The epoch takes all eight values, and each NOTICE must carry it.
+  task automatic epoch_laps(int known_word);
+    int notices;
+    for (int lap = 0; lap < 9; lap++) begin
+      notices = notices_seen[0];
+      core_pulse(1 + lap % 4);
+      wait_link_up("epoch lap");
+      wait_handshake("epoch lap");
+      if (notices_seen[0] - notices != 3)
+        fail($sformatf("epoch lap %0d: %0d NOTICEs, expected 3", lap, notices_seen[0] - notices));
+      remote_read(known_word + lap);
+      axi_read(4'(lap % 12), address_of(other_socket(1 + lap % 3), 40 + lap, 0), 8'd0, 3'd5, BURST_INCR);
+      drain("epoch lap");
+    end
+    $display("core resets: the endpoint epoch is %0d after its laps", endpoint_epoch[0]);
+  endtask
+
+  // A second reset before any ACK arrived. The ACKs to the first NOTICEs reach the endpoint after it and
+  // must be discarded, so a read to another socket waits for the second ACKs and holds back the local
+  // read behind it.
+  task automatic second_reset_in_handshake(int known_word);
+    int notices;
+    int first;
+    int target;
+    int requests;
+    target = other_socket(2);
+    for (int s = 0; s < SOCKETS; s++)
+      hold_acks[s] = 1;
+    notices = notices_seen[0];
+    core_pulse(3);
+    wait_notices("first reset of two", notices + 3);
+    first = int'(endpoint_epoch[0]);
+    tick(3);
+    core_pulse(2);
+    wait_link_up("second reset of two");
+    wait_notices("second reset of two", notices + 6);
+    release_acks_epoch = first;
+    for (int id = 0; id < 12; id++)
+      r_done_cycle[id] = -1;
+    requests = requests_seen[0][target];
+    axi_read(4'd4, address_of(target, 60, 0), 8'd0, 3'd5, BURST_INCR);
+    axi_read(4'd5, address_of(int'(own_socket), known_word, 0), 8'd0, 3'd5, BURST_INCR);
+    tick(80);
+    if (requests_seen[0][target] != requests || r_done_cycle[4] >= 0)
+      fail("second reset: the endpoint issued a read to a socket whose ACK answered the earlier NOTICE");
+    if (r_done_cycle[5] >= 0)
+      fail("second reset: a local read passed a read that waits for its socket's ACK");
+    if (!handshake_on[0])
+      fail("second reset: the handshake ended on the ACKs to the earlier NOTICEs");
+    for (int s = 0; s < SOCKETS; s++)
+      hold_acks[s] = 0;
+    release_acks_epoch = int'(endpoint_epoch[0]);
+    wait_handshake("second reset of two");
+    drain("second reset of two");
+    if (r_done_cycle[5] < r_done_cycle[4])
+      fail("second reset: the local read returned before the read issued ahead of it");
+  endtask
+
+  // A socket reset while the endpoint is in reset loses its NOTICE in the controller. It answers the
+  // endpoint's NOTICE with one of its own, from which the endpoint learns its epoch, so reads to it are
+  // served afterwards.
+  task automatic socket_reset_in_reset();
+    int target;
+    int errors;
+    int downs;
+    target = other_socket(2);
+    drain("before a socket reset in a reset");
+    downs = link_downs;
+    core_reset_on = 1;
+    while (link_downs == downs)
+      @(posedge clk);
+    socket_reset_request[target] = 1;
+    tick(2);
+    core_reset_on = 0;
+    wait_link_up("socket reset in a reset");
+    wait_handshake("socket reset in a reset");
+    wait_sockets("socket reset in a reset");
+    tick(20);
+    errors = error_beats;
+    for (int k = 0; k < 8; k++)
+      axi_read(4'(k), address_of(target, 80 + k, 0), 8'd0, 3'd5, BURST_INCR);
+    drain("socket reset in a reset");
+    if (error_beats != errors)
+      fail($sformatf("socket reset in a reset: %0d reads to socket %0d ended in an error", error_beats - errors, target));
+  endtask
+
+  // A socket that is reset while the endpoint waits for its ACK loses the NOTICE, and its own NOTICE
+  // ends the wait.
+  task automatic socket_reset_in_wait(int known_word);
+    int target;
+    int acks;
+    int notices;
+    int waited;
+    target = other_socket(1);
+    hold_acks[target] = 1;
+    notices = notices_seen[0];
+    core_pulse(4);
+    wait_link_up("socket reset in a wait");
+    wait_notices("socket reset in a wait", notices + 3);
+    waited = 0;
+    while (!(socket_answered[0][other_socket(2)] && socket_answered[0][other_socket(3)]) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick(4);
+    axi_read(4'd6, address_of(target, 70, 0), 8'd0, 3'd5, BURST_INCR);
+    remote_read(known_word);
+    acks = acks_seen[0];
+    socket_reset_request[target] = 1;
+    hold_acks[target] = 0;
+    wait_handshake("socket reset in a wait");
+    drain("socket reset in a wait");
+    if (acks_seen[0] == acks)
+      fail("socket reset in a wait: the endpoint did not answer the socket's NOTICE");
+    if (socket_waiting[target][0])
+      fail("socket reset in a wait: the socket still waits for the endpoint");
+    axi_read(4'd6, address_of(target, 71, 0), 8'd0, 3'd5, BURST_INCR);
+    remote_read(known_word + 1);
+    drain("socket reset in a wait");
+  endtask
+
+  // The sockets take epochs 1, 2 and 3, so that the epochs which the endpoint learns from their ACKs
+  // after its own resets differ.
+  task automatic spread_socket_epochs();
+    for (int lap = 0; lap < 3; lap++) begin
+      for (int step = 1; step < SOCKETS; step++)
+        if (lap < step)
+          socket_reset_request[other_socket(step)] = 1;
+      tick(2);
+      wait_sockets("socket epochs");
+    end
   endtask
 
   task automatic run_reset_core();
-    power_up(2'd1);
+    power_up(2'd0);
     fill_words(0, 512);
     drain("fill");
+    spread_socket_epochs();
+    stale_requests(290);
 
     remote_traffic_on = 1;
     axi_traffic_on = 1;
@@ -861,6 +1331,11 @@ module rme_tb;
     // short pulse with the link idle
     core_reset_in_traffic(1, 340);
     drain("after short reset");
+    stale_requests(292);
+    epoch_laps(350);
+    second_reset_in_handshake(360);
+    socket_reset_in_wait(362);
+    socket_reset_in_reset();
     read_back(0, 512);
     test_mode_resets();
   endtask
@@ -899,6 +1374,760 @@ module rme_tb;
       fail("test_mode did not take the two synchronizer stages out of the core reset path");
   endtask
 
+  // STALE ANSWERS
+  // An answer held in the link while the endpoint is reset reaches it after the reset. The endpoint
+  // allocates the answer's reorder buffer entry again, for a read to a third socket whose answer is held
+  // in turn. The stale answer arrives while that entry waits, and the read must still return the third
+  // socket's word.
+  localparam int REUSE_TRIES = 300;
+
+  // Reads to the socket, each with a local read behind it in two of three steps so that the entries
+  // advance by one or two, until a read to it is given the held tag.
+  task automatic reuse_tag(int socket, int tag, string where);
+    held_tag_seen = 0;
+    hold_reply_tag = tag;
+    for (int step = 0; step < REUSE_TRIES && !held_tag_seen; step++) begin
+      int waited;
+      axi_read(4'(step % 8), address_of(socket, 600 + step % 200, 0), 8'd0, 3'd5, BURST_INCR);
+      if (step % 3 != 0)
+        axi_read(4'(8 + step % 4), address_of(int'(own_socket), step % 256, 0), 8'd0, 3'd5, BURST_INCR);
+      waited = 0;
+      while (axi_pending() != 0 && !held_tag_seen && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (!held_tag_seen)
+      fail($sformatf("%s: no read to socket %0d was given tag %0d in %0d tries", where, socket, tag, REUSE_TRIES));
+  endtask
+
+  task automatic release_reused_tag(string where);
+    int delivered;
+    int waited;
+    delivered = stale_delivered;
+    for (int s = 0; s < SOCKETS; s++)
+      hold_from[s] = 0;
+    waited = 0;
+    while (stale_delivered == delivered && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (stale_delivered == delivered)
+      fail($sformatf("%s: the stale answer was not delivered", where));
+    tick(12);
+    release_reply_tag = 1;
+    drain(where);
+  endtask
+
+  task automatic stale_after_reset();
+    int held;
+    int third;
+    int requests;
+    int tag;
+    held = other_socket(1);
+    third = other_socket(2);
+    drain("before a stale answer");
+    hold_from[held] = 1;
+    requests = requests_seen[0][held];
+    axi_read(4'd1, address_of(held, 500, 0), 8'd0, 3'd5, BURST_INCR);
+    while (requests_seen[0][held] == requests)
+      @(posedge clk);
+    tag = endpoint_tag;
+    tick(4);
+    core_pulse(3);
+    wait_link_up("stale answer after a reset");
+    while (!socket_answered[0][third] && flit_ready)
+      @(posedge clk);
+    reuse_tag(third, tag, "stale answer after a reset");
+    if (socket_answered[0][held])
+      fail("stale answer after a reset: the held socket answered before its stale answer was sent");
+    release_reused_tag("stale answer after a reset");
+    wait_handshake("stale answer after a reset");
+    axi_read(4'd1, address_of(held, 501, 0), 8'd0, 3'd5, BURST_INCR);
+    drain("stale answer after a reset");
+    $display("stale answer after a reset: tag %0d given to a read of socket %0d, which met the stale answer", tag, third);
+  endtask
+
+  // The same with a reset of the socket instead: its NOTICE completes the open read with SLVERR, and its
+  // answer from before the reset, with the old epoch, arrives while the entry waits for a third socket.
+  task automatic stale_after_notice();
+    int held;
+    int third;
+    int requests;
+    int tag;
+    held = other_socket(3);
+    third = other_socket(1);
+    drain("before a stale epoch");
+    hold_from[held] = 1;
+    requests = requests_seen[0][held];
+    axi_read(4'd1, address_of(held, 510, 0), 8'd0, 3'd5, BURST_INCR);
+    while (requests_seen[0][held] == requests)
+      @(posedge clk);
+    tag = endpoint_tag;
+    tick(4);
+    socket_reset_request[held] = 1;
+    wait_axi("stale epoch: the read completed by the NOTICE");
+    while (socket_waiting[held][0])
+      @(posedge clk);
+    reuse_tag(third, tag, "stale epoch after a NOTICE");
+    release_reused_tag("stale epoch after a NOTICE");
+    axi_read(4'd1, address_of(held, 511, 0), 8'd0, 3'd5, BURST_INCR);
+    drain("stale epoch after a NOTICE");
+    $display("stale epoch after a NOTICE: tag %0d completed with SLVERR, reused for socket %0d", tag, third);
+  endtask
+
+  // A socket is reset in mid-traffic while the endpoint's answers are held back, so the NOTICE waits
+  // behind requests taken before it and more requests queue behind it. Open beats to the socket end
+  // with SLVERR. Then two sockets are reset together.
+  task automatic socket_reset_in_traffic();
+    int acks;
+    remote_traffic_on = 1;
+    axi_traffic_on = 1;
+    fork
+      remote_traffic(0, 128, 90);
+      axi_traffic(128, 128, 1, 60);
+    join_none
+    tick(150);
+    hold_tx_credit[1] = 1;
+    tick(20);
+    acks = acks_seen[0];
+    socket_reset_request[other_socket(2)] = 1;
+    tick(40);
+    hold_tx_credit[1] = 0;
+    tick(150);
+    socket_reset_request[other_socket(1)] = 1;
+    socket_reset_request[other_socket(3)] = 1;
+    tick(200);
+    stop_traffic();
+    drain("socket reset in traffic");
+    if (acks_seen[0] - acks != 3)
+      fail($sformatf("socket reset in traffic: %0d ACKs for 3 NOTICEs", acks_seen[0] - acks));
+    for (int s = 0; s < SOCKETS; s++)
+      if (socket_modeled(s) && socket_waiting[s][0])
+        fail($sformatf("socket reset in traffic: socket %0d still waits for the endpoint", s));
+  endtask
+
+  // Each socket is reset a different number of times, so that every socket epoch takes all eight values
+  // and the three end apart. Reads both ways follow each lap.
+  task automatic socket_laps();
+    logic [2:0] start [SOCKETS];
+    for (int s = 0; s < SOCKETS; s++)
+      start[s] = socket_epoch[s];
+    for (int lap = 0; lap < 11; lap++) begin
+      for (int step = 1; step < SOCKETS; step++)
+        if (lap < 7 + step)
+          socket_reset_request[other_socket(step)] = 1;
+      tick(2);
+      wait_sockets("socket epochs");
+      for (int step = 1; step < SOCKETS; step++) begin
+        axi_read(4'(step), address_of(other_socket(step), 80 + lap, 0), 8'd0, 3'd5, BURST_INCR);
+        stage_beat(random_data(STREAM_TEST), '1);
+        axi_write(4'(4 + step), address_of(other_socket(step), 100 + lap, 0), 8'd0, 3'd5, BURST_INCR);
+        remote_read(lap * 3 + step);
+      end
+      drain("socket epoch lap");
+    end
+    for (int step = 1; step < SOCKETS; step++)
+      if (socket_epoch[other_socket(step)] != epoch_after(start[other_socket(step)], 7 + step))
+        fail($sformatf("socket epoch lap: socket %0d is at epoch %0d", other_socket(step), socket_epoch[other_socket(step)]));
+  endtask
+
+  // Every reorder buffer entry waits for one of the three sockets when one of them is reset, so the
+  // sweep must complete exactly the entries of that socket, wherever they lie. Reads and single writes
+  // alternate, so that both response kinds are swept.
+  task automatic sweep_full_buffer(int step);
+    int target;
+    int requests;
+    int waited;
+    target = other_socket(step);
+    drain("before a full sweep");
+    for (int s = 0; s < SOCKETS; s++)
+      hold_from[s] = 1;
+    requests = dut_requests;
+    for (int k = 0; k < 136; k++) begin
+      int socket;
+      socket = other_socket(1 + (k + step) % 3);
+      if (k % 2 == 0)
+        axi_read(4'(k % 12), address_of(socket, 700 + k / 6, 0), 8'd0, 3'd5, BURST_INCR);
+      else begin
+        stage_beat(random_data(STREAM_TEST), '1);
+        axi_write(4'(k % 12), address_of(socket, 760 + k / 6, 0), 8'd0, 3'd5, BURST_INCR);
+      end
+    end
+    waited = 0;
+    while (dut_requests - requests < 128 && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick(20);
+    if (dut_requests - requests != 128)
+      fail($sformatf("full sweep: %0d requests open to the sockets, expected 128", dut_requests - requests));
+
+    // ACKs that answer no NOTICE of the endpoint reach it while every entry waits, and must be discarded
+    stray_ack_epoch = int'(epoch_after(endpoint_epoch[0], 4));
+    tick(12);
+    socket_reset_request[target] = 1;
+    while (socket_waiting[target][0] && waited < 1200) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int s = 0; s < SOCKETS; s++)
+      hold_from[s] = 0;
+    drain("full sweep");
+  endtask
+
+  // Answers to every tag while no request waits for them, once with the reorder buffer idle and once
+  // while local reads pass through every entry. The endpoint must discard them all.
+  task automatic stray_answers();
+    int delivered;
+    drain("before stray answers");
+    delivered = stale_delivered;
+    stray_socket = other_socket(1);
+    tick(140);
+    stray_socket = other_socket(2);
+    for (int k = 0; k < 160; k++) begin
+      axi_read(4'(k % 12), address_of(int'(own_socket), k % 256, 0), 8'd0, 3'd5, BURST_INCR);
+      tick(1);
+    end
+    drain("stray answers");
+    if (stale_delivered - delivered != 256)
+      fail($sformatf("stray answers: %0d of 256 delivered", stale_delivered - delivered));
+    for (int k = 0; k < 160; k++) begin
+      axi_read(4'(k % 12), address_of((k % 2 == 0) ? int'(own_socket) : other_socket(1 + k % 3), k % 128, 0), 8'd0, 3'd5,
+               BURST_INCR);
+      while (axi_pending() > 16)
+        @(posedge clk);
+    end
+    drain("after stray answers");
+  endtask
+
+  // The first read's answer is held, so the reads behind it are answered and wait in every other entry
+  // for their turn to return. A second answer to each, with other data, must be discarded.
+  task automatic duplicate_answer_laps();
+    int held;
+    int target;
+    int requests;
+    int waited;
+    held = other_socket(2);
+    target = other_socket(1);
+    drain("before duplicate answers");
+    hold_from[held] = 1;
+    requests = requests_seen[0][held];
+    axi_read(4'd0, address_of(held, 700, 0), 8'd0, 3'd5, BURST_INCR);
+    while (requests_seen[0][held] == requests)
+      @(posedge clk);
+    duplicate_answers = 1;
+    requests = requests_seen[0][target];
+    for (int k = 0; k < 127; k++)
+      axi_read(4'(1 + k % 11), address_of(target, 600 + k % 100, 0), 8'd0, 3'd5, BURST_INCR);
+    waited = 0;
+    while ((requests_seen[0][target] - requests < 127 || link_pending > 0) && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick(20);
+    duplicate_answers = 0;
+    if (requests_seen[0][target] - requests != 127)
+      fail($sformatf("duplicate answers: %0d of 127 reads issued behind the held one", requests_seen[0][target] - requests));
+    hold_from[held] = 0;
+    drain("duplicate answers");
+  endtask
+
+  // Answers of two sockets wait in the endpoint's response buffer behind a stream of local read
+  // responses when the third socket's NOTICE arrives. Only the third socket's entries may end in SLVERR.
+  task automatic notice_meets_answers(int step);
+    int target;
+    int requests;
+    target = other_socket(step);
+    drain("before a NOTICE meets answers");
+    for (int s = 0; s < SOCKETS; s++)
+      hold_from[s] = 1;
+    requests = dut_requests;
+    for (int k = 0; k < 48; k++)
+      axi_read(4'(k % 8), address_of(other_socket(1 + k % 3), 640 + k, 0), 8'd0, 3'd5, BURST_INCR);
+    while (dut_requests - requests < 48)
+      @(posedge clk);
+    tick(10);
+    for (int k = 0; k < 4; k++)
+      axi_read(4'(8 + k), address_of(int'(own_socket), 64 * k, 0), 8'd63, 3'd5, BURST_INCR);
+    tick(30);
+    for (int s = 0; s < SOCKETS; s++)
+      if (s != target)
+        hold_from[s] = 0;
+    socket_reset_request[target] = 1;
+    tick(100);
+    hold_from[target] = 0;
+    drain("NOTICE meets answers");
+  endtask
+
+  task automatic run_reset_stale();
+    power_up(2'd3);
+    fill_words(0, 256);
+    drain("fill");
+    stray_answers();
+    duplicate_answer_laps();
+    stale_after_reset();
+    stale_after_notice();
+    socket_reset_in_traffic();
+    for (int step = 1; step < SOCKETS; step++) begin
+      sweep_full_buffer(step);
+      notice_meets_answers(step);
+    end
+    socket_laps();
+    stale_after_notice();
+    stale_after_reset();
+    read_back(0, 256);
+    csr_check(CSR_STATUS, 32'd3, 32'd3);
+    overlap_reset();
+  endtask
+
+  // A register reset inside a core reset makes it joint: every epoch returns to 0, no NOTICE follows
+  // and SOCKET_ID is cleared. The sockets do not recover from it, so it comes last, and the bench gives
+  // them epoch 0 for the endpoint by hand.
+  task automatic overlap_reset();
+    int notices;
+    int answers;
+    drain("before an overlapping reset");
+    notices = notices_seen[0];
+    answers = answers_seen[0];
+    core_reset_on = 1;
+    tick(3);
+    reg_reset_on = 1;
+    tick(4);
+    reg_reset_on = 0;
+    tick(6);
+    core_reset_on = 0;
+    wait_link_up("overlapping reset");
+    tick(60);
+    if (notices_seen[0] != notices || answers_seen[0] != answers || handshake_on[0])
+      fail("overlapping reset: the endpoint made a handshake after a joint reset");
+    csr_check(CSR_CTRL, 32'd0);
+    csr_write(CSR_CTRL, ctrl_value(1));
+    for (int s = 0; s < SOCKETS; s++)
+      socket_learned[s][0] = '0;
+    remote_read(40);
+    remote_read(41, 0, 0, int'(epoch_after(endpoint_epoch[0], 2)), 1);
+    drain("overlapping reset");
+  endtask
+
+  // TWO ENDPOINTS
+  // The second endpoint holds pair_socket, and the controller acts for the other two sockets. Both
+  // masters and the controller's sockets run traffic to every slice while one endpoint is reset.
+  bit peer_traffic_on = 0;
+
+  // One register access of the second endpoint, moving on reg_clk edges only.
+  task automatic peer_csr(bit write, logic [7:0] addr, logic [31:0] data, output logic [31:0] value,
+                          output logic [1:0] resp);
+    int waited;
+    value = '0;
+    resp = RESP_SLVERR;
+    @(posedge clk);
+    while (!peer_reg_phase)
+      @(posedge clk);
+    peer_csr_addr <= addr;
+    peer_csr_wdata <= data;
+    peer_csr_awvalid <= write;
+    peer_csr_wvalid <= write;
+    peer_csr_arvalid <= !write;
+    waited = 0;
+    while (waited < 400) begin
+      @(posedge clk);
+      waited++;
+      if (peer_reg_phase) begin
+        if (peer_csr_awvalid && peer_csr_awready)
+          peer_csr_awvalid <= 1'b0;
+        if (peer_csr_wvalid && peer_csr_wready)
+          peer_csr_wvalid <= 1'b0;
+        if (peer_csr_arvalid && peer_csr_arready)
+          peer_csr_arvalid <= 1'b0;
+        if (write && peer_csr_bvalid) begin
+          resp = peer_csr_bresp;
+          break;
+        end
+        if (!write && peer_csr_rvalid) begin
+          resp = peer_csr_rresp;
+          value = peer_csr_rdata;
+          break;
+        end
+      end
+    end
+    peer_csr_awvalid <= 1'b0;
+    peer_csr_wvalid <= 1'b0;
+    peer_csr_arvalid <= 1'b0;
+    if (waited >= 400)
+      fail($sformatf("second endpoint: register access to 0x%02h did not complete", addr));
+  endtask
+
+  task automatic peer_csr_check(logic [7:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    logic [1:0] resp;
+    peer_csr(1'b0, addr, 32'd0, value, resp);
+    if (resp != RESP_OKAY || (value & mask) !== (expected & mask))
+      fail($sformatf("second endpoint: CSR 0x%02h reads %h with resp %0d, expected %h under mask %h", addr, value, resp,
+                     expected, mask));
+  endtask
+
+  task automatic wait_peer_up(string where);
+    int waited;
+    waited = 0;
+    while (!(peer_ready && peer_rx_credit_count[0] == RX_DEPTH && peer_rx_credit_count[1] == RX_DEPTH) && waited < 80) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 80)
+      fail($sformatf("%s: the second endpoint's link did not come up with %0d credits per VC", where, RX_DEPTH));
+  endtask
+
+  // Both endpoints and the controller power up together. SOCKET_ID of each is written afterwards.
+  task automatic pair_power_up(logic [1:0] socket, logic [1:0] second);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bench_armed = 0;
+    armed_cycles = 0;
+    own_socket = socket;
+    pair_socket = second;
+    pair_mode = 1;
+    random_seed(seed);
+    model_clear();
+    model_seed_peers();
+    hold_tx_credit[0] = 0;
+    hold_tx_credit[1] = 0;
+    core_reset_on = 1;
+    reg_reset_on = 1;
+    peer_core_reset_on = 1;
+    peer_reg_reset_on = 1;
+    joint_reset_phase("two endpoints");
+    core_reset_on = 0;
+    reg_reset_on = 0;
+    peer_core_reset_on = 0;
+    peer_reg_reset_on = 0;
+    bench_armed = 1;
+    wait_link_up("two endpoints");
+    wait_peer_up("two endpoints");
+    csr_write(CSR_CTRL, ctrl_value(1));
+    csr_check(CSR_CTRL, ctrl_value(1));
+    peer_csr(1'b1, CSR_CTRL, {26'd0, second, 3'd0, 1'b1}, value, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("second endpoint: CTRL write answered %0d", resp));
+    peer_csr_check(CSR_CTRL, {26'd0, second, 3'd0, 1'b1});
+    peer_csr_check(CSR_STATUS, 32'd3, 32'd3);
+    if (handshake_on[0] || handshake_on[1] || notices_seen[0] + notices_seen[1] != 0)
+      fail("two endpoints: a reset handshake started after the reset of both domains");
+    tick(4);
+  endtask
+
+  task automatic peer_random_op(int first, int count);
+    int socket;
+    int word;
+    int kind;
+    int pick;
+    logic [3:0] id;
+    logic [7:0] len;
+    bit free;
+    pick = random_below(STREAM_TEST, 10);
+    if (pick < 4)
+      socket = int'(own_socket);
+    else if (pick < 7)
+      socket = int'(pair_socket);
+    else begin
+      socket = (int'(pair_socket) + 1 + random_below(STREAM_TEST, 3)) % SOCKETS;
+      if (socket == int'(own_socket))
+        socket = (socket + 1) % SOCKETS;
+      if (socket == int'(pair_socket))
+        socket = (socket + 1) % SOCKETS;
+    end
+    word = first + random_below(STREAM_TEST, count);
+    kind = random_below(STREAM_TEST, 10);
+    if (kind < 5) begin
+      id = 4'(random_below(STREAM_TEST, 8));
+      len = 8'(random_below(STREAM_TEST, 4));
+      if (word + int'(len) >= first + count || (word % 128) + int'(len) >= 128)
+        len = 8'd0;
+      free = 1;
+      for (int n = 0; n <= int'(len); n++)
+        if (!word_free(key_of(socket, word + n), CHANNEL_PEER_READ, 0))
+          free = 0;
+      if (free)
+        peer_read(id, socket, word, len);
+    end else if (kind < 8) begin
+      id = 4'(8 + random_below(STREAM_TEST, 4));
+      if (word_free(key_of(socket, word), CHANNEL_PEER_WRITE, 1))
+        peer_write(id, socket, word, random_data(STREAM_TEST),
+                   (random_below(STREAM_TEST, 2) == 1) ? '1 : lane_strobes(4'(random_below(STREAM_TEST, 16))));
+    end else begin
+      logic [3:0] op;
+      logic [1:0] size;
+      logic [4:0] offset;
+      logic [255:0] bus;
+      logic [5:0] awatop;
+      id = 4'(12 + random_below(STREAM_TEST, 3));
+      if (peer_outstanding(id) != 0 || !word_free(key_of(socket, word), CHANNEL_PEER_WRITE, 1))
+        return;
+      random_atomic_operands(key_of(socket, word), op, size, offset, bus);
+      if (op == OP_SWAP)
+        awatop = AWATOP_SWAP;
+      else if (op == OP_CAS)
+        awatop = AWATOP_COMPARE;
+      else
+        awatop = {(random_below(STREAM_TEST, 2) == 1) ? 2'b10 : 2'b01, 1'b0, op[2:0]};
+      peer_atomic(id, awatop, socket, word, op, size, offset, bus);
+    end
+  endtask
+
+  task automatic peer_traffic(int first, int count, int percent);
+    while (peer_traffic_on) begin
+      if (peer_pending() < 24 && random_below(STREAM_TEST, 100) < percent)
+        peer_random_op(first, count);
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic pair_traffic_start();
+    remote_traffic_on = 1;
+    axi_traffic_on = 1;
+    peer_traffic_on = 1;
+    fork
+      remote_traffic(0, 128, 60);
+      axi_traffic(128, 128, 1, 70, int'(pair_socket));
+      peer_traffic(128, 128, 70);
+    join_none
+  endtask
+
+  task automatic pair_traffic_stop(string where);
+    remote_traffic_on = 0;
+    axi_traffic_on = 0;
+    peer_traffic_on = 0;
+    tick(2);
+    drain(where, 6000);
+    if (open_to_peer != 0 || open_to_endpoint != 0)
+      fail($sformatf("%s: %0d and %0d requests between the endpoints still open at idle", where, open_to_peer,
+                     open_to_endpoint));
+  endtask
+
+  function automatic int pair_open(int port);
+    return (port == 0) ? open_to_peer : open_to_endpoint;
+  endfunction
+
+  // Requests are open both ways between the endpoints before the reset.
+  task automatic wait_open_both(string where);
+    int waited;
+    waited = 0;
+    while (!(open_to_peer >= 4 && open_to_endpoint >= 4) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400)
+      fail($sformatf("%s: no requests open both ways between the endpoints", where));
+  endtask
+
+  // A reset of one endpoint makes the other's open beats to it end in OKAY or SLVERR.
+  task automatic pair_reset_assert(int port);
+    int socket;
+    socket = (port == 0) ? int'(own_socket) : int'(pair_socket);
+    relax_open[socket] = 1;
+    relax_epoch[socket] = epoch_after(endpoint_epoch[port], 1);
+    relax_master(1 - port, socket);
+    if (port == 0)
+      core_reset_on = 1;
+    else
+      peer_core_reset_on = 1;
+  endtask
+
+  task automatic pair_reset_release(int port);
+    if (port == 0)
+      core_reset_on = 0;
+    else
+      peer_core_reset_on = 0;
+  endtask
+
+  // The reset endpoint presents a read of its own slice and one of the other endpoint's while its
+  // readies first rise, and after the handshake each endpoint reads the other's slice.
+  task automatic pair_reset_in_traffic(int port, int cycles);
+    int notices;
+    int reset_socket;
+    int other;
+    string name;
+    name = "the endpoint";
+    if (port == 1)
+      name = "the second endpoint";
+    notices = notices_seen[port];
+    reset_socket = (port == 0) ? int'(own_socket) : int'(pair_socket);
+    other = (port == 0) ? int'(pair_socket) : int'(own_socket);
+    pair_traffic_start();
+    tick(300);
+    wait_open_both("reset in traffic");
+    $display("two endpoints: %0d requests open from the endpoint to the second, %0d the other way, at the reset of %s",
+             open_to_peer, open_to_endpoint, name);
+    pair_reset_assert(port);
+    tick(cycles);
+    if (port == 0) begin
+      axi_read(4'd3, address_of(reset_socket, 300, 0), 8'd0, 3'd5, BURST_INCR);
+      axi_read(4'd3, address_of(other, 301, 0), 8'd0, 3'd5, BURST_INCR);
+    end else begin
+      peer_read(4'd3, reset_socket, 300);
+      peer_read(4'd3, other, 301);
+    end
+    pair_reset_release(port);
+    tick(4);
+    wait_notices("reset in traffic", notices + 3, port);
+    wait_handshake("reset in traffic", port);
+    if (port == 0 && (axi_first_accept_cycle < 0 || axi_first_accept_cycle - axi_release_cycle + 1 > 8))
+      fail("reset in traffic: the endpoint did not take the read waiting at its release within 8 cycles");
+    if (port == 1 && (peer_first_accept_cycle < 0 || peer_first_accept_cycle - peer_release_cycle + 1 > 8))
+      fail("reset in traffic: the second endpoint did not take the read waiting at its release within 8 cycles");
+    tick(200);
+    pair_traffic_stop("reset in traffic");
+    axi_read(4'd2, address_of(int'(pair_socket), 30, 0), 8'd1, 3'd5, BURST_INCR);
+    peer_read(4'd2, int'(own_socket), 30, 8'd1);
+    drain("after the handshake");
+  endtask
+
+  // A second reset of the endpoint before its ACKs arrived: the other endpoint's ACK is held in the
+  // controller, which discards it at the second reset, and the sockets' ACKs reach the endpoint after it.
+  task automatic pair_second_reset(int port);
+    int notices;
+    int first;
+    notices = notices_seen[port];
+    pair_traffic_start();
+    tick(200);
+    for (int s = 0; s < SOCKETS; s++)
+      hold_acks[s] = 1;
+    hold_ack_to[port] = 1;
+    pair_reset_assert(port);
+    tick(3);
+    pair_reset_release(port);
+    wait_notices("second reset", notices + 3, port);
+    first = int'(endpoint_epoch[port]);
+    tick(20);
+    pair_reset_assert(port);
+    tick(4);
+    pair_reset_release(port);
+    wait_notices("second reset", notices + 6, port);
+    release_acks_epoch = first;
+    hold_ack_to[port] = 0;
+    tick(60);
+    if (!handshake_on[port])
+      fail("second reset: the handshake ended on answers to the earlier NOTICEs");
+    for (int s = 0; s < SOCKETS; s++)
+      hold_acks[s] = 0;
+    release_acks_epoch = int'(endpoint_epoch[port]);
+    wait_handshake("second reset", port);
+    tick(200);
+    pair_traffic_stop("second reset");
+  endtask
+
+  // The first endpoint's NOTICE to the second is held in the controller while the second is reset, so it
+  // is lost, and the second's own NOTICE ends the first one's wait. The first learns the second's epoch
+  // from that NOTICE, and the second the first's from the NOTICE that answers it.
+  task automatic pair_reset_in_wait(int port);
+    int other;
+    other = 1 - port;
+    pair_traffic_start();
+    tick(200);
+    hold_notice_to[other] = 1;
+    pair_reset_assert(port);
+    tick(3);
+    pair_reset_release(port);
+    wait_notices("reset in a wait", notices_seen[port] + 3, port);
+    tick(20);
+    if (!handshake_on[port])
+      fail("reset in a wait: the endpoint did not wait for the other endpoint");
+    pair_reset_assert(other);
+    tick(5);
+    hold_notice_to[other] = 0;
+    pair_reset_release(other);
+    wait_handshake("reset in a wait", port);
+    wait_handshake("reset in a wait", other);
+    tick(200);
+    pair_traffic_stop("reset in a wait");
+  endtask
+
+  // Both endpoints are reset together in mid-traffic, so each takes the other's NOTICE and answers it.
+  task automatic pair_reset_both();
+    int notices [2];
+    for (int p = 0; p < 2; p++)
+      notices[p] = notices_seen[p];
+    pair_traffic_start();
+    tick(200);
+    wait_open_both("reset of both");
+    pair_reset_assert(0);
+    pair_reset_assert(1);
+    tick(6);
+    pair_reset_release(0);
+    pair_reset_release(1);
+    for (int p = 0; p < 2; p++) begin
+      wait_notices("reset of both", notices[p] + 3, p);
+      wait_handshake("reset of both", p);
+    end
+    tick(200);
+    pair_traffic_stop("reset of both");
+  endtask
+
+  // Remote atomics of the controller's sockets into the endpoint, and 128-beat reads of each endpoint
+  // from the other's slice.
+  task automatic pair_rates(string where);
+    real atomics;
+    real forward;
+    real back;
+    int start;
+    int first;
+    atomic_stream(where, 1, 256, atomics);
+    start = r_handshakes;
+    first = -1;
+    axi_read(4'd7, address_of(int'(pair_socket), 0, 0), 8'd127, 3'd5, BURST_INCR);
+    while (r_handshakes < start + 128 && axi_pending() != 0) begin
+      @(posedge clk);
+      if (first < 0 && r_handshakes > start)
+        first = now;
+    end
+    forward = (first >= 0) ? 127.0 / real'(now - first) : 0.0;
+    drain(where);
+    peer_r_first = -1;
+    peer_r_last = -1;
+    peer_read(4'd15, int'(own_socket), 0, 8'd127);
+    drain(where);
+    back = (peer_r_last > peer_r_first && peer_r_first >= 0) ? 127.0 / real'(peer_r_last - peer_r_first) : 0.0;
+    $display("two endpoints, %s: %.3f remote atomics per cycle, reads %.3f beats per cycle to the second endpoint and %.3f back",
+             where, atomics, forward, back);
+    if (atomics < 0.9 || forward < 0.9 || back < 0.9)
+      fail($sformatf("%s: link throughput below 0.9 per cycle", where));
+  endtask
+
+  task automatic run_reset_peer();
+    if (!PAIR) begin
+      fail("+test=reset_peer runs in the two-endpoint bench rme_tb_pair");
+      return;
+    end
+    pair_power_up(2'd1, 2'd2);
+    fill_words(0, 320);
+    for (int word = 0; word < 320; word++) begin
+      peer_write(4'(8 + word % 4), int'(pair_socket), word, random_data(STREAM_DATA), '1);
+      while (peer_pending() > 32)
+        @(posedge clk);
+    end
+    drain("fill");
+    pair_rates("before the resets");
+    pair_reset_in_traffic(0, 20);
+    pair_rates("after a reset of the endpoint");
+    pair_reset_in_traffic(1, 20);
+    pair_rates("after a reset of the second endpoint");
+    pair_second_reset(0);
+    pair_second_reset(1);
+    pair_reset_in_wait(0);
+    pair_reset_in_wait(1);
+    pair_reset_both();
+    pair_rates("after the resets");
+    read_back(0, 256);
+    for (int word = 0; word < 256; word += 8) begin
+      peer_read(4'(word / 8 % 8), int'(pair_socket), word, 8'd7);
+      axi_read(4'(word / 8 % 8), address_of(int'(pair_socket), word, 0), 8'd7, 3'd5, BURST_INCR);
+    end
+    drain("read-back");
+    peer_csr_check(CSR_STATUS, 32'd3, 32'd3);
+    $display("two endpoints: %0d and %0d beats ended in an error status at the endpoint's and the second endpoint's masters",
+             error_beats, peer_error_beats);
+  endtask
+
   // REGISTER RESET ALONE
   bit csr_traffic_on = 0;
   bit csr_traffic_done = 0;
@@ -918,12 +2147,13 @@ module rme_tb;
     reg_reset_on = 0;
   endtask
 
+  // SOCKET_ID keeps its value through a register reset, so CTRL reads it with ENABLE cleared.
   task automatic run_reset_reg();
     csr_result_t result;
     int previous;
     int longest;
     int run;
-    power_up(2'd0);
+    power_up(2'd2);
     fill_words(0, 256);
     drain("fill");
 
@@ -971,7 +2201,7 @@ module rme_tb;
       if (result.accept_delay > 4)
         fail("the first CSR access after register reset waited more than 4 reg_clk cycles");
     end
-    csr_check(CSR_CTRL, 32'd0);
+    csr_check(CSR_CTRL, ctrl_value(0));
 
     // AXI requests wait for CTRL.ENABLE
     previous = ar_handshakes;
@@ -1001,8 +2231,8 @@ module rme_tb;
     previous = now;
     while (csr_results.size() == 0 && now < previous + 200)
       @(posedge clk);
-    if (csr_results.size() == 0 || csr_results[0].aborted || csr_results[0].data != 32'd0)
-      fail("CTRL was not reset by a one-cycle register reset");
+    if (csr_results.size() == 0 || csr_results[0].aborted || csr_results[0].data != ctrl_value(0))
+      fail("CTRL.ENABLE was not cleared, or SOCKET_ID not kept, by a one-cycle register reset");
     csr_results.delete();
     csr_write(CSR_CTRL, ctrl_value(1));
     drain("after short register reset");
@@ -1018,7 +2248,7 @@ module rme_tb;
       @(posedge clk);
     reg_reset_pulse(12);
     tick(4);
-    csr_check(CSR_CTRL, 32'd0);
+    csr_check(CSR_CTRL, ctrl_value(0));
     csr_write(CSR_CTRL, ctrl_value(1));
     tick(100);
     stop_traffic();
@@ -1059,10 +2289,6 @@ module rme_tb;
 
     // requests that the bank rejects
     rejects = 0;
-    for (int i = 0; i < 2; i++) begin
-      remote_issue(CMD_RESERVED, 4'd0, 2'd0, 5'd0, 3 + i, '1, random_data(STREAM_TEST), 0, 0);
-      rejects++;
-    end
     for (int op = 10; op < 16; op++) begin
       remote_issue(CMD_ATOMIC, 4'(op), 2'd2, 5'd8, 5 + op, 32'h0000_0F00, random_data(STREAM_TEST), 0, 0);
       rejects++;
@@ -2160,21 +3386,53 @@ module rme_tb;
   endtask
 
   // TEST SELECTION
-  // One process per test keeps each compiled coroutine small.
+  // +test takes one name or several separated by commas, run in that order. One process per test keeps
+  // each compiled coroutine small.
+  string test_list [$];
+  int test_turn = 0;
+
+  function automatic void split_tests();
+    string name;
+    name = "";
+    for (int i = 0; i < test.len(); i++)
+      if (test[i] == ",") begin
+        test_list.push_back(name);
+        name = "";
+      end else
+        name = {name, string'(test[i])};
+    test_list.push_back(name);
+  endfunction
+
+  function automatic int turn_of(string name);
+    foreach (test_list[i])
+      if (test_list[i] == name)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic take_turn(int turn);
+    while (test_turn != turn)
+      @(posedge clk);
+    turn_start = now;
+  endtask
+
   task automatic conclude();
     drain("end of test");
     $display("test %s: %0d cycles, %0d remote responses, %0d endpoint requests, %0d AXI beats read",
-             test, now, remote_responses, dut_requests, r_handshakes);
-    finish_bench();
+             test_list[test_turn], now - turn_start, remote_responses, dut_requests, r_handshakes);
+    test_turn++;
+    if (test_turn >= test_list.size())
+      finish_bench();
   endtask
 
   initial begin
     tick(1);
-    if (!(test inside {"workload", "chain", "latency", "reset_core", "reset_reg", "errors", "credits", "dr_cases",
-                       "random", "vectors", "lock_table", "rob_status"})) begin
-      fail($sformatf("unknown test %s", test));
-      finish_bench();
-    end
+    split_tests();
+    foreach (test_list[i])
+      if (!(test_list[i] inside {"workload", "chain", "latency", "reset_core", "reset_reg", "errors", "credits", "dr_cases", "random", "vectors", "lock_table", "rob_status", "reset_stale", "reset_peer"})) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        finish_bench();
+      end
   end
 
   // UNKNOWN OUTPUT INJECTION
@@ -2190,97 +3448,155 @@ module rme_tb;
   end
 
   initial begin
-    tick(1);
-    if (test == "workload") begin
+    int turn;
+    tick(2);
+    turn = turn_of("workload");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_workload();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "chain") begin
+    int turn;
+    tick(2);
+    turn = turn_of("chain");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_chain();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "latency") begin
+    int turn;
+    tick(2);
+    turn = turn_of("latency");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_latency();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "reset_core") begin
+    int turn;
+    tick(2);
+    turn = turn_of("reset_core");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_reset_core();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "reset_reg") begin
+    int turn;
+    tick(2);
+    turn = turn_of("reset_reg");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_reset_reg();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "errors") begin
+    int turn;
+    tick(2);
+    turn = turn_of("errors");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_errors();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "credits") begin
+    int turn;
+    tick(2);
+    turn = turn_of("credits");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_credits();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "dr_cases") begin
+    int turn;
+    tick(2);
+    turn = turn_of("dr_cases");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_dr_cases();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "random") begin
+    int turn;
+    tick(2);
+    turn = turn_of("random");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_random();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "vectors") begin
+    int turn;
+    tick(2);
+    turn = turn_of("vectors");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_vectors();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "lock_table") begin
+    int turn;
+    tick(2);
+    turn = turn_of("lock_table");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_lock_table();
       conclude();
     end
   end
 
   initial begin
-    tick(1);
-    if (test == "rob_status") begin
+    int turn;
+    tick(2);
+    turn = turn_of("rob_status");
+    if (turn >= 0) begin
+      take_turn(turn);
       run_rob_status();
+      conclude();
+    end
+  end
+
+  initial begin
+    int turn;
+    tick(2);
+    turn = turn_of("reset_stale");
+    if (turn >= 0) begin
+      take_turn(turn);
+      run_reset_stale();
+      conclude();
+    end
+  end
+
+  initial begin
+    int turn;
+    tick(2);
+    turn = turn_of("reset_peer");
+    if (turn >= 0) begin
+      take_turn(turn);
+      run_reset_peer();
       conclude();
     end
   end

@@ -5,7 +5,7 @@ package rme_tb_pkg;
   localparam logic [1:0] CMD_READ = 2'd0;
   localparam logic [1:0] CMD_WRITE = 2'd1;
   localparam logic [1:0] CMD_ATOMIC = 2'd2;
-  localparam logic [1:0] CMD_RESERVED = 2'd3;
+  localparam logic [1:0] CMD_NOTICE = 2'd3;
 
   localparam logic [3:0] OP_ADD = 4'd0;
   localparam logic [3:0] OP_CLR = 4'd1;
@@ -47,6 +47,8 @@ package rme_tb_pkg;
   localparam int RX_DEPTH = 8;
   localparam int TX_DEPTH = 8;             // controller buffer entries per VC
   localparam int TAGS = 512;               // source socket and 7-bit tag
+  localparam int ENDPOINTS = 2;            // the design and, in the two-endpoint bench, its peer
+  localparam int STALE_WAIT = 200;         // cycles a request that must not be answered stays watched
 
   // Reset reaches the ports through two synchronizer flops and a partition register (and, for the
   // register domain, a reg_clk edge), so the masters stay in reset at least this many cycles after
@@ -55,10 +57,12 @@ package rme_tb_pkg;
   localparam int REG_RESET_REACH = 8;
 
   // ordered request streams, for same-word conflicts
-  localparam int CHANNELS = 3;
+  localparam int CHANNELS = 5;
   localparam int CHANNEL_AXI_WRITE = 0;
   localparam int CHANNEL_AXI_READ = 1;
   localparam int CHANNEL_REMOTE = 2;
+  localparam int CHANNEL_PEER_WRITE = 3;   // the second endpoint's AXI5 master
+  localparam int CHANNEL_PEER_READ = 4;
 
   // random streams
   localparam int STREAM_TEST = 0;
@@ -131,6 +135,8 @@ package rme_tb_pkg;
 
   // REFERENCE MODEL
   logic [1:0] own_socket = 2'd0;
+  bit pair_mode = 0;                       // a second endpoint holds pair_socket
+  logic [1:0] pair_socket = 2'd2;
   logic [255:0] model_word [KEYS];         // predicted contents, per socket and word
   bit model_known [KEYS];
   logic [255:0] peer_word [KEYS];          // the other sockets' slices, as the link controller holds them
@@ -142,9 +148,14 @@ package rme_tb_pkg;
     return socket * WORDS + word;
   endfunction
 
-  // The own slice is served by the banks, so only other sockets' words can be answered with an error.
+  // sockets whose slice the link controller holds
+  function automatic bit socket_modeled(int socket);
+    return socket != int'(own_socket) && !(pair_mode && socket == int'(pair_socket));
+  endfunction
+
+  // Only the link controller's slices can be answered with an error.
   function automatic logic [1:0] fault_of(int key);
-    return (key / WORDS == int'(own_socket)) ? RESP_OKAY : peer_fault[key];
+    return socket_modeled(key / WORDS) ? peer_fault[key] : RESP_OKAY;
   endfunction
 
   function automatic bit atomic_rejected(logic [3:0] op, logic [1:0] size, logic [4:0] offset);
@@ -239,10 +250,14 @@ package rme_tb_pkg;
   endfunction
 
   function automatic void word_take(int key, int channel, bit writes);
-    if (!word_free(key, channel, writes))
-      fail($sformatf("bench issued a request to socket %0d word %0d that races another stream (writers %0d %0d %0d, readers %0d %0d %0d)",
-                     key / WORDS, key % WORDS, busy_writes[key][0], busy_writes[key][1], busy_writes[key][2],
-                     busy_reads[key][0], busy_reads[key][1], busy_reads[key][2]));
+    if (!word_free(key, channel, writes)) begin
+      string users;
+      users = "";
+      for (int c = 0; c < CHANNELS; c++)
+        users = {users, $sformatf(" %0d/%0d", busy_writes[key][c], busy_reads[key][c])};
+      fail($sformatf("bench issued a request to socket %0d word %0d that races another stream (writers/readers per stream:%s)",
+                     key / WORDS, key % WORDS, users));
+    end
     if (writes)
       busy_writes[key][channel]++;
     else
@@ -264,9 +279,13 @@ package rme_tb_pkg;
     bit write_ack;
     bit writes;
     bit measured;
+    bit stale;                             // its epoch is not the endpoint's, so it must never be answered
+    bit lost;                              // taken before a core reset of the endpoint
+    bit discarded;                         // left out of the reference model
     int key;
     int sent;
     int serial;                            // sending order, for the order check
+    int expire;                            // cycle after which an unanswered stale request is closed
   } remote_expect_t;
 
   typedef struct packed {
@@ -278,6 +297,7 @@ package rme_tb_pkg;
     logic [31:0] strobes;
     logic [255:0] data;
     int gap;                               // idle request cycles before this flit
+    int epoch;                             // epoch field to send, or -1 for the one the socket learned
     remote_expect_t outcome;
   } remote_request_t;
 
@@ -333,11 +353,45 @@ package rme_tb_pkg;
     answer_cycle[outcome.key] = cycle;
   endfunction
 
+  // A write that may or may not have been performed leaves its word unknown, also for the requests queued
+  // behind it on the same stream.
+  function automatic void key_unknown(int key);
+    model_known[key] = 0;
+    foreach (remote_queue[i])
+      if (remote_queue[i].outcome.key == key)
+        remote_queue[i].outcome.check_data = 0;
+    foreach (remote_expect[tag])
+      if (remote_expect[tag].key == key)
+        remote_expect[tag].check_data = 0;
+  endfunction
+
   // A request lost in a core reset leaves its word unknown.
   function automatic void remote_forget(remote_expect_t outcome);
-    if (outcome.writes)
-      model_known[outcome.key] = 0;
+    if (outcome.writes && !outcome.discarded)
+      key_unknown(outcome.key);
     word_release(outcome.key, CHANNEL_REMOTE, outcome.writes);
+  endfunction
+
+  // WRITES DROPPED IN A RESET
+  // Write packets that an endpoint sent before its core reset may still be on their way and are performed
+  // by their destination before it answers the endpoint's NOTICE, so their words stay taken until the
+  // endpoint's handshake has ended.
+  typedef struct packed {
+    int key;
+    int channel;
+    int cycle;
+  } dropped_t;
+
+  dropped_t dropped [ENDPOINTS][$];
+
+  function automatic void drops_release(int port, int limit);
+    dropped_t kept [$];
+    for (int i = 0; i < dropped[port].size(); i++)
+      if (dropped[port][i].cycle < limit)
+        word_release(dropped[port][i].key, dropped[port][i].channel, 1);
+      else
+        kept.push_back(dropped[port][i]);
+    dropped[port] = kept;
   endfunction
 
   // AXI5 MASTER QUEUES
@@ -358,6 +412,8 @@ package rme_tb_pkg;
 
   typedef struct packed {
     logic [1:0] resp;
+    bit may_fail;                          // SLVERR is also accepted
+    logic [3:0] sockets;                   // sockets its beats go to
     int words;                             // entries of b_words that this response releases
     int w_mark;                            // W beats issued up to this burst's last
     int serial;                            // burst number, for the completion check
@@ -367,8 +423,11 @@ package rme_tb_pkg;
     logic [255:0] data;
     bit check_data;
     logic [1:0] resp;
+    bit may_fail;                          // SLVERR with zero data is also accepted
     logic last;
     int key;                               // word released on this beat, or -1
+    int word;                              // word whose value the data is, or -1
+    int handle;                            // beat number (an atomic's: its burst's), or -1
   } r_expect_t;
 
   axi_address_t aw_queue [$];
@@ -382,34 +441,115 @@ package rme_tb_pkg;
   logic [255:0] staged_data [$];
   logic [31:0] staged_strb [$];
 
-  // WRITE COMPLETION
-  // A B may come only after every beat of its burst has completed. For beats to other sockets that is
-  // the link controller's response, so each such beat is followed from issue to the response flit:
-  // per word in issue order until the request flit names its tag, then per tag.
+  function automatic logic [1:0] worse(logic [1:0] one, logic [1:0] other);
+    return (one > other) ? one : other;
+  endfunction
+
+  // BEATS ON THE LINK
+  // A B may come only after every beat of its burst has completed. For beats to the link controller's
+  // sockets that is its response, so each such beat is followed from issue to the response flit: per
+  // word in issue order until the request flit names its tag, then per tag. A socket that is reset makes
+  // the endpoint complete its open beats with SLVERR, which the same record turns into expectations.
+  typedef struct packed {
+    int id;
+    int handle;                            // read beat number, or burst number
+    int key;
+    bit read;
+    bit returns;                           // an atomic with an R beat
+    bit waived;                            // its B no longer waits for the link
+  } beat_ref_t;
+
   int burst_serial = 0;
-  int write_owner [int][$];                // by key: bursts of the write beats not yet seen on the link
-  int tag_owner [128];                     // by endpoint tag: burst of the write in flight, or -1
+  beat_ref_t read_refs [int][$];           // by key: read beats not yet seen on the link
+  beat_ref_t write_refs [int][$];          // by key: write beats and atomics not yet seen on the link
+  beat_ref_t tag_ref [128];                // by endpoint tag
+  bit tag_ref_on [128];
   int beats_open [int];                    // by burst: beats to other sockets not yet answered
 
-  function automatic void owner_request(int key, int tag);
-    tag_owner[tag] = -1;
-    if (write_owner.exists(key) && write_owner[key].size() > 0)
-      tag_owner[tag] = write_owner[key].pop_front();
+  function automatic void owner_request(int key, int tag, logic [1:0] cmd);
+    tag_ref_on[tag] = 0;
+    if (cmd == CMD_READ) begin
+      if (read_refs.exists(key) && read_refs[key].size() > 0) begin
+        tag_ref[tag] = read_refs[key].pop_front();
+        tag_ref_on[tag] = 1;
+      end
+    end else if (write_refs.exists(key) && write_refs[key].size() > 0) begin
+      tag_ref[tag] = write_refs[key].pop_front();
+      tag_ref_on[tag] = 1;
+    end
   endfunction
 
   function automatic void owner_answer(int tag);
-    int serial;
-    serial = tag_owner[tag];
-    tag_owner[tag] = -1;
-    if (serial >= 0 && beats_open.exists(serial))
-      beats_open[serial]--;
+    if (tag_ref_on[tag] && !tag_ref[tag].read && !tag_ref[tag].waived && beats_open.exists(tag_ref[tag].handle))
+      beats_open[tag_ref[tag].handle]--;
+    tag_ref_on[tag] = 0;
+  endfunction
+
+  // The endpoint answers the beat with SLVERR and zero data.
+  function automatic void owner_fail(int tag);
+    beat_ref_t ref_beat;
+    if (!tag_ref_on[tag])
+      return;
+    ref_beat = tag_ref[tag];
+    tag_ref_on[tag] = 0;
+    if (ref_beat.read || ref_beat.returns)
+      for (int i = 0; i < r_expect[ref_beat.id].size(); i++)
+        if (r_expect[ref_beat.id][i].handle == ref_beat.handle) begin
+          r_expect[ref_beat.id][i].resp = RESP_SLVERR;
+          r_expect[ref_beat.id][i].data = '0;
+          r_expect[ref_beat.id][i].check_data = 1;
+          r_expect[ref_beat.id][i].word = -1;
+        end
+    if (!ref_beat.read) begin
+      for (int i = 0; i < b_expect[ref_beat.id].size(); i++)
+        if (b_expect[ref_beat.id][i].serial == ref_beat.handle)
+          b_expect[ref_beat.id][i].resp = worse(b_expect[ref_beat.id][i].resp, RESP_SLVERR);
+      if (beats_open.exists(ref_beat.handle) && !ref_beat.waived)
+        beats_open[ref_beat.handle]--;
+      model_known[ref_beat.key] = 0;
+      for (int id = 0; id < 16; id++)
+        for (int i = 0; i < r_expect[id].size(); i++)
+          if (r_expect[id][i].word == ref_beat.key && r_expect[id][i].resp == RESP_OKAY)
+            r_expect[id][i].check_data = 0;
+    end
+  endfunction
+
+  // The endpoint took the answer, but may complete the beat with SLVERR if a NOTICE of the socket
+  // reaches the head of its request buffer before the answer leaves its response buffer.
+  function automatic void owner_relax(beat_ref_t ref_beat);
+    if (ref_beat.read || ref_beat.returns)
+      for (int i = 0; i < r_expect[ref_beat.id].size(); i++)
+        if (r_expect[ref_beat.id][i].handle == ref_beat.handle)
+          r_expect[ref_beat.id][i].may_fail = 1;
+    if (!ref_beat.read)
+      for (int i = 0; i < b_expect[ref_beat.id].size(); i++)
+        if (b_expect[ref_beat.id][i].serial == ref_beat.handle)
+          b_expect[ref_beat.id][i].may_fail = 1;
+  endfunction
+
+  // beats to the socket not yet seen on the link, which the endpoint may have issued before the sweep
+  function automatic void refs_relax(int socket);
+    foreach (read_refs[key])
+      if (key / WORDS == socket)
+        for (int i = 0; i < read_refs[key].size(); i++)
+          owner_relax(read_refs[key][i]);
+    foreach (write_refs[key])
+      if (key / WORDS == socket)
+        for (int i = 0; i < write_refs[key].size(); i++) begin
+          owner_relax(write_refs[key][i]);
+          model_known[key] = 0;
+          if (!write_refs[key][i].waived && beats_open.exists(write_refs[key][i].handle))
+            beats_open[write_refs[key][i].handle]--;
+          write_refs[key][i].waived = 1;
+        end
   endfunction
 
   function automatic void owner_clear();
-    write_owner.delete();
+    read_refs.delete();
+    write_refs.delete();
     beats_open.delete();
     for (int t = 0; t < 128; t++)
-      tag_owner[t] = -1;
+      tag_ref_on[t] = 0;
   endfunction
 
   function automatic logic [31:0] beat_address(logic [31:0] addr, logic [2:0] size, int beat);
@@ -431,8 +571,8 @@ package rme_tb_pkg;
     return lanes;
   endfunction
 
-  function automatic logic [1:0] worse(logic [1:0] one, logic [1:0] other);
-    return (one > other) ? one : other;
+  function automatic logic [2:0] epoch_after(logic [2:0] epoch, int steps);
+    return 3'(int'(epoch) + steps);
   endfunction
 
   function automatic void stage_beat(logic [255:0] data, logic [31:0] strb);
@@ -490,13 +630,53 @@ package rme_tb_pkg;
   int rready_percent = 100;
   bit csr_ready_hold = 0;
 
+  // LINK HANDSHAKE
+  // The link controller keeps the epochs of the sockets that it acts for, and the bench's prediction of
+  // each endpoint's own epoch. Tests steer the handshake through the holds and requests below, which the
+  // controller reads every cycle.
+  bit joint_reset [ENDPOINTS];             // both resets of the endpoint were asserted together in its last reset
+  logic [2:0] endpoint_epoch [ENDPOINTS];
+  logic [2:0] socket_epoch [SOCKETS];      // own epoch of each socket that the controller acts for
+  logic [2:0] socket_learned [SOCKETS][ENDPOINTS];
+  bit socket_waiting [SOCKETS][ENDPOINTS]; // reset socket, until the endpoint has answered its NOTICE
+  bit socket_reset_request [SOCKETS];
+  bit hold_from [SOCKETS];                 // responses and ACKs of the socket stay queued
+  bit hold_acks [SOCKETS];                 // ACKs created while set stay queued until released
+  int release_acks_epoch = -1;             // releases the held ACKs to NOTICEs of this epoch
+  int hold_reply_tag = -1;                 // the answer to the next request with this endpoint tag stays queued
+  bit release_reply_tag = 0;
+  int stray_socket = -1;                   // the socket answers every endpoint tag once, with no request open
+  bit duplicate_answers = 0;               // each answer is sent again, with other data
+  int stray_ack_epoch = -1;                // every socket sends an ACK with this notice epoch, past every hold
+  bit held_tag_seen = 0;                   // a request with hold_reply_tag was answered and held
+  bit hold_notice_to [ENDPOINTS];          // a NOTICE that the controller holds for the endpoint stays there
+  bit hold_ack_to [ENDPOINTS];             // the same for an ACK
+  bit hold_peer_credit [2];                // credits to the second endpoint withheld
+  bit link_restart = 0;                    // clears the controller, as at a joint reset of every endpoint
+
+  // seen by the controller, per endpoint
+  bit handshake_on [ENDPOINTS];            // after a core-only reset, until every other socket answered
+  bit notice_sent [ENDPOINTS][SOCKETS];
+  bit socket_answered [ENDPOINTS][SOCKETS];
+  int notices_seen [ENDPOINTS];            // NOTICEs of the endpoint's core-only resets
+  int answers_seen [ENDPOINTS];            // NOTICEs that answer a NOTICE of another socket
+  int acks_seen [ENDPOINTS];
+  int acks_taken [ENDPOINTS];              // ACKs delivered to the endpoint that end a wait
+  int requests_seen [ENDPOINTS][SOCKETS];  // request packets sent to each socket
+  int stale_delivered = 0;                 // responses delivered that the endpoint must discard
+  int link_pending = 0;                    // flits queued in the controller or its sockets
+  int open_to_peer = 0;                    // requests between the two endpoints not yet answered
+  int open_to_endpoint = 0;
+  bit relax_open [SOCKETS];                // beats to this socket may end in SLVERR
+  logic [2:0] relax_epoch [SOCKETS];       // until an ACK to the NOTICE with this epoch
+
   // LINK MEASUREMENTS
   int measure_count = 0;
   int measure_first = 0;
   int measure_last = 0;
   int last_latency = 0;
   int rx_credit_count [2];
-  int replies_pending = 0;
+  int peer_rx_credit_count [2];
   int link_downs = 0;
   int ready_rise_cycle = -1;
   int first_credit_cycle = -1;
@@ -526,29 +706,68 @@ package rme_tb_pkg;
   int r_done_cycle [16];                   // last R handshake per ID
   int b_done_cycle [16];                   // last B handshake per ID
 
+  // SECOND ENDPOINT'S AXI5 MASTER
+  axi_address_t peer_aw_queue [$];
+  axi_beat_t peer_w_queue [$];
+  axi_address_t peer_ar_queue [$];
+  b_expect_t peer_b_expect [16][$];
+  int peer_b_words [16][$];
+  r_expect_t peer_r_expect [16][$];
+  int peer_b_handshakes = 0;
+  int peer_r_handshakes = 0;
+  int peer_error_beats = 0;
+  int peer_r_first = -1;                   // R handshakes of a measured burst
+  int peer_r_last = -1;
+  int peer_release_cycle = -1;
+  int peer_first_accept_cycle = -1;
+
+  function automatic int peer_pending();
+    int count;
+    count = peer_aw_queue.size() + peer_w_queue.size() + peer_ar_queue.size();
+    for (int id = 0; id < 16; id++)
+      count += peer_b_expect[id].size() + peer_r_expect[id].size();
+    return count;
+  endfunction
+
+  function automatic int peer_outstanding(int id);
+    int count;
+    count = peer_b_expect[id].size() + peer_r_expect[id].size();
+    foreach (peer_aw_queue[i])
+      if (int'(peer_aw_queue[i].id) == id)
+        count++;
+    foreach (peer_ar_queue[i])
+      if (int'(peer_ar_queue[i].id) == id)
+        count++;
+    return count;
+  endfunction
+
   // PREDICTION AND ISSUE
   // Static methods are compiled once, where package functions would be copied into every caller.
   // They call no other method of the class, because Verilator 5.046 then loses updates of their locals.
   class reference_model;
 
+    // A request left out of the model (discarded) is one that the endpoint must not perform.
     static function automatic void remote_issue(logic [1:0] cmd, logic [3:0] op, logic [1:0] size, logic [4:0] offset,
-                                                int word, logic [31:0] strobes, logic [255:0] data, int gap, bit measured);
+                                                int word, logic [31:0] strobes, logic [255:0] data, int gap, bit measured,
+                                                int epoch, bit discarded, bit first);
       remote_request_t request;
       remote_expect_t outcome;
       int key;
       bit rejected;
 
       key = key_of(own_socket, word);
-      rejected = (cmd == CMD_RESERVED) || (cmd == CMD_ATOMIC && atomic_rejected(op, size, offset));
+      rejected = (cmd == CMD_ATOMIC && atomic_rejected(op, size, offset));
       outcome = '0;
       outcome.key = key;
       outcome.sent = -1;
       outcome.measured = measured;
       outcome.writes = (cmd != CMD_READ);
       outcome.status = rejected ? RESP_SLVERR : RESP_OKAY;
+      outcome.discarded = discarded;
+      outcome.stale = discarded;
       word_take(key, CHANNEL_REMOTE, outcome.writes);
 
-      if (!rejected)
+      if (!rejected && !discarded)
         case (cmd)
           CMD_READ: begin
             outcome.data = model_word[key];
@@ -575,19 +794,23 @@ package rme_tb_pkg;
       request.strobes = strobes;
       request.data = data;
       request.gap = gap;
+      request.epoch = epoch;
       request.outcome = outcome;
-      remote_queue.push_back(request);
+      if (first)
+        remote_queue.push_front(request);
+      else
+        remote_queue.push_back(request);
     endfunction
 
+    // At a core reset of the endpoint the requests not yet sent are dropped, and those sent wait for its
+    // NOTICE, which completes them.
     static function automatic void remote_drop_all();
-      int keys [$];
       foreach (remote_expect[tag])
-        keys.push_back(tag);
-      foreach (keys[i]) begin
-        remote_forget(remote_expect[keys[i]]);
-        remote_tag_busy[keys[i]] = 0;
-        remote_expect.delete(keys[i]);
-      end
+        if (!remote_expect[tag].lost) begin
+          remote_expect[tag].lost = 1;
+          if (remote_expect[tag].writes && !remote_expect[tag].discarded)
+            key_unknown(remote_expect[tag].key);
+        end
       foreach (remote_queue[i])
         remote_forget(remote_queue[i].outcome);
       remote_queue.delete();
@@ -605,6 +828,7 @@ package rme_tb_pkg;
       aw_queue.push_back(request);
       status = RESP_OKAY;
       touched = 0;
+      response = '0;
       response.serial = burst_serial;
       beats_open[burst_serial] = 0;
       burst_serial++;
@@ -613,6 +837,7 @@ package rme_tb_pkg;
         logic [255:0] data;
         logic [31:0] strb;
         int key;
+        int socket;
         address = beat_address(addr, size, n);
         data = staged_data.pop_front();
         strb = staged_strb.pop_front();
@@ -624,20 +849,26 @@ package rme_tb_pkg;
           status = worse(status, RESP_SLVERR);
         else begin
           key = int'(address[16:5]);
+          socket = key / WORDS;
           word_take(key, CHANNEL_AXI_WRITE, 1);
           b_words[id].push_back(key);
           touched++;
-          if (key / WORDS == int'(own_socket))
+          response.sockets[socket] = 1'b1;
+          if (relax_open[socket])
+            response.may_fail = 1;
+          if (socket == int'(own_socket))
             local_requests++;
-          else begin
-            write_owner[key].push_back(response.serial);
+          else if (socket_modeled(socket)) begin
+            write_refs[key].push_back('{id: int'(id), handle: response.serial, key: key, read: 0, returns: 0, waived: 0});
             beats_open[response.serial]++;
           end
           status = worse(status, fault_of(key));
           if (fault_of(key) == RESP_OKAY) begin
             model_word[key] = merge_bytes(model_word[key], data, strb);
-            if (strb == '1)
+            if (strb == '1 && !relax_open[socket])
               model_known[key] = 1;
+            if (relax_open[socket])
+              model_known[key] = 0;
           end
         end
       end
@@ -659,6 +890,8 @@ package rme_tb_pkg;
         beat = '0;
         beat.last = (n == int'(len));
         beat.key = -1;
+        beat.word = -1;
+        beat.handle = -1;
         beat.check_data = 1;
         if (address[31:17] != 0)
           beat.resp = RESP_DECERR;
@@ -671,9 +904,16 @@ package rme_tb_pkg;
             local_requests++;
           beat.resp = fault_of(key);
           beat.key = key;
+          beat.may_fail = relax_open[key / WORDS];
+          if (socket_modeled(key / WORDS)) begin
+            beat.handle = burst_serial;
+            read_refs[key].push_back('{id: int'(id), handle: burst_serial, key: key, read: 1, returns: 0, waived: 0});
+            burst_serial++;
+          end
           if (beat.resp == RESP_OKAY) begin
             beat.data = model_word[key];
             beat.check_data = model_known[key];
+            beat.word = key;
           end
         end
         r_expect[id].push_back(beat);
@@ -689,10 +929,12 @@ package rme_tb_pkg;
       bit compare;
       bit big_endian;
       bit rejected;
+      bit relaxed;
       logic [3:0] op;
       logic [1:0] size;
       logic [4:0] offset;
       logic [1:0] status;
+      logic [3:0] sockets;
       int key;
       int bytes;
 
@@ -728,27 +970,37 @@ package rme_tb_pkg;
         word_take(key, CHANNEL_AXI_WRITE, 1);
         b_words[id].push_back(key);
         beats_open[burst_serial] = 0;
+        sockets = '0;
+        sockets[key / WORDS] = 1'b1;
+        relaxed = relax_open[key / WORDS];
         if (key / WORDS == int'(own_socket)) begin
           local_requests++;
           atomic_requests++;
-        end else begin
-          write_owner[key].push_back(burst_serial);
+        end else if (socket_modeled(key / WORDS)) begin
+          write_refs[key].push_back('{id: int'(id), handle: burst_serial, key: key, read: 0, returns: returns_data,
+                                      waived: 0});
           beats_open[burst_serial] = 1;
         end
         status = fault_of(key);
         if (status != RESP_OKAY) begin
           if (returns_data)
-            r_expect[id].push_back('{data: '0, check_data: 1, resp: status, last: 1'b1, key: -1});
+            r_expect[id].push_back('{data: '0, check_data: 1, resp: status, may_fail: 0, last: 1'b1, key: -1, word: -1,
+                                     handle: burst_serial});
         end else begin
           if (returns_data)
-            r_expect[id].push_back('{data: model_word[key], check_data: model_known[key], resp: status, last: 1'b1, key: -1});
+            r_expect[id].push_back('{data: model_word[key], check_data: model_known[key], resp: status, may_fail: relaxed,
+                                     last: 1'b1, key: -1, word: key, handle: burst_serial});
           model_word[key] = atomic_update(op, size, offset, model_word[key], bus);
+          if (relaxed)
+            model_known[key] = 0;
         end
-        b_expect[id].push_back('{resp: status, words: 1, w_mark: w_issued, serial: burst_serial});
+        b_expect[id].push_back('{resp: status, may_fail: relaxed, sockets: sockets, words: 1, w_mark: w_issued,
+                                 serial: burst_serial});
       end else begin
         if (returns_data)
-          r_expect[id].push_back('{data: '0, check_data: 1, resp: status, last: 1'b1, key: -1});
-        b_expect[id].push_back('{resp: status, words: 0, w_mark: w_issued, serial: burst_serial});
+          r_expect[id].push_back('{data: '0, check_data: 1, resp: status, may_fail: 0, last: 1'b1, key: -1, word: -1,
+                                   handle: -1});
+        b_expect[id].push_back('{resp: status, may_fail: 0, sockets: 4'd0, words: 0, w_mark: w_issued, serial: burst_serial});
       end
       burst_serial++;
     endfunction
@@ -757,7 +1009,10 @@ package rme_tb_pkg;
       for (int id = 0; id < 16; id++) begin
         for (int i = 0; i < b_words[id].size(); i++) begin
           model_known[b_words[id][i]] = 0;
-          word_release(b_words[id][i], CHANNEL_AXI_WRITE, 1);
+          if (b_words[id][i] / WORDS == int'(own_socket))
+            word_release(b_words[id][i], CHANNEL_AXI_WRITE, 1);
+          else
+            dropped[0].push_back('{key: b_words[id][i], channel: CHANNEL_AXI_WRITE, cycle: now});
         end
         for (int i = 0; i < r_expect[id].size(); i++)
           if (r_expect[id][i].key >= 0)
@@ -770,8 +1025,139 @@ package rme_tb_pkg;
       w_queue.delete();
       ar_queue.delete();
       w_issued = w_taken;
-      write_owner.delete();
+      read_refs.delete();
+      write_refs.delete();
       beats_open.delete();
+    endfunction
+
+    // Beats of a master to a socket whose endpoint is reset may end in SLVERR, and its writes may or may
+    // not have been performed.
+    static function automatic void relax_master(int master, int socket);
+      for (int id = 0; id < 16; id++)
+        if (master == 0) begin
+          for (int i = 0; i < r_expect[id].size(); i++)
+            if (r_expect[id][i].key / WORDS == socket && r_expect[id][i].key >= 0 || r_expect[id][i].word / WORDS == socket
+                && r_expect[id][i].word >= 0)
+              r_expect[id][i].may_fail = 1;
+          for (int i = 0; i < b_expect[id].size(); i++)
+            if (b_expect[id][i].sockets[socket])
+              b_expect[id][i].may_fail = 1;
+          for (int i = 0; i < b_words[id].size(); i++)
+            if (b_words[id][i] / WORDS == socket)
+              model_known[b_words[id][i]] = 0;
+        end else begin
+          for (int i = 0; i < peer_r_expect[id].size(); i++)
+            if (peer_r_expect[id][i].key / WORDS == socket && peer_r_expect[id][i].key >= 0
+                || peer_r_expect[id][i].word / WORDS == socket && peer_r_expect[id][i].word >= 0)
+              peer_r_expect[id][i].may_fail = 1;
+          for (int i = 0; i < peer_b_expect[id].size(); i++)
+            if (peer_b_expect[id][i].sockets[socket])
+              peer_b_expect[id][i].may_fail = 1;
+          for (int i = 0; i < peer_b_words[id].size(); i++)
+            if (peer_b_words[id][i] / WORDS == socket)
+              model_known[peer_b_words[id][i]] = 0;
+        end
+    endfunction
+
+    // the second endpoint's master: whole-word beats and atomics that its slave accepts
+    static function automatic void peer_read(logic [3:0] id, int socket, int word, logic [7:0] len);
+      peer_ar_queue.push_back('{id: id, addr: address_of(socket, word, 0), len: len, size: 3'd5, burst: BURST_INCR,
+                                atop: 6'd0});
+      for (int n = 0; n <= int'(len); n++) begin
+        r_expect_t beat;
+        int key;
+        key = key_of(socket, (word + n) % WORDS);
+        word_take(key, CHANNEL_PEER_READ, 0);
+        beat = '0;
+        beat.last = (n == int'(len));
+        beat.key = key;
+        beat.word = key;
+        beat.handle = -1;
+        beat.resp = fault_of(key);
+        beat.may_fail = relax_open[socket];
+        beat.check_data = 1;
+        if (beat.resp == RESP_OKAY) begin
+          beat.data = model_word[key];
+          beat.check_data = model_known[key];
+        end
+        peer_r_expect[id].push_back(beat);
+      end
+    endfunction
+
+    static function automatic void peer_write(logic [3:0] id, int socket, int word, logic [255:0] data, logic [31:0] strb);
+      int key;
+      b_expect_t response;
+      key = key_of(socket, word);
+      word_take(key, CHANNEL_PEER_WRITE, 1);
+      peer_aw_queue.push_back('{id: id, addr: address_of(socket, word, 0), len: 8'd0, size: 3'd5, burst: BURST_INCR,
+                                atop: 6'd0});
+      peer_w_queue.push_back('{data: data, strb: strb, last: 1'b1});
+      response = '0;
+      response.resp = fault_of(key);
+      response.may_fail = relax_open[socket];
+      response.sockets[socket] = 1'b1;
+      response.words = 1;
+      peer_b_words[id].push_back(key);
+      peer_b_expect[id].push_back(response);
+      if (response.resp == RESP_OKAY) begin
+        model_word[key] = merge_bytes(model_word[key], data, strb);
+        if (strb == '1)
+          model_known[key] = 1;
+        if (response.may_fail)
+          model_known[key] = 0;
+      end
+    endfunction
+
+    static function automatic void peer_atomic(logic [3:0] id, logic [5:0] awatop, int socket, int word, logic [3:0] op,
+                                               logic [1:0] size, logic [4:0] offset, logic [255:0] bus);
+      int key;
+      bit relaxed;
+      b_expect_t response;
+      key = key_of(socket, word);
+      relaxed = relax_open[socket];
+      word_take(key, CHANNEL_PEER_WRITE, 1);
+      peer_aw_queue.push_back('{id: id, addr: address_of(socket, word, int'(offset)),
+                                len: 8'd0, size: (op == OP_CAS) ? 3'(size) + 3'd1 : 3'(size), burst: BURST_INCR,
+                                atop: awatop});
+      peer_w_queue.push_back('{data: bus, strb: operand_strobes(op, size, offset), last: 1'b1});
+      response = '0;
+      response.resp = fault_of(key);
+      response.may_fail = relaxed;
+      response.sockets[socket] = 1'b1;
+      response.words = 1;
+      peer_b_words[id].push_back(key);
+      peer_b_expect[id].push_back(response);
+      if (awatop[5])
+        peer_r_expect[id].push_back('{data: (response.resp == RESP_OKAY) ? model_word[key] : '0,
+                                      check_data: (response.resp == RESP_OKAY) ? model_known[key] : 1'b1,
+                                      resp: response.resp, may_fail: relaxed, last: 1'b1, key: -1, word: key,
+                                      handle: -1});
+      if (response.resp == RESP_OKAY) begin
+        model_word[key] = atomic_update(op, size, offset, model_word[key], bus);
+        if (relaxed)
+          model_known[key] = 0;
+      end
+    endfunction
+
+    static function automatic void peer_drop_all();
+      for (int id = 0; id < 16; id++) begin
+        for (int i = 0; i < peer_b_words[id].size(); i++) begin
+          model_known[peer_b_words[id][i]] = 0;
+          if (peer_b_words[id][i] / WORDS == int'(pair_socket))
+            word_release(peer_b_words[id][i], CHANNEL_PEER_WRITE, 1);
+          else
+            dropped[1].push_back('{key: peer_b_words[id][i], channel: CHANNEL_PEER_WRITE, cycle: now});
+        end
+        for (int i = 0; i < peer_r_expect[id].size(); i++)
+          if (peer_r_expect[id][i].key >= 0)
+            word_release(peer_r_expect[id][i].key, CHANNEL_PEER_READ, 0);
+        peer_b_words[id].delete();
+        peer_b_expect[id].delete();
+        peer_r_expect[id].delete();
+      end
+      peer_aw_queue.delete();
+      peer_w_queue.delete();
+      peer_ar_queue.delete();
     endfunction
 
     static function automatic void model_clear();
@@ -788,16 +1174,58 @@ package rme_tb_pkg;
       end
       for (int t = 0; t < TAGS; t++)
         remote_tag_busy[t] = 0;
-      write_owner.delete();
+      remote_queue.delete();
+      remote_expect.delete();
+      read_refs.delete();
+      write_refs.delete();
       beats_open.delete();
       for (int t = 0; t < 128; t++)
-        tag_owner[t] = -1;
+        tag_ref_on[t] = 0;
+      for (int s = 0; s < SOCKETS; s++) begin
+        socket_epoch[s] = '0;
+        socket_reset_request[s] = 0;
+        hold_from[s] = 0;
+        hold_acks[s] = 0;
+        relax_open[s] = 0;
+        relax_epoch[s] = '0;
+        for (int p = 0; p < ENDPOINTS; p++) begin
+          socket_learned[s][p] = '0;
+          socket_waiting[s][p] = 0;
+        end
+      end
+      for (int p = 0; p < ENDPOINTS; p++) begin
+        dropped[p].delete();
+        endpoint_epoch[p] = '0;
+        handshake_on[p] = 0;
+        notices_seen[p] = 0;
+        answers_seen[p] = 0;
+        acks_seen[p] = 0;
+        acks_taken[p] = 0;
+        hold_notice_to[p] = 0;
+        hold_ack_to[p] = 0;
+        for (int s = 0; s < SOCKETS; s++) begin
+          notice_sent[p][s] = 0;
+          socket_answered[p][s] = 0;
+          requests_seen[p][s] = 0;
+        end
+      end
+      hold_peer_credit[0] = 0;
+      hold_peer_credit[1] = 0;
+      release_acks_epoch = -1;
+      hold_reply_tag = -1;
+      release_reply_tag = 0;
+      held_tag_seen = 0;
+      stray_socket = -1;
+      duplicate_answers = 0;
+      stray_ack_epoch = -1;
+      link_restart = 1;
     endfunction
 
-    // Other sockets start with known random contents, so AXI traffic to them is checked from the start.
+    // Other sockets start with known random contents, so AXI traffic to them is checked from the start. A
+    // second endpoint's slice starts unknown.
     static function automatic void model_seed_peers();
       for (int k = 0; k < KEYS; k++)
-        if (k / WORDS != int'(own_socket)) begin
+        if (socket_modeled(k / WORDS)) begin
           peer_word[k] = random_data(STREAM_DATA);
           model_word[k] = peer_word[k];
           model_known[k] = 1;
@@ -815,21 +1243,25 @@ package rme_tb_pkg;
   endfunction
 
   function automatic void remote_issue(logic [1:0] cmd, logic [3:0] op, logic [1:0] size, logic [4:0] offset,
-                                       int word, logic [31:0] strobes, logic [255:0] data, int gap, bit measured);
-    reference_model::remote_issue(cmd, op, size, offset, word, strobes, data, gap, measured);
+                                       int word, logic [31:0] strobes, logic [255:0] data, int gap, bit measured,
+                                       int epoch = -1, bit discarded = 0, bit first = 0);
+    reference_model::remote_issue(cmd, op, size, offset, word, strobes, data, gap, measured, epoch, discarded, first);
   endfunction
 
-  function automatic void remote_read(int word, int gap = 0, bit measured = 0);
-    reference_model::remote_issue(CMD_READ, 4'd0, 2'd0, 5'd0, word, '0, '0, gap, measured);
+  function automatic void remote_read(int word, int gap = 0, bit measured = 0, int epoch = -1, bit discarded = 0,
+                                      bit first = 0);
+    reference_model::remote_issue(CMD_READ, 4'd0, 2'd0, 5'd0, word, '0, '0, gap, measured, epoch, discarded, first);
   endfunction
 
-  function automatic void remote_write(int word, logic [255:0] data, logic [31:0] strobes, int gap = 0);
-    reference_model::remote_issue(CMD_WRITE, 4'd0, 2'd0, 5'd0, word, strobes, data, gap, 0);
+  function automatic void remote_write(int word, logic [255:0] data, logic [31:0] strobes, int gap = 0, int epoch = -1,
+                                       bit discarded = 0);
+    reference_model::remote_issue(CMD_WRITE, 4'd0, 2'd0, 5'd0, word, strobes, data, gap, 0, epoch, discarded, 0);
   endfunction
 
   function automatic void remote_atomic(logic [3:0] op, logic [1:0] size, logic [4:0] offset, int word,
                                         logic [255:0] bus, int gap = 0, bit measured = 0);
-    reference_model::remote_issue(CMD_ATOMIC, op, size, offset, word, operand_strobes(op, size, offset), bus, gap, measured);
+    reference_model::remote_issue(CMD_ATOMIC, op, size, offset, word, operand_strobes(op, size, offset), bus, gap,
+                                  measured, -1, 0, 0);
   endfunction
 
   function automatic void remote_drop_all();
@@ -853,6 +1285,27 @@ package rme_tb_pkg;
     reference_model::axi_drop_all();
   endfunction
 
+  function automatic void relax_master(int master, int socket);
+    reference_model::relax_master(master, socket);
+  endfunction
+
+  function automatic void peer_read(logic [3:0] id, int socket, int word, logic [7:0] len = 8'd0);
+    reference_model::peer_read(id, socket, word, len);
+  endfunction
+
+  function automatic void peer_write(logic [3:0] id, int socket, int word, logic [255:0] data, logic [31:0] strb);
+    reference_model::peer_write(id, socket, word, data, strb);
+  endfunction
+
+  function automatic void peer_atomic(logic [3:0] id, logic [5:0] awatop, int socket, int word, logic [3:0] op,
+                                      logic [1:0] size, logic [4:0] offset, logic [255:0] bus);
+    reference_model::peer_atomic(id, awatop, socket, word, op, size, offset, bus);
+  endfunction
+
+  function automatic void peer_drop_all();
+    reference_model::peer_drop_all();
+  endfunction
+
   function automatic void measure_start();
     measure_count = 0;
     measure_first = 0;
@@ -860,8 +1313,8 @@ package rme_tb_pkg;
   endfunction
 
   function automatic bit traffic_idle();
-    return remote_queue.size() == 0 && remote_expect.size() == 0 && replies_pending == 0
-        && axi_pending() == 0 && csr_queue.size() == 0 && !csr_busy;
+    return remote_queue.size() == 0 && remote_expect.size() == 0 && link_pending == 0
+        && axi_pending() == 0 && peer_pending() == 0 && csr_queue.size() == 0 && !csr_busy;
   endfunction
 
 endpackage

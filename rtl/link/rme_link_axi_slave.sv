@@ -40,6 +40,7 @@ module rme_link_axi_slave
   output logic [4:0]         beat_offset,
   output logic [INDEX_W-1:0] beat_index,
   output logic [1:0]         beat_socket,
+  output logic [1:0]         beat_socket_copy,  // for the reorder buffer's entries
   output logic [STRB_W-1:0]  beat_strb,
   output logic [DATA_W-1:0]  beat_data,
   output logic [3:0]         beat_id,
@@ -305,6 +306,7 @@ module rme_link_axi_slave
       beat_offset <= read_address[4:0];
       beat_index <= read_address[14:5];
       beat_socket <= read_address[16:15];
+      beat_socket_copy <= read_address[16:15];
       beat_strb <= '0;
       beat_id <= read_id;
       beat_last <= read_last;
@@ -318,6 +320,7 @@ module rme_link_axi_slave
       beat_offset <= write_address[4:0];
       beat_index <= write_address[14:5];
       beat_socket <= write_address[16:15];
+      beat_socket_copy <= write_address[16:15];
       beat_strb <= w_head[STRB_W-1:0];
       beat_id <= write_id;
       beat_last <= write_last;

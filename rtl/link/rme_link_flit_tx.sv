@@ -18,12 +18,14 @@ module rme_link_flit_tx
   input  logic [HDR_W-1:0]   request_hdr,
   input  logic [STRB_W-1:0]  request_strb,
   input  logic [DATA_W-1:0]  request_data,
+  input  logic               request_zero,    // a notice, sent with zero strobes and data
   output logic               request_take,
 
   // RESPONSE VC
   input  logic               response_valid,
   input  logic [HDR_W-1:0]   response_hdr,
   input  logic [DATA_W-1:0]  response_data,
+  input  logic               response_zero,   // an ACK, sent with zero data
   output logic               response_take
 );
 
@@ -57,17 +59,16 @@ module rme_link_flit_tx
   end
 
   // FLIT REGISTER
+  // A notice or an ACK loads zero strobes and data.
+  wire response_load = response_take & !response_zero;
+  wire request_load = request_take & !request_zero;
+
   always_ff @(posedge clk) begin
-    if (response_take) begin
-      flit_tx_vc <= VC_RSP;
-      flit_tx_hdr <= response_hdr;
-      flit_tx_strb <= '0;
-      flit_tx_data <= response_data;
-    end else if (request_take) begin
-      flit_tx_vc <= VC_REQ;
-      flit_tx_hdr <= request_hdr;
-      flit_tx_strb <= request_strb;
-      flit_tx_data <= request_data;
+    if (response_take | request_take) begin
+      flit_tx_vc <= response_take ? VC_RSP : VC_REQ;
+      flit_tx_hdr <= response_take ? response_hdr : request_hdr;
+      flit_tx_strb <= request_strb & {STRB_W{request_load}};
+      flit_tx_data <= (response_data & {DATA_W{response_load}}) | (request_data & {DATA_W{request_load}});
     end
   end
 

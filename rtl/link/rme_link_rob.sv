@@ -12,6 +12,7 @@ module rme_link_rob
   input  logic               alloc_has_r,
   input  logic               alloc_has_b,
   input  logic [1:0]         alloc_error,
+  input  logic [1:0]         alloc_socket,
   output logic               alloc_ready,
   output logic [ROB_W-1:0]   alloc_index,
 
@@ -23,10 +24,16 @@ module rme_link_rob
 
   // REMOTE RESPONSES
   input  logic               remote_valid,
+  input  logic               remote_fill,
+  input  logic [1:0]         remote_source,
   input  logic [ROB_W-1:0]   remote_tag,
   input  logic [1:0]         remote_status,
   input  logic [DATA_W-1:0]  remote_data,
   output logic               remote_take,
+
+  // SWEEP OF ONE SOCKET
+  input  logic               sweep_valid,
+  input  logic [1:0]         sweep_socket,
 
   // AXI READ DATA
   output logic [3:0]         axi_rid,
@@ -50,9 +57,9 @@ module rme_link_rob
   logic [ENTRIES-1:0] entry_has_r;
   logic [ENTRIES-1:0] entry_has_b;
   logic [ENTRIES-1:0] entry_last;
-  logic [ENTRIES-1:0] entry_zero;               // answered without access, data 0
   logic [3:0]         entry_id [ENTRIES];
   logic [1:0]         entry_status [ENTRIES];
+  logic [1:0]         entry_socket [ENTRIES];   // destination of the beat
 
   // POINTERS
   // Entries are allocated in order and stay allocated until both return pointers have
@@ -81,11 +88,12 @@ module rme_link_rob
 
   // RESPONSE FILL
   // Local responses come every cycle they are valid and cannot wait, so remote responses
-  // fill only in cycles without one. A response to an entry that is not waiting (one sent
-  // before a reset) is dropped.
+  // are taken only in cycles without one. A response is dropped when its entry is not
+  // waiting (one sent before a reset), when a remote one names an entry of another socket,
+  // and when remote_fill refuses it.
   assign remote_take = remote_valid & !local_valid;
 
-  wire               fill_valid = local_valid | remote_valid;
+  wire               fill_valid = local_valid | (remote_valid & remote_fill);
   wire [ROB_W-1:0]   fill_tag = local_valid ? local_tag : remote_tag;
   wire [1:0]         fill_status = local_valid ? local_status : remote_status;
   wire [DATA_W-1:0]  fill_data = local_valid ? local_data : remote_data;
@@ -94,11 +102,24 @@ module rme_link_rob
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      fill_hit[i] = fill_valid & (fill_tag == ROB_W'(i)) & waiting[i];
+      fill_hit[i] = fill_valid & (fill_tag == ROB_W'(i)) & waiting[i]
+                  & (local_valid | (entry_socket[i] == remote_source));
     end
   end
 
   assign fill_write = |fill_hit;
+
+  // SWEEP
+  // A waiting entry holds SLVERR until its response writes the real status, so a sweep only
+  // ends the wait of every entry that waits for the swept socket. A fill of such an entry
+  // in the sweep cycle still writes its status and word, which leaves a whole answer.
+  logic [ENTRIES-1:0] sweep_hit;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      sweep_hit[i] = sweep_valid & (entry_socket[i] == sweep_socket) & waiting[i];
+    end
+  end
 
   // RETURN LOOKUP
   logic       r_has;
@@ -106,7 +127,6 @@ module rme_link_rob
   logic [3:0] r_id;
   logic [1:0] r_status;
   logic       r_last;
-  logic       r_zero;
   logic       b_has;
   logic       b_done;
   logic [3:0] b_id;
@@ -119,7 +139,6 @@ module rme_link_rob
     r_id = '0;
     r_status = '0;
     r_last = 1'b0;
-    r_zero = 1'b0;
     b_has = 1'b0;
     b_done = 1'b0;
     b_id = '0;
@@ -131,7 +150,6 @@ module rme_link_rob
       r_id |= entry_id[i] & {4{r_select[i]}};
       r_status |= entry_status[i] & {2{r_select[i]}};
       r_last |= r_select[i] & entry_last[i];
-      r_zero |= r_select[i] & entry_zero[i];
       b_has |= b_select[i] & entry_has_b[i];
       b_done |= b_select[i] & entry_has_b[i] & !waiting[i];
       b_id |= entry_id[i] & {4{b_select[i]}};
@@ -169,7 +187,7 @@ module rme_link_rob
       for (int i = 0; i < ENTRIES; i++) begin
         if (alloc_valid & (alloc_index == ROB_W'(i))) begin
           waiting[i] <= alloc_error == RESP_OKAY;
-        end else if (fill_hit[i]) begin
+        end else if (fill_hit[i] | sweep_hit[i]) begin
           waiting[i] <= 1'b0;
         end
       end
@@ -181,15 +199,17 @@ module rme_link_rob
       entry_has_r[alloc_index] <= alloc_has_r;
       entry_has_b[alloc_index] <= alloc_has_b;
       entry_last[alloc_index] <= alloc_last;
-      entry_zero[alloc_index] <= alloc_error != RESP_OKAY;
       entry_id[alloc_index] <= alloc_id;
+      entry_socket[alloc_index] <= alloc_socket;
     end
   end
+
+  wire [1:0] alloc_status = (alloc_error == RESP_OKAY) ? RESP_SLVERR : alloc_error;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (alloc_valid & (alloc_index == ROB_W'(i))) begin
-        entry_status[i] <= alloc_error;
+        entry_status[i] <= alloc_status;
       end else if (fill_hit[i]) begin
         entry_status[i] <= fill_status;
       end
@@ -198,7 +218,9 @@ module rme_link_rob
 
   // R RETURN
   // Stage 1 is the macro's read register, which holds its word until the next read, so a
-  // read is issued only when stage 1 is empty or moves on in this cycle.
+  // read is issued only when stage 1 is empty or moves on in this cycle. Every answer other
+  // than OKAY carries zero data, so the word is dropped on the status alone. That covers the
+  // beats refused here and the swept entries, whose word is never written.
   logic [3:0] s1_id;
   logic [1:0] s1_status;
   logic       s1_last;
@@ -237,7 +259,7 @@ module rme_link_rob
       s1_id <= r_id;
       s1_status <= r_status;
       s1_last <= r_last;
-      s1_zero <= r_zero;
+      s1_zero <= r_status != RESP_OKAY;
     end
   end
 
@@ -292,5 +314,32 @@ module rme_link_rob
       axi_bresp <= b_merged;
     end
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // The checks count from the first reset of four edges or more. From a
+  // random start the reset registers can read low for up to three edges, and
+  // high again, before the reset input reaches them, with undefined state.
+  int unsigned reset_edges;
+  logic reset_seen;
+  initial begin
+    reset_edges = 0;
+    reset_seen = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 3) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 0;
+    end
+  end
+
+  // A sweep in the allocation cycle must not meet the new entry, so a free entry never waits.
+  allocation_over_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(alloc_valid && waiting[alloc_index]));
+`endif
 
 endmodule

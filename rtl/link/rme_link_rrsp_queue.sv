@@ -1,9 +1,16 @@
-// Remote response queue: bank responses to remote requesters, turned into response packets.
+// Remote response queue: bank responses and ACKs to remote sockets, as response packets.
 module rme_link_rrsp_queue
   import rme_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic [1:0]         socket_id,
+  input  logic [EPOCH_W-1:0] own_epoch,
+
+  // ACK
+  input  logic               ack_valid,
+  input  logic [1:0]         ack_destination,
+  input  logic [EPOCH_W-1:0] ack_notice_epoch,
 
   // RESPONSES FROM THE PIN REGISTER
   input  logic               input_valid,
@@ -16,7 +23,9 @@ module rme_link_rrsp_queue
   output logic               packet_valid,
   output logic [HDR_W-1:0]   packet_hdr,
   output logic [DATA_W-1:0]  packet_data,
-  input  logic               packet_take
+  output logic               packet_zero,
+  input  logic               packet_take,
+  output logic               answer_take
 );
 
   localparam int ENTRY_W = TAG_W + 2 + DATA_W;
@@ -33,10 +42,12 @@ module rme_link_rrsp_queue
   wire [ENTRY_W-1:0] arriving = {input_tag, input_status, input_data};
   wire [ENTRY_W-1:0] offered = stored ? head : arriving;
 
-  assign packet_valid = stored | input_valid;
+  // An ACK is raised only after every answer ahead of it has left, and it goes first.
+  assign packet_valid = ack_valid | stored | input_valid;
+  assign answer_take = packet_take & !ack_valid;
 
-  wire push = input_valid & (stored | !packet_take);
-  wire pop = stored & packet_take;
+  wire push = input_valid & (stored | !answer_take);
+  wire pop = stored & answer_take;
 
   rme_link_fifo #(.WIDTH(ENTRY_W), .DEPTH(RRSP_DEPTH)) u_queue (
     .clk       (clk),
@@ -53,8 +64,14 @@ module rme_link_rrsp_queue
   wire [TAG_W-1:0] offered_tag = offered[ENTRY_W-1 -: TAG_W];
   wire [1:0]       offered_status = offered[DATA_W +: 2];
 
-  assign packet_hdr = {29'd0, offered_tag[ROB_W-1:0], offered_tag[TAG_W-1 -: 2], offered_status};
+  wire [HDR_W-1:0] answer_hdr = {20'd0, EPOCH_W'(0), 1'b0, own_epoch, socket_id, offered_tag[ROB_W-1:0],
+                                 offered_tag[TAG_W-1 -: 2], offered_status};
+  wire [HDR_W-1:0] ack_hdr = {20'd0, ack_notice_epoch, 1'b1, own_epoch, socket_id, ROB_W'(0),
+                              ack_destination, RESP_OKAY};
+
+  assign packet_hdr = ack_valid ? ack_hdr : answer_hdr;
   assign packet_data = offered[DATA_W-1:0];
+  assign packet_zero = ack_valid;
 
   // CREDIT RETURN
   // One pulse per response that leaves, from the queue head or by the bypass. The loop with
@@ -72,7 +89,7 @@ module rme_link_rrsp_queue
     if (!rst_n) begin
       rrsp_credit <= 1'b0;
     end else begin
-      rrsp_credit <= packet_take;
+      rrsp_credit <= answer_take;
     end
   end
 
@@ -102,6 +119,8 @@ module rme_link_rrsp_queue
     !(push && !pop && count == COUNT_W'(RRSP_DEPTH)));
   take_without_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(packet_take && !packet_valid));
+  ack_before_answer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(ack_valid && (stored || input_valid)));
 `endif
 
 endmodule

@@ -28,6 +28,7 @@ module rme_csr
   // core domain
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        joint_rst_n,
   input  logic        core_reset_done,
   input  logic        flit_ready,
   input  logic        lreq_valid,
@@ -155,7 +156,6 @@ module rme_csr
       b_valid_q <= 1'b0;
       csr_bresp <= RESP_OKAY;
       ctrl_enable_q <= 1'b0;
-      ctrl_socket_id_q <= '0;
     end else begin
       aw_full_q <= aw_full_next;
       w_full_q <= w_full_next;
@@ -167,8 +167,18 @@ module rme_csr
       end
       if (write_now && aw_word_q == ADDR_CTRL && w_strb0_q) begin
         ctrl_enable_q <= w_ctrl_q[0];
-        ctrl_socket_id_q <= w_ctrl_q[2:1];
       end
+    end
+  end
+
+  // SOCKET_ID outlives a register-only reset, so that the core domain's
+  // packets keep their source. Only a joint reset clears it; reg_clk runs at
+  // the clk rate while both resets are held, so it sees every such cycle.
+  always_ff @(posedge reg_clk) begin
+    if (!joint_rst_n) begin
+      ctrl_socket_id_q <= '0;
+    end else if (!reset_q && write_now && aw_word_q == ADDR_CTRL && w_strb0_q) begin
+      ctrl_socket_id_q <= w_ctrl_q[2:1];
     end
   end
 

@@ -112,6 +112,8 @@ module rme_top
   logic reg_domain_rst_n;
   logic top_rst_n_q;
   logic link_rst_n_q;
+  logic link_joint_rst_n_q;
+  logic top_joint_rst_n_q;
   logic [BANKS-1:0] bank_rst_n_q;
   logic reg_clk;
 
@@ -134,6 +136,8 @@ module rme_top
   always_ff @(posedge clk) begin
     top_rst_n_q <= core_rst_sync_n;
     link_rst_n_q <= core_rst_sync_n;
+    link_joint_rst_n_q <= core_rst_sync_n | reg_rst_sync_n;
+    top_joint_rst_n_q <= core_rst_sync_n | reg_rst_sync_n;
     bank_rst_n_q[0] <= core_rst_sync_n;
     bank_rst_n_q[1] <= core_rst_sync_n;
     bank_rst_n_q[2] <= core_rst_sync_n;
@@ -185,6 +189,7 @@ module rme_top
   rme_link u_link (
     .clk            (clk),
     .rst_n          (link_rst_n_q),
+    .rst_joint_n    (link_joint_rst_n_q),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
     .scan_out       (scan_out[3:0]),
@@ -655,6 +660,7 @@ module rme_top
     .cfg_socket_id   (cfg_socket_id),
     .clk             (clk),
     .core_rst_n      (top_rst_n_q),
+    .joint_rst_n     (top_joint_rst_n_q),
     .core_reset_done (core_rst_sync_n),
     .flit_ready      (flit_ready),
     .lreq_valid      (lreq_valid),

@@ -97,6 +97,7 @@ module tb_rme_link;
   rme_link dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rst_joint_n    (rst_n),
     .scan_en        (1'b0),
     .scan_in        (4'd0),
     .scan_out       (scan_out),
@@ -823,14 +824,14 @@ module tb_rme_link;
                                                     flit_tx_hdr[12:8], flit_tx_strb, flit_tx_data);
           response.due = cycle + peer_latency;
           response.vc = VC_RSP;
-          response.hdr = {29'd0, flit_tx_hdr[33:27], flit_tx_hdr[26:25], RESP_OKAY};
+          response.hdr = {27'd0, flit_tx_hdr[24:23], flit_tx_hdr[33:27], flit_tx_hdr[26:25], RESP_OKAY};
           response.strb = '0;
           response.data = (flit_tx_hdr[1:0] == CMD_WRITE) ? '0 : old;
           peer_responses.push_back(response);
         end else begin
           int key;
           key = int'({flit_tx_hdr[3:2], flit_tx_hdr[10:4]});
-          check(flit_tx_hdr[39:11] == 0, "response header high bits");
+          check(flit_tx_hdr[39:16] == 0 && flit_tx_hdr[12:11] == cfg_socket_id, "response header high bits and source");
           check(flit_tx_strb == 0, "response strobes");
           if (!inject_expect.exists(key)) begin
             fail($sformatf("response packet for unknown tag %0d", key));
