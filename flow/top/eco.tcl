@@ -72,7 +72,7 @@ foreach threshold $vt_recovery_thresholds {
 report_corner_slacks recovered
 
 # TIMING REPAIR ON THE ROUTES
-hook_repair_routed $eco_setup_margin $hold_margin $platform/rcx_patterns.rules
+hook_repair_routed $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules
 puts [format "STAGE repair at %d s" [expr {[clock seconds] - $stage_start}]]
 report_corner_slacks repaired
 

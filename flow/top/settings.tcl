@@ -31,7 +31,7 @@ set m9_width 1.6
 set m9_pitch 10.0
 set m9_channel_pitch 5.4
 set channel_strip_width 43.0
-set stack_max_rows 2
+set stack_max_rows 6
 set bump_pitch 50.0
 set bump_pad 16.0
 
@@ -93,7 +93,11 @@ set route_adjustment 0.3
 set route_hold_margin -0.001
 
 # ECO
-set eco_setup_margin 5
+set eco_setup_margin 2
+# Sign-off's own extraction read hold at the ports 5 to 10 ps worse than the
+# flow's (axi_rready into u_link at FF, scan_in into the top's flops at SS),
+# so the routed repair aims further.
+set eco_hold_margin 15
 # SLVT cells whose slack is over each figure in turn go back to LVT.
 set vt_recovery_thresholds {200 100 60 40 25}
 
