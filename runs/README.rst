@@ -128,8 +128,40 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - 0 router markers, 10 deck markers (M4.S.2, inside the banks)
      - 28,062
      - Top level from placement to GDS
+   * - bank with its straps moved off the SRAM pin edges
+     - rme_bank
+     - whole sign-off
+     - see runs/signoff.csv
+     - 0
+     - see runs/signoff.csv
+     - 0
+     - no M4 line end under 40 nm from a strap via (``make strap-ends``)
+     - 24,746
+     - M4 line ends at the bank's strap vias
+   * - top trial with the clock estimates mended
+     - rme_top
+     - final (trial build, first run's netlist)
+     - +10.2
+     - 0
+     - +10.0 at FF
+     - none reported
+     - not run
+     - 21,422
+     - Clock routing at the top
+   * - top with the handshake's link, grid stacks of six cuts
+     - rme_top
+     - whole sign-off
+     - see runs/signoff.csv
+     - 0
+     - see runs/signoff.csv
+     - none reported
+     - see runs/rme_top/signoff.txt
+     - 23,545
+     - Clock routing at the top
 
-Records (each a file in this folder): Lock table size from trial synthesis
+Records (each a file in this folder): M4 line ends at the bank's strap vias
+(bank-strap-line-ends.rst), Clock routing at the top (top-clock-routing.rst),
+Lock table size from trial synthesis
 (trial-synthesis.rst), Partition height and die aspect
 (partition-outline.rst), Link partition congestion at the register files
 (link-congestion.rst), First placement of the top level

@@ -44,8 +44,8 @@ reason = "the destination socket of a received packet is not checked, since the 
 
 [[allow]]
 what = "unread_input"
-names = ["flit_rx_hdr[34]", "flit_rx_hdr[35]", "flit_rx_hdr[36]", "flit_rx_hdr[37]", "flit_rx_hdr[38]", "flit_rx_hdr[39]"]
-reason = "header bits 39 to 34 are sent as zero and not read"
+names = ["flit_rx_hdr[34]", "flit_rx_hdr[35]", "flit_rx_hdr[36]"]
+reason = "header bits 36 to 34 are sent as zero and not read"
 
 [[allow]]
 what = "unread_input"
