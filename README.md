@@ -16,45 +16,53 @@ placed four times.
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the
-design review (`doc/design_review.rst`) and the protocol models
-(`doc/models.rst`). Runs and their records are in `runs/`.
+design review (`doc/design_review.rst`), the protocol models
+(`doc/models.rst`) and the integration notes (`doc/integration.rst`). Runs
+and their records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Both partitions passed their whole sign-off
-(SIGNOFF PASS, recorded in `runs/signoff.csv`, console output in
-`runs/rme_bank/signoff.txt` and `runs/rme_link/signoff.txt`). The top is
-routed with no router markers, merged into one GDS, and passes every check
-of its whole sign-off but two, which are listed in `signoff/pending`:
+The design is not signed off. The bank and the link partitions passed their
+whole sign-off on the files of this commit (SIGNOFF PASS, recorded in
+`runs/signoff.csv`, console output in `runs/rme_bank/signoff.txt` and
+`runs/rme_link/signoff.txt`). The top gives SIGNOFF OPEN: 28 checks pass (DRC and LVS among them, and the levels check on the partitions' runs), and one check, its IR drop, is open. Its open items, and
+those of the project's own checks, stand in `signoff/pending`:
 
-- drc: 10 markers of M4.S.2 (31 nm against 40 nm) inside two banks, where a
-  signal wire on M4 ends beside a supply via on a bank's M5 strap. The
-  bank's own run sampled 36 of its 154 windows and did not reach them, so
-  the bank is not DRC clean either.
-- levels: the link's recorded run read its GDS before it was written
-  again without time stamps, so its whole sign-off must run again on the
-  current files. Its layout is unchanged, and the bank has passed again on
-  its current files.
+- Static IR drop at the top, with each partition's own power drawn at its
+  pins: 3.19% (VDD) and 4.57% (VSS) against 2.5% for the top, worst inside `u_link`. Before
+  the partitions' power was stated, the top's analysis drew no partition current, and read 2.24%. The
+  partitions draw 151 mW through the M5 to M8 via stacks onto their M5 pins;
+  six rows of cuts in each stack in place of two took the drop from
+  3.74/5.09% to 3.19/4.57%.
+- Flat timing meets every path in both modes, but the top's own mean flop
+  arrival lies 18.3 ps before that of the assembled block at SS (limit 10 ps;
+  5.2 ps at FF). The tree builder leaves the partitions late on average, and
+  a buffer at a partition's clock pin can only delay it.
 
-The RTL is frozen at commit f197587 (see RTL freeze below).
+These figures come from the layouts of this commit, built in one tree with
+`PNR_THREADS=4` for the bank and 8 for the link and the top. One `make
+signoff` from a clean checkout, which the design's closure asks for, has not
+been run. The top's console output is in `runs/rme_top/signoff.txt`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench, `+test=workload` |
 | Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench, `+test=chain` |
-| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles on every bank and lane at the link boundary; spread 0 at the ports | `make latency`; sign-off bench, `+test=latency` |
-| Setup, every mode and corner, extracted | met | bank +6.0 ps, link +11.1 ps, top +2.4 ps (SS) | whole sign-off of each level |
-| Hold, every mode and corner, extracted | met | bank +11.8 ps, link +10.5 ps, top +5.7 ps (FF) | whole sign-off of each level |
-| Flat timing over both levels | met | between registers: setup +2.3 ps at SS, hold +7.6 ps at FF (both modes); port paths: func SS setup -24.4 ps (`axi_rready`), scan_shift hold -6.4 ps (`csr_rdata[0]`) | `make flat-top`, `runs/rme_top/flat.txt` |
-| SLVT share | at most 25% of cells | bank 1.0%, link 4.9%, top 18.7% of the final cells | `make slvt-final` |
-| Utilization | 53% in each partition | bank 52.97%, link 52.98% at the floorplan | `scripts/check_floorplan.py` in `make place-bank place-link` |
+| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and on the final netlists of all levels (gate simulation) | `make latency-gates`, `runs/rme_top/latency.txt` |
+| Setup, every mode and corner, extracted | met | bank +10.4 ps, link +12.0 ps, top +10.8 ps (SS) | whole sign-off of each level |
+| Hold, every mode and corner, extracted | met | bank +11.3 ps, link +10.0 ps, top +11.8 ps (worst corner) | whole sign-off of each level |
+| Flat timing over both levels | met, and the top's mean within 10 ps of the block's | every path met: func setup +6.7 ps at SS, hold +10.5 ps at FF, both modes; the top's mean 18.3 ps early at SS (5.2 at FF) | `make flat-top`, `runs/rme_top/flat.txt` |
+| SLVT share | at most 25% of cells | bank 2.0%, link 4.0%, top 7.4% of the final cells | `make slvt-final` |
+| Utilization | 53% in each partition | bank 52.97%, link 52.95% at the floorplan | `scripts/check_floorplan.py` in `make place-bank place-link` |
+| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 | sign-off goals |
 | Channels between partitions | at most 12 um | 10.368 um | `make place-top` (`scripts/check_channels.py`) |
-| Die aspect | about 5:1 | 700.5 x 136.1 um, 5.15:1 | `make place-top` |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level (top: 843 lines, 399 branches) | sign-off coverage |
-| Mutants | 85% caught, 70% in control | bank 29 of 30, link 30 of 30, top 30 of 30; 20 of 20 in control at each level | sign-off mutants |
-| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.24%, bank 0.15%, link 0.23%; top and link together 2.47% | sign-off ir, `make ir-share` |
+| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | `make place-top` |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage |
+| Mutants | 85% caught, 70% in control | bank 29 of 30 (20 of 20 in control), link 28 of 30 (19 of 20), top 30 of 30 (20 of 20) | sign-off mutants |
+| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 3.19% (VDD) and 4.57% (VSS) with the partitions' current, bank 0.21%, link 0.23% | sign-off ir, `make ir-share` |
 | Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` |
 | Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` |
+| Core-only reset of one endpoint | recovered, no request answered twice or lost | handshake passes the flit link model and the bench with two endpoints | `make model` (`link_core_only_reset`), `+test=reset_core,reset_stale`, `rme_tb_pair +test=reset_peer` |
 
 `LOCK_ENTRIES` is 8, set from trial synthesis at 8, 16 and 32 entries
 (`make trial-bank`), which comes nearest the planned 21,000 placed cells per
@@ -62,24 +70,29 @@ bank.
 
 Open items:
 
-- A core-only reset of one endpoint while its peers keep running is not
-  recovered by the endpoint alone (design review DR-12). The specification
-  gives the handshake that a later version must build; until then all
-  endpoints of a link are reset together.
-- The top's DRC and levels checks (see above), listed in `signoff/pending`.
-- Flat timing meets every path between registers, but misses on port
-  paths: `axi_rready` into a clock gate enable inside `u_link` (-24.4 ps at
-  SS) and `csr_rdata[0]` in scan_shift (hold -6.4 ps). Port budgets count
-  from the mean flop arrival, which flat takes over the flops of both levels
-  (611.8 ps at SS) and the top's own timing over the top's flops (542.0 ps),
-  where these paths pass (+2.4 ps and +97 ps). Which reference the
-  integrator's budgets mean is still to be settled.
+- The top's IR drop with the partitions' current, and the top's mean flop
+  arrival against the block's (above).
+- One `make signoff` from a clean checkout, the release 1.0 and its
+  `--release` runs.
+- The sign-off tool's help says that a hardened block counts with its own
+  run's power by default, but the top's run drew none for the partitions
+  (`macro_power_mw` 0), so `signoff/rme_top.toml` now states each
+  partition's power from its own run (`power.macro_mw`).
+- Mutants that the bench does not catch: bank 14 (idle stage registers);
+  in the link's own draw, 18 and 29 (the socket compare of the reorder
+  buffer's sweep) and 96 (the source compare of a remote fill), which the
+  one-endpoint bench cannot tell apart with one modelled socket reset at a
+  time; in extra draws, `rme_link_flit_rx.sv` `!input_ack` stuck at 1 and
+  `rme_link_flit_tx.sv` (the channel bit while no flit is valid). They need
+  better tests.
 
 ### RTL freeze
 
 The RTL is frozen at commit f197587. Later RTL changes need a reason from a
-report, a review or a failing test. The landing check runs the coverage of
-the top's bench from the freeze on.
+report, a review or a failing test. The one change since is the core-only
+reset handshake in the link, with `SOCKET_ID` kept through a register reset
+(design review DR-12 and DR-15 to DR-23; the plan's RTL freeze section). The
+landing check runs the coverage of the top's bench from the freeze on.
 
 ## Building
 
@@ -97,7 +110,11 @@ models need the Debian package `rumur`.
 | `make ci` | the landing check (the test command): function sign-off of the top with mutants and coverage, the latency and unknown-output checks, the bank's flow through placement with its floorplan checks, equivalence of that netlist with the RTL, early sign-off of every level |
 | `make final-bank final-link final-top` | one level to its routed, filled database, GDS and picture |
 | `make flat-top` | flat timing of the top with every partition's netlist and SPEF, both modes at SS and FF |
-| `make own-checks` | utilization, channels, SLVT share, supply sources, latency, unknown outputs, scan shift, IR share and flat timing |
+| `make own-checks` | SLVT share, supply sources, M4 line ends at strap vias, latency on the RTL and the gate netlists, unknown outputs, scan shift, IR share, flat timing, the hand-off views and the pin tables |
+| `make strap-ends` | every M4 signal wire end against the M4 pads of the supply vias in each partition layout |
+| `make check-views` | each partition's abstract against its DEF, its Liberty against its own timing, the assembled GDS |
+| `make latency-gates` | the latency to every bank on the RTL and on the final netlists of every level |
+| `make pin-tables`, `make clock-insertion` | the generated pin tables and the clock figures of the integration notes (`doc/integration.rst`) |
 | `make synth-bank synth-link synth-top` | synthesis of one level into `build/LEVEL/synth` |
 | `make trial-bank` | the bank at 8, 16 and 32 lock entries |
 | `make place-bank place-link place-top` | floorplan, grid, scan, placement of one level |
