@@ -909,7 +909,9 @@ SRAM column's current from the bumps, so the top takes the larger share.
   sustained workload's activity (measured: see runs).
 - Two facing SRAM columns of neighbouring banks draw 8 mW in a strip of
   43 x 84 um, or 2.2 W/mm2 before logic. M8 and M9 are therefore strengthened
-  over the channels between banks.
+  over the channels between banks. The link partition's own logic draws
+  3.3 W/mm2, so the M9 mesh is in fact as dense over the partitions as over
+  the channels (1.9 um straps at 6.4 um a net), with M8 straps of 1.9 um.
 - M8 and M9 carry the top's grid, fed at bumps on a 50 um pitch for each rail,
   each bump over the straps under its pad. Partitions take their supply on M5.
 

@@ -25,47 +25,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# PARTITIONS AND CHANNELS
-set partitions [list]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend partitions [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]] [$inst getName]]
-  }
-}
-set partitions [lsort -real -index 0 $partitions]
-set channels [list]
-for {set i 1} {$i < [llength $partitions]} {incr i} {
-  lappend channels [expr {([lindex $partitions [expr {$i - 1}] 1] + [lindex $partitions $i 0]) / 2}]
-}
-
 # TOP GRID
 # Rails on M1 and M2 and M5 straps feed the top's cells in the bands and
 # channels; the straps stop at the partitions, whose obstructions cover M5.
 # M8 and M9 span the die. M8 straps lie in both bands and across the
-# partitions, where stacked vias join them to the partitions' M5 pins.
+# partitions, where stacked vias join them to the partitions' M5 pins. M9 is
+# one even mesh, as dense over the partitions as over the channels, since the
+# partitions draw most of the current.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $band_strap_pitch -offset 1.5 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$core_inset + 2.0}] -extend_to_boundary
 
-# M9 straps stand at half pitch over a strip centred on each channel, where
-# two SRAM columns face each other across it.
-set x 0.0
-set strips [lmap center $channels {list [expr {$center - $channel_strip_width / 2}] [expr {$center + $channel_strip_width / 2}]}]
-lappend strips [list $die_width $die_width]
-foreach strip $strips {
-  lassign $strip strip_west strip_east
-  foreach {from to pitch} [list $x $strip_west $m9_pitch $strip_west $strip_east $m9_channel_pitch] {
-    set count [expr {int(($to - $from) / $pitch)}]
-    if {$count < 1} {
-      continue
-    }
-    add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $pitch -offset [expr {$from + ($to - $from - $count * $pitch) / 2}] \
-      -number_of_straps [expr {2 * $count}] -extend_to_boundary
-  }
-  set x $strip_east
-}
+set m9_count [expr {int($die_width / $m9_pitch)}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {($die_width - $m9_count * $m9_pitch) / 2}] \
+  -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -98,12 +73,14 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
   fatal "$unconnected supply pins are on no net"
 }
-puts "GRID strip centres over the channels: [lmap center $channels {format %.3f $center}]"
 
 # BUMPS
 # Two rows of bumps, each rail on a 50 um pitch, the rails alternating along
-# a row and swapped between rows. Each bump is fed at every M9 strap of its
-# net under its pad, and those points are the sign-off power sources.
+# a row and swapped between rows. A bump feeds every M9 strap of its net that
+# lies wholly under its pad, along the pad's length, so the sign-off sources
+# are points every source_step along each such strap. One point a strap
+# crowded the whole bump current into 1.6 um of M9 and read 4.6% of drop
+# where the pad's length read 2.5% (same layout).
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -129,8 +106,11 @@ foreach row $rows {
     foreach strap [lsort -unique [dict get $straps $net_name]] {
       lassign $strap west east
       set center [expr {($west + $east) / 2}]
-      if {abs($center - $x) <= $bump_pad / 2} {
-        dict lappend sources $net_name [list M9 [format %.3f $center] [format %.3f $y]]
+      if {abs($center - $x) <= ($bump_pad - $m9_width) / 2} {
+        set reach [expr {$bump_pad / 2 - $source_step / 2}]
+        for {set along [expr {-$reach}]} {$along <= $reach + 1e-6} {set along [expr {$along + $source_step}]} {
+          dict lappend sources $net_name [list M9 [format %.3f $center] [format %.3f [expr {$y + $along}]]]
+        }
         incr fed
       }
     }

@@ -25,15 +25,17 @@ set pin_length 0.4
 # POWER
 set tap_distance 25
 set band_strap_pitch 5.4
-set m8_width 1.6
+# M8 and M9 carry no signals, so their straps are as wide as the deck allows
+# (2 um) less a margin. A denser M8 would add via stacks on the M6 and M7
+# tracks over the partitions.
+set m8_width 1.9
 set m8_pitch 12.0
-set m9_width 1.6
-set m9_pitch 10.0
-set m9_channel_pitch 5.4
-set channel_strip_width 43.0
+set m9_width 1.9
+set m9_pitch 6.4
 set stack_max_rows 6
 set bump_pitch 50.0
 set bump_pad 16.0
+set source_step 1.6
 
 # PLACEMENT
 set place_density 0.55
