@@ -125,28 +125,38 @@ foreach port $scan_chain_ports flops $chains {
     fatal "chain $port ends on the synchronizer stage [$previous getName]"
   }
 
-  # scan_out is tied low in the RTL, behind a port buffer: the buffer and the
-  # tie go once nothing else reads them, and the last flop drives the port.
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+  # scan_out is tied low in the RTL, behind the port buffer that placement
+  # gave it. The buffer stays and takes the last flop in place of the tie,
+  # whose cells go once nothing else reads them. A flop that drives the port
+  # straight also drives logic, which sign-off's port buffer check fails.
+  set port_net [$scan_out getNet]
+  set port_buffer ""
+  if {$port_net ne "NULL"} {
+    foreach pin [$port_net getITerms] {
+      if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+        set port_buffer [$pin getInst]
+      }
+    }
+  }
+  if {$port_buffer eq "" || [llength [$port_net getITerms]] != 1} {
+    fatal "scan_out\[$port\] has no port buffer of its own"
+  }
+  set buffer_input [$port_buffer findITerm A]
+  set tied [$buffer_input getNet]
+  $buffer_input disconnect
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
     set driver ""
-    set loads 0
     foreach pin [$tied getITerms] {
       if {[$pin isOutputSignal]} {
         set driver [$pin getInst]
-      } else {
-        incr loads
       }
-    }
-    if {$loads} {
-      break
     }
     set next "NULL"
     if {$driver ne ""} {
       set cell [[$driver getMaster] getName]
       if {[string match BUF* $cell]} {
         set next [[$driver findITerm A] getNet]
+        [$driver findITerm A] disconnect
       } elseif {![string match TIE* $cell]} {
         fatal "scan_out\[$port\] is driven by $cell [$driver getName], not by a tie"
       }
@@ -155,7 +165,7 @@ foreach port $scan_chain_ports flops $chains {
     odb::dbNet_destroy $tied
     set tied $next
   }
-  $scan_out connect $net
+  $buffer_input connect $net
   puts [format "SCAN chain %d: %d flops on %s, from %s to %s, %.0f um between neighbours" $port [llength $flops] \
     [expr {$port == [lindex $scan_chain_ports end] ? "the register clock" : "clk"}] [[lindex $flops 0] getName] \
     [$previous getName] [expr {$length / $dbu}]]
