@@ -234,16 +234,19 @@ handoff: $(HANDOFF_FILES)
 # Every level from its sources to GDS, then one whole sign-off run at a time
 # (each in build/signoff/LEVEL), then the project's own checks. Every step
 # runs even after one fails, and the target fails if any did.
-# SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+# SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv, and
+# SIGNOFF_RELEASE=--release applies the release bars, under which an open
+# item fails.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 OWN_CHECKS := $(BUILD)/rme_bank/place/checks.txt $(BUILD)/rme_link/place/checks.txt $(TOP_BUILD)/place/channels.txt
 
 .PHONY: signoff own-checks
 signoff: handoff
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff_$$level.log | sed "s/^/$$level: /"; \
 	done; \
 	$(MAKE) own-checks || status=1; \

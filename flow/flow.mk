@@ -6,9 +6,15 @@ FLOW_SDC_PARTS := constraints/rme_margins.sdc constraints/rme_ports.sdc
 FLOW_MACRO_rme_bank := fakeram_256x64
 FLOW_MACRO_rme_link := fakeregfile_128x64
 
+# A layout repeats exactly only at the thread count that built it, so each
+# level keeps its own count whatever PNR_THREADS is.
+FLOW_THREADS_rme_bank ?= 4
+FLOW_THREADS_rme_link ?= 8
+FLOW_THREADS_rme_top ?= 8
+
 # Repair bars the cells that synthesis bars, so that the two never drift apart.
 flow_env = FLOW_LEVEL=$(1) FLOW_PLATFORM=$(ASAP7) FLOW_DIR=flow FLOW_BUILD=$(BUILD)/$(1) \
-  FLOW_THREADS=$(PNR_THREADS) FLOW_NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_SDC=constraints/$(1).func.sdc \
+  FLOW_THREADS=$(FLOW_THREADS_$(1)) FLOW_NETLIST=$(BUILD)/$(1)/synth/synth.v FLOW_SDC=constraints/$(1).func.sdc \
   FLOW_DONT_USE='$(SYNTH_DONT_USE)' FLOW_HOOKS=tools/pnr_hooks.tcl
 
 # $(1) level, $(2) stage, $(3) log

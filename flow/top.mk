@@ -20,7 +20,7 @@ TOP_CORNERS := SS FF
 # Procs for the steps that OpenROAD's commands do not cover.
 TOP_HOOKS := tools/pnr_hooks.tcl
 
-top_env = FLOW_PLATFORM=$(ASAP7) FLOW_DIR=flow FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(PNR_THREADS) \
+top_env = FLOW_PLATFORM=$(ASAP7) FLOW_DIR=flow FLOW_BUILD=$(TOP_BUILD) FLOW_THREADS=$(FLOW_THREADS_rme_top) \
   FLOW_NETLIST=$(TOP_NETLIST) FLOW_ABSTRACTS=$(TOP_ABSTRACTS) FLOW_SDC=constraints/rme_top.func.sdc FLOW_HOOKS=$(TOP_HOOKS)
 
 # $(1) stage script, $(2) log
