@@ -63,6 +63,8 @@
       "+test=chain",
       "+test=latency",
       "+test=reset_core,reset_stale",
+      "+test=sweep_sockets",
+      "+test=wrong_source",
       "+test=reset_reg",
       "+test=errors",
       "+test=credits",

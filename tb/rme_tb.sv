@@ -1710,6 +1710,171 @@ module rme_tb #(parameter bit PAIR = 1'b0);
     drain("overlapping reset");
   endtask
 
+  // SWEEP OF ONE SOCKET
+  // Reads and writes to every socket of the controller wait with their answers held when one socket is
+  // reset. Its NOTICE must end exactly that socket's beats, with SLVERR, while the beats of the others
+  // keep waiting and later return their own answers. The swept socket's beats are queued first, so
+  // they can return while the others still wait. Run from two own sockets, every pair of sockets is
+  // met, one bit apart or two.
+  localparam int SWEEP_BEATS = 8;
+
+  // beats of a socket, read with ID socket and written with ID 4 + socket
+  function automatic int socket_beats_open(int socket);
+    return axi_outstanding(socket) + axi_outstanding(4 + socket);
+  endfunction
+
+  task automatic socket_beats(int socket, int word);
+    axi_read(4'(socket), address_of(socket, word, 0), 8'd0, 3'd5, BURST_INCR);
+    stage_beat(random_data(STREAM_TEST), '1);
+    axi_write(4'(4 + socket), address_of(socket, word + 32, 0), 8'd0, 3'd5, BURST_INCR);
+  endtask
+
+  task automatic sweep_one_socket(int target, int base);
+    int requests;
+    int waited;
+    int open;
+    drain("before a sweep of one socket");
+    for (int s = 0; s < SOCKETS; s++)
+      hold_from[s] = 1;
+    requests = dut_requests;
+    for (int k = 0; k < SWEEP_BEATS; k++)
+      socket_beats(target, base + k);
+    for (int k = 0; k < SWEEP_BEATS; k++)
+      for (int step = 1; step < SOCKETS; step++)
+        if (other_socket(step) != target)
+          socket_beats(other_socket(step), base + k);
+    waited = 0;
+    while (dut_requests - requests < 6 * SWEEP_BEATS && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick(10);
+    if (dut_requests - requests != 6 * SWEEP_BEATS)
+      fail($sformatf("sweep of socket %0d: %0d requests on the link, expected %0d", target, dut_requests - requests,
+                     6 * SWEEP_BEATS));
+
+    socket_reset_request[target] = 1;
+    tick(2);
+    waited = 0;
+    while (socket_waiting[target][0] && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (socket_waiting[target][0])
+      fail($sformatf("sweep of socket %0d: the endpoint did not answer its NOTICE", target));
+
+    // The swept socket's answers from before its reset now arrive with the old epoch and must be
+    // discarded, while the other sockets' entries still wait.
+    hold_from[target] = 0;
+    waited = 0;
+    while (socket_beats_open(target) > 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick(20);
+    open = socket_beats_open(target);
+    if (open > 0)
+      fail($sformatf("sweep of socket %0d: %0d of its %0d beats still open after its NOTICE", target, open,
+                     2 * SWEEP_BEATS));
+    for (int step = 1; step < SOCKETS; step++)
+      if (other_socket(step) != target) begin
+        open = socket_beats_open(other_socket(step));
+        if (open < 2 * SWEEP_BEATS)
+          fail($sformatf("sweep of socket %0d ended %0d beats of socket %0d, whose answers are held", target,
+                         2 * SWEEP_BEATS - open, other_socket(step)));
+      end
+
+    for (int s = 0; s < SOCKETS; s++)
+      hold_from[s] = 0;
+    drain("sweep of one socket");
+  endtask
+
+  task automatic sweep_each_socket();
+    for (int step = 1; step < SOCKETS; step++)
+      sweep_one_socket(other_socket(step), 64 * step);
+    $display("sweep of each socket from socket %0d: done", own_socket);
+  endtask
+
+  task automatic run_sweep_sockets();
+    power_up(2'd3);
+    sweep_each_socket();
+    power_up(2'd0);
+    sweep_each_socket();
+  endtask
+
+  // ANSWERS FROM THE WRONG SOCKET
+  // While a beat's answer is held, another socket sends a response with the beat's tag and its own
+  // current epoch. The endpoint must discard it, so the beat still waits and ends with the answer of
+  // its own socket. A misdirected read carries other data, and a misdirected write SLVERR.
+  task automatic wrong_source_case(int right, int wrong, bit write, int word);
+    int requests;
+    int delivered;
+    int waited;
+    int tag;
+    string kind;
+    kind = write ? "write" : "read";
+    drain("before a misdirected answer");
+    hold_from[right] = 1;
+    requests = requests_seen[0][right];
+    if (write) begin
+      stage_beat(random_data(STREAM_TEST), '1);
+      axi_write(4'd5, address_of(right, word, 0), 8'd0, 3'd5, BURST_INCR);
+    end else
+      axi_read(4'd1, address_of(right, word, 0), 8'd0, 3'd5, BURST_INCR);
+    waited = 0;
+    while (requests_seen[0][right] == requests && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (requests_seen[0][right] == requests) begin
+      fail($sformatf("misdirected answer: the %s to socket %0d did not reach the link", kind, right));
+      hold_from[right] = 0;
+      drain("misdirected answer");
+      return;
+    end
+    tag = endpoint_tag;
+    tick(4);
+
+    delivered = stale_delivered;
+    misdirect_status = write ? RESP_SLVERR : RESP_OKAY;
+    misdirect_socket = wrong;
+    misdirect_tag = tag;
+    waited = 0;
+    while (stale_delivered == delivered && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (stale_delivered == delivered)
+      fail($sformatf("misdirected answer: the answer of socket %0d to tag %0d was not delivered", wrong, tag));
+    tick(20);
+    if (axi_pending() == 0)
+      fail($sformatf("misdirected answer: the %s to socket %0d (tag %0d) ended on an answer from socket %0d", kind,
+                     right, tag, wrong));
+
+    hold_from[right] = 0;
+    wait_axi("misdirected answer");
+  endtask
+
+  task automatic misdirected_answers();
+    int word;
+    word = 300;
+    for (int right = 1; right < SOCKETS; right++)
+      for (int wrong = 1; wrong < SOCKETS; wrong++)
+        if (wrong != right)
+          for (int write = 0; write < 2; write++) begin
+            wrong_source_case(other_socket(right), other_socket(wrong), write == 1, word);
+            word++;
+          end
+    $display("misdirected answers from socket %0d: %0d beats", own_socket, word - 300);
+  endtask
+
+  task automatic run_wrong_source();
+    power_up(2'd3);
+    misdirected_answers();
+    power_up(2'd0);
+    misdirected_answers();
+  endtask
+
   // TWO ENDPOINTS
   // The second endpoint holds pair_socket, and the controller acts for the other two sockets. Both
   // masters and the controller's sockets run traffic to every slice while one endpoint is reset.
@@ -3429,7 +3594,8 @@ module rme_tb #(parameter bit PAIR = 1'b0);
     tick(1);
     split_tests();
     foreach (test_list[i])
-      if (!(test_list[i] inside {"workload", "chain", "latency", "reset_core", "reset_reg", "errors", "credits", "dr_cases", "random", "vectors", "lock_table", "rob_status", "reset_stale", "reset_peer"})) begin
+      if (!(test_list[i] inside {"workload", "chain", "latency", "reset_core", "reset_reg", "errors", "credits", "dr_cases", "random", "vectors", "lock_table", "rob_status", "reset_stale", "reset_peer",
+                                  "sweep_sockets", "wrong_source"})) begin
         fail($sformatf("unknown test %s", test_list[i]));
         finish_bench();
       end
@@ -3597,6 +3763,28 @@ module rme_tb #(parameter bit PAIR = 1'b0);
     if (turn >= 0) begin
       take_turn(turn);
       run_reset_peer();
+      conclude();
+    end
+  end
+
+  initial begin
+    int turn;
+    tick(2);
+    turn = turn_of("sweep_sockets");
+    if (turn >= 0) begin
+      take_turn(turn);
+      run_sweep_sockets();
+      conclude();
+    end
+  end
+
+  initial begin
+    int turn;
+    tick(2);
+    turn = turn_of("wrong_source");
+    if (turn >= 0) begin
+      take_turn(turn);
+      run_wrong_source();
       conclude();
     end
   end

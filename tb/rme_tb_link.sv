@@ -1159,6 +1159,17 @@ module rme_tb_link
         end
         stray_socket = -1;
       end
+      // The answer carries the sending socket's current epoch, so only its source sets it apart from
+      // the answer that the entry waits for.
+      if (misdirect_tag >= 0) begin
+        queue_reply(0, ANSWER, misdirect_socket,
+                    response_header(misdirect_status, int'(own_socket), misdirect_tag, misdirect_socket,
+                                    socket_epoch[misdirect_socket], 0, 3'd0),
+                    {8{32'hC3C3_0000 | 32'(misdirect_tag)}}, 0);
+        replies[replies.size() - 1].ghost = 1;
+        replies[replies.size() - 1].forced = 1;
+        misdirect_tag = -1;
+      end
       if (release_reply_tag) begin
         foreach (replies[i])
           if (replies[i].kind == ANSWER && replies[i].port == 0 && int'(replies[i].header[10:4]) == hold_reply_tag)

@@ -646,6 +646,9 @@ package rme_tb_pkg;
   int hold_reply_tag = -1;                 // the answer to the next request with this endpoint tag stays queued
   bit release_reply_tag = 0;
   int stray_socket = -1;                   // the socket answers every endpoint tag once, with no request open
+  int misdirect_tag = -1;                  // misdirect_socket answers this endpoint tag once, past every hold
+  int misdirect_socket = -1;
+  logic [1:0] misdirect_status = RESP_OKAY;
   bit duplicate_answers = 0;               // each answer is sent again, with other data
   int stray_ack_epoch = -1;                // every socket sends an ACK with this notice epoch, past every hold
   bit held_tag_seen = 0;                   // a request with hold_reply_tag was answered and held
