@@ -159,7 +159,8 @@ A+3.
        SLVERR, and the epoch checks on requests and responses.
      - ``make model`` (``link_core_only_reset``, ``link_core_only_reset_deep``
        and the broken variants of the handshake, ``link_no_handshake`` for
-       the old fault), bench ``+test=reset_core``, ``+test=reset_stale`` and
+       the old fault), bench ``+test=reset_core``, ``+test=reset_stale``,
+       ``+test=sweep_sockets``, ``+test=wrong_source`` and
        ``+test=reset_peer`` (two endpoints through a model of the link
        controller)
    * - DR-13

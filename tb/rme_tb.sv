@@ -1806,14 +1806,22 @@ module rme_tb #(parameter bit PAIR = 1'b0);
   // While a beat's answer is held, another socket sends a response with the beat's tag and its own
   // current epoch. The endpoint must discard it, so the beat still waits and ends with the answer of
   // its own socket. A misdirected read carries other data, and a misdirected write SLVERR.
-  task automatic wrong_source_case(int right, int wrong, bit write, int word);
+  // Each reorder buffer entry compares the source with the socket it waits for, so every pass takes
+  // single beats through a whole lap of entries. Reads and writes alternate and the second pass swaps
+  // them, so every tag meets a misdirected read and a misdirected write.
+  localparam int ENDPOINT_TAGS = 128;
+
+  bit misdirected_read [ENDPOINT_TAGS];
+  bit misdirected_write [ENDPOINT_TAGS];
+
+  task automatic wrong_source_case(int right, int wrong, bit write, int word, output int tag);
     int requests;
     int delivered;
     int waited;
-    int tag;
     string kind;
     kind = write ? "write" : "read";
-    drain("before a misdirected answer");
+    tag = -1;
+    wait_axi("before a misdirected answer");
     hold_from[right] = 1;
     requests = requests_seen[0][right];
     if (write) begin
@@ -1853,26 +1861,57 @@ module rme_tb #(parameter bit PAIR = 1'b0);
 
     hold_from[right] = 0;
     wait_axi("misdirected answer");
+    if (write)
+      misdirected_write[tag] = 1;
+    else
+      misdirected_read[tag] = 1;
   endtask
 
-  task automatic misdirected_answers();
-    int word;
-    word = 300;
-    for (int right = 1; right < SOCKETS; right++)
-      for (int wrong = 1; wrong < SOCKETS; wrong++)
-        if (wrong != right)
-          for (int write = 0; write < 2; write++) begin
-            wrong_source_case(other_socket(right), other_socket(wrong), write == 1, word);
-            word++;
-          end
-    $display("misdirected answers from socket %0d: %0d beats", own_socket, word - 300);
+  // Two beats of each kind go to one pair of sockets before the next pair, so every twelve beats meet
+  // all six pairs with both kinds.
+  task automatic misdirected_answers(int pass);
+    int pair;
+    int right;
+    int wrong;
+    int tag;
+    int tags;
+    bit seen [ENDPOINT_TAGS];
+    tags = 0;
+    drain("before misdirected answers");
+    for (int k = 0; k < ENDPOINT_TAGS; k++) begin
+      pair = k / 2 % 6;
+      right = 1 + pair % 3;
+      wrong = 1 + (pair % 3 + 1 + pair / 3) % 3;
+      wrong_source_case(other_socket(right), other_socket(wrong), (k + pass) % 2 == 1, 300 + k, tag);
+      if (tag >= 0 && !seen[tag]) begin
+        seen[tag] = 1;
+        tags++;
+      end
+    end
+    $display("misdirected answers from socket %0d: %0d beats on %0d tags", own_socket, ENDPOINT_TAGS, tags);
   endtask
 
   task automatic run_wrong_source();
+    int missed;
+    for (int t = 0; t < ENDPOINT_TAGS; t++) begin
+      misdirected_read[t] = 0;
+      misdirected_write[t] = 0;
+    end
     power_up(2'd3);
-    misdirected_answers();
+    misdirected_answers(0);
     power_up(2'd0);
-    misdirected_answers();
+    misdirected_answers(1);
+
+    missed = 0;
+    for (int t = 0; t < ENDPOINT_TAGS; t++)
+      if (!misdirected_read[t] || !misdirected_write[t]) begin
+        if (missed < 4)
+          $display("  tag %0d: misdirected read %0d, misdirected write %0d", t, misdirected_read[t], misdirected_write[t]);
+        missed++;
+      end
+    if (missed > 0)
+      fail($sformatf("misdirected answers: %0d of %0d tags did not meet both a read and a write", missed,
+                     ENDPOINT_TAGS));
   endtask
 
   // TWO ENDPOINTS
