@@ -62,9 +62,7 @@
       "+test=workload",
       "+test=chain",
       "+test=latency",
-      "+test=reset_core,reset_stale",
-      "+test=sweep_sockets",
-      "+test=wrong_source",
+      "+test=reset_core,reset_stale,sweep_sockets,wrong_source",
       "+test=reset_reg",
       "+test=errors",
       "+test=credits",
