@@ -64,6 +64,7 @@ xcheck:
 # the grid stage writes; a grid or die change must be copied there.
 .PHONY: power-sources
 power-sources: $(BUILD)/rme_top/pdn/pdn.odb
+	@mkdir -p $(CHECKS_OUT)
 	@grep -o '\["M9"[^]]*\]' $(BUILD)/rme_top/pdn/power_sources.toml > $(CHECKS_OUT)/sources_grid.txt
 	@grep -o '\["M9"[^]]*\]' signoff/rme_top.toml > $(CHECKS_OUT)/sources_signoff.txt
 	@test -s $(CHECKS_OUT)/sources_grid.txt || { echo "power-sources: the grid stage wrote no feed points"; exit 1; }
