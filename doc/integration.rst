@@ -1,7 +1,7 @@
 Arkab-RME integration notes
 ===========================
 
-``rme_top`` is a hard block of 700.488 x 136.080 um in ASAP7 with one clock
+``rme_top`` is a hard block of 703.944 x 136.080 um in ASAP7 with one clock
 pin, two reset pins and 24 scan chains. It holds the link partition
 ``u_link`` at its west end and the four bank partitions ``u_bank0`` to
 ``u_bank3`` east of it, between a request band along the north edge and a
@@ -14,22 +14,22 @@ the plan (section Floorplan).
 
 Behaviour at the ports is given in the interface specification, and the
 derivation of sizes and budgets in the plan. Measured figures come from the
-build of commit 0593db2 in ``build/``. Each table names the file or the
+build of commit 23cffd2 in ``build/``. Each table names the file or the
 command that gives its figures, so that we can take them again from a later
 build.
 
 Outline
 -------
 
-.. list-table:: Die and rows (``build/rme_top/floorplan/floorplan.log``, build of commit 0593db2)
+.. list-table:: Die and rows (``build/rme_top/floorplan/floorplan.log``, build of commit 23cffd2)
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 700.488 x 136.080 um, 5.15 : 1
+     - 703.944 x 136.080 um, 5.17 : 1
    * - Core
-     - from x 0 to 699.408 um and y 1.080 to 135.000 um
+     - from x 0 to 702.864 um and y 1.080 to 135.000 um
    * - South and north bands
      - 14.04 um each, y 1.080 to 15.120 and 120.960 to 135.000 um
    * - Partition row
@@ -39,7 +39,7 @@ Outline
    * - Channels between partitions
      - 10.368 um
 
-.. list-table:: Partitions in the top (``build/rme_top/floorplan/floorplan.log``, build of commit 0593db2)
+.. list-table:: Partitions in the top (``build/rme_top/floorplan/floorplan.log``, build of commit 23cffd2)
    :header-rows: 1
 
    * - Instance
@@ -50,26 +50,26 @@ Outline
    * - ``u_link``
      - ``rme_link``
      - 4.320, 15.120
-     - 123.120 x 105.840
+     - 126.576 x 105.840
      - R0
    * - ``u_bank0``
      - ``rme_bank``
-     - 137.808, 15.120
+     - 141.264, 15.120
      - 132.624 x 105.840
      - R0
    * - ``u_bank1``
      - ``rme_bank``
-     - 280.800, 15.120
+     - 284.256, 15.120
      - 132.624 x 105.840
      - R0
    * - ``u_bank2``
      - ``rme_bank``
-     - 423.792, 15.120
+     - 427.248, 15.120
      - 132.624 x 105.840
      - R0
    * - ``u_bank3``
      - ``rme_bank``
-     - 566.784, 15.120
+     - 570.240, 15.120
      - 132.624 x 105.840
      - R0
 
@@ -101,11 +101,11 @@ at its own coordinates plus the instance's origin.
 The tables below are written by ``make pin-tables`` from the pin order files
 and the RTL port lists, and ``make pin-tables-check`` fails when they differ
 from what those files give. The measured spans come from ``make
-pin-tables-def PIN_TABLES_REV=0593db2``, which writes the same tables with
+pin-tables-def PIN_TABLES_REV=23cffd2``, which writes the same tables with
 each section's first and last pin centre read from the final DEFs and fails
 when a pin's layer there differs from its pin order.
 
-.. list-table:: Pins of the top along its edges (``make pin-tables-def PIN_TABLES_REV=0593db2``, final DEFs of the build of commit 0593db2)
+.. list-table:: Pins of the top along its edges (``make pin-tables-def PIN_TABLES_REV=23cffd2``, final DEFs of the build of commit 23cffd2)
    :header-rows: 1
 
    * - Edge
@@ -118,46 +118,46 @@ when a pin's layer there differs from its pin order.
      - M4
    * - north
      - ``axi_*``, 672 pins from ``axi_rdata[0]`` to ``axi_wready``
-     - x 6.876 to 103.869
+     - x 6.924 to 106.677
      - M5, M3
    * - south
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - x 51.165 to 63.756
+     - x 53.436 to 65.493
      - M5, M3
    * - south
      - ``csr_*``, 98 pins
-     - x 77.388 to 139.761
+     - x 77.772 to 140.481
      - M5, M3
    * - south
      - ``scan_in[7:4]``, ``scan_out[7:4]``
-     - x 202.833 to 205.461
+     - x 206.289 to 208.917
      - M5, M3
    * - south
      - ``scan_in[11:8]``, ``scan_out[11:8]``
-     - x 345.825 to 348.453
+     - x 349.281 to 351.909
      - M5, M3
    * - south
      - ``clk``
-     - x 350.268
+     - x 351.996
      - M5
    * - south
      - ``rst_n``, ``reg_rst_n``, ``test_mode``, ``scan_en``, ``reg_phase``
-     - x 353.532 to 363.084
+     - x 355.260 to 364.860
      - M5, M3
    * - south
      - ``scan_in[23:20]``, ``scan_out[23:20]``
-     - x 365.148 to 377.397
+     - x 366.924 to 379.233
      - M5, M3
    * - south
      - ``scan_in[15:12]``, ``scan_out[15:12]``
-     - x 488.817 to 491.445
+     - x 492.273 to 494.901
      - M5, M3
    * - south
      - ``scan_in[19:16]``, ``scan_out[19:16]``
-     - x 631.809 to 634.437
+     - x 635.265 to 637.893
      - M5, M3
 
-The AXI5 pins end at x = 103.869 um, inside the 118 um next to the NoC
+The AXI5 pins end at x = 106.677 um, inside the 118 um next to the NoC
 router. The flit pins face ``u_link``'s west pins across the 4.32 um strip,
 which holds one buffer for each flit port.
 
@@ -170,12 +170,16 @@ Top ports
 ~~~~~~~~~
 
 The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that
-every output drives 4 fF. An input delay is the part of the cycle spent outside the block before
-the pin, and an output delay the part spent outside after it. Both count from
-the mean clock arrival at the top's own registers, which the SDC takes from
-the register nearest that mean at each corner. The same figures hold at every
-corner. Setup is judged against the maximum at SS and hold against the
-minimum at FF, and sign-off times both at TT as well.
+every output drives 4 fF. An input delay is the part of the cycle spent
+outside the block before the pin, and an output delay the part spent outside
+after it. Both count from the mean clock arrival over every register of the
+assembled block, the partitions' included (interface specification, section
+Port timing). The SDC takes the register nearest the mean of the registers
+that it sees at each corner. In the top's own sign-off those are only the
+top's own registers, so the top's tree is balanced to keep their mean within
+10 ps of the block's at SS and FF. The same figures hold at every corner.
+Setup is judged against the maximum at SS and hold against the minimum at FF,
+and sign-off times both at TT as well.
 
 .. list-table:: Budgets of the top's ports (constraints of each mode, sign-off limits)
    :header-rows: 1
@@ -216,13 +220,22 @@ minimum at FF, and sign-off times both at TT as well.
      - 941 ps from the pin, no hold check
      -
      - 5.0 ns from the pin, no hold check
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     -
+     - 4.0 ns max, 0 min
+   * - ``test_mode``
      - none
      - held at 0
      -
      - held at 1
 
-.. list-table:: Reference of the budgets, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 0593db2)
+In ``func`` the SDC also gives ``scan_en`` 376 ps and 0 ps. These time its tree
+into every flop and clock gate where the layout flow lifts the constant to
+repair the shift paths.
+
+.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 23cffd2)
    :header-rows: 1
 
    * - Clock
@@ -230,29 +243,28 @@ minimum at FF, and sign-off times both at TT as well.
      - TT
      - FF
    * - ``clk``
-     - 544.8 ps
-     - 393.5 ps
-     - 306.9 ps
+     - 511.6 ps
+     - 378.9 ps
+     - 301.6 ps
    * - ``reg_clk``
-     - 526.7 ps
-     - 377.0 ps
-     - 291.4 ps
+     - 512.7 ps
+     - 379.0 ps
+     - 300.5 ps
 
 No input reaches an output without a register, because 376 ps on both sides
 of the flit port, or 470 ps on both sides of the AXI5 port, leave no time for
 logic between them.
 
-Flat timing of both levels counts the same budgets from the mean over the
-registers of both levels instead of the top's own, and then misses on two
-port paths: ``axi_rready`` into a clock gate enable inside ``u_link`` (setup
--24.4 ps at SS) and ``csr_rdata[0]`` in ``scan_shift`` (hold -6.4 ps at SS and
--1.6 ps at FF). The top's own sign-off, which counts from its own registers, meets both
-(``axi_rready`` has +2.4 ps at SS, its worst setup path). Which of the two
-references the integrator's budgets mean is still to be settled. Over both
-levels the mean at SS is 553.8 ps against 542.1 ps for the top's own registers
-(``make clock-insertion``), 11.7 ps later. Setup reports start an input delay
-at the reference register's late arrival, which is 603.1 ps in that session
-and 611.8 ps in ``runs/rme_top/flat.txt``.
+Flat timing of both levels (``make flat-top``,
+``build/rme_top/flat/summary.txt``) counts the same budgets from the mean over
+the registers of both levels and meets every path in both modes. In ``func``
+its worst setup is +5.7 ps at SS, on ``flit_tx_hdr[23]`` out of ``u_link``,
+and its worst hold +10.5 ps at FF. Between registers setup has +7.8 ps at SS.
+The check still fails, because the top's own mean lies 10.3 ps before the mean
+over both levels at SS (513.7 against 524.0 ps) and the limit is 10 ps. At FF
+it lies 3.5 ps after. Setup reports start an input delay at the reference
+register's late arrival, which is 563.7 ps at SS in ``make clock-insertion``
+and 564.0 ps in flat timing.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -309,6 +321,11 @@ top, and 400 ps outside leave 513 ps for the reset tree inside.
      - 376 ps
      - 0 ps
      - the top's scan budget
+   * - ``scan_en``
+     - in
+     - 376 ps
+     - 0 ps
+     - held at 0, and timed for the layout flow's repair of the shift paths
 
 .. list-table:: ``rme_link`` in ``func`` (its SDC and sign-off limits)
    :header-rows: 1
@@ -356,22 +373,27 @@ top, and 400 ps outside leave 513 ps for the reset tree inside.
      - 663 ps
      - 0 ps
      - CTRL register on ``reg_clk`` in the south band, as the end of a span
-   * - ``rst_n``
+   * - ``rst_n``, ``rst_joint_n``
      - in
      - 400 ps
      - 0 ps
-     - partition reset register in the top
+     - partition reset registers in the top
    * - ``scan_in``, ``scan_out``
      - in, out
      - 376 ps
      - 0 ps
      - the top's scan budget
+   * - ``scan_en``
+     - in
+     - 376 ps
+     - 0 ps
+     - held at 0, and timed for the layout flow's repair of the shift paths
 
-In ``scan_shift`` every port of both partitions but ``clk`` and ``scan_en``
-is budgeted at 4.0 ns of the 10 ns period, with a minimum of 0. Each
+In ``scan_shift`` every port of both partitions but ``clk``, ``scan_en``
+included, is budgeted at 4.0 ns of the 10 ns period, with a minimum of 0. Each
 partition counts its budgets from the mean arrival at its own registers.
 
-.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 0593db2)
+.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 23cffd2)
    :header-rows: 1
 
    * - Level
@@ -379,44 +401,45 @@ partition counts its budgets from the mean arrival at its own registers.
      - TT
      - FF
    * - ``rme_bank``
-     - 284.0 ps
-     - 202.1 ps
-     - 155.9 ps
+     - 277.7 ps
+     - 197.8 ps
+     - 152.9 ps
    * - ``rme_link``
-     - 308.6 ps
-     - 220.9 ps
-     - 171.4 ps
+     - 299.2 ps
+     - 214.3 ps
+     - 166.8 ps
 
-The link's flit budgets hold only while the top's own mean stays within
-30 ps before and 80 ps after the link's mean. In this build the link's
-registers come 5.5 ps (SS) to 6.5 ps (TT) after the top's on average, so the
-top's mean lies 5.5 to 6.5 ps before the link's (see Clock).
+The link's flit budgets hold only while the top's mean stays within 30 ps
+before and 80 ps after the link's mean. In this build the link's registers
+come 12.3 ps (FF) to 27.5 ps (SS) after the top's own on average, and 15.7 to
+17.2 ps after the mean over both levels, so the top's mean lies inside that
+range, with 2.5 ps to spare at SS for its own registers (see Clock).
 
 Clock
 -----
 
-``clk`` enters on M5 at x = 350.268 um of the south edge. The top's tree runs
+``clk`` enters on M5 at x = 351.996 um of the south edge. The top's tree runs
 along the south band and up the channels to the top's registers in both bands
 and to each partition's clock pin, which lies on M5 at the middle of the
-partition's south edge (x = 65.868 um for ``u_link`` and 204.108, 347.100,
-490.092 and 633.084 um for ``u_bank0`` to ``u_bank3`` in the top). One
+partition's south edge (x = 67.596 um for ``u_link`` and 207.564, 350.556,
+493.548 and 636.540 um for ``u_bank0`` to ``u_bank3`` in the top). One
 ``BUFx4_ASAP7_75t_R`` ahead of each partition pin brings the partition's
 registers close to the top's, since the registers at the two ends of every
 spine span must stay within 30 ps of each other. Inside the partitions the
 SRAM and register-file clock pins come off the tree ahead of the flops, by
-59 ps in the bank and 58 ps in the link at SS (``build/rme_bank/final/tree.rpt``
-and ``build/rme_link/final/tree.rpt``), so that the macros' hold is met by the
-tree.
+67 ps in the bank and 54 ps in the link at SS on average
+(``build/rme_bank/final/tree.rpt`` and ``build/rme_link/final/tree.rpt``), so
+that the macros' hold is met by the tree.
 
 ``make clock-insertion`` times the flat design (the top's final netlist and
 SPEF with each partition's netlist and SPEF) in ``func`` at SS, TT and FF
 and gives the rising-edge arrival at every register, midway between its
 early and late arrival, counted from the edge at the ``clk`` pin. The SDC's
 driving cell and the wire to the root buffer are inside that count, and the
-root buffer's input sees the edge 18.8 ps after the pin at SS. Skew is the
+root buffer's input sees the edge 12.1 ps after the pin at SS. Skew is the
 spread between the earliest and the latest register of a group.
 
-.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 0593db2)
+.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 23cffd2)
    :header-rows: 1
    :widths: 28 10 10 10 10 10 10 10
 
@@ -430,87 +453,90 @@ spread between the earliest and the latest register of a group.
      - FF skew
    * - root buffer input
      -
-     - 18.8
+     - 12.1
      -
-     - 12.9
+     - 8.1
      -
-     - 10.1
+     - 6.4
      -
    * - the top's own, on ``clk``
-     - 3,433
-     - 542.1
-     - 52.9
-     - 389.9
-     - 32.6
-     - 303.0
-     - 27.8
+     - 3,435
+     - 513.7
+     - 44.3
+     - 379.1
+     - 31.3
+     - 301.0
+     - 30.2
    * - the top's own, on ``reg_clk``
      - 57
-     - 522.0
-     - 1.2
-     - 371.9
-     - 0.9
-     - 286.3
-     - 0.8
+     - 514.6
+     - 1.6
+     - 379.2
+     - 1.3
+     - 300.0
+     - 1.3
    * - ``u_link``
-     - 11,178
-     - 547.5
-     - 31.1
-     - 396.5
-     - 22.9
-     - 309.2
-     - 20.2
+     - 11,381
+     - 541.2
+     - 29.9
+     - 396.2
+     - 19.9
+     - 313.3
+     - 17.2
    * - ``u_bank0``
      - 7,799
-     - 550.3
-     - 33.6
-     - 393.9
-     - 19.7
-     - 304.5
-     - 17.1
+     - 535.7
+     - 33.4
+     - 388.1
+     - 21.6
+     - 303.6
+     - 20.3
    * - ``u_bank1``
      - 7,799
-     - 559.5
-     - 33.6
-     - 405.4
-     - 19.7
-     - 316.3
-     - 17.1
+     - 515.0
+     - 33.4
+     - 370.0
+     - 21.6
+     - 286.9
+     - 20.3
    * - ``u_bank2``
      - 7,799
-     - 561.2
-     - 33.6
-     - 405.1
-     - 19.7
-     - 315.4
-     - 17.1
+     - 504.6
+     - 33.4
+     - 360.7
+     - 21.6
+     - 278.5
+     - 20.3
    * - ``u_bank3``
      - 7,799
-     - 558.1
-     - 33.6
-     - 398.7
-     - 19.7
-     - 307.2
-     - 17.1
+     - 520.3
+     - 33.4
+     - 378.7
+     - 21.6
+     - 296.8
+     - 20.3
    * - every flop on ``clk``, both levels
-     - 45,807
-     - 553.8
-     - 62.1
-     - 398.9
-     - 44.5
-     - 309.9
-     - 43.6
+     - 46,012
+     - 524.0
+     - 73.4
+     - 380.1
+     - 55.0
+     - 297.6
+     - 52.5
 
 Counted from the root buffer's input instead, the mean insertion of the top's
-own registers is 523.3 ps at SS, 377.1 ps at TT and 292.8 ps at FF, and that
-of all registers 535.0, 386.1 and 299.7 ps. The partitions' registers come
-1.5 to 19.1 ps after the top's own on average, the most in ``u_bank1`` and
-``u_bank2``, and the registers on ``reg_clk`` come 20.1 ps (SS) to 16.7 ps
-(FF) before the top's own registers on ``clk``.
+own registers is 501.7 ps at SS, 371.0 ps at TT and 294.6 ps at FF, and that
+of all registers 512.0, 372.0 and 291.2 ps. On average ``u_link``'s registers
+come 12.3 (FF) to 27.5 ps (SS) after the top's own, and ``u_bank0``'s 2.6 to
+22.0 ps after. ``u_bank2``'s come 9.1 (SS) to 22.5 ps (FF) before, and
+``u_bank1`` and ``u_bank3`` lie between. The means of ``u_link`` and
+``u_bank2`` are thus 36.6 ps apart at SS and 34.8 ps at FF, more than the
+30 ps that the span budgets assume, though flat timing meets every span (see
+Port budgets). The registers on ``reg_clk`` lie within 1 ps of the top's own
+registers on ``clk``.
 
-The top's own mean is within 4 ps of sign-off's (``clock_arrival_clk_func_*``
-in ``build/signoff/rme_top/report.json``: 544.8, 393.5 and 306.9 ps), which
-times the partitions from their views.
+The top's own mean is within 2.1 ps of sign-off's reference (see Port
+budgets), which times the partitions from their views.
 
 Register clock
 ~~~~~~~~~~~~~~
@@ -559,8 +585,10 @@ Modes
      - 28 ps setup, 8 ps hold, 5% OCV (10% on the macros)
      - the same
 
-Only shifting is constrained in ``scan_shift``. No capture mode, in which
-``scan_en`` falls for one or more functional edges, is timed.
+Only shifting is constrained in ``scan_shift``, where ``scan_en`` is timed as
+an input like the other ports, so that its tree to every flop and clock gate
+is checked. No capture mode, in which ``scan_en`` falls for one or more
+functional edges, is timed.
 
 Resets
 ------
@@ -596,12 +624,15 @@ Registers behind the synchronizers have synchronous resets.
        ``csr_rvalid`` low
    * - Lost
      - every request inside the endpoint, so the AXI5 master must be reset
-       with the core domain
+       with the core domain. Remote requests taken from the flit interface
+       get no answer, and their requesters complete them with SLVERR when the
+       reset notice arrives
      - a register access in progress, so the AXI4-Lite master must be reset
        with the register domain
    * - Registers
      - CTRL keeps its value, STATUS and the counters read 0
-     - CTRL returns to 0, so SOCKET_ID and ENABLE must be written again
+     - ENABLE returns to 0 and must be written again. SOCKET_ID keeps its
+       value, and only a joint reset clears it
    * - ``reg_clk``
      - keeps dividing
      - keeps dividing
@@ -623,17 +654,21 @@ Order at power-up:
    outstanding.
 
 Every endpoint of a link, and its link controller, must take the power-up
-reset together. A core-only reset of one endpoint while its peers keep
-running is not recovered by this build (design review, DR-12), so the chip
-must reset all endpoints of a link together. The interface specification,
-section Core-only reset across the link, gives the handshake that a later
-version builds for that case: the endpoint that was reset sends a reset
-notice with a new epoch to every other socket, each peer completes its own
-requests to it with SLVERR and acknowledges once it has answered what it took
-before the notice, and the endpoint issues nothing to a socket until that
-socket's acknowledgement arrives. The link controller's own duties around a
-reset (``flit_ready`` low, credits zeroed and returned) are given in the same
-specification, section Clocks and resets, and hold in this build.
+reset together, with both pins of every endpoint asserted at once. A joint
+reset of one endpoint while its peers keep running is not recovered.
+
+A core-only reset of one endpoint while its peers keep running is recovered
+by the handshake of the interface specification, section Core-only reset
+across the link (design review, DR-12). After the release the endpoint sends
+a reset notice with a new epoch to every other socket, and issues nothing to
+a socket until that socket's acknowledgement arrives. Each peer completes its
+own requests to the endpoint with SLVERR and acknowledges once it has
+answered what it took before the notice. The link controller must route the
+notices and acknowledgements like other packets, keep each channel's order
+and discard what it holds for an endpoint while that endpoint's
+``flit_ready`` is low. Its duties around a reset (``flit_ready`` low, credits
+zeroed and returned) are given in the same specification, section Clocks and
+resets.
 
 Test
 ----
@@ -650,7 +685,13 @@ clock gate are kept together. The top's 57 flops on ``reg_clk`` form a chain
 of their own, so that no chain changes clock. ``SDFHx1`` has only an inverted
 output, so a chain of odd length inverts.
 
-.. list-table:: Scan chains (``SCAN`` lines of ``build/LEVEL/place/place.log``, ``build/checks/scan/rme_top/sim.log`` of ``make scan-sim``, build of commit 0593db2)
+``scan_en`` enters through a port buffer of its own and reaches the flops and
+clock gates of each level through a buffered tree (135 buffers in the top,
+327 in each bank and 495 in the link), which ``scan_shift`` times as an input.
+Each ``scan_out`` port of the top keeps its port buffer, driven by the last
+flop of its chain.
+
+.. list-table:: Scan chains (``SCAN`` lines of ``build/LEVEL/place/place.log``, ``build/checks/scan/rme_top/sim.log`` of ``make scan-sim``, build of commit 23cffd2)
    :header-rows: 1
    :widths: 22 22 30 26
 
@@ -660,8 +701,8 @@ output, so a chain of odd length inverts.
      - Inverting
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``u_link``
-     - 2,794, 2,795, 2,794, 2,795
-     - chains 1 and 3
+     - 2,845, 2,845, 2,845, 2,846
+     - chains 0, 1 and 2
    * - ``scan_in[7:4]``, ``scan_out[7:4]``
      - ``u_bank0``
      - 1,949, 1,950, 1,950, 1,950
@@ -680,21 +721,21 @@ output, so a chain of odd length inverts.
      - chain 16
    * - ``scan_in[22:20]``, ``scan_out[22:20]``
      - the top's flops on ``clk``
-     - 1,143, 1,144, 1,144
-     - chain 20
+     - 1,144, 1,144, 1,145
+     - chain 22
    * - ``scan_in[23]``, ``scan_out[23]``
      - the top's 57 flops on ``reg_clk``
      - 57
      - chain 23
 
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The longest
-chain has 2,795 flops, so a full load takes 2,795 shift cycles, 27.95 us at
+chain has 2,846 flops, so a full load takes 2,846 shift cycles, 28.46 us at
 the 10 ns shift period. ``make scan-sim`` shifted a pattern through every
 chain of every level and found no wrong bit. Along the south edge the scan
 pins stand in groups below their partitions (see Pins): ``u_link``'s at
-x = 51 to 64 um, ``u_bank0``'s at 203 to 205 um, ``u_bank1``'s at 346 to
-348 um, the top's own at 365 to 377 um, ``u_bank2``'s at 489 to 491 um and
-``u_bank3``'s at 632 to 634 um. Within each group ``scan_in`` comes first,
+x = 53 to 65 um, ``u_bank0``'s at 206 to 209 um, ``u_bank1``'s at 349 to
+352 um, the top's own at 367 to 379 um, ``u_bank2``'s at 492 to 495 um and
+``u_bank3``'s at 635 to 638 um. Within each group ``scan_in`` comes first,
 lowest bit to the west.
 
 No test patterns were generated and no fault coverage was measured. The
@@ -706,37 +747,37 @@ Power
 Supply
 ~~~~~~
 
-The block takes VDD and VSS at 0.7 V nominal from two rows of bumps on a
-50 um pitch for each rail. Each bump stands over the M9 straps of its net,
-and the points where those straps pass under its 16 um pad are the
-feed points of sign-off's IR analysis. Below M9 the top has M8 straps across
-the whole die, M5 straps in the bands and channels, and M1 and M2 rails under
-its cells. Stacked vias join the M8 straps to each partition's M5 supply
-pins, which are the partitions' only supply connection.
+The block takes VDD and VSS at 0.7 V nominal from two rows of bumps on a 50 um
+pitch for each rail. Each bump feeds every M9 strap of its net that lies
+wholly under its 16 um pad, at points every 1.6 um along the pad, and these
+points are the supply sources of sign-off's IR analysis. Below M9 the top has
+M8 straps across the whole die, M5 straps in the bands and channels, and M1
+and M2 rails under its cells. Stacked vias join the M8 straps to each
+partition's M5 supply pins, which are the partitions' only supply connection.
 
-.. list-table:: Bumps (``build/rme_top/pdn/bumps.txt`` and the power sources in the top's sign-off configuration, build of commit 0593db2)
+.. list-table:: Bumps (``build/rme_top/pdn/bumps.txt`` and the power sources in the top's sign-off configuration, build of commit 23cffd2)
    :header-rows: 1
 
    * - Row
      - y (um)
      - Bumps
-     - Feed points on M9
+     - M9 straps under the pads, feed points
    * - south
      - 43.040
      - x = 25 to 675 um every 25 um, VDD at 25, 75, ... 675 and VSS at 50,
        100, ... 650 (14 VDD, 13 VSS)
-     - VDD 21, VSS 20
+     - VDD 31 and 310, VSS 29 and 290
    * - north
      - 93.040
      - x = 25 to 675 um every 25 um, VSS at 25, 75, ... 675 and VDD at 50,
        100, ... 650 (14 VSS, 13 VDD)
-     - VDD 22, VSS 22
+     - VDD 28 and 280, VSS 32 and 320
    * - total
      -
      - 27 VDD, 27 VSS
-     - VDD 43, VSS 42
+     - VDD 59 and 590, VSS 61 and 610
 
-.. list-table:: Supply straps of the top (grid stage settings, ``build/rme_top/pdn/pdn.def``, build of commit 0593db2)
+.. list-table:: Supply straps of the top (grid stage settings, ``build/rme_top/pdn/pdn.def``, build of commit 23cffd2)
    :header-rows: 1
 
    * - Layer
@@ -744,12 +785,11 @@ pins, which are the partitions' only supply connection.
      - Pitch per net
      - Extent
    * - M9, vertical
-     - 1.6 um
-     - 10 um, VDD and VSS 5 um apart (69 VDD, 68 VSS), with steps near
-       x = 219, 340, 483 and 625 um
+     - 1.9 um
+     - 6.4 um, VDD and VSS 3.2 um apart (109 VDD, 110 VSS), one even mesh
      - whole die height
    * - M8, horizontal
-     - 1.6 um
+     - 1.9 um
      - 12 um, VDD and VSS 6 um apart (11 of each, y = 4.16 to 130.16 um)
      - whole die width
    * - M5, vertical
@@ -769,7 +809,7 @@ because their drops add: 2.5% for the top (bumps to the partition pins and
 the top's cells) and 0.5% for each partition (its M5 pins to its cells and
 macros).
 
-.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 0593db2)
+.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 23cffd2)
    :header-rows: 1
 
    * - Level
@@ -778,31 +818,31 @@ macros).
      - Share
      - Fed at
    * - ``rme_top``
-     - 2.212%, 15.5 mV
-     - 2.238%, 15.7 mV
+     - 2.276%, 15.9 mV
+     - 2.203%, 15.4 mV
      - 2.5%
-     - 43 and 42 feed points under the bumps
+     - 590 and 610 feed points under the bumps
    * - ``rme_bank``
-     - 0.145%, 1.01 mV
-     - 0.150%, 1.05 mV
+     - 0.192%, 1.34 mV
+     - 0.206%, 1.44 mV
      - 0.5%
-     - 80 and 79 M5 pin shapes
+     - 84 and 85 M5 pin shapes
    * - ``rme_link``
      - 0.229%, 1.60 mV
-     - 0.229%, 1.60 mV
+     - 0.228%, 1.59 mV
      - 0.5%
-     - 78 and 75 M5 pin shapes
+     - 77 and 83 M5 pin shapes
    * - top and link together
      -
-     - 2.468%
+     - 2.505%
      - 3%
      - ``make ir-share``
 
-Note that the top's run drew only the top's own 16.7 mW (``Total power`` in
-``build/signoff/rme_top/ir/VDD.log``). The partitions' cells and macros are
-on the grid there as nodes without current, so the top's 2.24% does not yet
-carry the partitions' current from the bumps to their pins, which the 2.5%
-share was set for.
+The top's run draws the whole block's power, 168 mW (``Total power`` in
+``build/signoff/rme_top/ir/VDD.log``). Each partition instance
+counts there with its own run's power, which enters the top's grid at the
+partition's M5 pins, so the top's figure carries the partitions' current
+from the bumps to their pins, as the 2.5% share assumes.
 
 Macros and workload
 ~~~~~~~~~~~~~~~~~~~
@@ -810,9 +850,11 @@ Macros and workload
 The plan counts 2.0 mW for each ``fakeram_256x64`` and 1.5 mW for each
 ``fakeregfile_128x64``, 38 mW for the 20 macros. Sign-off's power figure adds
 those values (``power.macro_mw`` in the partitions' sign-off limits) to the
-power that each macro's Liberty view gives at the workload's activity.
+power that each macro's Liberty view gives at the workload's activity. The
+top's run counts each partition instance at its own run's power
+(``power_mw`` in that level's report), so its total is the block's.
 
-.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 0593db2)
+.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 23cffd2)
    :header-rows: 1
 
    * - Macro
@@ -831,44 +873,46 @@ power that each macro's Liberty view gives at the workload's activity.
      - 4 in ``u_link``
      - 29.38 mW
 
-.. list-table:: Power of the workload run (``+test=workload``, 4,087 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 0593db2)
+.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 23cffd2)
    :header-rows: 1
 
    * - Level
      - Total
-     - Macros
+     - Macros, or partitions in the top
      - Clock
      - Leakage
-   * - ``rme_top``, own cells only
-     - 16.75 mW
-     - 0
-     - 1.77 mW
-     - 0.14 mW
    * - ``rme_bank``, each
-     - 26.61 mW
+     - 26.55 mW
      - 20.01 mW
-     - 1.87 mW
+     - 1.74 mW
      - 0.53 mW
    * - ``rme_link``
-     - 43.65 mW
+     - 44.30 mW
      - 29.38 mW
-     - 3.67 mW
-     - 0.54 mW
-   * - block, top and link and four banks
-     - 166.8 mW
-     - 109.4 mW
-     -
-     -
+     - 3.74 mW
+     - 0.55 mW
+   * - ``rme_top``, the block
+     - 167.98 mW
+     - 150.50 mW
+     - 1.78 mW
+     - 0.07 mW
+   * - the top's own cells
+     - 17.48 mW
+     - 0
+     - 1.78 mW
+     - 0.07 mW
 
-The block's total is our sum of the level figures. The top's own run counts
-the five partition instances at zero (``build/signoff/rme_top/power/instances.tsv``).
+The top's own cells are the block's total less the partitions, and clock and
+leakage of the top's run are those of its own cells. The notes of the top's
+``power`` check give the figure that each partition counts with, while
+``build/signoff/rme_top/power/instances.tsv`` lists the partitions at zero.
 Activity comes from a run without cell delays, so glitch power is left out,
 and the macro figures are estimates.
 
 What was checked
 ----------------
 
-.. list-table:: Sign-off of each level (``runs/rme_bank/signoff.txt``, ``runs/rme_link/signoff.txt``, ``runs/rme_top/signoff.txt``, ``runs/signoff.csv``, ``signoff/pending``)
+.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff``, and the own checks that it runs after them, build of commit 23cffd2)
    :header-rows: 1
    :widths: 16 20 64
 
@@ -876,34 +920,38 @@ What was checked
      - Result
      - Notes
    * - ``rme_bank``
-     - SIGNOFF PASS, 27 checks
-     - DRC ran on 36 of 154 windows. Equivalence and RTL comparison with
-       ``scan_en`` = 0 only, ``scan_out`` not compared. Paths through the
-       SRAMs are estimates, since their timing view is typical only. 29 of
-       30 mutants caught.
+     - SIGNOFF PASS, 28 checks
+     - Setup +10.4 ps at SS, hold +11.3 ps at FF. DRC ran on 36 of 154
+       windows. Equivalence and RTL comparison with ``scan_en`` = 0 only,
+       ``scan_out`` not compared. Paths through the SRAMs are estimates,
+       since their timing view is typical only. 29 of 30 mutants caught.
    * - ``rme_link``
-     - SIGNOFF PASS, 27 checks
-     - DRC ran on 36 of 143 windows. The recorded run read the GDS before it
-       was written again without time stamps, so its sign-off must run again
-       on the current files. Otherwise as for the bank.
+     - SIGNOFF PASS, 28 checks
+     - Setup +12.0 ps at SS, hold +10.0 ps at FF. DRC ran on 36 of 143
+       windows. 30 of 30 mutants caught. Otherwise as for the bank.
    * - ``rme_top``
-     - SIGNOFF FAIL, 27 passed, ``drc`` and ``levels`` failed
-     - ``drc``: 10 markers of M4.S.2 (31 nm against 40 nm) inside
-       ``u_bank0`` and ``u_bank1``, on 199 of 994 windows. ``levels``: no
-       run of the partitions' own had judged their GDS; the bank's has since
-       passed again on its current files, and the link's must run again.
-       Setup +2.4 ps at SS, hold +5.7 ps at FF. The partitions are timed from
-       their views and traced to their pins only.
+     - SIGNOFF PASS, 29 checks
+     - ``levels`` passed on both partitions' own runs. Setup +9.3 ps at SS,
+       hold +9.8 ps at FF. The top's static drop with the partitions' current
+       is 2.28% against its 2.5% share. DRC ran on 199 of 994 windows. The
+       partitions are timed from their views and traced to their pins only.
+       30 of 30 mutants caught.
    * - flat, both levels
-     - misses on two port paths
-     - between registers setup +2.3 ps at SS and hold +7.6 ps at FF; the
-       port paths as under Port budgets (``make flat-top``,
-       ``runs/rme_top/flat.txt``)
+     - FAIL on the reference
+     - every path meets, in ``func`` setup +5.7 ps at SS and hold +10.5 ps
+       at FF, but the top's own mean lies 10.3 ps before the mean over both
+       levels at SS, over the limit of 10 ps (``make flat-top``,
+       ``build/rme_top/flat/summary.txt``)
    * - project checks
-     - pass
-     - scan shift of all 24 chains (``build/checks/scan/*/sim.log``), IR share
-       (``make ir-share``), supply sources (``make power-sources``), latency,
-       unknown outputs and SLVT share, as the project's status table records
+     - FAIL, ``power-sources`` and ``flat-top``
+     - ``make power-sources`` stopped before its comparison, because
+       ``build/checks`` did not exist yet. The feed points of the grid stage
+       and of the top's sign-off configuration were compared directly and are
+       the same. Flat timing fails as in the row above. Scan shift of all 24
+       chains (``build/checks/scan/*/sim.log``), latency on the RTL and the
+       final netlists, unknown outputs, SLVT share, floorplans and channels,
+       M4 line ends at supply vias, IR share (2.505% for the top and the link
+       against 3%), hand-off views and pin tables pass.
 
 Not checked at any level:
 
@@ -914,6 +962,7 @@ Not checked at any level:
 - the scan capture cycle, test patterns and fault coverage;
 - clock domain crossings in ``scan_shift``, and the resets' path in
   ``scan_shift``, which is listed with a reason and not verified;
-- recovery from a core-only reset of one endpoint (DR-12);
-- the top's IR drop with the partitions' current, and current density;
+- recovery from a joint reset of one endpoint while its peers run, which the
+  design does not provide;
+- current density;
 - glitch power.
