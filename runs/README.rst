@@ -158,8 +158,29 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - see runs/rme_top/signoff.txt
      - 23,545
      - Clock routing at the top
+   * - top with the denser M8 and M9 grid, trial layout
+     - rme_top
+     - whole sign-off (trial; electrical failed on scan_out[22])
+     - +16.8
+     - 0
+     - +6.2
+     - none reported
+     - 199 windows clean
+     - 23,984
+     - Top IR drop with the partitions' current
+   * - release run, clean clone of 23cffd2
+     - all three
+     - whole sign-off of each level
+     - bank +10.4, link +12.0, top +9.3
+     - 0
+     - bank +11.3, link +10.0, top +9.8
+     - none reported
+     - clean in the sampled windows
+     - top 23,537
+     - Top IR drop with the partitions' current
 
-Records (each a file in this folder): M4 line ends at the bank's strap vias
+Records (each a file in this folder): Top IR drop with the partitions' current
+(top-ir-drop.rst), M4 line ends at the bank's strap vias
 (bank-strap-line-ends.rst), Clock routing at the top (top-clock-routing.rst),
 Lock table size from trial synthesis
 (trial-synthesis.rst), Partition height and die aspect

@@ -97,5 +97,29 @@ the signal routing keeps its resources.
 Result
 ------
 
-The rebuilt top's sign-off figures are in ``runs/signoff.csv`` and
-``runs/rme_top/signoff.txt``.
+.. list-table:: Sign-off ``ir`` of the top, with each partition's own run's power at its pins
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+     - Feed points
+   * - whole sign-off of commit 3eb3b84 (old grid, one point a strap)
+     - 3.19%
+     - 4.57%
+     - 47 and 47
+   * - trial sign-off of the new grid (trial layout)
+     - 2.31%
+     - 2.20%
+     - 590 and 610
+   * - release run, clean clone of commit 23cffd2
+     - 2.28% (15.9 mV)
+     - 2.20%
+     - 590 and 610
+
+With the link's own 0.23% the worst stack is 2.51% of the 3% budget
+(``make ir-share`` in the release run). The new grid's layout passed DRC in
+both sign-off runs, each in its sampled windows (199 of 994). The trial
+layout also showed that ``scan_out[22]`` had lost its port buffer. The scan
+stitching now keeps each port's buffer, and the release layout has one on
+every ``scan_out`` port.
