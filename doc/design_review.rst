@@ -132,8 +132,12 @@ A+3.
        straps under its pad, and M8 and M9 are strengthened over the channels
        between banks.
      - static IR drop of each level in sign-off (``signoff run``), with the
-       top's sources at the bump sites. Not run yet, because it needs the
-       workload's power
+       top's sources along each bump pad's straps and the partitions' own
+       power at their pins. Release run (clean clone of commit 23cffd2): top
+       2.28% (VDD) and 2.20% (VSS), bank 0.21%, link 0.23%, top and link
+       together 2.51% (``make ir-share``). The M9 mesh turned out to be needed
+       as dense over the partitions as over the channels (run record Top IR
+       drop with the partitions' current)
    * - DR-11
      - medium
      - At 0.15 um2 a cell, a bank whose lock table alone holds 4,800 scan

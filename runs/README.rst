@@ -193,5 +193,6 @@ Port budgets and the mean flop arrival (port-budget-timing.rst), Top-level
 detailed routing (top-routing.rst), Top level from placement to GDS
 (rme_top/layout.rst). Each level's folder holds its stage excerpt
 (flow.txt, from scripts/flow_excerpt.sh), its layout picture and the console
-output of its whole sign-off (signoff.txt); the top's also holds its flat
+output of its whole sign-off (signoff.txt) and of its run with the release
+bars (release.txt); the top's also holds its flat
 timing (flat.txt).

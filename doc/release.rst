@@ -1,0 +1,118 @@
+Arkab-RME release 1.0
+=====================
+
+Release 1.0 is commit 23cffd2. We ran ``make signoff SIGNOFF_RECORD=--record``
+in a fresh clone of that commit with an empty build folder. It built every
+level from its sources, ran the whole sign-off of each level in turn and then
+the project's own checks. The sign-off of each level was then run again with
+the release bars (``signoff run signoff/NAME.toml --release``) on the same
+build and the records that the first runs had written. Those records are
+committed unchanged in ``runs/signoff.csv``.
+
+Contents
+--------
+
+- RTL of the top ``rme_top`` and of its two partitions, ``rme_link`` and
+  ``rme_bank``. It was frozen at commit f197587, and since then only the
+  core-only reset handshake in the link has changed it (design review DR-12).
+- The testbench, the two-endpoint bench and the Murphi models of the link
+  messages and of the bank pipeline.
+- Constraints for the ``func`` and ``scan_shift`` modes, and the layout flow
+  of each level.
+- Hand-off views for every level, which ``make`` builds into
+  ``build/handoff`` and the repository does not keep: GDS (the top's with
+  each partition merged in), abstract LEF, Liberty at SS, TT and FF, the
+  final netlist, SPEF at each corner and the SDC of each mode.
+- The integration notes, with the pin tables, budgets, clock, resets, test
+  and power of the block as built.
+
+Verdicts
+--------
+
+.. list-table:: Whole sign-off of each level in the release run
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - Release bars
+     - Setup (SS)
+     - Hold
+     - Static IR drop
+     - Power
+   * - ``rme_bank``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +10.4 ps
+     - +11.3 ps
+     - 0.21%
+     - 26.55 mW
+   * - ``rme_link``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +12.0 ps
+     - +10.0 ps
+     - 0.23%
+     - 44.30 mW
+   * - ``rme_top``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - +9.3 ps
+     - +9.8 ps
+     - 2.28% (VDD), 2.20% (VSS)
+     - 168.0 mW with the partitions
+
+The IR drop of the top is taken with each partition's own run's power drawn
+at its pins. The top and the link together drop 2.51% of the 3% budget.
+
+.. list-table:: The project's own checks in the release run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - utilization and channels
+     - pass (bank 52.97%, link 52.95% at the floorplan; channels 10.368 um)
+   * - SLVT share of the final cells
+     - pass (bank 2.0%, link 4.0%, top 7.4%)
+   * - supply sources
+     - failed before comparing, since its output folder did not exist in the
+       clean build. Run by hand with the folder made it passes (1,200 feed
+       points, the same in the grid stage and in sign-off), and the target
+       makes the folder from commit 134bdbc on.
+   * - M4 line ends at strap vias
+     - pass (none under 40 nm in either partition)
+   * - latency on the RTL and the gate netlists
+     - pass (7 cycles to every bank on both lanes)
+   * - unknown outputs after reset
+     - pass
+   * - scan shift
+     - pass (24 chains at the top, 4 in each partition)
+   * - IR share
+     - pass
+   * - flat timing
+     - fail (every path meets; the top's own mean flop arrival lies 10.3 ps
+       before the block's at SS, against 10 ps)
+   * - hand-off views and pin tables
+     - pass
+
+Open items
+----------
+
+Every level passes its sign-off, but the design as a whole is not signed off
+while the flat-timing check below fails.
+
+- Flat timing meets on every path, between registers and at ports, in both
+  modes at SS and FF (func setup +5.7 ps at SS, hold +10.5 ps at FF). The
+  top's own mean flop arrival lies 10.3 ps before that of the assembled block
+  at SS (+3.5 ps at FF), against 10 ps. The tree builder leaves the
+  partitions late on average, and a buffer at a partition's clock pin can only
+  delay it. Three attempts missed it, and it stays in ``signoff/pending``.
+- The bank's mutant 14 survives (29 of 30 caught). It holds the scheduler's
+  candidate valid in every cycle, which loads the idle stage registers, and no
+  bench run tells it apart yet.
+- The partitions' mean clock arrivals spread by 36.6 ps at SS, more than the
+  30 ps that the spine's span budgets allow for. Flat timing meets on every
+  path with it.
+- A joint reset of one endpoint while its peers run is not recovered (the
+  interface specification, section Core-only reset across the link).
+- The SRAM and register-file views are typical only, so paths that touch
+  them are estimates at SS and FF.

@@ -29,10 +29,15 @@ from a fresh clone of that commit, with an empty build folder, built every
 level and gave SIGNOFF PASS at all three: `rme_bank` (28 checks),
 `rme_link` (28) and `rme_top` (29, DRC and LVS among them, and the levels
 check on the partitions' runs). The console output is in
-`runs/LEVEL/signoff.txt` and the figures in `runs/signoff.csv`. @REL@
+`runs/LEVEL/signoff.txt` and the figures in `runs/signoff.csv`. The sign-off of each level was then run again on that build
+and its records with the release bars (`signoff run signoff/NAME.toml
+--release`, under which an open item fails): SIGNOFF PASS at `rme_bank` (29
+checks), `rme_link` (29) and `rme_top` (30), console output in
+`runs/LEVEL/release.txt`.
 
-The design is signed off by the sign-off command at every level. Of the
-project's own checks in the same run, two failed:
+Each level is signed off by the sign-off command. The design as a whole is
+not signed off, because one of the project's own checks, flat timing, still
+fails. Of the own checks in the same run, two failed:
 
 - `flat-top`: every path meets in both modes at SS and FF, but the top's own
   mean flop arrival lies 10.3 ps before that of the assembled block at SS,
