@@ -178,71 +178,164 @@ proc report_clock_tree {file} {
   close $handle
 }
 
-# Offset of the top's mean flop arrival from the middle of each partition's
-# flops at one corner, as a dict of instance names.
-proc partition_clock_offsets {corner} {
-  set block [ord::get_db_block]
+# Mean clock arrival over the top's own flops on clk at one corner.
+proc top_flop_mean {corner} {
   set arrivals [list]
-  set partitions [list]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
-      lappend partitions [list [$inst getName] [$master getName]]
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      set arrival [clock_arrival [get_pins [$inst getName]/CLK] $corner]
-      if {$arrival ne "" && [lindex $arrival 0] eq "clk"} {
-        lappend arrivals [lindex $arrival 1]
-      }
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set arrival [clock_arrival [get_pins [$inst getName]/CLK] $corner]
+    if {$arrival ne "" && [lindex $arrival 0] eq "clk"} {
+      lappend arrivals [lindex $arrival 1]
     }
   }
-  set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set offsets [dict create]
-  foreach entry $partitions {
-    lassign $entry name master
-    lassign [clock_edge [get_pins $name/clk] $corner] clock arrival slew
-    set tables [view_insertion $::env(FLOW_ABSTRACTS)/${master}_[string tolower $corner].lib]
-    set middle [expr {([table_value {*}[dict get $tables min] $slew] + [table_value {*}[dict get $tables max] $slew]) / 2.0}]
-    set mean [view_mean_insertion $::env(FLOW_ABSTRACTS)/${master}_[string tolower $corner].clock $slew]
-    dict set offsets $name [expr {$top_mean - $arrival - $mean}]
+  set ::top_flop_count [llength $arrivals]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# How late a partition's mean flop arrival lies after a given mean of the
+# top's flops, with the slew at its clock pin.
+proc partition_lateness {name corner top_mean} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  lassign [clock_edge [get_pins $name/clk] $corner] clock arrival slew
+  set mean [view_mean_insertion $::env(FLOW_ABSTRACTS)/[$master getName]_[string tolower $corner].clock $slew]
+  return [list [expr {$arrival + $mean - $top_mean}] $slew]
+}
+
+# Buffers that feed a partition's clock pin alone, from the pin upwards.
+proc partition_clock_chain {name} {
+  set chain [list]
+  set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
   }
-  return $offsets
+  return $chain
 }
 
 # PARTITION CLOCK BALANCE
-# A partition whose flops come early on average is fed through buffers at its
-# clock pin until the mean of its flops comes within half a buffer of the
-# top's mean at SS, or for a partition in partition_early_limit until it is
-# no longer early. A buffer at a pin only delays, so a partition that the
-# builder leaves late stays so. Giving the top's own leaf buffers a buffer
-# each ahead of them, to move the top's flops later instead, was tried: it
-# moved them 46 ps and raised their skew from 28 to 60 ps.
+# The tree builder balances a partition's pin on the middle of its view's
+# clock-tree arcs, while most of its flops sit behind clock gates and come
+# later. Left so, the partitions' means lay from 9 ps early to 28 ps late
+# against the top's at SS, and the top's mean 10.3 ps before the block's.
+# The buffers that feed one partition's pin alone are sized here, and one is
+# added or taken out where sizes cannot reach, until the partition's mean
+# lies partition_clock_target after the top's at SS. A whole buffer more or
+# less moved a partition by about 30 ps; sizes move it by a few.
+proc partition_clock_score {name top_mean} {
+  lassign [partition_lateness $name SS $top_mean] late slew
+  set score [expr {abs($late - [dict get $::partition_clock_target $name])}]
+  if {$slew > $::partition_clock_slew} {
+    set score [expr {$score + 1000.0}]
+  }
+  return [list $score $late]
+}
+
+proc size_partition_chain {name top_mean} {
+  set best [partition_clock_score $name $top_mean]
+  for {set round 0} {$round < 2} {incr round} {
+    set changed 0
+    foreach inst [partition_clock_chain $name] {
+      set instance [$inst getName]
+      set kept [[$inst getMaster] getName]
+      foreach cell $::partition_clock_sizes {
+        if {$cell eq $kept} {
+          continue
+        }
+        replace_cell $instance $cell
+        set trial [partition_clock_score $name $top_mean]
+        if {[lindex $trial 0] < [lindex $best 0] - 0.05} {
+          set best $trial
+          set kept $cell
+          set changed 1
+        }
+      }
+      replace_cell $instance $kept
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $best
+}
+
 proc balance_partition_clocks {estimate} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  for {set pass 0} {$pass < $::partition_delay_passes} {incr pass} {
-    set added 0
-    dict for {name offset} [partition_clock_offsets SS] {
-      set limit [expr {$::partition_delay_step / 2.0}]
-      if {[dict exists $::partition_early_limit $name]} {
-        set limit [dict get $::partition_early_limit $name]
-      }
-      if {$offset <= $limit} {
-        continue
-      }
-      set iterm [[$block findInst $name] findITerm clk]
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $::partition_delay_cell -load_pins [get_pins $name/clk] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-      incr added
+  set top_mean [top_flop_mean SS]
+  set partitions [list]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getName]
     }
-    if {!$added} {
-      break
-    }
-    estimate_parasitics $estimate
   }
+  foreach name [lsort $partitions] {
+    for {set pass 0} {$pass < 4} {incr pass} {
+      if {![llength [partition_clock_chain $name]]} {
+        set best [list 1e9 -1e9]
+      } else {
+        set best [size_partition_chain $name $top_mean]
+      }
+      lassign $best score late
+      if {$score <= $::partition_clock_tolerance} {
+        break
+      }
+      if {$late < [dict get $::partition_clock_target $name]} {
+        set iterm [[$block findInst $name] findITerm clk]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell [lindex $::partition_clock_sizes 0] -load_pins [get_pins $name/clk] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
+          -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        puts "CTS $name: a buffer is added ahead of its clock pin"
+      } else {
+        set added [list]
+        foreach inst [partition_clock_chain $name] {
+          if {[string match ${name}_clock_delay* [$inst getName]]} {
+            lappend added [$inst getName]
+          }
+        }
+        if {![llength $added]} {
+          break
+        }
+        remove_buffers [lindex $added 0]
+        puts "CTS $name: the added buffer [lindex $added 0] is taken out"
+      }
+      estimate_parasitics $estimate
+    }
+  }
+  estimate_parasitics $estimate
 
-  dict for {name offset} [partition_clock_offsets SS] {
-    puts [format "CTS %s flops' mean %+.1f ps from the top's mean at SS" $name [expr {-$offset}]]
+  foreach corner $::corners {
+    set top_mean [top_flop_mean $corner]
+    set weighted [expr {$top_mean * $::top_flop_count}]
+    set count $::top_flop_count
+    foreach name [lsort $partitions] {
+      set master [[[$block findInst $name] getMaster] getName]
+      lassign [partition_lateness $name $corner $top_mean] late slew
+      set flops [view_flop_count $::env(FLOW_ABSTRACTS)/${master}_[string tolower $corner].clock]
+      set weighted [expr {$weighted + $flops * ($top_mean + $late)}]
+      incr count $flops
+      set cells [lmap inst [partition_clock_chain $name] {[$inst getMaster] getName}]
+      puts [format "CTS %s %s flops' mean %+.1f ps from the top's mean (slew %.1f ps), fed by %s" $corner $name $late $slew [join $cells ", "]]
+    }
+    puts [format "CTS %s top's mean %+.1f ps from the block's" $corner [expr {$top_mean - $weighted / $count}]]
   }
 }

@@ -25,13 +25,11 @@ hook_repair_settings
 # spine's spans are launched in one level and captured in the other.
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# PARTITION CLOCK DELAY
-# The tree balances the top's flops against the last flop inside each
-# partition, which left them about 40 ps after the partitions' middle at SS.
-# Each partition's outputs then launched early into the top's hold checks and
-# its inputs were captured early. The partitions and the top's flops are
-# brought within half a buffer of each other, here and again on the global
-# routes (balance_partition_clocks in clock_report.tcl).
+# PARTITION CLOCK BALANCE
+# The builder leaves each partition's flops 9 ps early to 28 ps late against
+# the top's on average. The buffers that feed a partition's pin alone are
+# sized to bring each to its target, here and again on the global routes
+# (balance_partition_clocks in clock_report.tcl).
 estimate_parasitics -placement
 balance_partition_clocks -placement
 hook_net_layers [sta::find_all_clk_nets] $clock_layers

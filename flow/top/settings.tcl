@@ -69,16 +69,18 @@ set clock_wire_layer M5
 # wire values. Left to the global router, the top's flops came 160 ps later
 # on the global route than the tree had them, and 80 ps later with these.
 set clock_layers M5-M7
-# Buffers ahead of each partition's clock pin, added one a pass (about
-# 20 ps each at SS) until the partition's flops meet the top's.
-set partition_delay_cell BUFx4_ASAP7_75t_R
-set partition_delay_step 20
-set partition_delay_passes 8
-# How early a partition's mean may stay before it gets a buffer; half a
-# buffer elsewhere. The AXI5 inputs reach u_link with no room for an early
-# link clock (470 ps at the top and 20 ps of wire against 490 ps inside),
-# while its flit budgets allow it to run up to 30 ps late.
-set partition_early_limit {u_link 0}
+# Each partition's mean flop arrival is brought this late after the top's
+# mean at SS by sizing the buffers that feed its pin alone. At FF the
+# partitions come 8 to 14 ps earlier against the top's flops than at SS, so
+# the top's mean lies about 10 ps later against the block's at FF than at SS,
+# and the targets put it near the middle. u_link captures every bank's
+# responses straight from the banks' output queues, and the AXI5 inputs reach
+# it with no room for an earlier clock, while its flit outputs allow it up to
+# 30 ps late.
+set partition_clock_target {u_bank0 -1 u_bank1 -1 u_bank2 -1 u_bank3 -1 u_link 20}
+set partition_clock_tolerance 2.5
+set partition_clock_slew 40
+set partition_clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # TIMING REPAIR AFTER THE TREE
 # Flat timing reads hold inside a partition a few ps worse than its views
