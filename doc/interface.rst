@@ -844,6 +844,11 @@ stages, the partition's reset register and the port's own register). With
 ``test_mode`` set, a core reset edge reaches ``flit_ready`` two ``clk`` cycles
 sooner. The register domain takes longer, as described below.
 
+In each bank, the payload registers of stage A+1 (the plan, section Bank
+pipeline) load only in a cycle with a candidate, which is an entry picked from
+the lock table, a replay or a request in the input register. They hold in
+every other cycle, so their clock gate stays closed while the bank is idle.
+
 Port timing
 ~~~~~~~~~~~
 
