@@ -14,9 +14,11 @@ the plan (section Floorplan).
 
 Behaviour at the ports is given in the interface specification, and the
 derivation of sizes and budgets in the plan. Measured figures come from the
-build of commit 23cffd2 in ``build/``. Each table names the file or the
-command that gives its figures, so that we can take them again from a later
-build.
+build of commit 03706f0 in ``build/``, or where a table says so from the build
+of commit 23cffd2. The two builds have byte-identical partition layouts and top
+placement (final and placed DEFs compared), and differ in the top's clock tree
+and in what was built after it. Each table names the file or the command that
+gives its figures, so that we can take them again from a later build.
 
 Outline
 -------
@@ -235,7 +237,7 @@ In ``func`` the SDC also gives ``scan_en`` 376 ps and 0 ps. These time its tree
 into every flop and clock gate where the layout flow lifts the constant to
 repair the shift paths.
 
-.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 23cffd2)
+.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 03706f0)
    :header-rows: 1
 
    * - Clock
@@ -243,13 +245,13 @@ repair the shift paths.
      - TT
      - FF
    * - ``clk``
-     - 511.6 ps
-     - 378.9 ps
-     - 301.6 ps
+     - 511.7 ps
+     - 379.1 ps
+     - 301.8 ps
    * - ``reg_clk``
-     - 512.7 ps
-     - 379.0 ps
-     - 300.5 ps
+     - 514.3 ps
+     - 380.5 ps
+     - 301.9 ps
 
 No input reaches an output without a register, because 376 ps on both sides
 of the flit port, or 470 ps on both sides of the AXI5 port, leave no time for
@@ -257,14 +259,15 @@ logic between them.
 
 Flat timing of both levels (``make flat-top``,
 ``build/rme_top/flat/summary.txt``) counts the same budgets from the mean over
-the registers of both levels and meets every path in both modes. In ``func``
-its worst setup is +5.7 ps at SS, on ``flit_tx_hdr[23]`` out of ``u_link``,
-and its worst hold +10.5 ps at FF. Between registers setup has +7.8 ps at SS.
-The check still fails, because the top's own mean lies 10.3 ps before the mean
-over both levels at SS (513.7 against 524.0 ps) and the limit is 10 ps. At FF
-it lies 3.5 ps after. Setup reports start an input delay at the reference
-register's late arrival, which is 563.7 ps at SS in ``make clock-insertion``
-and 564.0 ps in flat timing.
+the registers of both levels and meets every path in both modes (build of
+commit 03706f0). In ``func`` its worst setup is +7.6 ps at SS, on
+``flit_tx_hdr[23]`` out of ``u_link``, and its worst hold +9.3 ps at FF, on
+``axi_awid[0]`` into ``u_link``. Between registers setup has +9.4 ps at SS.
+The top's own mean lies 4.2 ps before the mean over both levels at SS (513.2
+against 517.4 ps) and 5.3 ps after it at FF (300.7 against 295.4 ps), within
+the 10 ps that the check allows. Setup reports start an input delay at the
+reference register's late arrival, which is 556.2 ps at SS in ``make
+clock-insertion``.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -410,10 +413,11 @@ partition counts its budgets from the mean arrival at its own registers.
      - 166.8 ps
 
 The link's flit budgets hold only while the top's mean stays within 30 ps
-before and 80 ps after the link's mean. In this build the link's registers
-come 12.3 ps (FF) to 27.5 ps (SS) after the top's own on average, and 15.7 to
-17.2 ps after the mean over both levels, so the top's mean lies inside that
-range, with 2.5 ps to spare at SS for its own registers (see Clock).
+before and 80 ps after the link's mean. In the build of commit 03706f0 the
+link's registers come 10.7 ps (FF) to 20.7 ps (SS) after the top's own on
+average, and 15.9 to 16.5 ps after the mean over both levels, so the top's mean
+lies inside that range, with 9.3 ps to spare at SS for its own registers (see
+Clock).
 
 Clock
 -----
@@ -422,10 +426,12 @@ Clock
 along the south band and up the channels to the top's registers in both bands
 and to each partition's clock pin, which lies on M5 at the middle of the
 partition's south edge (x = 67.596 um for ``u_link`` and 207.564, 350.556,
-493.548 and 636.540 um for ``u_bank0`` to ``u_bank3`` in the top). One
-``BUFx4_ASAP7_75t_R`` ahead of each partition pin brings the partition's
-registers close to the top's, since the registers at the two ends of every
-spine span must stay within 30 ps of each other. Inside the partitions the
+493.548 and 636.540 um for ``u_bank0`` to ``u_bank3`` in the top). The
+buffers that feed one partition pin alone, one to three in this build, are
+sized after the tree and again on the global routes to bring each bank's mean
+register arrival 1 ps before the top's own at SS and ``u_link``'s 20 ps after
+it, since the registers at the two ends of every spine span must stay within
+30 ps of each other. Inside the partitions the
 SRAM and register-file clock pins come off the tree ahead of the flops, by
 67 ps in the bank and 54 ps in the link at SS on average
 (``build/rme_bank/final/tree.rpt`` and ``build/rme_link/final/tree.rpt``), so
@@ -436,10 +442,10 @@ SPEF with each partition's netlist and SPEF) in ``func`` at SS, TT and FF
 and gives the rising-edge arrival at every register, midway between its
 early and late arrival, counted from the edge at the ``clk`` pin. The SDC's
 driving cell and the wire to the root buffer are inside that count, and the
-root buffer's input sees the edge 12.1 ps after the pin at SS. Skew is the
+root buffer's input sees the edge 12.0 ps after the pin at SS. Skew is the
 spread between the earliest and the latest register of a group.
 
-.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 23cffd2)
+.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 03706f0)
    :header-rows: 1
    :widths: 28 10 10 10 10 10 10 10
 
@@ -453,89 +459,89 @@ spread between the earliest and the latest register of a group.
      - FF skew
    * - root buffer input
      -
-     - 12.1
+     - 12.0
      -
      - 8.1
      -
-     - 6.4
+     - 6.3
      -
    * - the top's own, on ``clk``
      - 3,435
-     - 513.7
-     - 44.3
-     - 379.1
-     - 31.3
-     - 301.0
+     - 513.1
+     - 41.4
+     - 378.6
+     - 31.4
+     - 300.6
      - 30.2
    * - the top's own, on ``reg_clk``
      - 57
-     - 514.6
+     - 515.1
      - 1.6
-     - 379.2
+     - 379.8
      - 1.3
-     - 300.0
-     - 1.3
+     - 300.6
+     - 1.4
    * - ``u_link``
      - 11,381
-     - 541.2
+     - 533.9
      - 29.9
-     - 396.2
+     - 392.4
      - 19.9
-     - 313.3
+     - 311.3
      - 17.2
    * - ``u_bank0``
      - 7,799
-     - 535.7
+     - 512.1
      - 33.4
-     - 388.1
+     - 372.0
      - 21.6
-     - 303.6
+     - 291.6
      - 20.3
    * - ``u_bank1``
      - 7,799
-     - 515.0
+     - 513.9
      - 33.4
-     - 370.0
+     - 369.4
      - 21.6
-     - 286.9
+     - 287.3
      - 20.3
    * - ``u_bank2``
      - 7,799
-     - 504.6
+     - 511.2
      - 33.4
-     - 360.7
+     - 367.1
      - 21.6
-     - 278.5
+     - 284.7
      - 20.3
    * - ``u_bank3``
      - 7,799
-     - 520.3
+     - 510.2
      - 33.4
-     - 378.7
+     - 372.3
      - 21.6
-     - 296.8
+     - 292.4
      - 20.3
    * - every flop on ``clk``, both levels
      - 46,012
-     - 524.0
-     - 73.4
-     - 380.1
-     - 55.0
-     - 297.6
-     - 52.5
+     - 517.4
+     - 66.4
+     - 376.3
+     - 45.6
+     - 295.4
+     - 44.3
 
 Counted from the root buffer's input instead, the mean insertion of the top's
-own registers is 501.7 ps at SS, 371.0 ps at TT and 294.6 ps at FF, and that
-of all registers 512.0, 372.0 and 291.2 ps. On average ``u_link``'s registers
-come 12.3 (FF) to 27.5 ps (SS) after the top's own, and ``u_bank0``'s 2.6 to
-22.0 ps after. ``u_bank2``'s come 9.1 (SS) to 22.5 ps (FF) before, and
-``u_bank1`` and ``u_bank3`` lie between. The means of ``u_link`` and
-``u_bank2`` are thus 36.6 ps apart at SS and 34.8 ps at FF, more than the
-30 ps that the span budgets assume, though flat timing meets every span (see
-Port budgets). The registers on ``reg_clk`` lie within 1 ps of the top's own
-registers on ``clk``.
+own registers is 501.1 ps at SS, 370.6 ps at TT and 294.3 ps at FF, and that
+of all registers 505.4, 368.2 and 289.0 ps. On average ``u_link``'s registers
+come 10.7 (FF) to 20.7 ps (SS) after the top's own. The banks' come from 2.9 ps
+before to 0.8 ps after them at SS, and 8.2 to 15.8 ps before them at FF, since
+the top balances each partition's pin at SS (``partition_clock_target`` in
+``flow/top/settings.tcl``). The means of ``u_link`` and the earliest bank are
+thus 23.6 ps apart at SS (``u_bank3``) and 26.5 ps at FF (``u_bank2``), within
+the 30 ps that the span budgets assume. The registers on ``reg_clk`` lie within
+2 ps of the top's own registers on ``clk``.
 
-The top's own mean is within 2.1 ps of sign-off's reference (see Port
+The top's own mean is within 1.4 ps of sign-off's reference (see Port
 budgets), which times the partitions from their views.
 
 Register clock
@@ -809,7 +815,7 @@ because their drops add: 2.5% for the top (bumps to the partition pins and
 the top's cells) and 0.5% for each partition (its M5 pins to its cells and
 macros).
 
-.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 23cffd2)
+.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 03706f0)
    :header-rows: 1
 
    * - Level
@@ -873,7 +879,7 @@ top's run counts each partition instance at its own run's power
      - 4 in ``u_link``
      - 29.38 mW
 
-.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 23cffd2)
+.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 03706f0)
    :header-rows: 1
 
    * - Level
@@ -892,15 +898,15 @@ top's run counts each partition instance at its own run's power
      - 3.74 mW
      - 0.55 mW
    * - ``rme_top``, the block
-     - 167.98 mW
+     - 168.16 mW
      - 150.50 mW
-     - 1.78 mW
-     - 0.07 mW
+     - 1.79 mW
+     - 0.05 mW
    * - the top's own cells
-     - 17.48 mW
+     - 17.66 mW
      - 0
-     - 1.78 mW
-     - 0.07 mW
+     - 1.79 mW
+     - 0.05 mW
 
 The top's own cells are the block's total less the partitions, and clock and
 leakage of the top's run are those of its own cells. The notes of the top's
@@ -912,7 +918,7 @@ and the macro figures are estimates.
 What was checked
 ----------------
 
-.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff``, and the own checks that it runs after them, build of commit 23cffd2)
+.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff``, and the own checks that it runs after them, build of commit 03706f0)
    :header-rows: 1
    :widths: 16 20 64
 
@@ -924,34 +930,35 @@ What was checked
      - Setup +10.4 ps at SS, hold +11.3 ps at FF. DRC ran on 36 of 154
        windows. Equivalence and RTL comparison with ``scan_en`` = 0 only,
        ``scan_out`` not compared. Paths through the SRAMs are estimates,
-       since their timing view is typical only. 29 of 30 mutants caught.
+       since their timing view is typical only. 30 of 30 mutants caught
+       and 20 of 20 in control. Five that were drawn (mutant 14 among them)
+       were replaced after sign-off proved that they change no output.
    * - ``rme_link``
      - SIGNOFF PASS, 28 checks
      - Setup +12.0 ps at SS, hold +10.0 ps at FF. DRC ran on 36 of 143
        windows. 30 of 30 mutants caught. Otherwise as for the bank.
    * - ``rme_top``
      - SIGNOFF PASS, 29 checks
-     - ``levels`` passed on both partitions' own runs. Setup +9.3 ps at SS,
-       hold +9.8 ps at FF. The top's static drop with the partitions' current
-       is 2.28% against its 2.5% share. DRC ran on 199 of 994 windows. The
-       partitions are timed from their views and traced to their pins only.
-       30 of 30 mutants caught.
+     - ``levels`` passed on both partitions' own runs. Setup +4.3 ps at SS,
+       on a span from ``u_bank3`` to ``u_link``, and hold +5.3 ps at FF, on
+       ``scan_in[17]`` into ``u_bank3``. The top's static drop with the
+       partitions' current is 2.28% against its 2.5% share. DRC ran on 199
+       of 994 windows. The partitions are timed from their views and traced
+       to their pins only. 30 of 30 mutants caught.
    * - flat, both levels
-     - FAIL on the reference
-     - every path meets, in ``func`` setup +5.7 ps at SS and hold +10.5 ps
-       at FF, but the top's own mean lies 10.3 ps before the mean over both
-       levels at SS, over the limit of 10 ps (``make flat-top``,
-       ``build/rme_top/flat/summary.txt``)
+     - PASS
+     - every path meets, in ``func`` setup +7.6 ps at SS and hold +9.3 ps
+       at FF, and the top's own mean lies 4.2 ps before the mean over both
+       levels at SS and 5.3 ps after it at FF, within 10 ps (``make
+       flat-top``, ``build/rme_top/flat/summary.txt``)
    * - project checks
-     - FAIL, ``power-sources`` and ``flat-top``
-     - ``make power-sources`` stopped before its comparison, because
-       ``build/checks`` did not exist yet. The feed points of the grid stage
-       and of the top's sign-off configuration were compared directly and are
-       the same. Flat timing fails as in the row above. Scan shift of all 24
-       chains (``build/checks/scan/*/sim.log``), latency on the RTL and the
-       final netlists, unknown outputs, SLVT share, floorplans and channels,
-       M4 line ends at supply vias, IR share (2.505% for the top and the link
-       against 3%), hand-off views and pin tables pass.
+     - PASS
+     - Supply sources (1,200 feed points, the same in the grid stage and in
+       the top's sign-off configuration), scan shift of all 24 chains
+       (``build/checks/scan/*/sim.log``), latency on the RTL and the final
+       netlists, unknown outputs, SLVT share, floorplans and channels, M4
+       line ends at supply vias, IR share (2.505% for the top and the link
+       against 3%), flat timing, hand-off views and pin tables.
 
 Not checked at any level:
 

@@ -178,8 +178,29 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - clean in the sampled windows
      - top 23,537
      - Top IR drop with the partitions' current
+   * - top with each partition's clock feed sized, trial layout
+     - rme_top
+     - whole sign-off (trial; design failed on a bench file under test)
+     - +4.3
+     - 0
+     - +5.3
+     - none reported
+     - 199 windows clean
+     - 23,518
+     - Partition clock balance at the top
+   * - make signoff, clean clone of 03706f0
+     - all three
+     - whole sign-off of each level, own checks
+     - bank +10.4, link +12.0, top +4.3
+     - 0
+     - bank +11.3, link +10.0, top +5.3
+     - none reported
+     - clean in the sampled windows
+     - top 23,518
+     - Partition clock balance at the top
 
-Records (each a file in this folder): Top IR drop with the partitions' current
+Records (each a file in this folder): Partition clock balance at the top
+(top-clock-balance.rst), Top IR drop with the partitions' current
 (top-ir-drop.rst), M4 line ends at the bank's strap vias
 (bank-strap-line-ends.rst), Clock routing at the top (top-clock-routing.rst),
 Lock table size from trial synthesis

@@ -32,16 +32,16 @@ rme_link,wire_length_um,374189
 rme_top,bench_chain_cycles_per_atomic,3
 rme_top,bench_read_latency_spread_cycles,0
 rme_top,bench_remote_atomics_per_cycle,0.994
-rme_top,cell_area_um2,3669.22
+rme_top,cell_area_um2,3741.48
 rme_top,core_area_um2,94127.5
 rme_top,die_area_um2,95792.7
 rme_top,excepted_endpoints,40
 rme_top,exceptions,7
-rme_top,hold_slack_ns,0.009834
+rme_top,hold_slack_ns,0.005338
 rme_top,max_delays_ns,5.941
 rme_top,period_ns,0.941
-rme_top,power_mw,167.98
-rme_top,setup_slack_ns,0.00928
+rme_top,power_mw,168.156
+rme_top,setup_slack_ns,0.004268
 rme_top,synth_cells,10744
 rme_top,timed_endpoints,24199
-rme_top,wire_length_um,993390
+rme_top,wire_length_um,995702
