@@ -1,16 +1,95 @@
-Arkab-RME release 1.0
-=====================
+Arkab-RME release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 03706f0. It differs from release 1.0 in the top's clock
+tree, which now sizes the buffers that feed each partition's clock pin so that
+the top's own registers and the assembled block agree on their mean clock
+arrival, and in one register rule of the interface specification (the banks'
+stage A+1 payload registers hold while no candidate is present). The RTL, the
+testbench and the partition layouts are those of release 1.0.
+
+We ran ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of that
+commit with an empty build folder, and then the sign-off of each level with
+the release bars (``signoff run signoff/NAME.toml --release``) on the same
+build and the records that the first runs had written. Those records are
+committed unchanged in ``runs/signoff.csv``, and the console output of each
+run in ``runs/LEVEL/signoff.txt`` and ``runs/LEVEL/release.txt``.
+
+.. list-table:: Whole sign-off of each level, release 1.1
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - Release bars
+     - Setup (SS)
+     - Hold
+     - Static IR drop
+     - Power
+   * - ``rme_bank``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +10.4 ps
+     - +11.3 ps
+     - 0.21%
+     - 26.55 mW
+   * - ``rme_link``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +12.0 ps
+     - +10.0 ps
+     - 0.23%
+     - 44.30 mW
+   * - ``rme_top``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - +4.3 ps
+     - +5.3 ps
+     - 2.28% (VDD), 2.20% (VSS)
+     - 168.2 mW with the partitions
+
+Every own check of ``make signoff`` passed: utilization (bank 52.97%, link
+52.95% at the floorplan) and channels (10.368 um), SLVT share of the final
+cells (bank 2.0%, link 4.0%, top 2.6%), supply sources (1,200 feed points),
+M4 line ends at strap vias, latency on the RTL and the gate netlists (7 cycles
+to every bank on both lanes), unknown outputs after reset, scan shift of all 24
+chains, IR share (2.505% of 3% for the top and the link), flat timing, the
+hand-off views and the pin tables. Flat timing meets every path in both modes
+(func setup +7.6 ps at SS, hold +9.3 ps at FF), and the top's own mean lies
+4.2 ps before the block's at SS and 5.3 ps after it at FF, within 10 ps.
+
+Open items of release 1.1:
+
+- The top's own setup (+4.3 ps at SS, spans from ``u_bank3`` to ``u_link``)
+  and hold (+5.3 ps at FF, ``scan_in[17]`` into ``u_bank3``) margins are
+  thinner than in release 1.0 (+9.3 and +9.8 ps).
+- The bank's mutant 14 changes no output. Sign-off proved it and replaced it
+  in ``make signoff`` (30 of 30 caught), but in the run with the release bars,
+  as in release 1.0, its proof stayed undecided within its time limit and it
+  counted as a survivor (29 of 30, against a bar of 26). No bench run can tell
+  it apart, since the bench may not reach inside the design.
+- A joint reset of one endpoint while its peers run is not recovered (the
+  interface specification, section Core-only reset across the link).
+- The SRAM and register-file views are typical only, so paths that touch
+  them are estimates at SS and FF.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 23cffd2. We ran ``make signoff SIGNOFF_RECORD=--record``
 in a fresh clone of that commit with an empty build folder. It built every
 level from its sources, ran the whole sign-off of each level in turn and then
 the project's own checks. The sign-off of each level was then run again with
 the release bars (``signoff run signoff/NAME.toml --release``) on the same
-build and the records that the first runs had written. Those records are
-committed unchanged in ``runs/signoff.csv``.
+build and the records that the first runs had written. Those records were
+committed unchanged in ``runs/signoff.csv`` at commit e02fb10, and release 1.1
+replaced them with its own. The console output of release 1.0's runs is in
+the history of ``runs/LEVEL/`` at commit a68e2c0.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of the top ``rme_top`` and of its two partitions, ``rme_link`` and
   ``rme_bank``. It was frozen at commit f197587, and since then only the
@@ -27,7 +106,7 @@ Contents
   and power of the block as built.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table:: Whole sign-off of each level in the release run
    :header-rows: 1
@@ -95,7 +174,7 @@ at its pins. The top and the link together drop 2.51% of the 3% budget.
      - pass
 
 Open items
-----------
+~~~~~~~~~~
 
 Every level passes its sign-off, but the design as a whole is not signed off
 while the flat-timing check below fails.

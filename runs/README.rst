@@ -198,6 +198,16 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - clean in the sampled windows
      - top 23,518
      - Partition clock balance at the top
+   * - release bars on that build (release 1.1)
+     - all three
+     - whole sign-off of each level, ``--release``
+     - as above
+     - 0
+     - as above
+     - none reported
+     - clean in the sampled windows
+     - top 23,518
+     - Partition clock balance at the top
 
 Records (each a file in this folder): Partition clock balance at the top
 (top-clock-balance.rst), Top IR drop with the partitions' current

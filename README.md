@@ -24,54 +24,46 @@ their versions and the step each one runs, are listed in `tools/README.rst`.
 
 ## Status
 
-Release 1.0 is commit 23cffd2. One `make signoff SIGNOFF_RECORD=--record`
-from a fresh clone of that commit, with an empty build folder, built every
-level and gave SIGNOFF PASS at all three: `rme_bank` (28 checks),
-`rme_link` (28) and `rme_top` (29, DRC and LVS among them, and the levels
-check on the partitions' runs). The console output is in
-`runs/LEVEL/signoff.txt` and the figures in `runs/signoff.csv`. The sign-off of each level was then run again on that build
-and its records with the release bars (`signoff run signoff/NAME.toml
---release`, under which an open item fails): SIGNOFF PASS at `rme_bank` (29
-checks), `rme_link` (29) and `rme_top` (30), console output in
-`runs/LEVEL/release.txt`.
+The design is signed off at commit 03706f0. One `make signoff
+SIGNOFF_RECORD=--record` from a fresh clone of that commit, with an empty
+build folder, built every level and gave SIGNOFF PASS at all three:
+`rme_bank` (28 checks), `rme_link` (28) and `rme_top` (29, DRC and LVS among
+them, and the levels check on the partitions' runs). Every own check that it
+runs after them passed: utilization, channels, SLVT share, supply sources,
+M4 line ends at strap vias, latency on the RTL and the gate netlists, unknown
+outputs, scan shift through all 24 chains, IR share, flat timing, the
+hand-off views and the pin tables. The console output is in
+`runs/LEVEL/signoff.txt` and the figures in `runs/signoff.csv`.
+The sign-off of each level was then run again on that build and its
+records with the release bars (`signoff run signoff/NAME.toml --release`,
+under which an open item fails): SIGNOFF PASS at `rme_bank` (29 checks),
+`rme_link` (29) and `rme_top` (30), console output in
+`runs/LEVEL/release.txt`. That is release 1.1 (`doc/release.rst`).
 
-Each level is signed off by the sign-off command. The design as a whole is
-not signed off, because one of the project's own checks, flat timing, still
-fails. Of the own checks in the same run, two failed:
-
-- `flat-top`: every path meets in both modes at SS and FF, but the top's own
-  mean flop arrival lies 10.3 ps before that of the assembled block at SS,
-  against 10 ps (+3.5 ps at FF). It stays open in `signoff/pending` with the
-  three attempts that missed it.
-- `power-sources` stopped before comparing, since no earlier check had made
-  its output folder in the clean build. The target now makes it (commit
-  134bdbc); run by hand on the release build with the folder made, it
-  passes (1,200 feed points, the same in the grid stage and in sign-off).
-
-Every other own check passed in that run: utilization, channels, SLVT share,
-M4 line ends at strap vias, latency on the RTL and the gate netlists,
-unknown outputs, scan shift through all 24 chains, IR share, the hand-off
-views and the pin tables.
+Release 1.0 (commit 23cffd2) passed the same sign-off at every level, but its
+flat timing check failed: the top's own mean flop arrival lay 10.3 ps before
+that of the assembled block at SS, against 10 ps. The top now sizes the
+buffers that feed each partition's clock pin (`runs/top-clock-balance.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench `+test=workload`, release run |
-| Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench `+test=chain`, release run |
-| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and on the final netlists of all levels (gate simulation) | `make latency-gates` in the release run, `runs/rme_top/latency.txt` |
-| Setup, every mode and corner, extracted | met | bank +10.4 ps, link +12.0 ps, top +9.3 ps (SS) | whole sign-off of each level, release run |
-| Hold, every mode and corner, extracted | met | bank +11.3 ps, link +10.0 ps, top +9.8 ps (worst corner) | whole sign-off of each level, release run |
-| Flat timing over both levels | met, and the top's mean within 10 ps of the block's | every path met: func setup +5.7 ps at SS, hold +10.5 ps at FF, both modes; the top's mean 10.3 ps early at SS (+3.5 at FF), open | `make flat-top` in the release run, `runs/rme_top/flat.txt` |
-| SLVT share | at most 25% of cells | bank 2.0%, link 4.0%, top 7.4% of the final cells | `make slvt-final` in the release run |
-| Utilization | 53% in each partition | bank 52.97%, link 52.95% at the floorplan | `scripts/check_floorplan.py` in the release build |
-| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 | sign-off goals, release run |
-| Channels between partitions | at most 12 um | 10.368 um | `scripts/check_channels.py` in the release build |
-| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | top floorplan, release build |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage, release run |
-| Mutants | 85% caught, 70% in control | bank 29 of 30 (20 of 20 in control), link 30 of 30 (20 of 20), top 30 of 30 (20 of 20) | sign-off mutants, release run |
-| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.28% (VDD) and 2.20% (VSS) with the partitions' current, bank 0.21%, link 0.23%; top and link together 2.51% | sign-off ir and `make ir-share`, release run |
-| Power of the workload | no limit given | bank 26.55 mW, link 44.30 mW, top 168.0 mW with the partitions | sign-off power, release run |
-| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` in the release run |
-| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` in the release run |
+| Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench `+test=workload`, make signoff of 03706f0 |
+| Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench `+test=chain`, make signoff of 03706f0 |
+| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and on the final netlists of all levels (gate simulation) | `make latency-gates` in make signoff of 03706f0, `runs/rme_top/latency.txt` |
+| Setup, every mode and corner, extracted | met | bank +10.4 ps, link +12.0 ps, top +4.3 ps (SS) | whole sign-off of each level, make signoff of 03706f0 |
+| Hold, every mode and corner, extracted | met | bank +11.3 ps, link +10.0 ps, top +5.3 ps (worst corner) | whole sign-off of each level, make signoff of 03706f0 |
+| Flat timing over both levels | met, and the top's mean within 10 ps of the block's | every path met: func setup +7.6 ps at SS, hold +9.3 ps at FF, both modes; the top's mean 4.2 ps before the block's at SS and 5.3 ps after at FF | `make flat-top` in make signoff of 03706f0, `runs/rme_top/flat.txt` |
+| SLVT share | at most 25% of cells | bank 2.0%, link 4.0%, top 2.6% of the final cells | `make slvt-final` in make signoff of 03706f0 |
+| Utilization | 53% in each partition | bank 52.97%, link 52.95% at the floorplan | `scripts/check_floorplan.py` in the build of 03706f0 |
+| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 | sign-off goals, make signoff of 03706f0 |
+| Channels between partitions | at most 12 um | 10.368 um | `scripts/check_channels.py` in the build of 03706f0 |
+| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | top floorplan, build of 03706f0 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage, make signoff of 03706f0 |
+| Mutants | 85% caught, 70% in control | bank 30 of 30 (20 of 20 in control), link 30 of 30 (20 of 20), top 30 of 30 (20 of 20) | sign-off mutants, make signoff of 03706f0 |
+| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.28% (VDD) and 2.20% (VSS) with the partitions' current, bank 0.21%, link 0.23%; top and link together 2.51% | sign-off ir and `make ir-share`, make signoff of 03706f0 |
+| Power of the workload | no limit given | bank 26.55 mW, link 44.30 mW, top 168.2 mW with the partitions | sign-off power, make signoff of 03706f0 |
+| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` in make signoff of 03706f0 |
+| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` in make signoff of 03706f0 |
 | Core-only reset of one endpoint | recovered, no request answered twice or lost | handshake passes the flit link model and the bench with two endpoints | `make model` (`link_core_only_reset`), bench `+test=reset_core,reset_stale,sweep_sockets,wrong_source`, `rme_tb_pair +test=reset_peer` |
 
 `LOCK_ENTRIES` is 8, set from trial synthesis at 8, 16 and 32 entries
@@ -80,22 +72,22 @@ bank.
 
 Open items and known weaknesses:
 
-- The top's mean flop arrival against the block's (above). The tree builder
-  leaves the partitions late on average, and a buffer at a partition's clock
-  pin can only delay it.
-- The bank's mutant 14 survives (`rme_bank_scheduler.sv`, `pick_valid ||
-  replay_valid` stuck at 1 in the candidate logic). It loads the idle stage
-  registers, and no bench run tells it apart yet.
-- The partitions' mean clock arrivals spread by 36.6 ps at SS (`u_link`
-  against `u_bank2`), more than the 30 ps that the spine's span budgets
-  allow for, and the top's own mean lies 27.5 ps before the link's against
-  30 ps allowed on the flit ports. Flat timing meets on every path.
+- The top's own sign-off margins are thin: setup +4.3 ps at SS on spans from
+  `u_bank3` to `u_link` along the spine, timed from the partitions' views,
+  and hold +5.3 ps at FF on `scan_in[17]` into `u_bank3`. Flat timing of the
+  same layout has +9.4 ps between registers at SS.
+- The bank's mutant 14 (`rme_bank_scheduler.sv`, `pick_valid ||
+  replay_valid` stuck at 1 in the candidate logic) changes no output: it
+  only loads the idle stage A+1 registers. Sign-off proved it so and
+  replaced it in `make signoff` (30 of 30), but in the run with the release
+  bars, as in release 1.0, its proof was not decided within its time limit
+  (it took 9 to 11 s of 14 s in an earlier run of the mutant check), so
+  that it counted as a survivor (29 of 30). No bench run can tell it apart,
+  since the bench may not reach inside the design.
 - A joint reset of one endpoint while its peers run is not recovered (the
   interface specification, section Core-only reset across the link).
-- The clock insertion figures of the integration notes were taken on a
-  second clean build of commit b11df22, whose final layouts are
-  byte-identical to the release build's (commit b11df22 differs only in the
-  testbench).
+- The SRAM and register-file views are typical only, so paths that touch
+  them are estimates at SS and FF.
 
 ### RTL freeze
 
@@ -135,4 +127,4 @@ models need the Debian package `rumur`.
 | `make model` | the Murphi models of the link messages and the bank pipeline (outside CI) |
 | `make bench-sim` | the testbench in the four-state simulator |
 
-`build/` holds everything that is built; it may be a link to another disk. Each level's layout runs at a fixed thread count (bank 4, link and top 8, `FLOW_THREADS_LEVEL` in `flow/flow.mk`), since a layout repeats exactly only at the count that built it; the release build reproduced the bank's and the link's earlier layouts, and the top's trial layout, byte for byte.
+`build/` holds everything that is built; it may be a link to another disk. Each level's layout runs at a fixed thread count (bank 4, link and top 8, `FLOW_THREADS_LEVEL` in `flow/flow.mk`), since a layout repeats exactly only at the count that built it; the clean build of commit 03706f0 reproduced the partitions' layouts of release 1.0, and the top's trial layout, byte for byte.
