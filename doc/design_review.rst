@@ -133,9 +133,9 @@ A+3.
        between banks.
      - static IR drop of each level in sign-off (``signoff run``), with the
        top's sources along each bump pad's straps and the partitions' own
-       power at their pins. Release run (clean clone of commit 23cffd2): top
-       2.28% (VDD) and 2.20% (VSS), bank 0.21%, link 0.23%, top and link
-       together 2.51% (``make ir-share``). The M9 mesh turned out to be needed
+       power at their pins. Release 1.1 (make signoff in a clean clone of commit
+       03706f0, as in release 1.0): top 2.28% (VDD) and 2.20% (VSS), bank
+       0.21%, link 0.23%, top and link together 2.51% (``make ir-share``). The M9 mesh turned out to be needed
        as dense over the partitions as over the channels (run record Top IR
        drop with the partitions' current)
    * - DR-11
