@@ -6,7 +6,9 @@ concrete cases through it. Every fault below was shown with its failing case
 and fixed in the plan. DR-12 to DR-14 are later cases in the reset and bank
 rules, worked through in the same way. DR-15 to DR-23 come from a fresh
 review of the core-only reset handshake that closes DR-12, and from the flit
-link model that checked it. Cycle
+link model that checked it. DR-24 and DR-25 come from a reading of the gated
+macro clocks against the specification by a reader with no part in them.
+Cycle
 names are those of the bank pipeline in the plan: a request accepted in A
 reads the SRAM at the end of A, modifies in A+2 and writes back at the end of
 A+3.
@@ -276,6 +278,36 @@ A+3.
        flight for the drain.
      - The plan's units, partition ports and RTL freeze sections list them.
      - review of the plan
+   * - DR-24
+     - medium
+     - The macros' Liberty views put all their power on the clock pins, so
+       their clocks are gated. A gate enabled by the SRAM chip enable itself
+       puts the bank's lock lookup and accept decision, its longest path, on
+       the gate's enable, whose clock arrives about 70 ps ahead of the SRAM
+       pin. A gate that is closed in a cycle in which its macro is enabled
+       loses that read or write.
+     - Each gate's enable is a superset of the macro's enables, built from
+       registers: in a bank the write-back lanes in A+3 and any candidate
+       otherwise; in the reorder buffer the R return's pointers for reads and
+       an arriving response for writes. The macros' own enables are
+       unchanged. ``scan_en`` holds the gates open and ``test_mode`` does not
+       act on them.
+     - RTL assertions ``sram_clock_stopped``, ``read_clock_stopped`` and
+       ``write_clock_stopped`` in every bench run, each seen to fail on an
+       enable with a term left out; the bench's data checks at every level;
+       equivalence; sign-off timing of the gate enables
+   * - DR-25
+     - low
+     - The first text of the memory clocks said that a register file's read
+       clock runs while any entry is allocated (it runs while the R return has
+       an entry to pass), that no stage reads a macro's output after an edge
+       without a read (the reorder buffer holds it through R stalls), that
+       any filling remote response opens the write clock (one that passes the
+       epoch check does), and gave each macro one gate (each clock pin has
+       one).
+     - The interface specification, section Memory clocks, states each of
+       these as built.
+     - review of the specification against the RTL
 
 The same review recomputed the following and found them consistent: the SRAM
 sizes and the two-high stack, pins on every partition edge against the M4 and

@@ -849,6 +849,44 @@ pipeline) load only in a cycle with a candidate, which is an entry picked from
 the lock table, a replay or a request in the input register. They hold in
 every other cycle, so their clock gate stays closed while the bank is idle.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Every clock pin of the SRAM and register-file macros takes its clock through
+a clock gate of its own (``rme_clock_gate``), because the macros draw their
+power at each clock edge whether or not they are enabled. The gates open only in cycles in
+which the macro may be used, and the macro's own enables still choose what
+happens at each edge, so every read and write lands on the same edge as with
+a free-running clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Clock
+     - Runs in a ``clk`` cycle in which
+   * - SRAM of lane k in a bank
+     - the bank writes back an owner whose write lanes include k (cycle A+3),
+       or, in any other cycle, the bank has a candidate: an entry picked from
+       the lock table, a replay or a request in the input register
+   * - read clock of each reorder buffer macro
+     - the in-order R return has an allocated entry left to pass (its pointer
+       differs from the allocation pointer)
+   * - write clock of each reorder buffer macro
+     - a local response, or a remote response that passes the epoch check,
+       arrives at the reorder buffer
+
+- A macro that is not clocked keeps its contents, and its read data output
+  holds the last word it read, exactly as after an edge with its enable low.
+  Every stage uses only the word of the macro's most recent read. A bank
+  takes it in the cycle after the read, and the reorder buffer keeps it in
+  the macro's output while the AXI R channel stalls.
+- In scan shift, ``scan_en`` holds every macro clock gate open, so each macro
+  sees every shift edge, as do the flops. Its enables then follow the shifted
+  state, so scan shift may change the memory contents.
+- ``test_mode`` does not act on the macro clock gates. With ``scan_en`` low
+  they follow their enables, in capture as in functional operation.
+
 Port timing
 ~~~~~~~~~~~
 

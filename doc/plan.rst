@@ -402,6 +402,13 @@ Clocks, resets and modes
      - scan shift enable and clock gate override
      - 0
      - 1
+   * - macro clocks
+     - ``clk`` through one clock gate (``rme_clock_gate``) for each SRAM clock
+       pin and each register-file read and write clock pin, open only in
+       cycles in which the macro may be used (interface specification,
+       section Memory clocks)
+     - 941 ps, gated
+     - equals ``clk``, gate held open by ``scan_en``
 
 - Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV
   derates everywhere. Setup is signed off at SS, 0.63 V, 100 C and hold also
@@ -430,7 +437,11 @@ south band and up the channels, with branches to each partition's clock pin at
 the middle of its south edge and to the top's leaf clusters in both bands. The
 registers at the two ends of every spine span must stay within 30 ps of each
 other. SRAM clock pins are fed about 50 ps ahead of the flops that drive them,
-so that the macros' 50 ps hold is met without delay cells.
+so that the macros' 50 ps hold is met without delay cells. Each macro clock
+pin has a buffer beside it (the pin's 25 fF is too much for the clock gate),
+with the pin's clock gate next to the buffer, and the gate's clock input is
+tapped from the net of the partition's tree that brings the pin nearest that
+lead.
 
 Latency
 -------
@@ -907,6 +918,14 @@ SRAM column's current from the bumps, so the top takes the larger share.
 - Macro power is taken as 2.0 mW per ``fakeram_256x64`` and 1.5 mW per
   ``fakeregfile_128x64``, 38 mW for the 20 macros. Logic power comes from the
   sustained workload's activity (measured: see runs).
+- The workload power of the assembled block has a goal of 126 mW, a quarter
+  below release 1.1's 168.2 mW. It is shared as 21 mW for each bank, 24 mW
+  for ``u_link`` and 18 mW for the top's own cells, each including its
+  macros' fixed figure. Each level's sign-off configuration carries its share
+  as a goal on ``power_mw``.
+- The macros' Liberty views put all of their energy on the clock pins, at
+  every edge. Each macro clock is therefore gated to the cycles in which the
+  macro may be used (section Clocks, resets and modes).
 - Two facing SRAM columns of neighbouring banks draw 8 mW in a strip of
   43 x 84 um, or 2.2 W/mm2 before logic. M8 and M9 are therefore strengthened
   over the channels between banks. The link partition's own logic draws
