@@ -2,6 +2,7 @@
   "top": "rme_bank",
   "files": [
     "rtl/rme_pkg.sv",
+    "rtl/lib/rme_clock_gate.sv",
     "rtl/bank/rme_bank_input_queue.sv",
     "rtl/bank/rme_bank_lock_table.sv",
     "rtl/bank/rme_bank_atomic.sv",
@@ -26,7 +27,6 @@
   "bench": {
     "top": "rme_tb",
     "files": [
-      "rtl/lib/rme_clock_gate.sv",
       "rtl/lib/rme_reset_sync.sv",
       "rtl/link/rme_link_fifo.sv",
       "rtl/link/rme_link_axi_slave.sv",

@@ -2,6 +2,7 @@
   "top": "rme_link",
   "files": [
     "rtl/rme_pkg.sv",
+    "rtl/lib/rme_clock_gate.sv",
     "rtl/link/rme_link_fifo.sv",
     "rtl/link/rme_link_axi_slave.sv",
     "rtl/link/rme_link_request_port.sv",
@@ -36,7 +37,6 @@
   "bench": {
     "top": "rme_tb",
     "files": [
-      "rtl/lib/rme_clock_gate.sv",
       "rtl/lib/rme_reset_sync.sv",
       "rtl/bank/rme_bank_input_queue.sv",
       "rtl/bank/rme_bank_lock_table.sv",

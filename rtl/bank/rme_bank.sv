@@ -172,6 +172,7 @@ module rme_bank
           select_offset, select_strb, select_data} = select_payload;
 
   // SCHEDULER
+  logic [3:0] sram_clock_enable;
   logic [3:0] sram_chip_enable;
   logic [3:0] sram_write_enable;
   logic [ROW_W-1:0] sram_address;
@@ -238,6 +239,7 @@ module rme_bank
     .release_valid(release_valid),
     .release_onehot(release_onehot),
     .lane_ready(lane_ready),
+    .sram_clock_enable(sram_clock_enable),
     .sram_chip_enable(sram_chip_enable),
     .sram_write_enable(sram_write_enable),
     .sram_address(sram_address),
@@ -280,6 +282,8 @@ module rme_bank
   // SRAM
   rme_bank_sram u_sram (
     .clk(clk),
+    .scan_en(scan_en),
+    .clock_enable(sram_clock_enable),
     .chip_enable(sram_chip_enable),
     .write_enable(sram_write_enable),
     .address(sram_address),

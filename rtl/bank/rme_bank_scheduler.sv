@@ -53,6 +53,7 @@ module rme_bank_scheduler
   output logic [1:0] lane_ready,
 
   // SRAM port
+  output logic [3:0] sram_clock_enable,
   output logic [3:0] sram_chip_enable,
   output logic [3:0] sram_write_enable,
   output logic [ROW_W-1:0] sram_address,
@@ -197,6 +198,12 @@ module rme_bank_scheduler
 
   assign candidate = pick_valid || replay_valid || in_valid;
 
+  // SRAM CLOCKS
+  // A clock runs in the write-back cycle of its lane and in any other cycle with a
+  // candidate, so that the enables see registers and the lock table but not the accept
+  // decision. The chip enables choose within those cycles.
+  assign sram_clock_enable = port_busy ? s3_write_lanes : {4{candidate}};
+
   always_ff @(posedge clk) begin
     if (candidate) begin
       s1_lane <= accept_lane;
@@ -293,5 +300,12 @@ module rme_bank_scheduler
       pending_r <= pending_r + COUNT_W'(accept_valid && accept_lane) - COUNT_W'(rsp_gnt_r);
     end
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // An SRAM enabled while its clock is stopped would lose the read or the write.
+  sram_clock_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (sram_chip_enable & ~sram_clock_enable) == 4'b0000);
+`endif
 
 endmodule

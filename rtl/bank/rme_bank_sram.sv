@@ -3,6 +3,8 @@ module rme_bank_sram
   import rme_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
+  input  logic [3:0] clock_enable,
   input  logic [3:0] chip_enable,
   input  logic [3:0] write_enable,
   input  logic [ROW_W-1:0] address,
@@ -11,8 +13,19 @@ module rme_bank_sram
 );
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    fakeram_256x64 u_ram (
+    logic ram_clk;
+
+    // The macro draws its power at every clock edge, enabled or not, so its
+    // clock stops in cycles that cannot use the port.
+    rme_clock_gate u_clock_gate (
       .clk(clk),
+      .enable(clock_enable[k]),
+      .scan_en(scan_en),
+      .gated_clk(ram_clk)
+    );
+
+    fakeram_256x64 u_ram (
+      .clk(ram_clk),
       .ce_in(chip_enable[k]),
       .we_in(write_enable[k]),
       .addr_in(address),

@@ -578,6 +578,7 @@ module rme_link
   rme_link_rob u_rob (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .alloc_valid   (beat_take),
     .alloc_id      (beat_id),
     .alloc_last    (beat_last),

@@ -4,6 +4,7 @@ module rme_link_rob
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // ALLOCATION
   input  logic               alloc_valid,
@@ -169,14 +170,25 @@ module rme_link_rob
   // DATA STORE
   logic [DATA_W-1:0] ram_read_data;
 
+  // The read clocks run while the R return has an entry to pass and the write clocks in a
+  // cycle with a response, which keeps the 128-entry lookups off the clock gates' enables.
+  logic ram_read_clock_enable;
+  logic ram_write_clock_enable;
+
+  assign ram_read_clock_enable = !r_empty;
+  assign ram_write_clock_enable = fill_valid;
+
   rme_rob_ram u_ram (
-    .clk           (clk),
-    .read_enable   (r_issue),
-    .read_address  (r_entry),
-    .read_data     (ram_read_data),
-    .write_enable  (fill_write),
-    .write_address (fill_tag),
-    .write_data    (fill_data)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (ram_read_clock_enable),
+    .read_enable        (r_issue),
+    .read_address       (r_entry),
+    .read_data          (ram_read_data),
+    .write_clock_enable (ram_write_clock_enable),
+    .write_enable       (fill_write),
+    .write_address      (fill_tag),
+    .write_data         (fill_data)
   );
 
   // ENTRY UPDATE
@@ -340,6 +352,12 @@ module rme_link_rob
   // A sweep in the allocation cycle must not meet the new entry, so a free entry never waits.
   allocation_over_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(alloc_valid && waiting[alloc_index]));
+
+  // A macro port enabled while its clock is stopped would lose the read or the write.
+  read_clock_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(r_issue && !ram_read_clock_enable));
+  write_clock_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(fill_write && !ram_write_clock_enable));
 `endif
 
 endmodule
