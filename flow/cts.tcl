@@ -13,34 +13,43 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use [concat $::env(FLOW_DONT_USE) {ICG* DFF* SDF* *_SL}]
 
-# SRAM CLOCK PINS
-# The macro clock pins are taken off the clock before the tree is built.
-# Left on, the builder balances them against the flops, and their 50 ps
-# hold would then need delay cells on every address and data input.
-set ram_pins [dict create]
+# SRAM CLOCK GATES
+# Every macro clock pin has a clock gate of its own. The gates' clock inputs
+# are taken off the clock before the tree is built. Left on, the builder
+# balances the macros against the flops, and their 50 ps hold would then need
+# delay cells on every address and data input.
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+set ram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pins {}
-  set roots {}
   foreach name $macro_clock_pins {
     set pin [$inst findITerm $name]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
       fatal "macro [$inst getName] has no clock pin $name on a net"
     }
-    lappend pins $pin
-    lappend roots [[$pin getNet] getName]
+    set gate [net_driver [$pin getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      fatal "clock pin $name of macro [$inst getName] is not driven by a clock gate"
+    }
+    if {[llength [[$pin getNet] getITerms]] != 2} {
+      fatal "clock gate [$gate getName] drives more than [$inst getName]/$name"
+    }
+    set clock_input [$gate findITerm CLK]
+    lappend ram_gates [list $pin $gate [[$clock_input getNet] getName]]
+    $clock_input disconnect
   }
-  if {[llength [lsort -unique $roots]] != 1} {
-    fatal "the clock pins of macro [$inst getName] are on different nets: $roots"
-  }
-  foreach pin $pins {
-    $pin disconnect
-  }
-  dict set ram_pins [$inst getName] [list $pins [lindex $roots 0]]
 }
-puts "CTS the clock pins of [dict size $ram_pins] macros taken off the tree"
+puts "CTS the clock gates of [llength $ram_gates] macro clock pins taken off the tree"
 
 # CLOCK TREE
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
@@ -48,16 +57,17 @@ estimate_parasitics -placement
 puts [format "STAGE clock tree at %d s" [expr {[clock seconds] - $stage_start}]]
 
 # SRAM CLOCK TAPS
-# Each macro gets a buffer of its own beside its clock pin, fed from a net of
-# its own tree. Up to eight nets are timed, and the one that brings the pin
-# closest to the mean flop arrival less the lead is kept.
+# Each macro clock pin gets a buffer beside it, since its 25 fF load is too
+# much for the clock gate, and the gate stands next to the buffer, fed from a
+# net of the tree. Up to eight nets are timed, and the one that brings the
+# pin closest to the mean flop arrival less the lead is kept.
 report_clock_tree $reports/tree_before_taps.rpt SS
 set flop_arrivals [dict get $::clock_tree_arrivals SS flops]
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / double([llength $flop_arrivals])}]
 set target [expr {$flop_mean - $ram_clock_lead}]
 
 # Nets of the tree below a root net, through buffers only, so that no tap
-# inverts the clock.
+# inverts the clock or hangs behind another gate.
 proc tree_nets {root} {
   set found [list $root]
   set frontier [list $root]
@@ -92,46 +102,47 @@ proc net_arrival {net} {
 
 set ram_master [[ord::get_db] findMaster $ram_clock_buffer]
 set index 0
-dict for {name entry} $ram_pins {
-  lassign $entry pins root_name
+foreach entry $ram_gates {
+  lassign $entry pin gate root_name
+  set macro_name [[$pin getInst] getName]
+  set pin_name [[$pin getMTerm] getName]
 
-  # Buffer beside the first pin, inside the core.
-  set box [[lindex $pins 0] getBBox]
+  # Buffer beside the pin and the gate beside the buffer, inside the core.
+  set box [$pin getBBox]
   set step [expr {round(3.0 * $dbu) * ([$box xCenter] < [[$block getCoreArea] xCenter] ? 1 : -1)}]
-  set x [expr {[$box xCenter] + $step}]
-  set y [$box yCenter]
   set buffer [odb::dbInst_create $block $ram_master ram_clock_buffer_$index]
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {[$box xCenter] + $step}] [$box yCenter]
   $buffer setPlacementStatus PLACED
+  set gated [$pin getNet]
+  $pin disconnect
   set tap [odb::dbNet_create $block ram_clock_$index]
   $tap setSigType CLOCK
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $tap
-  foreach pin $pins {
-    $pin connect $tap
-  }
-  set clock_pin [sta::find_pin "$name/[[[lindex $pins 0] getMTerm] getName]"]
-  set input [$buffer findITerm A]
+  $pin connect $tap
+  $gate setLocation [expr {[$box xCenter] + 2 * $step}] [$box yCenter]
+  $gate setPlacementStatus PLACED
+  set clock_pin [sta::find_pin "$macro_name/$pin_name"]
+  set input [$gate findITerm CLK]
 
   set arrivals {}
   foreach net [tree_nets [$block findNet $root_name]] {
-    if {[$net getName] ne [$tap getName]} {
-      set arrival [net_arrival $net]
-      if {$arrival ne ""} {
-        lappend arrivals [list $arrival $net]
-      }
+    set arrival [net_arrival $net]
+    if {$arrival ne ""} {
+      lappend arrivals [list $arrival $net]
     }
   }
 
-  # The delay from the driver of the tap net to the macro pin is learnt from
-  # each net that is timed, and the next net is picked with it.
-  set offset 45.0
+  # The delay from the driver of the chosen net to the macro pin is learnt
+  # from each net that is timed, and the next net is picked with it.
+  set offset 70.0
   set best ""
   for {set trial 0} {$trial < 8 && [llength $arrivals]} {incr trial} {
-    set ranked [lsort -real -index 0 [lmap entry $arrivals {
-      list [expr {abs([lindex $entry 0] + $offset - $target)}] {*}$entry
+    set ranked [lsort -real -index 0 [lmap item $arrivals {
+      list [expr {abs([lindex $item 0] + $offset - $target)}] {*}$item
     }]]
     lassign [lindex $ranked 0] -> driver_arrival net
-    set arrivals [lmap entry [lrange $ranked 1 end] {lrange $entry 1 2}]
+    set arrivals [lmap item [lrange $ranked 1 end] {lrange $item 1 2}]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
@@ -145,8 +156,8 @@ dict for {name entry} $ram_pins {
   }
   $input disconnect
   $input connect [lindex $best 1]
-  puts [format "CTS %s clocked from %s at %.1f ps (flop mean %.1f, target %.1f)" \
-    $name [[lindex $best 1] getName] [lindex $best 0] $flop_mean $target]
+  puts [format "CTS %s/%s clocked through %s from %s at %.1f ps (flop mean %.1f, target %.1f)" \
+    $macro_name $pin_name [$gate getName] [[lindex $best 1] getName] [lindex $best 0] $flop_mean $target]
   incr index
 }
 global_connect
