@@ -9,7 +9,7 @@ file mkdir $reports
 # Read once the wires are extracted, since the port budgets count from the
 # mean flop arrival at that time.
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 read_built_constraints $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use [concat $::env(FLOW_DONT_USE) {ICG* DFF* SDF*}]
