@@ -65,3 +65,9 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
+
+# WORKLOAD POWER
+# Each bank's share of the block's 126 mW goal, macro figures included
+[[goal]]
+figure = "power_mw"
+max = 21

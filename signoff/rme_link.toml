@@ -119,3 +119,9 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
+
+# WORKLOAD POWER
+# The link partition's share of the block's 126 mW goal, macro figures included
+[[goal]]
+figure = "power_mw"
+max = 24
