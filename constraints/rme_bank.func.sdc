@@ -21,10 +21,12 @@ set clk_outside [at_mean_arrival clk]
 # REQUEST STATION
 # Requests are launched by the lane launch registers at the west end and pass
 # the combinational station above the bank, so they arrive as late as the far
-# end of a spine span. The bank's input register captures them.
+# end of a spine span. The bank's input register captures them. A span takes
+# at least 30 ps at FF, so they are held that long; at 0 ps the input queue
+# took most of the bank's hold buffers.
 set request_inputs [get_ports {req_valid req_lane req_row req_cmd req_atop req_size req_offset req_tag req_strb req_data}]
-set_input_delay {*}$clk_outside -max 663 $request_inputs
-set_input_delay {*}$clk_outside -min 0 $request_inputs
+set_input_delay {*}$clk_outside -max 673 $request_inputs
+set_input_delay {*}$clk_outside -min 30 $request_inputs
 set_output_delay {*}$clk_outside -max 713 [get_ports req_credit]
 set_output_delay {*}$clk_outside -min 0 [get_ports req_credit]
 

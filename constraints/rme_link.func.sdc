@@ -21,30 +21,39 @@ set clk_outside [at_mean_arrival clk]
 # FLIT LINK
 # These pins face the top's flit ports across a strip with one buffer a
 # port, so the top's 376 ps holds here, counted from the top's mean flop
-# arrival. That mean can lie from 30 ps before this partition's own (the
-# top's tree) to 80 ps after it (the top's global routes), so inputs are
-# taken from 30 ps early to 80 ps late, and outputs held 80 ps past the
-# clock.
+# arrival. The top's tree brings this partition's mean 20 ps after the top's
+# at SS and about 5 ps after at FF. Inputs are taken from 30 ps early to 80 ps
+# late. Outputs leave 20 ps for that offset and 20 ps for the top's port
+# buffer, and are held 20 ps past the clock; the 80 ps held before the top's
+# clocks were balanced took eight hold buffers on each output.
 set_input_delay {*}$clk_outside -max 456 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
 set_input_delay {*}$clk_outside -min -30 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
-set_output_delay {*}$clk_outside -max 386 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
-set_output_delay {*}$clk_outside -min -80 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
+set_output_delay {*}$clk_outside -max 416 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
+set_output_delay {*}$clk_outside -min -20 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
 
 # AXI5
-set_input_delay {*}$clk_outside -max 490 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
+# Inputs leave the top its 470 ps, 23 ps for the port buffer and the wire
+# across the north band, and 12 ps that the top's own timing of axi_wvalid
+# lost to derates on the two clock paths.
+set_input_delay {*}$clk_outside -max 505 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
 set_input_delay {*}$clk_outside -min 0 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
 set_output_delay {*}$clk_outside -max 490 [get_ports {axi_awready axi_wready axi_b* axi_arready axi_r*} -filter "direction == output"]
 set_output_delay {*}$clk_outside -min 0 [get_ports {axi_awready axi_wready axi_b* axi_arready axi_r*} -filter "direction == output"]
 
 # REQUEST PORTS
-set_output_delay {*}$clk_outside -max 713 [get_ports {lreq_* rreq_*} -filter "direction == output"]
+# The requests end in the top's ingress queues beside this partition, whose
+# paths from these pins had over 120 ps to spare at 713 ps, so they leave
+# 80 ps of that to the port registers here.
+set_output_delay {*}$clk_outside -max 633 [get_ports {lreq_* rreq_*} -filter "direction == output"]
 set_output_delay {*}$clk_outside -min 0 [get_ports {lreq_* rreq_*} -filter "direction == output"]
 set_input_delay {*}$clk_outside -max 663 [get_ports {lreq_credit rreq_credit}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {lreq_credit rreq_credit}]
 
 # RESPONSE PORTS
-set_input_delay {*}$clk_outside -max 663 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
-set_input_delay {*}$clk_outside -min 0 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
+# The response lanes end here after a span, which takes at least 30 ps at FF.
+# The registers at the pins leave 20 ps of the span's 250 to the top.
+set_input_delay {*}$clk_outside -max 683 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
+set_input_delay {*}$clk_outside -min 30 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
 set_output_delay {*}$clk_outside -max 713 [get_ports rrsp_credit]
 set_output_delay {*}$clk_outside -min 0 [get_ports rrsp_credit]
 

@@ -284,6 +284,23 @@ partition has 200 ps outside (clock-to-output 120 ps, a few um of wire and
 30 ps skew, rounded up). The partition reset comes from one register in the
 top, and 400 ps outside leave 513 ps for the reset tree inside.
 
+Where the partitions' own timing had slack on a port and the top's had
+little, the budget moved some of it to the top: the bank's request inputs
+(673 ps) and the link's response inputs (683 ps), captured by registers at
+the pins, and the link's request outputs (633 ps), which end in the ingress
+queues beside it. The link's AXI5 inputs take 505 ps, since the top's own
+timing lost 12 ps on ``axi_wvalid`` to derates on both clock paths beyond the
+23 ps of port buffer and wire.
+
+The minimum delays hold a partition's inputs and outputs only as long as the
+top needs. An input at the end of a span is held 30 ps, which a span exceeds
+at FF. The link's flit outputs are held 20 ps, since the top's tree now
+brings the link's mean flop arrival 20 ps after the top's at SS and about
+5 ps after at FF. Until release 1.1 inputs at the ends of spans were held
+0 ps and the flit outputs 80 ps, which took most of the partitions' hold
+buffers while the top had 60 ps or more of hold slack on those pins
+(``runs/power-recovery.rst``).
+
 .. list-table:: ``rme_bank`` in ``func`` (its SDC and sign-off limits)
    :header-rows: 1
    :widths: 34 8 10 10 38
@@ -295,8 +312,8 @@ top, and 400 ps outside leave 513 ps for the reset tree inside.
      - Outside the bank
    * - ``req_*`` but ``req_credit``
      - in
-     - 663 ps
-     - 0 ps
+     - 673 ps
+     - 30 ps
      - end of the request span from the lane launch registers through the
        station above the bank
    * - ``rsp_gnt_l``, ``rsp_gnt_r``
@@ -347,16 +364,27 @@ top, and 400 ps outside leave 513 ps for the reset tree inside.
        own mean flop arrival
    * - ``flit_tx_*``, ``flit_rx_credit``, ``flit_ready``
      - out
-     - 386 ps
-     - -80 ps
-     - the top's 376 ps and 10 ps of wire across the strip, held 80 ps for
-       the same offset
+     - 416 ps
+     - -20 ps
+     - the top's 376 ps, 20 ps for the top's port buffer and 20 ps for the
+       link's mean lying after the top's at SS; held 20 ps
    * - ``axi_*``
-     - in, out
+     - in
+     - 505 ps
+     - 0 ps
+     - the top's 470 ps, 23 ps across the north band and 12 ps of the top's
+       clock-path derates
+   * - ``axi_*``
+     - out
      - 490 ps
      - 0 ps
      - the top's 470 ps and 20 ps across the north band
-   * - ``lreq_*``, ``rreq_*``, ``rrsp_credit``
+   * - ``lreq_*``, ``rreq_*``
+     - out
+     - 633 ps
+     - 0 ps
+     - the ingress queues at the top's west end, beside the partition
+   * - ``rrsp_credit``
      - out
      - 713 ps
      - 0 ps
@@ -368,8 +396,8 @@ top, and 400 ps outside leave 513 ps for the reset tree inside.
      - end of a span from the west end
    * - ``lrsp_*``, ``rrsp_*``
      - in
-     - 663 ps
-     - 0 ps
+     - 683 ps
+     - 30 ps
      - end of the response span, captured by registers at the pins
    * - ``cfg_enable``, ``cfg_socket_id``
      - in

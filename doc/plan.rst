@@ -797,7 +797,7 @@ outside (clock-to-output 120, a few um of wire, and 30 ps skew, rounded up).
      - in
      - end of the request span: lane launch register at the west end and the
        combinational station above the bank
-     - 663 ps
+     - 673 ps, at least 30 ps
    * - ``rsp_gnt_l``, ``rsp_gnt_r``
      - in
      - grant register at the station beside the bank
@@ -843,16 +843,26 @@ margin.
      - 456 ps, at least -30 ps
    * - ``flit_tx_*``, ``flit_rx_credit``, ``flit_ready``
      - out
-     - top port 376 and 10 ps of wire; held 80 ps for the same offset
-     - 386 ps, at least -80 ps
+     - top port 376, 20 ps for the top's port buffer and 20 ps for the
+       link's mean lying after the top's at SS; held 20 ps
+     - 416 ps, at least -20 ps
    * - ``axi_*``
-     - in, out
+     - in
+     - top port 470, 23 ps across the north band and 12 ps of the top's
+       clock-path derates
+     - 505 ps
+   * - ``axi_*``
+     - out
      - top port 470 and 20 ps across the north band
      - 490 ps
-   * - ``lreq_*``, ``rreq_*``, ``rrsp_credit``
+   * - ``lreq_*``, ``rreq_*``
      - out
-     - start of a span (the ingress queues at the west end are near, but the
-       same budget keeps every span alike)
+     - the ingress queues at the top's west end, beside the partition, whose
+       paths from these pins had over 120 ps to spare at 713 ps
+     - 633 ps
+   * - ``rrsp_credit``
+     - out
+     - start of a span to the response arbiter at the west end
      - 713 ps
    * - ``lreq_credit``, ``rreq_credit``
      - in
@@ -861,7 +871,7 @@ margin.
    * - ``lrsp_*``, ``rrsp_*``
      - in
      - end of the response span, captured by registers at the pins
-     - 663 ps
+     - 683 ps, at least 30 ps
    * - ``cfg_enable``, ``cfg_socket_id``
      - in
      - CTRL register on ``reg_clk`` in the south band, as the end of a span

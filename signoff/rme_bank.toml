@@ -46,7 +46,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.663]
+input_ns = [0.030, 0.673]
 output_ns = [0.0, 0.713]
 
 [[timing.port]]

@@ -68,35 +68,35 @@ output_ns = [0.0, 4.0]
 name = "flit_*"
 modes = ["func"]
 input_ns = [-0.030, 0.456]
-output_ns = [-0.080, 0.386]
+output_ns = [-0.020, 0.416]
 
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
-input_ns = [0.0, 0.490]
+input_ns = [0.0, 0.505]
 output_ns = [0.0, 0.490]
 
 [[timing.port]]
 name = "lreq_*"
 modes = ["func"]
 input_ns = [0.0, 0.663]
-output_ns = [0.0, 0.713]
+output_ns = [0.0, 0.633]
 
 [[timing.port]]
 name = "rreq_*"
 modes = ["func"]
 input_ns = [0.0, 0.663]
-output_ns = [0.0, 0.713]
+output_ns = [0.0, 0.633]
 
 [[timing.port]]
 name = "lrsp_*"
 modes = ["func"]
-input_ns = [0.0, 0.663]
+input_ns = [0.030, 0.683]
 
 [[timing.port]]
 name = "rrsp_*"
 modes = ["func"]
-input_ns = [0.0, 0.663]
+input_ns = [0.030, 0.683]
 output_ns = [0.0, 0.713]
 
 [[timing.port]]
