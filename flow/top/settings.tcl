@@ -72,12 +72,13 @@ set clock_layers M5-M7
 # Each partition's mean flop arrival is brought this late after the top's
 # mean at SS by sizing the buffers that feed its pin alone. At FF the
 # partitions come 8 to 14 ps earlier against the top's flops than at SS, so
-# the top's mean lies about 10 ps later against the block's at FF than at SS,
-# and the targets put it near the middle. u_link captures every bank's
-# responses straight from the banks' output queues, and the AXI5 inputs reach
-# it with no room for an earlier clock, while its flit outputs allow it up to
-# 30 ps late.
-set partition_clock_target {u_bank0 -1 u_bank1 -1 u_bank2 -1 u_bank3 -1 u_link 20}
+# the top's mean lies 10 to 14 ps later against the block's at FF than at SS,
+# and the targets put it near the middle (at -1 and 20 ps the gated macro
+# clocks' partitions left it 4.4 ps before at SS and 9.8 ps after at FF).
+# u_link captures every bank's responses straight from the banks' output
+# queues, and the AXI5 inputs reach it with no room for an earlier clock,
+# while its flit outputs allow it up to 30 ps late.
+set partition_clock_target {u_bank0 2 u_bank1 2 u_bank2 2 u_bank3 2 u_link 23}
 set partition_clock_tolerance 2.5
 set partition_clock_slew 40
 set partition_clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
