@@ -37,11 +37,28 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The request inputs are held 30 ps in both modes, since the span is the
+# same; every other port is held 0 ps.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.030, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "req_*"

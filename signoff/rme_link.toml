@@ -58,11 +58,48 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The response inputs are held 30 ps in both modes, since the span is the
+# same; every other port is held 0 ps.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.030, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "flit_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "lreq_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rreq_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "flit_*"
