@@ -14,10 +14,11 @@ the plan (section Floorplan).
 
 Behaviour at the ports is given in the interface specification, and the
 derivation of sizes and budgets in the plan. Measured figures come from the
-build of commit 03706f0 in ``build/``, or where a table says so from the build
-of commit 23cffd2. The two builds have byte-identical partition layouts and top
-placement (final and placed DEFs compared), and differ in the top's clock tree
-and in what was built after it. Each table names the file or the command that
+build of commit 2acaacc (release 1.2) in ``build/``, or where a table says so
+from the build of commit 23cffd2. The two builds have the same floorplan, pins,
+supply grid and scan chains. Release 1.2 puts every macro clock pin behind a
+clock gate, so its partition layouts and all that was built on them differ
+from those of commit 23cffd2. Each table names the file or the command that
 gives its figures, so that we can take them again from a later build.
 
 Outline
@@ -237,7 +238,7 @@ In ``func`` the SDC also gives ``scan_en`` 376 ps and 0 ps. These time its tree
 into every flop and clock gate where the layout flow lifts the constant to
 repair the shift paths.
 
-.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 03706f0)
+.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 2acaacc (release 1.2))
    :header-rows: 1
 
    * - Clock
@@ -245,13 +246,13 @@ repair the shift paths.
      - TT
      - FF
    * - ``clk``
-     - 511.7 ps
-     - 379.1 ps
-     - 301.8 ps
+     - 537.6 ps
+     - 394.8 ps
+     - 311.8 ps
    * - ``reg_clk``
-     - 514.3 ps
-     - 380.5 ps
-     - 301.9 ps
+     - 542.4 ps
+     - 396.4 ps
+     - 311.5 ps
 
 No input reaches an output without a register, because 376 ps on both sides
 of the flit port, or 470 ps on both sides of the AXI5 port, leave no time for
@@ -260,13 +261,13 @@ logic between them.
 Flat timing of both levels (``make flat-top``,
 ``build/rme_top/flat/summary.txt``) counts the same budgets from the mean over
 the registers of both levels and meets every path in both modes (build of
-commit 03706f0). In ``func`` its worst setup is +7.6 ps at SS, on
-``flit_tx_hdr[23]`` out of ``u_link``, and its worst hold +9.3 ps at FF, on
-``axi_awid[0]`` into ``u_link``. Between registers setup has +9.4 ps at SS.
-The top's own mean lies 4.2 ps before the mean over both levels at SS (513.2
-against 517.4 ps) and 5.3 ps after it at FF (300.7 against 295.4 ps), within
-the 10 ps that the check allows. Setup reports start an input delay at the
-reference register's late arrival, which is 556.2 ps at SS in ``make
+commit 2acaacc (release 1.2)). In ``func`` its worst setup is +9.1 ps at SS,
+between registers inside ``u_bank3`` (the same path gives +9.1 ps in every
+bank), and its worst hold +9.1 ps at FF, on ``scan_in[22]`` into a register of
+the top. The top's own mean lies 6.4 ps before the mean over both levels at SS
+(541.4 against 547.8 ps) and 8.7 ps after it at FF (311.6 against 302.8 ps),
+within the 10 ps that the check allows. Setup reports start an input delay at
+the reference register's late arrival, which is 586.2 ps at SS in ``make
 clock-insertion``.
 
 Partition ports
@@ -295,8 +296,8 @@ timing lost 12 ps on ``axi_wvalid`` to derates on both clock paths beyond the
 The minimum delays hold a partition's inputs and outputs only as long as the
 top needs. An input at the end of a span is held 30 ps, which a span exceeds
 at FF. The link's flit outputs are held 20 ps, since the top's tree now
-brings the link's mean flop arrival 20 ps after the top's at SS and about
-5 ps after at FF. Until release 1.1 inputs at the ends of spans were held
+brings the link's mean flop arrival 21 ps after the top's at SS and 0.3 ps
+after at FF (see Clock). Until release 1.1 inputs at the ends of spans were held
 0 ps and the flit outputs 80 ps, which took most of the partitions' hold
 buffers while the top had 60 ps or more of hold slack on those pins
 (``runs/power-recovery.rst``).
@@ -421,10 +422,12 @@ buffers while the top had 60 ps or more of hold slack on those pins
      - held at 0, and timed for the layout flow's repair of the shift paths
 
 In ``scan_shift`` every port of both partitions but ``clk``, ``scan_en``
-included, is budgeted at 4.0 ns of the 10 ns period, with a minimum of 0. Each
-partition counts its budgets from the mean arrival at its own registers.
+included, is budgeted at 4.0 ns of the 10 ns period, with a minimum of 0,
+except the bank's request inputs and the link's response inputs, which are
+held 30 ps as in ``func``. Each partition counts its budgets from the mean
+arrival at its own registers.
 
-.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 23cffd2)
+.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 2acaacc (release 1.2))
    :header-rows: 1
 
    * - Level
@@ -432,20 +435,21 @@ partition counts its budgets from the mean arrival at its own registers.
      - TT
      - FF
    * - ``rme_bank``
-     - 277.7 ps
-     - 197.8 ps
-     - 152.9 ps
+     - 309.8 ps
+     - 220.7 ps
+     - 169.4 ps
    * - ``rme_link``
-     - 299.2 ps
-     - 214.3 ps
-     - 166.8 ps
+     - 326.7 ps
+     - 231.1 ps
+     - 177.8 ps
 
-The link's flit budgets hold only while the top's mean stays within 30 ps
-before and 80 ps after the link's mean. In the build of commit 03706f0 the
-link's registers come 10.7 ps (FF) to 20.7 ps (SS) after the top's own on
-average, and 15.9 to 16.5 ps after the mean over both levels, so the top's mean
-lies inside that range, with 9.3 ps to spare at SS for its own registers (see
-Clock).
+The link's flit input budgets hold while the top's mean lies from 30 ps
+before to 80 ps after the link's mean, and its flit outputs are sized for the
+link's mean 20 ps after the top's at SS and held for the top's mean up to
+20 ps after the link's. In the build of commit 2acaacc (release 1.2) the
+link's registers come 0.3 ps (FF) to 20.9 ps (SS) after the top's own on
+average, and 8.9 to 14.5 ps after the mean over both levels, and the top's
+own timing of the flit ports meets in both modes (see Clock).
 
 Clock
 -----
@@ -455,13 +459,13 @@ along the south band and up the channels to the top's registers in both bands
 and to each partition's clock pin, which lies on M5 at the middle of the
 partition's south edge (x = 67.596 um for ``u_link`` and 207.564, 350.556,
 493.548 and 636.540 um for ``u_bank0`` to ``u_bank3`` in the top). The
-buffers that feed one partition pin alone, one to three in this build, are
-sized after the tree and again on the global routes to bring each bank's mean
-register arrival 1 ps before the top's own at SS and ``u_link``'s 20 ps after
+buffers that feed one partition pin alone, two in this build, are sized
+after the tree and again on the global routes to bring each bank's mean
+register arrival 2 ps after the top's own at SS and ``u_link``'s 23 ps after
 it, since the registers at the two ends of every spine span must stay within
 30 ps of each other. Inside the partitions the
 SRAM and register-file clock pins come off the tree ahead of the flops, by
-67 ps in the bank and 54 ps in the link at SS on average
+65 ps in the bank and 64 ps in the link at SS on average
 (``build/rme_bank/final/tree.rpt`` and ``build/rme_link/final/tree.rpt``), so
 that the macros' hold is met by the tree.
 
@@ -470,10 +474,10 @@ SPEF with each partition's netlist and SPEF) in ``func`` at SS, TT and FF
 and gives the rising-edge arrival at every register, midway between its
 early and late arrival, counted from the edge at the ``clk`` pin. The SDC's
 driving cell and the wire to the root buffer are inside that count, and the
-root buffer's input sees the edge 12.0 ps after the pin at SS. Skew is the
+root buffer's input sees the edge 6.7 ps after the pin at SS. Skew is the
 spread between the earliest and the latest register of a group.
 
-.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 03706f0)
+.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 2acaacc (release 1.2))
    :header-rows: 1
    :widths: 28 10 10 10 10 10 10 10
 
@@ -487,89 +491,89 @@ spread between the earliest and the latest register of a group.
      - FF skew
    * - root buffer input
      -
-     - 12.0
+     - 6.7
      -
-     - 8.1
+     - 4.5
      -
-     - 6.3
+     - 3.6
      -
    * - the top's own, on ``clk``
      - 3,435
-     - 513.1
-     - 41.4
-     - 378.6
-     - 31.4
-     - 300.6
-     - 30.2
+     - 541.4
+     - 29.8
+     - 396.0
+     - 30.7
+     - 311.4
+     - 43.2
    * - the top's own, on ``reg_clk``
      - 57
-     - 515.1
-     - 1.6
-     - 379.8
-     - 1.3
-     - 300.6
+     - 545.6
+     - 2.1
+     - 397.6
      - 1.4
+     - 311.1
+     - 1.2
    * - ``u_link``
      - 11,381
-     - 533.9
-     - 29.9
-     - 392.4
-     - 19.9
-     - 311.3
-     - 17.2
+     - 562.3
+     - 60.0
+     - 402.8
+     - 38.0
+     - 311.7
+     - 29.8
    * - ``u_bank0``
      - 7,799
-     - 512.1
-     - 33.4
-     - 372.0
-     - 21.6
-     - 291.6
-     - 20.3
+     - 543.3
+     - 51.2
+     - 386.9
+     - 30.9
+     - 297.0
+     - 22.5
    * - ``u_bank1``
      - 7,799
-     - 513.9
-     - 33.4
-     - 369.4
-     - 21.6
-     - 287.3
-     - 20.3
+     - 543.7
+     - 51.2
+     - 382.3
+     - 30.9
+     - 291.5
+     - 22.5
    * - ``u_bank2``
      - 7,799
-     - 511.2
-     - 33.4
-     - 367.1
-     - 21.6
-     - 284.7
-     - 20.3
+     - 542.1
+     - 51.2
+     - 389.4
+     - 30.9
+     - 301.8
+     - 22.5
    * - ``u_bank3``
      - 7,799
-     - 510.2
-     - 33.4
-     - 372.3
-     - 21.6
-     - 292.4
-     - 20.3
+     - 543.9
+     - 51.2
+     - 392.0
+     - 30.9
+     - 304.0
+     - 22.5
    * - every flop on ``clk``, both levels
      - 46,012
-     - 517.4
-     - 66.4
-     - 376.3
-     - 45.6
-     - 295.4
-     - 44.3
+     - 547.8
+     - 81.2
+     - 392.0
+     - 55.8
+     - 302.8
+     - 48.1
 
 Counted from the root buffer's input instead, the mean insertion of the top's
-own registers is 501.1 ps at SS, 370.6 ps at TT and 294.3 ps at FF, and that
-of all registers 505.4, 368.2 and 289.0 ps. On average ``u_link``'s registers
-come 10.7 (FF) to 20.7 ps (SS) after the top's own. The banks' come from 2.9 ps
-before to 0.8 ps after them at SS, and 8.2 to 15.8 ps before them at FF, since
+own registers is 534.6 ps at SS, 391.5 ps at TT and 307.8 ps at FF, and that
+of all registers 541.1, 387.5 and 299.2 ps. On average ``u_link``'s registers
+come 0.3 (FF) to 20.9 ps (SS) after the top's own. The banks' come 0.7 to
+2.6 ps after them at SS, and 7.5 to 19.9 ps before them at FF, since
 the top balances each partition's pin at SS (``partition_clock_target`` in
 ``flow/top/settings.tcl``). The means of ``u_link`` and the earliest bank are
-thus 23.6 ps apart at SS (``u_bank3``) and 26.5 ps at FF (``u_bank2``), within
-the 30 ps that the span budgets assume. The registers on ``reg_clk`` lie within
-2 ps of the top's own registers on ``clk``.
+thus 20.2 ps apart at SS (``u_bank2``) and at FF (``u_bank1``), within the
+30 ps that the span budgets assume. The registers on ``reg_clk`` lie within
+4.2 ps of the top's own registers on ``clk``.
 
-The top's own mean is within 1.4 ps of sign-off's reference (see Port
+The top's own mean is within 3.8 ps of sign-off's reference (see Port
 budgets), which times the partitions from their views.
 
 Register clock
@@ -720,8 +724,8 @@ of their own, so that no chain changes clock. ``SDFHx1`` has only an inverted
 output, so a chain of odd length inverts.
 
 ``scan_en`` enters through a port buffer of its own and reaches the flops and
-clock gates of each level through a buffered tree (135 buffers in the top,
-327 in each bank and 495 in the link), which ``scan_shift`` times as an input.
+clock gates of each level through a buffered tree (122 buffers in the top,
+327 in each bank and 497 in the link), which ``scan_shift`` times as an input.
 Each ``scan_out`` port of the top keeps its port buffer, driven by the last
 flop of its chain.
 
@@ -843,7 +847,7 @@ because their drops add: 2.5% for the top (bumps to the partition pins and
 the top's cells) and 0.5% for each partition (its M5 pins to its cells and
 macros).
 
-.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 03706f0)
+.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 2acaacc (release 1.2))
    :header-rows: 1
 
    * - Level
@@ -852,27 +856,27 @@ macros).
      - Share
      - Fed at
    * - ``rme_top``
-     - 2.276%, 15.9 mV
-     - 2.203%, 15.4 mV
+     - 2.154%, 15.1 mV
+     - 1.344%, 9.4 mV
      - 2.5%
      - 590 and 610 feed points under the bumps
    * - ``rme_bank``
-     - 0.192%, 1.34 mV
-     - 0.206%, 1.44 mV
+     - 0.145%, 1.01 mV
+     - 0.136%, 0.951 mV
      - 0.5%
      - 84 and 85 M5 pin shapes
    * - ``rme_link``
-     - 0.229%, 1.60 mV
-     - 0.228%, 1.59 mV
+     - 0.155%, 1.09 mV
+     - 0.148%, 1.04 mV
      - 0.5%
      - 77 and 83 M5 pin shapes
    * - top and link together
      -
-     - 2.505%
+     - 2.309%
      - 3%
      - ``make ir-share``
 
-The top's run draws the whole block's power, 168 mW (``Total power`` in
+The top's run draws the whole block's power, 111 mW (``Total power`` in
 ``build/signoff/rme_top/ir/VDD.log``). Each partition instance
 counts there with its own run's power, which enters the top's grid at the
 partition's M5 pins, so the top's figure carries the partitions' current
@@ -888,7 +892,7 @@ power that each macro's Liberty view gives at the workload's activity. The
 top's run counts each partition instance at its own run's power
 (``power_mw`` in that level's report), so its total is the block's.
 
-.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 23cffd2)
+.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 2acaacc (release 1.2), with each macro clock gated)
    :header-rows: 1
 
    * - Macro
@@ -897,17 +901,17 @@ top's run counts each partition instance at its own run's power
      - Count
      - Total
    * - ``fakeram_256x64``
-     - 3.00 mW
+     - 0.94 mW
      - 2.0 mW
      - 4 in each bank
-     - 20.01 mW a bank
+     - 11.75 mW a bank
    * - ``fakeregfile_128x64``
-     - 5.85 mW
+     - 0.13 mW
      - 1.5 mW
      - 4 in ``u_link``
-     - 29.38 mW
+     - 6.52 mW
 
-.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 03706f0)
+.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 2acaacc (release 1.2))
    :header-rows: 1
 
    * - Level
@@ -916,24 +920,24 @@ top's run counts each partition instance at its own run's power
      - Clock
      - Leakage
    * - ``rme_bank``, each
-     - 26.55 mW
-     - 20.01 mW
-     - 1.74 mW
+     - 18.10 mW
+     - 11.75 mW
+     - 1.88 mW
      - 0.53 mW
    * - ``rme_link``
-     - 44.30 mW
-     - 29.38 mW
-     - 3.74 mW
-     - 0.55 mW
+     - 20.77 mW
+     - 6.52 mW
+     - 3.61 mW
+     - 0.53 mW
    * - ``rme_top``, the block
-     - 168.16 mW
-     - 150.50 mW
-     - 1.79 mW
+     - 111.04 mW
+     - 93.17 mW
+     - 1.76 mW
      - 0.05 mW
    * - the top's own cells
-     - 17.66 mW
+     - 17.87 mW
      - 0
-     - 1.79 mW
+     - 1.76 mW
      - 0.05 mW
 
 The top's own cells are the block's total less the partitions, and clock and
@@ -946,7 +950,7 @@ and the macro figures are estimates.
 What was checked
 ----------------
 
-.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff``, and the own checks that it runs after them, build of commit 03706f0)
+.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of commit 2acaacc (release 1.2), and the own checks that it runs after them)
    :header-rows: 1
    :widths: 16 20 64
 
@@ -955,38 +959,45 @@ What was checked
      - Notes
    * - ``rme_bank``
      - SIGNOFF PASS, 28 checks
-     - Setup +10.4 ps at SS, hold +11.3 ps at FF. DRC ran on 36 of 154
-       windows. Equivalence and RTL comparison with ``scan_en`` = 0 only,
+     - Setup +9.1 ps at SS and hold +13.1 ps at FF in ``func``. The run
+       wrote its figures to ``runs/signoff.csv``. DRC ran on 36 of 154
+       windows.
+       Equivalence and RTL comparison with ``scan_en`` = 0 only,
        ``scan_out`` not compared. Paths through the SRAMs are estimates,
        since their timing view is typical only. 30 of 30 mutants caught
-       and 20 of 20 in control. Five that were drawn (mutant 14 among them)
-       were replaced after sign-off proved that they change no output.
+       and 20 of 20 in control. Of those drawn, four that sign-off proved to
+       change no output (8, 17, 107 and 109) and two set aside by rule
+       (6 and 15) were replaced.
    * - ``rme_link``
      - SIGNOFF PASS, 28 checks
-     - Setup +12.0 ps at SS, hold +10.0 ps at FF. DRC ran on 36 of 143
+     - Setup +20.2 ps at SS, hold +13.9 ps at FF. DRC ran on 36 of 143
        windows. 30 of 30 mutants caught. Otherwise as for the bank.
    * - ``rme_top``
      - SIGNOFF PASS, 29 checks
-     - ``levels`` passed on both partitions' own runs. Setup +4.3 ps at SS,
-       on a span from ``u_bank3`` to ``u_link``, and hold +5.3 ps at FF, on
-       ``scan_in[17]`` into ``u_bank3``. The top's static drop with the
-       partitions' current is 2.28% against its 2.5% share. DRC ran on 199
-       of 994 windows. The partitions are timed from their views and traced
-       to their pins only. 30 of 30 mutants caught.
+     - ``levels`` read both partitions' own runs. Setup +9.3 ps at SS, on a span from ``u_bank3`` to ``u_link``,
+       and hold +13.7 ps at FF, on the scan path between two registers of
+       ``u_ingress_l``. The top's static drop with the partitions' current
+       is 2.15% against its 2.5% share. DRC ran on 199 of 994 windows. The
+       partitions are timed from their views and traced to their pins only.
+       29 of 30 mutants caught. The survivor holds ``scan_en`` at 1 on one
+       of the register-file read clock gates in ``u_link``.
    * - flat, both levels
      - PASS
-     - every path meets, in ``func`` setup +7.6 ps at SS and hold +9.3 ps
-       at FF, and the top's own mean lies 4.2 ps before the mean over both
-       levels at SS and 5.3 ps after it at FF, within 10 ps (``make
+     - every path meets, in ``func`` setup +9.1 ps at SS and hold +9.1 ps
+       at FF, and the top's own mean lies 6.4 ps before the mean over both
+       levels at SS and 8.7 ps after it at FF, within 10 ps (``make
        flat-top``, ``build/rme_top/flat/summary.txt``)
    * - project checks
-     - PASS
+     - FAIL on the hand-off views
      - Supply sources (1,200 feed points, the same in the grid stage and in
        the top's sign-off configuration), scan shift of all 24 chains
        (``build/checks/scan/*/sim.log``), latency on the RTL and the final
        netlists, unknown outputs, SLVT share, floorplans and channels, M4
-       line ends at supply vias, IR share (2.505% for the top and the link
-       against 3%), flat timing, hand-off views and pin tables.
+       line ends at supply vias, IR share (2.309% for the top and the link
+       against 3%), flat timing and pin tables passed. The timing views of
+       ``rme_bank`` and ``rme_link`` ask 11.8 and 10.6 ps more setup on
+       ``rst_n`` (falling, SS) than their final netlists, over the 10 ps
+       that the views check allows (``build/checks/views/``).
 
 Not checked at any level:
 
