@@ -208,9 +208,50 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - clean in the sampled windows
      - top 23,518
      - Partition clock balance at the top
+   * - gated macro clocks, first layouts
+     - all three
+     - final layout (flow timing)
+     - bank +10.8, link +0.6, top -13.3 (flit outputs)
+     - not read
+     - bank +11.2, link +13.4, top +10.6
+     - none reported
+     - not run
+     - not read
+     - Power recovery
+   * - link clock tree trials (eight settings)
+     - rme_link
+     - final layout (flow timing)
+     - -8.6 to +5.6
+     - not read
+     - not read
+     - none reported
+     - not run
+     - not read
+     - Power recovery
+   * - routed repair on the extracted clock tree, budgets moved
+     - all three
+     - final layout (flow timing)
+     - bank +8.2, link +17.4, top +10.7
+     - 0
+     - bank +13.2, link +14.1, top +15.0
+     - none reported
+     - not run
+     - bank 24,476, link 36,233, top 23,901
+     - Power recovery
+   * - make signoff in the working build of 2acaacc
+     - all three
+     - whole sign-off of each level, own checks
+     - bank +9.1, link +20.2, top +9.3
+     - 0
+     - bank -5.3 (scan shift, earlier constraints; +13.1 with those of 2acaacc), link +13.9, top +13.7
+     - none reported
+     - clean in the sampled windows
+     - bank 24,476, link 36,233, top 23,901
+     - Power recovery
+RELEASE_ROWS
 
-Records (each a file in this folder): Partition clock balance at the top
-(top-clock-balance.rst), Top IR drop with the partitions' current
+Records (each a file in this folder): Power recovery (power-recovery.rst),
+Partition clock balance at the top (top-clock-balance.rst), Top IR drop with the partitions' current
 (top-ir-drop.rst), M4 line ends at the bank's strap vias
 (bank-strap-line-ends.rst), Clock routing at the top (top-clock-routing.rst),
 Lock table size from trial synthesis
