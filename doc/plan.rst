@@ -974,6 +974,15 @@ place so that the epoch checks sit beside each entry. In the top,
 interface specification, section Core-only reset across the link, and the
 reasons in the design review (DR-12, DR-15 to DR-23).
 
+The clock gates of the macro clock pins are the second change. Their reason
+is the power breakdown of release 1.1, in which the macros' clock pins drew
+71 mW of 168 mW whether or not the macros were enabled. They add a clock
+gate wrapper (``rme_clock_gate``) for each SRAM clock pin in the bank's word
+store and for each read and write clock pin of the reorder buffer, with
+enables built from registers, and assertions that no macro is enabled while
+its clock is stopped. The rules are in the interface specification, section
+Memory clocks, and the review in DR-24 and DR-25.
+
 The first routed top missed setup by about 160 ps at SS on the request
 spans, where the spine spans table plans 280 ps on repeated M6. Repair on
 extracted parasitics in the ECO stage closed it (+2.4 ps in the top's
