@@ -1,6 +1,85 @@
 Arkab-RME release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 2acaacc. It recovers power at the same clock, outline,
+pins, pin orders and abstracts, so that the chip takes its views as a drop-in
+replacement of release 1.1's. The workload power of the assembled block is
+111.0 mW, against 168.2 mW in release 1.1 and the project's goal of 126 mW.
+
+- Every SRAM and register-file clock pin has a clock gate of its own, open
+  only in cycles in which the macro may be used (interface specification,
+  section Memory clocks; design review DR-24 and DR-25). The macros' clock
+  power fell from 71.4 to 15.5 mW.
+- The routed repair of each partition now chooses the port budgets'
+  reference register on the extracted clock tree.
+- The partitions hold their span inputs 30 ps and the link its flit outputs
+  20 ps (they held 0 and 80 ps), and some slack moved from the partitions'
+  port budgets to the top (integration notes, section Partition ports). The
+  hold buffers fell from 20,350 to 15,429.
+- The top brings each partition's mean flop arrival 3 ps later than before
+  (banks +2 ps, ``u_link`` +23 ps after the top's mean at SS).
+
+The bench and its data are those of release 1.1. We ran ``make signoff
+SIGNOFF_RECORD=--record`` in a fresh clone of that commit with an empty build
+folder, and then the sign-off of each level with the release bars on the same
+build and the records that the first runs had written. Those records are
+committed unchanged in ``runs/signoff.csv``, and the console output of each
+run in ``runs/LEVEL/signoff.txt`` and ``runs/LEVEL/release.txt``.
+
+.. list-table:: Whole sign-off of each level, release 1.2
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - Release bars
+     - Setup (SS)
+     - Hold
+     - Static IR drop
+     - Power
+   * - ``rme_bank``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +9.1 ps
+     - +13.1 ps
+     - 0.14%
+     - 18.10 mW
+   * - ``rme_link``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +20.2 ps
+     - +13.9 ps
+     - 0.16%
+     - 20.77 mW
+   * - ``rme_top``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - +9.3 ps
+     - +13.7 ps
+     - 2.15% (VDD), 1.34% (VSS)
+     - 111.0 mW with the partitions
+
+Every own check of ``make signoff`` passed but the hand-off views check:
+utilization (bank 52.95%, link 52.97% at the floorplan) and channels
+(10.368 um), SLVT share of the final cells (bank 3.1%, link 1.1%, top 1.8%),
+supply sources, M4 line ends at strap vias, latency on the RTL and the gate
+netlists (7 cycles to every bank on both lanes), unknown outputs after reset,
+scan shift of all 24 chains, IR share (2.31% of 3% for the top and the link),
+flat timing and the pin tables. Flat timing meets every path in both modes
+(func setup +9.1 ps at SS, hold +9.1 ps at FF), and the top's own mean lies
+6.4 ps before the block's at SS and 8.7 ps after at FF. The hand-off views
+check fails on ``rst_n`` of the bank and the link, whose views ask 11.8 and
+10.6 ps more setup at SS than the netlists need, over the check's 10 ps for a
+conservative view; it stands in ``signoff/pending``.
+
+Open in release 1.2: the views check above; a mutant of the top's bench on a
+reorder buffer clock gate's ``scan_en`` pin, which only keeps a macro clocked
+and survives since the bench is locked for this release; the bank's mutant
+14 (see release 1.1); clock gating of idle flops and the clock trees, which
+were not changed.
+
 Release 1.1
 -----------
 

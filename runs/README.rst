@@ -248,7 +248,26 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - clean in the sampled windows
      - bank 24,476, link 36,233, top 23,901
      - Power recovery
-RELEASE_ROWS
+   * - make signoff --record, clean clone of 2acaacc (release 1.2)
+     - all three
+     - whole sign-off of each level, own checks
+     - bank +9.1, link +20.2, top +9.3
+     - 0
+     - bank +13.1, link +13.9, top +13.7
+     - none reported
+     - clean in the sampled windows
+     - bank 24,476, link 36,233, top 23,901
+     - Power recovery
+   * - release bars on that build (release 1.2)
+     - all three
+     - whole sign-off of each level, ``--release``
+     - as above
+     - 0
+     - as above
+     - none reported
+     - clean in the sampled windows
+     - as above
+     - Power recovery
 
 Records (each a file in this folder): Power recovery (power-recovery.rst),
 Partition clock balance at the top (top-clock-balance.rst), Top IR drop with the partitions' current

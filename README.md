@@ -24,46 +24,52 @@ their versions and the step each one runs, are listed in `tools/README.rst`.
 
 ## Status
 
-The design is signed off at commit 03706f0. One `make signoff
-SIGNOFF_RECORD=--record` from a fresh clone of that commit, with an empty
-build folder, built every level and gave SIGNOFF PASS at all three:
-`rme_bank` (28 checks), `rme_link` (28) and `rme_top` (29, DRC and LVS among
-them, and the levels check on the partitions' runs). Every own check that it
-runs after them passed: utilization, channels, SLVT share, supply sources,
-M4 line ends at strap vias, latency on the RTL and the gate netlists, unknown
-outputs, scan shift through all 24 chains, IR share, flat timing, the
-hand-off views and the pin tables. The console output is in
-`runs/LEVEL/signoff.txt` and the figures in `runs/signoff.csv`.
-The sign-off of each level was then run again on that build and its
-records with the release bars (`signoff run signoff/NAME.toml --release`,
-under which an open item fails): SIGNOFF PASS at `rme_bank` (29 checks),
-`rme_link` (29) and `rme_top` (30), console output in
-`runs/LEVEL/release.txt`. That is release 1.1 (`doc/release.rst`).
+Release 1.2 is commit 2acaacc. It takes the workload power of the assembled
+block from 168.2 mW (release 1.1) to 111.0 mW at the same clock, outline,
+pins, pin orders and abstracts: every SRAM and register-file clock pin now
+has a clock gate of its own, open only in cycles in which the macro may be
+used (interface specification, section Memory clocks), and the partitions
+hold their inputs and outputs only as long as the top needs, which took out
+a fifth of the hold buffers (`runs/power-recovery.rst`).
 
-Release 1.0 (commit 23cffd2) passed the same sign-off at every level, but its
-flat timing check failed: the top's own mean flop arrival lay 10.3 ps before
-that of the assembled block at SS, against 10 ps. The top now sizes the
-buffers that feed each partition's clock pin (`runs/top-clock-balance.rst`).
+One `make signoff SIGNOFF_RECORD=--record` from a fresh clone of that
+commit, with an empty build folder, built every level and gave SIGNOFF PASS
+at all three: `rme_bank` (28 checks), `rme_link` (28) and
+`rme_top` (29, DRC and LVS among them, and the levels check on the
+partitions' runs). Every own check that it runs after them passed but one,
+the hand-off views check (`make check-views`): the timing views of the bank
+and the link ask 11.8 and 10.6 ps more setup on `rst_n` at SS than their
+netlists need, over the check's 10 ps for a conservative view. It stands in
+`signoff/pending`. The console output is in `runs/LEVEL/signoff.txt` and the
+figures in `runs/signoff.csv`. The sign-off of each level was then run again
+on that build and its records with the release bars (`signoff run
+signoff/NAME.toml --release`, under which an open item fails): SIGNOFF PASS
+at `rme_bank` (29 checks), `rme_link` (29) and `rme_top` (30), console
+output in `runs/LEVEL/release.txt`. Release 1.1 (commit 03706f0,
+tag v1.1) keeps its sources: a clean build of commit 427428b, whose sources
+are those of release 1.1, gave SIGNOFF PASS at every level again before this
+work started (`runs/power-recovery.rst`, `doc/release.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench `+test=workload`, make signoff of 03706f0 |
-| Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench `+test=chain`, make signoff of 03706f0 |
-| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and on the final netlists of all levels (gate simulation) | `make latency-gates` in make signoff of 03706f0, `runs/rme_top/latency.txt` |
-| Setup, every mode and corner, extracted | met | bank +10.4 ps, link +12.0 ps, top +4.3 ps (SS) | whole sign-off of each level, make signoff of 03706f0 |
-| Hold, every mode and corner, extracted | met | bank +11.3 ps, link +10.0 ps, top +5.3 ps (worst corner) | whole sign-off of each level, make signoff of 03706f0 |
-| Flat timing over both levels | met, and the top's mean within 10 ps of the block's | every path met: func setup +7.6 ps at SS, hold +9.3 ps at FF, both modes; the top's mean 4.2 ps before the block's at SS and 5.3 ps after at FF | `make flat-top` in make signoff of 03706f0, `runs/rme_top/flat.txt` |
-| SLVT share | at most 25% of cells | bank 2.0%, link 4.0%, top 2.6% of the final cells | `make slvt-final` in make signoff of 03706f0 |
-| Utilization | 53% in each partition | bank 52.97%, link 52.95% at the floorplan | `scripts/check_floorplan.py` in the build of 03706f0 |
-| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 | sign-off goals, make signoff of 03706f0 |
-| Channels between partitions | at most 12 um | 10.368 um | `scripts/check_channels.py` in the build of 03706f0 |
-| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | top floorplan, build of 03706f0 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage, make signoff of 03706f0 |
-| Mutants | 85% caught, 70% in control | bank 30 of 30 (20 of 20 in control), link 30 of 30 (20 of 20), top 30 of 30 (20 of 20) | sign-off mutants, make signoff of 03706f0 |
-| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.28% (VDD) and 2.20% (VSS) with the partitions' current, bank 0.21%, link 0.23%; top and link together 2.51% | sign-off ir and `make ir-share`, make signoff of 03706f0 |
-| Power of the workload | no limit given | bank 26.55 mW, link 44.30 mW, top 168.2 mW with the partitions | sign-off power, make signoff of 03706f0 |
-| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` in make signoff of 03706f0 |
-| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` in make signoff of 03706f0 |
+| Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench `+test=workload`, make signoff of 2acaacc |
+| Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench `+test=chain`, make signoff of 2acaacc |
+| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and on the final netlists of all levels (gate simulation) | `make latency-gates` in make signoff of 2acaacc, `runs/rme_top/latency.txt` |
+| Setup, every mode and corner, extracted | met | bank +9.1 ps, link +20.2 ps, top +9.3 ps (SS) | whole sign-off of each level, make signoff of 2acaacc |
+| Hold, every mode and corner, extracted | met | bank +13.1 ps, link +13.9 ps, top +13.7 ps (worst corner) | whole sign-off of each level, make signoff of 2acaacc |
+| Flat timing over both levels | met, and the top's mean within 10 ps of the block's | every path met: func setup +9.1 ps at SS, hold +9.1 ps at FF, both modes; the top's mean 6.4 ps before the block's at SS and 8.7 ps after at FF | `make flat-top` in make signoff of 2acaacc, `runs/rme_top/flat.txt` |
+| SLVT share | at most 25% of cells | bank 3.1%, link 1.1%, top 1.8% of the final cells | `make slvt-final` in make signoff of 2acaacc |
+| Utilization | 53% in each partition | bank 52.95%, link 52.97% at the floorplan | `scripts/check_floorplan.py` in the build of 2acaacc |
+| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 (unchanged since release 1.0) | sign-off goals, make signoff of 2acaacc |
+| Channels between partitions | at most 12 um | 10.368 um | `scripts/check_channels.py` in the build of 2acaacc |
+| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | top floorplan, build of 2acaacc |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage, make signoff of 2acaacc |
+| Mutants | 85% caught, 70% in control | bank 30 of 30 (20 of 20 in control), link 30 of 30 (20 of 20), top 29 of 30 (20 of 20); the top's survivor is listed below | sign-off mutants, make signoff of 2acaacc |
+| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.15% (VDD) and 1.34% (VSS) with the partitions' current, bank 0.14%, link 0.16%; top and link together 2.31% | sign-off ir and `make ir-share`, make signoff of 2acaacc |
+| Workload power (goal of the project, 25% below release 1.1) | at most 126 mW at the top with the partitions; bank 21, link 24 mW | bank 18.10 mW (26.55 in 1.1), link 20.77 mW (44.30), top's own cells 17.87 mW (17.66), top 111.04 mW with the partitions (168.16) | sign-off power and goals, make signoff of 2acaacc; classes in `runs/power-recovery.rst` |
+| Cells as placed | about 116,000 cells and 20 SRAM macros (the requirements' estimate) | 158,038 cells and 20 macros in the final layouts (bank 24,476 each, link 36,233, top's own 23,901), from 113,294 in the synthesis netlists (bank 19,788, link 23,315, top 10,827); the difference is hold buffers (15,429), repeaters and repair buffers (20,711), port buffers (7,437) and clock tree cells (5,319), less the logic that repair rebuilt | `scripts/power_breakdown.py` on the build of 2acaacc |
+| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` in make signoff of 2acaacc |
+| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` in make signoff of 2acaacc |
 | Core-only reset of one endpoint | recovered, no request answered twice or lost | handshake passes the flit link model and the bench with two endpoints | `make model` (`link_core_only_reset`), bench `+test=reset_core,reset_stale,sweep_sockets,wrong_source`, `rme_tb_pair +test=reset_peer` |
 
 `LOCK_ENTRIES` is 8, set from trial synthesis at 8, 16 and 32 entries
@@ -72,29 +78,37 @@ bank.
 
 Open items and known weaknesses:
 
-- The top's own sign-off margins are thin: setup +4.3 ps at SS on spans from
-  `u_bank3` to `u_link` along the spine, timed from the partitions' views,
-  and hold +5.3 ps at FF on `scan_in[17]` into `u_bank3`. Flat timing of the
-  same layout has +9.4 ps between registers at SS.
+- The hand-off views check fails on `rst_n` of the bank and the link, as
+  above. The views ask more than the netlists need, so the top's timing is
+  pessimistic there, not optimistic; the cause is not yet traced.
+- Mutant: `rtl/lib/rme_clock_gate.sv:9`, `scan_en` stuck at 1 on a reorder
+  buffer read clock gate, survives the top's bench (29 of 30). It only keeps
+  a macro clocked, which no output shows; the bench is locked for release
+  1.2, so no test was added.
 - The bank's mutant 14 (`rme_bank_scheduler.sv`, `pick_valid ||
   replay_valid` stuck at 1 in the candidate logic) changes no output: it
-  only loads the idle stage A+1 registers. Sign-off proved it so and
-  replaced it in `make signoff` (30 of 30), but in the run with the release
-  bars, as in release 1.0, its proof was not decided within its time limit
-  (it took 9 to 11 s of 14 s in an earlier run of the mutant check), so
-  that it counted as a survivor (29 of 30). No bench run can tell it apart,
-  since the bench may not reach inside the design.
+  only loads the idle stage A+1 registers (and now also opens the SRAM
+  clocks). Sign-off has proved it so or set it aside in the runs so far, but
+  in the release-bar runs of releases 1.0 and 1.1 its proof was not decided
+  within its time limit, so that it counted as a survivor. No bench run can
+  tell it apart, since the bench may not reach inside the design.
+- Clock gating of the flops that the workload leaves idle was not added, and
+  the clock trees were not changed: flops and clock trees draw 32.6 mW of the
+  111.0 mW. The link's flit receive registers and the top's scan inputs still
+  end most hold buffer chains (`runs/power-recovery.rst`).
 - A joint reset of one endpoint while its peers run is not recovered (the
   interface specification, section Core-only reset across the link).
 - The SRAM and register-file views are typical only, so paths that touch
-  them are estimates at SS and FF.
+  them are estimates at SS and FF, and so is the macros' clock power.
 
 ### RTL freeze
 
 The RTL is frozen at commit f197587. Later RTL changes need a reason from a
-report, a review or a failing test. The one change since is the core-only
+report, a review or a failing test. The changes since are the core-only
 reset handshake in the link, with `SOCKET_ID` kept through a register reset
-(design review DR-12 and DR-15 to DR-23; the plan's RTL freeze section). The
+(design review DR-12 and DR-15 to DR-23; the plan's RTL freeze section), and
+the clock gates of the macro clock pins, whose reason is the power breakdown
+of release 1.1 (design review DR-24 and DR-25, `runs/power-recovery.rst`). The
 landing check runs the coverage of the top's bench from the freeze on.
 
 ## Building
