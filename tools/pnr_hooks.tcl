@@ -63,3 +63,13 @@ proc hook_end_trial {keep} {
 proc hook_estimate_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# Timing views are read by static timers that time each input of a gate on
+# its own, as sign-off times the netlists. The router's timer times the
+# inputs of a gate that carry one signal as switching together, which makes
+# the gate later: rst_n reaches two or three inputs of 27 gates in a bank, so
+# its setup in the bank's SS view was 11.8 ps over the netlist's. The views'
+# sessions time each input on its own.
+proc hook_view_inputs_one_by_one {} {
+  set_joint_inputs 0
+}
