@@ -1,6 +1,10 @@
 # One corner a session (FLOW_CORNERS), from the SDC read with SDC_NO_DRIVERS:
 # with several corners loaded the fast view takes the slow clock-to-output,
-# and a driver on the clk port would be counted into every arc.
+# and a driver on the clk port would be counted into every arc. Each input of
+# a gate is timed on its own, as sign-off times the netlist: timed as
+# switching together, the inputs of the 27 gates that rst_n reaches twice put
+# 11.8 ps on its setup in the bank's SS view (run record "Reset arcs of
+# the timing views").
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/final/final.odb
 set out $build/abstract
@@ -16,6 +20,7 @@ set corner [string tolower $corners]
 # TIMING VIEW
 read_built_constraints $::env(FLOW_SDC)
 read_spef $build/final/$level.spef
+hook_view_inputs_one_by_one
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 puts "VIEWS $level timing view $out/${level}_$corner.lib"
 write_clock_insertion $out/${level}_$corner.clock

@@ -1,7 +1,8 @@
 # Reads a partition's stage database with that level's own libraries, and
 # writes its abstract for the top. A timing view is written only from a
 # placed database, at the slow corner alone, from the partition's SDC read
-# with SDC_NO_DRIVERS so that the clock port's driver stays out of the arcs.
+# with SDC_NO_DRIVERS so that the clock port's driver stays out of the arcs,
+# and with each input of a gate timed on its own, as sign-off times netlists.
 source $::env(FLOW_DIR)/common.tcl
 read_db $::env(ABSTRACT_DB)
 set block [ord::get_db_block]
@@ -30,6 +31,7 @@ if {$cells > 0 && $placed == $cells} {
   read_constraints $::env(FLOW_SDC)
   source $platform/setRC.tcl
   estimate_parasitics -placement
+  hook_view_inputs_one_by_one
   write_timing_model -library_name ${level}_ss -cell_name $level ${out}_ss.lib
   write_clock_insertion ${out}_ss.clock
   puts "ABSTRACT timing view ${out}_ss.lib at SS from the placed database"
