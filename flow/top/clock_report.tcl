@@ -238,19 +238,38 @@ proc partition_clock_chain {name} {
 # against the top's at SS, and the top's mean 10.3 ps before the block's.
 # The buffers that feed one partition's pin alone are sized here, and one is
 # added or taken out where sizes cannot reach, until the partition's mean
-# lies partition_clock_target after the top's at SS. A whole buffer more or
-# less moved a partition by about 30 ps; sizes move it by a few.
-proc partition_clock_score {name top_mean} {
-  lassign [partition_lateness $name SS $top_mean] late slew
-  set score [expr {abs($late - [dict get $::partition_clock_target $name])}]
-  if {$slew > $::partition_clock_slew} {
-    set score [expr {$score + 1000.0}]
+# lies near its target after the top's at every corner of the session:
+# partition_clock_target at SS, partition_clock_target_ff at FF. Sized at SS
+# alone, weak buffers (BUFx3, BUFx4 at a slew of 21 ps) met the SS target and
+# left banks up to 26 ps early at FF, and the top's mean 12.1 ps after the
+# block's there. A whole buffer more or less moved a partition by about
+# 30 ps (partition_clock_step); sizes move it by a few.
+proc partition_clock_target {name corner} {
+  if {$corner eq "FF"} {
+    return [dict get $::partition_clock_target_ff $name]
   }
-  return [list $score $late]
+  return [dict get $::partition_clock_target $name]
 }
 
-proc size_partition_chain {name top_mean} {
-  set best [partition_clock_score $name $top_mean]
+# The worst distance from the targets over the corners, and the mean signed
+# error, which tells whether a buffer is missing or one too many.
+proc partition_clock_score {name top_means} {
+  set score 0.0
+  set errors [list]
+  foreach corner $::corners {
+    lassign [partition_lateness $name $corner [dict get $top_means $corner]] late slew
+    set error [expr {$late - [partition_clock_target $name $corner]}]
+    lappend errors $error
+    set score [expr {max($score, abs($error))}]
+    if {$slew > $::partition_clock_slew} {
+      set score [expr {$score + 1000.0}]
+    }
+  }
+  return [list $score [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]]
+}
+
+proc size_partition_chain {name top_means} {
+  set best [partition_clock_score $name $top_means]
   for {set round 0} {$round < 2} {incr round} {
     set changed 0
     foreach inst [partition_clock_chain $name] {
@@ -261,7 +280,7 @@ proc size_partition_chain {name top_mean} {
           continue
         }
         replace_cell $instance $cell
-        set trial [partition_clock_score $name $top_mean]
+        set trial [partition_clock_score $name $top_means]
         if {[lindex $trial 0] < [lindex $best 0] - 0.05} {
           set best $trial
           set kept $cell
@@ -280,7 +299,10 @@ proc size_partition_chain {name top_mean} {
 proc balance_partition_clocks {estimate} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set top_mean [top_flop_mean SS]
+  set top_means [dict create]
+  foreach corner $::corners {
+    dict set top_means $corner [top_flop_mean $corner]
+  }
   set partitions [list]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -292,20 +314,20 @@ proc balance_partition_clocks {estimate} {
       if {![llength [partition_clock_chain $name]]} {
         set best [list 1e9 -1e9]
       } else {
-        set best [size_partition_chain $name $top_mean]
+        set best [size_partition_chain $name $top_means]
       }
-      lassign $best score late
+      lassign $best score error
       if {$score <= $::partition_clock_tolerance} {
         break
       }
-      if {$late < [dict get $::partition_clock_target $name]} {
+      if {$error < -$::partition_clock_step / 2.0} {
         set iterm [[$block findInst $name] findITerm clk]
         lassign [$iterm getAvgXY] found x y
         insert_buffer -buffer_cell [lindex $::partition_clock_sizes 0] -load_pins [get_pins $name/clk] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
           -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
         puts "CTS $name: a buffer is added ahead of its clock pin"
-      } else {
+      } elseif {$error > $::partition_clock_step / 2.0} {
         set added [list]
         foreach inst [partition_clock_chain $name] {
           if {[string match ${name}_clock_delay* [$inst getName]]} {
@@ -317,6 +339,8 @@ proc balance_partition_clocks {estimate} {
         }
         remove_buffers [lindex $added 0]
         puts "CTS $name: the added buffer [lindex $added 0] is taken out"
+      } else {
+        break
       }
       estimate_parasitics $estimate
     }

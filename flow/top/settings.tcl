@@ -79,6 +79,14 @@ set clock_layers M5-M7
 # queues, and the AXI5 inputs reach it with no room for an earlier clock,
 # while its flit outputs allow it up to 30 ps late.
 set partition_clock_target {u_bank0 2 u_bank1 2 u_bank2 2 u_bank3 2 u_link 23}
+# The same at FF. Sized for SS alone, the feed buffers of the 1.2 layouts
+# left the banks 6 to 18 ps early at FF (top's mean 8.7 ps after the block's
+# in flat timing) and, with weaker buffers after a new placement, 14 to 26 ps
+# early (12.1 ps after). The link is held near its 1.2 figure, since the AXI5
+# inputs reach it with little hold to spare at FF. The sizes are chosen for
+# the least worst distance over both corners.
+set partition_clock_target_ff {u_bank0 -8 u_bank1 -8 u_bank2 -8 u_bank3 -8 u_link 1}
+set partition_clock_step 30
 set partition_clock_tolerance 2.5
 set partition_clock_slew 40
 set partition_clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
