@@ -16,6 +16,19 @@ hook_repair_settings
 set_opt_config -area_per_period $area_per_period
 report_corner_slacks routed
 
+# PORT HOLD GUARD
+# The data inputs' earliest arrivals are moved eco_port_hold_guard ps sooner
+# (settings.tcl), against the same reference registers as in the SDC, so the
+# routed repair gives paths from the ports that much more hold. Their latest
+# arrivals stay. rst_n and reg_rst_n have no hold check, and scan_en is held
+# at 0 in this mode.
+foreach {ports reference} [list $axi_inputs $clk_outside $flit_inputs $clk_outside [get_ports scan_in] $clk_outside \
+    $csr_inputs $reg_clk_outside] {
+  set_input_delay {*}$reference -min [expr {-$eco_port_hold_guard}] $ports
+}
+puts "ECO data inputs' earliest arrivals $eco_port_hold_guard ps sooner for the routed repair"
+report_corner_slacks guarded
+
 # SLACK FOR POWER
 # The repairs before routing free SLVT once setup fails, and leave about half
 # of the cells SLVT against a cap of 25%. Cells with slack to spare go back

@@ -111,6 +111,14 @@ set eco_setup_margin 2
 # flow's (axi_rready into u_link at FF, scan_in into the top's flops at SS),
 # so the routed repair aims further.
 set eco_hold_margin 15
+# On the layouts of the 1.2.1 views the gap at the AXI5 inputs into u_link at
+# FF was 3.4 to 6.6 ps over what the margin covers (sign-off 8.4 and 11.6 ps
+# where the flow read 15.0): the top's flops, where the budgets' reference
+# register sits, are clocked relatively earlier against the partitions' pins
+# in sign-off's timing. The routed repair reads each data input's earliest
+# arrival this much sooner than the SDC gives; the final stage and sign-off
+# read the SDC as it is.
+set eco_port_hold_guard 6
 # SLVT cells whose slack is over each figure in turn go back to LVT.
 set vt_recovery_thresholds {200 100 60 40 25}
 
