@@ -1271,6 +1271,9 @@ def main():
     with open(f"{arguments.out}/summary.txt", "w") as handle:
         handle.write(line + "\n")
     print(line)
+    for level, status, failures in summary:
+        for failure in failures:
+            print(f"  {level}: {failure}")
     return 1 if failed or not summary else 0
 
 

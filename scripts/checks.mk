@@ -139,7 +139,10 @@ pin-tables-def:
 # sign-off's use of the views. Every step runs, and the target fails if a
 # step failed or found a difference. Ports are timed at a slew of 0, as the
 # views were made, and at 40 ps, an index of the views' tables.
+# VIEWS_LEVELS=rme_bank VIEWS_ONLY=liberty checks only the bank's Liberty, as
+# the bank's sign-off does on a view with a moved arc ([[fault]]).
 VIEWS_OUT ?= $(CHECKS_OUT)/views
+VIEWS_ONLY ?= abstract,liberty,gds,signoff
 VIEWS_LEVELS := rme_bank rme_link
 VIEWS_SLEWS ?= 0 40
 VIEWS_TOLERANCE_PS ?= 3
@@ -165,5 +168,5 @@ check-views:
 	done; \
 	$(VIEWS_PYTHON) scripts/check_views.py --build $(BUILD) --timing $(VIEWS_OUT) --out $(VIEWS_OUT) \
 	  --tech-lef $(TECH_LEF) --cell-lefs $(VIEWS_CELL_LEFS) $(MACRO_LEFS) --macros $(views_macros) \
-	  --tolerance $(VIEWS_TOLERANCE_PS) || status=1; \
+	  --tolerance $(VIEWS_TOLERANCE_PS) --only $(VIEWS_ONLY) --levels $(VIEWS_LEVELS) rme_top || status=1; \
 	exit $$status

@@ -88,3 +88,13 @@ output_ns = [0.0, 0.376]
 [[goal]]
 figure = "power_mw"
 max = 21
+
+# FAULTS
+# The hand-off views check (an own check) fails on a timing view whose rst_n
+# setup arc (falling, SS) is 11 ps later than the netlist needs.
+[[fault]]
+name = "view_rst_n_arc_moved"
+build = "python3 tests/faults/move_view_arc.py build/rme_bank/abstract/rme_bank_ss.lib rst_n setup_rising fall_constraint 11"
+command = "make check-views VIEWS_LEVELS=rme_bank VIEWS_ONLY=liberty"
+says = "rst_n setup_fall"
+needs = ["build/rme_bank/abstract/rme_bank_ss.lib", "build/rme_bank/abstract/rme_bank_tt.lib", "build/rme_bank/abstract/rme_bank_ff.lib", "build/rme_bank/abstract/rme_bank.v", "build/rme_bank/abstract/rme_bank.spef", "build/rme_bank/abstract/rme_bank.lef", "build/rme_bank/final/final.v", "build/rme_bank/final/rme_bank.spef", "build/rme_bank/final/final.def"]
