@@ -32,16 +32,16 @@ rme_link,wire_length_um,369371
 rme_top,bench_chain_cycles_per_atomic,3
 rme_top,bench_read_latency_spread_cycles,0
 rme_top,bench_remote_atomics_per_cycle,0.994
-rme_top,cell_area_um2,3704.46
+rme_top,cell_area_um2,3524.07
 rme_top,core_area_um2,94127.5
 rme_top,die_area_um2,95792.7
 rme_top,excepted_endpoints,40
 rme_top,exceptions,7
-rme_top,hold_slack_ns,0.013688
+rme_top,hold_slack_ns,0.013444
 rme_top,max_delays_ns,5.941
 rme_top,period_ns,0.941
-rme_top,power_mw,111.041
-rme_top,setup_slack_ns,0.009253
+rme_top,power_mw,110.035
+rme_top,setup_slack_ns,0.016168
 rme_top,synth_cells,10822
 rme_top,timed_endpoints,24199
-rme_top,wire_length_um,991014
+rme_top,wire_length_um,995174
