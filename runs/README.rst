@@ -268,8 +268,59 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - clean in the sampled windows
      - as above
      - Power recovery
+   * - top on the 1.2.1 views, flow as in 1.2
+     - rme_top
+     - whole layout, sign-off slack and flat timing
+     - +22.3
+     - 0
+     - +8.4 (FF, ``axi_awid[0]`` into ``u_link``); flat fails (top's mean +12.1 ps at FF)
+     - none reported
+     - not run
+     - not counted
+     - Reset arcs of the timing views
+   * - and partition clock feeds sized for SS and FF
+     - rme_top
+     - as above
+     - +16.2
+     - 0
+     - +11.0; flat top's mean -9.0 / +9.4 ps
+     - none reported
+     - not run
+     - not counted
+     - Reset arcs of the timing views
+   * - and the routed repair's 6 ps port hold guard
+     - rme_top
+     - as above
+     - +16.2
+     - 0
+     - +13.4; flat setup +1.8 ps at SS
+     - none reported
+     - not run
+     - not counted
+     - Reset arcs of the timing views
+   * - make signoff --record, clean clone of 3f404ef (release 1.2.1)
+     - all three
+     - whole sign-off of each level, own checks
+     - bank +9.1, link +20.2, top +16.2
+     - 0
+     - bank +13.1, link +13.9, top +13.4
+     - none reported
+     - clean in the sampled windows
+     - bank 24,476, link 36,233, top 24,224
+     - Reset arcs of the timing views
+   * - release bars on that build (release 1.2.1)
+     - all three
+     - whole sign-off of each level, ``--release``
+     - as above
+     - 0
+     - as above
+     - none reported
+     - clean in the sampled windows
+     - as above
+     - Reset arcs of the timing views
 
-Records (each a file in this folder): Power recovery (power-recovery.rst),
+Records (each a file in this folder): Reset arcs of the timing views
+(view-reset-arcs.rst), Power recovery (power-recovery.rst),
 Partition clock balance at the top (top-clock-balance.rst), Top IR drop with the partitions' current
 (top-ir-drop.rst), M4 line ends at the bank's strap vias
 (bank-strap-line-ends.rst), Clock routing at the top (top-clock-routing.rst),
