@@ -8,6 +8,8 @@ rules, worked through in the same way. DR-15 to DR-23 come from a fresh
 review of the core-only reset handshake that closes DR-12, and from the flit
 link model that checked it. DR-24 and DR-25 come from a reading of the gated
 macro clocks against the specification by a reader with no part in them.
+DR-26 comes from the hand-off views check, which failed on release 1.2's
+views (run record "Reset arcs of the timing views").
 Cycle
 names are those of the bank pipeline in the plan: a request accepted in A
 reads the SRAM at the end of A, modifies in A+2 and writes back at the end of
@@ -308,6 +310,27 @@ A+3.
      - The interface specification, section Memory clocks, states each of
        these as built.
      - review of the specification against the RTL
+   * - DR-26
+     - medium
+     - The partitions' timing views were written by the router's timer,
+       which times the inputs of a gate that carry one signal as switching
+       together and makes the gate later; sign-off, the top's timing and flat
+       timing time each input on its own. ``rst_n`` reaches two or three
+       inputs of 27 gates in a bank and 82 in the link, so release 1.2's
+       views asked 11.8 and 10.6 ps more setup on ``rst_n`` at SS than the
+       netlists, and up to 8.6 ps more hold on ``rst_joint_n``. An
+       integrator refuses views that the block's own check rejects. The
+       remaining risk: neither the views nor sign-off count inputs that
+       switch together, so such gates can be later on silicon than the
+       tables say (11.5 ps at SS on the worst ``rst_n`` path, against its
+       400 ps budget); the partitions' layouts are closed with the router's
+       timing, which keeps that margin inside them.
+     - The view sessions time each input of a gate on its own, as sign-off
+       does; the layouts' own stages keep the router's timing.
+     - ``make check-views`` (every arc within 3 ps of the netlist, or 10 ps
+       where the view asks more: 1.26 ps at worst on the 1.2 layouts); the
+       bank's sign-off fault that moves ``rst_n``'s setup arc by 11 ps and
+       sees the check fail
 
 The same review recomputed the following and found them consistent: the SRAM
 sizes and the two-high stack, pins on every partition edge against the M4 and
