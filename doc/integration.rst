@@ -14,12 +14,17 @@ the plan (section Floorplan).
 
 Behaviour at the ports is given in the interface specification, and the
 derivation of sizes and budgets in the plan. Measured figures come from the
-build of commit 2acaacc (release 1.2) in ``build/``, or where a table says so
+build of commit 3f404ef (release 1.2.1) in ``build/``, or where a table says so
 from the build of commit 23cffd2. The two builds have the same floorplan, pins,
 supply grid and scan chains. Release 1.2 puts every macro clock pin behind a
 clock gate, so its partition layouts and all that was built on them differ
-from those of commit 23cffd2. Each table names the file or the command that
-gives its figures, so that we can take them again from a later build.
+from those of commit 23cffd2. Release 1.2.1 keeps the partition layouts of
+release 1.2 and changes only their timing views, which now time each input of
+a gate on its own. The top was placed and routed again on the new views, so
+its clock tree and the figures of the top and of both levels together are new,
+while the partitions' own figures are those of release 1.2. Each table names
+the file or the command that gives its figures, so that we can take them again
+from a later build.
 
 Outline
 -------
@@ -238,7 +243,7 @@ In ``func`` the SDC also gives ``scan_en`` 376 ps and 0 ps. These time its tree
 into every flop and clock gate where the layout flow lifts the constant to
 repair the shift paths.
 
-.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 2acaacc (release 1.2))
+.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 3f404ef (release 1.2.1))
    :header-rows: 1
 
    * - Clock
@@ -246,13 +251,13 @@ repair the shift paths.
      - TT
      - FF
    * - ``clk``
-     - 537.6 ps
-     - 394.8 ps
-     - 311.8 ps
+     - 589.0 ps
+     - 436.2 ps
+     - 345.5 ps
    * - ``reg_clk``
-     - 542.4 ps
-     - 396.4 ps
-     - 311.5 ps
+     - 596.2 ps
+     - 440.6 ps
+     - 348.1 ps
 
 No input reaches an output without a register, because 376 ps on both sides
 of the flit port, or 470 ps on both sides of the AXI5 port, leave no time for
@@ -261,14 +266,14 @@ logic between them.
 Flat timing of both levels (``make flat-top``,
 ``build/rme_top/flat/summary.txt``) counts the same budgets from the mean over
 the registers of both levels and meets every path in both modes (build of
-commit 2acaacc (release 1.2)). In ``func`` its worst setup is +9.1 ps at SS,
-between registers inside ``u_bank3`` (the same path gives +9.1 ps in every
-bank), and its worst hold +9.1 ps at FF, on ``scan_in[22]`` into a register of
-the top. The top's own mean lies 6.4 ps before the mean over both levels at SS
-(541.4 against 547.8 ps) and 8.7 ps after it at FF (311.6 against 302.8 ps),
-within the 10 ps that the check allows. Setup reports start an input delay at
-the reference register's late arrival, which is 586.2 ps at SS in ``make
-clock-insertion``.
+commit 3f404ef (release 1.2.1)). In ``func`` its worst setup is +1.8 ps at SS,
+on ``axi_wvalid`` into ``u_link``, and +7.4 ps between registers, on a request
+span from ``u_req_arb`` into ``u_bank3``. Its worst hold is +11.4 ps at FF, on
+``axi_rready`` into ``u_link``. The top's own mean lies 9.0 ps before the mean
+over both levels at SS (582.3 against 591.3 ps) and 9.4 ps after it at FF
+(338.0 against 328.6 ps), within the 10 ps that the check allows. Setup
+reports start an input delay at the reference register's late arrival, which
+is 634.7 ps at SS in ``make clock-insertion``.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -296,7 +301,7 @@ timing lost 12 ps on ``axi_wvalid`` to derates on both clock paths beyond the
 The minimum delays hold a partition's inputs and outputs only as long as the
 top needs. An input at the end of a span is held 30 ps, which a span exceeds
 at FF. The link's flit outputs are held 20 ps, since the top's tree now
-brings the link's mean flop arrival 21 ps after the top's at SS and 0.3 ps
+brings the link's mean flop arrival 23 ps after the top's at SS and 3.1 ps
 after at FF (see Clock). Until release 1.1 inputs at the ends of spans were held
 0 ps and the flit outputs 80 ps, which took most of the partitions' hold
 buffers while the top had 60 ps or more of hold slack on those pins
@@ -427,7 +432,7 @@ except the bank's request inputs and the link's response inputs, which are
 held 30 ps as in ``func``. Each partition counts its budgets from the mean
 arrival at its own registers.
 
-.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 2acaacc (release 1.2))
+.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 3f404ef (release 1.2.1))
    :header-rows: 1
 
    * - Level
@@ -446,9 +451,9 @@ arrival at its own registers.
 The link's flit input budgets hold while the top's mean lies from 30 ps
 before to 80 ps after the link's mean, and its flit outputs are sized for the
 link's mean 20 ps after the top's at SS and held for the top's mean up to
-20 ps after the link's. In the build of commit 2acaacc (release 1.2) the
-link's registers come 0.3 ps (FF) to 20.9 ps (SS) after the top's own on
-average, and 8.9 to 14.5 ps after the mean over both levels, and the top's
+20 ps after the link's. In the build of commit 3f404ef (release 1.2.1) the
+link's registers come 3.1 ps (FF) to 22.6 ps (SS) after the top's own on
+average, and 12.4 to 13.5 ps after the mean over both levels, and the top's
 own timing of the flit ports meets in both modes (see Clock).
 
 Clock
@@ -460,10 +465,11 @@ and to each partition's clock pin, which lies on M5 at the middle of the
 partition's south edge (x = 67.596 um for ``u_link`` and 207.564, 350.556,
 493.548 and 636.540 um for ``u_bank0`` to ``u_bank3`` in the top). The
 buffers that feed one partition pin alone, two in this build, are sized
-after the tree and again on the global routes to bring each bank's mean
-register arrival 2 ps after the top's own at SS and ``u_link``'s 23 ps after
-it, since the registers at the two ends of every spine span must stay within
-30 ps of each other. Inside the partitions the
+after the tree and again on the global routes to come as near as they can
+to their targets at SS and FF. The targets put each bank's mean register
+arrival 2 ps after the top's own at SS and 8 ps before it at FF, and
+``u_link``'s 23 ps and 1 ps after it, since the registers at the two ends of
+every spine span must stay within 30 ps of each other. Inside the partitions the
 SRAM and register-file clock pins come off the tree ahead of the flops, by
 65 ps in the bank and 64 ps in the link at SS on average
 (``build/rme_bank/final/tree.rpt`` and ``build/rme_link/final/tree.rpt``), so
@@ -474,10 +480,10 @@ SPEF with each partition's netlist and SPEF) in ``func`` at SS, TT and FF
 and gives the rising-edge arrival at every register, midway between its
 early and late arrival, counted from the edge at the ``clk`` pin. The SDC's
 driving cell and the wire to the root buffer are inside that count, and the
-root buffer's input sees the edge 6.7 ps after the pin at SS. Skew is the
+root buffer's input sees the edge 20.6 ps after the pin at SS. Skew is the
 spread between the earliest and the latest register of a group.
 
-.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 2acaacc (release 1.2))
+.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 3f404ef (release 1.2.1))
    :header-rows: 1
    :widths: 28 10 10 10 10 10 10 10
 
@@ -491,89 +497,90 @@ spread between the earliest and the latest register of a group.
      - FF skew
    * - root buffer input
      -
-     - 6.7
+     - 20.6
      -
-     - 4.5
+     - 14.0
      -
-     - 3.6
+     - 10.8
      -
    * - the top's own, on ``clk``
      - 3,435
-     - 541.4
-     - 29.8
-     - 396.0
-     - 30.7
-     - 311.4
-     - 43.2
+     - 582.2
+     - 19.0
+     - 428.5
+     - 38.6
+     - 337.9
+     - 52.1
    * - the top's own, on ``reg_clk``
      - 57
-     - 545.6
-     - 2.1
-     - 397.6
-     - 1.4
-     - 311.1
-     - 1.2
+     - 589.2
+     - 0.8
+     - 433.1
+     - 1.0
+     - 341.0
+     - 1.1
    * - ``u_link``
      - 11,381
-     - 562.3
+     - 604.8
      - 60.0
-     - 402.8
+     - 437.4
      - 38.0
-     - 311.7
+     - 341.0
      - 29.8
    * - ``u_bank0``
      - 7,799
-     - 543.3
+     - 587.2
      - 51.2
-     - 386.9
+     - 422.2
      - 30.9
-     - 297.0
+     - 326.8
      - 22.5
    * - ``u_bank1``
      - 7,799
-     - 543.7
+     - 591.5
      - 51.2
-     - 382.3
+     - 418.0
      - 30.9
-     - 291.5
+     - 318.7
      - 22.5
    * - ``u_bank2``
      - 7,799
-     - 542.1
+     - 584.9
      - 51.2
-     - 389.4
+     - 419.1
      - 30.9
-     - 301.8
+     - 324.3
      - 22.5
    * - ``u_bank3``
      - 7,799
-     - 543.9
+     - 586.2
      - 51.2
-     - 392.0
+     - 418.3
      - 30.9
-     - 304.0
+     - 322.3
      - 22.5
    * - every flop on ``clk``, both levels
      - 46,012
-     - 547.8
-     - 81.2
-     - 392.0
-     - 55.8
-     - 302.8
-     - 48.1
+     - 591.3
+     - 80.8
+     - 424.5
+     - 64.1
+     - 328.6
+     - 63.6
 
 Counted from the root buffer's input instead, the mean insertion of the top's
-own registers is 534.6 ps at SS, 391.5 ps at TT and 307.8 ps at FF, and that
-of all registers 541.1, 387.5 and 299.2 ps. On average ``u_link``'s registers
-come 0.3 (FF) to 20.9 ps (SS) after the top's own. The banks' come 0.7 to
-2.6 ps after them at SS, and 7.5 to 19.9 ps before them at FF, since
-the top balances each partition's pin at SS (``partition_clock_target`` in
+own registers is 561.6 ps at SS, 414.5 ps at TT and 327.1 ps at FF, and that
+of all registers 570.7, 410.5 and 317.8 ps. On average ``u_link``'s registers
+come 3.1 (FF) to 22.6 ps (SS) after the top's own. The banks' come 2.7 to
+9.3 ps after them at SS, and 11.1 to 19.3 ps before them at FF, since the top
+sizes each partition's feed for its targets at both corners
+(``partition_clock_target`` and ``partition_clock_target_ff`` in
 ``flow/top/settings.tcl``). The means of ``u_link`` and the earliest bank are
-thus 20.2 ps apart at SS (``u_bank2``) and at FF (``u_bank1``), within the
-30 ps that the span budgets assume. The registers on ``reg_clk`` lie within
-4.2 ps of the top's own registers on ``clk``.
+thus 19.9 ps apart at SS (``u_bank2``) and 22.3 ps at FF (``u_bank1``), within
+the 30 ps that the span budgets assume. The registers on ``reg_clk`` lie within
+7.0 ps of the top's own registers on ``clk``.
 
-The top's own mean is within 3.8 ps of sign-off's reference (see Port
+The top's own mean is within 7.7 ps of sign-off's reference (see Port
 budgets), which times the partitions from their views.
 
 Register clock
@@ -724,7 +731,7 @@ of their own, so that no chain changes clock. ``SDFHx1`` has only an inverted
 output, so a chain of odd length inverts.
 
 ``scan_en`` enters through a port buffer of its own and reaches the flops and
-clock gates of each level through a buffered tree (122 buffers in the top,
+clock gates of each level through a buffered tree (117 buffers in the top,
 327 in each bank and 497 in the link), which ``scan_shift`` times as an input.
 Each ``scan_out`` port of the top keeps its port buffer, driven by the last
 flop of its chain.
@@ -847,7 +854,7 @@ because their drops add: 2.5% for the top (bumps to the partition pins and
 the top's cells) and 0.5% for each partition (its M5 pins to its cells and
 macros).
 
-.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 2acaacc (release 1.2))
+.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 3f404ef (release 1.2.1))
    :header-rows: 1
 
    * - Level
@@ -856,8 +863,8 @@ macros).
      - Share
      - Fed at
    * - ``rme_top``
-     - 2.154%, 15.1 mV
-     - 1.344%, 9.4 mV
+     - 1.980%, 13.9 mV
+     - 1.366%, 9.6 mV
      - 2.5%
      - 590 and 610 feed points under the bumps
    * - ``rme_bank``
@@ -872,11 +879,11 @@ macros).
      - 77 and 83 M5 pin shapes
    * - top and link together
      -
-     - 2.309%
+     - 2.135%
      - 3%
      - ``make ir-share``
 
-The top's run draws the whole block's power, 111 mW (``Total power`` in
+The top's run draws the whole block's power, 110 mW (``Total power`` in
 ``build/signoff/rme_top/ir/VDD.log``). Each partition instance
 counts there with its own run's power, which enters the top's grid at the
 partition's M5 pins, so the top's figure carries the partitions' current
@@ -892,7 +899,7 @@ power that each macro's Liberty view gives at the workload's activity. The
 top's run counts each partition instance at its own run's power
 (``power_mw`` in that level's report), so its total is the block's.
 
-.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 2acaacc (release 1.2), with each macro clock gated)
+.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 3f404ef (release 1.2.1), with each macro clock gated)
    :header-rows: 1
 
    * - Macro
@@ -911,7 +918,7 @@ top's run counts each partition instance at its own run's power
      - 4 in ``u_link``
      - 6.52 mW
 
-.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 2acaacc (release 1.2))
+.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 3f404ef (release 1.2.1))
    :header-rows: 1
 
    * - Level
@@ -930,15 +937,15 @@ top's run counts each partition instance at its own run's power
      - 3.61 mW
      - 0.53 mW
    * - ``rme_top``, the block
-     - 111.04 mW
+     - 110.04 mW
      - 93.17 mW
-     - 1.76 mW
-     - 0.05 mW
+     - 2.14 mW
+     - 0.03 mW
    * - the top's own cells
-     - 17.87 mW
+     - 16.86 mW
      - 0
-     - 1.76 mW
-     - 0.05 mW
+     - 2.14 mW
+     - 0.03 mW
 
 The top's own cells are the block's total less the partitions, and clock and
 leakage of the top's run are those of its own cells. The notes of the top's
@@ -950,7 +957,7 @@ and the macro figures are estimates.
 What was checked
 ----------------
 
-.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of commit 2acaacc (release 1.2), and the own checks that it runs after them)
+.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of commit 3f404ef (release 1.2.1), and the own checks that it runs after them)
    :header-rows: 1
    :widths: 16 20 64
 
@@ -958,7 +965,7 @@ What was checked
      - Result
      - Notes
    * - ``rme_bank``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
      - Setup +9.1 ps at SS and hold +13.1 ps at FF in ``func``. The run
        wrote its figures to ``runs/signoff.csv``. DRC ran on 36 of 154
        windows.
@@ -967,37 +974,40 @@ What was checked
        since their timing view is typical only. 30 of 30 mutants caught
        and 20 of 20 in control. Of those drawn, four that sign-off proved to
        change no output (8, 17, 107 and 109) and two set aside by rule
-       (6 and 15) were replaced.
+       (6 and 15) were replaced. The ``faults`` check, added after release
+       1.2, saw the views check fail on a view with a moved ``rst_n`` setup
+       arc.
    * - ``rme_link``
      - SIGNOFF PASS, 28 checks
      - Setup +20.2 ps at SS, hold +13.9 ps at FF. DRC ran on 36 of 143
        windows. 30 of 30 mutants caught. Otherwise as for the bank.
    * - ``rme_top``
-     - SIGNOFF PASS, 29 checks
-     - ``levels`` read both partitions' own runs. Setup +9.3 ps at SS, on a span from ``u_bank3`` to ``u_link``,
-       and hold +13.7 ps at FF, on the scan path between two registers of
+     - SIGNOFF PASS, 30 checks
+     - ``levels`` read both partitions' own runs. Setup +16.2 ps at SS, on a span from ``u_bank3`` to ``u_link``,
+       and hold +13.4 ps at FF, on the scan path between two registers of
        ``u_ingress_l``. The top's static drop with the partitions' current
-       is 2.15% against its 2.5% share. DRC ran on 199 of 994 windows. The
+       is 1.98% against its 2.5% share. DRC ran on 199 of 994 windows. The
        partitions are timed from their views and traced to their pins only.
        29 of 30 mutants caught. The survivor holds ``scan_en`` at 1 on one
-       of the register-file read clock gates in ``u_link``.
+       of the register-file read clock gates in ``u_link``. The ``faults``
+       check saw the bench fail with that gate's ``SE`` pin held at 1.
    * - flat, both levels
      - PASS
-     - every path meets, in ``func`` setup +9.1 ps at SS and hold +9.1 ps
-       at FF, and the top's own mean lies 6.4 ps before the mean over both
-       levels at SS and 8.7 ps after it at FF, within 10 ps (``make
+     - every path meets, in ``func`` setup +1.8 ps at SS and hold +11.4 ps
+       at FF, and the top's own mean lies 9.0 ps before the mean over both
+       levels at SS and 9.4 ps after it at FF, within 10 ps (``make
        flat-top``, ``build/rme_top/flat/summary.txt``)
    * - project checks
-     - FAIL on the hand-off views
+     - PASS
      - Supply sources (1,200 feed points, the same in the grid stage and in
        the top's sign-off configuration), scan shift of all 24 chains
        (``build/checks/scan/*/sim.log``), latency on the RTL and the final
        netlists, unknown outputs, SLVT share, floorplans and channels, M4
-       line ends at supply vias, IR share (2.309% for the top and the link
-       against 3%), flat timing and pin tables passed. The timing views of
-       ``rme_bank`` and ``rme_link`` ask 11.8 and 10.6 ps more setup on
-       ``rst_n`` (falling, SS) than their final netlists, over the 10 ps
-       that the views check allows (``build/checks/views/``).
+       line ends at supply vias, IR share (2.135% for the top and the link
+       against 3%), flat timing, hand-off views and pin tables passed. The
+       timing views of ``rme_bank`` and ``rme_link`` now differ from their
+       final netlists by at most 0.79 and 1.26 ps, both at SS, against the
+       3 ps that the views check allows (``build/checks/views/``).
 
 Not checked at any level:
 
