@@ -1,6 +1,100 @@
 Arkab-RME release notes
 =======================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit 3f404ef (tag v1.2.1). The partitions' layouts, abstracts, pins
+and pin orders are those of release 1.2, and so are the top's outline, pins
+and port budgets. It changes the hand-off timing views and adds one
+assertion, so that an integrator can take the views that the block's own
+check accepts.
+
+- The timing views of every level are written with each input of a gate
+  timed on its own, as sign-off times the netlists (design review DR-26). In
+  release 1.2 the view step timed the inputs of a gate that carry one signal
+  as switching together, which put 11.8 ps (bank) and 10.6 ps (link) on the
+  setup of ``rst_n`` at SS and a few ps on some other arcs, all asking more
+  than the netlists need. Every arc now lies within 1.26 ps of the netlists.
+- The clock gate wrapper carries the assertion ``gated_clock_enabled``: a
+  gated clock rises only at an edge before which its enable or scan enable
+  was set. It changes no logic.
+- The top reads the views from placement on, so its layout is new. Its
+  partition clock feeds are sized for a target at SS and at FF, and its
+  routed repair gives the data inputs 6 ps more hold than the SDC asks, for
+  the difference between the flow's timing and sign-off's at FF.
+- The bench gained no run. Sign-off's own checks now carry two faults: a
+  view whose ``rst_n`` arc is moved by 11 ps must fail the views check, and
+  pin SE of one reorder buffer read clock gate held at 1 must fail the bench.
+
+We ran ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of that
+commit with an empty build folder, and then the sign-off of each level with
+the release bars on the same build and the records that the first runs had
+written. Those records are committed unchanged in ``runs/signoff.csv``, and
+the console output of each run in ``runs/LEVEL/signoff.txt`` and
+``runs/LEVEL/release.txt``.
+
+.. list-table:: Whole sign-off of each level, release 1.2.1 (release 1.2 in brackets)
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - Release bars
+     - Setup (SS)
+     - Hold
+     - Static IR drop
+     - Power
+   * - ``rme_bank``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - +9.1 ps (+9.1)
+     - +13.1 ps (+13.1)
+     - 0.14% (0.14%)
+     - 18.10 mW (18.10)
+   * - ``rme_link``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +20.2 ps (+20.2)
+     - +13.9 ps (+13.9)
+     - 0.16% (0.16%)
+     - 20.77 mW (20.77)
+   * - ``rme_top``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - +16.2 ps (+9.3)
+     - +13.4 ps (+13.7)
+     - 1.98% VDD, 1.37% VSS (2.15%, 1.34%)
+     - 110.04 mW with the partitions (111.04)
+
+Every own check of ``make signoff`` passed, the hand-off views check among
+them (bank 0.79 ps, link 1.26 ps at worst), and ``signoff/pending`` is empty.
+Flat timing meets every path in both modes (func setup +1.8 ps at SS on
+``axi_wvalid`` into ``u_link``, hold +11.4 ps at FF, scan shift hold +9.5 ps at
+FF), and the top's own mean lies 9.0 ps before the block's at SS and 9.4 ps
+after at FF. Latency is 7 cycles to every bank on both lanes, the bench gives
+0.994 atomics per cycle, a chain of 3.0 cycles and a spread of 0, and the SLVT
+share of the final cells is 3.1% (bank), 1.1% (link) and 0.9% (top). The
+top's own cells draw 16.86 mW where they drew 17.87 mW: its deeper clock tree
+(567 clock cells, 438 in 1.2) takes 0.38 mW more, and its flops and other
+logic 1.35 mW less.
+
+Mutants: bank 30 of 30, link 30 of 30, top 29 of 30 (20 of 20 in control at
+every level). The top's survivor is release 1.2's, pin SE of a reorder
+buffer read clock gate held at 1. Sign-off's mutant runs simulate the RTL
+without its assertions, so ``gated_clock_enabled`` does not act in them, and
+sign-off sets this mutant aside at the bank's SRAMs but not at the link's
+register files.
+
+Releases 1.1 and 1.2 stay rebuildable from their tags. A clean build of tag
+v1.2 gave final DEFs, Liberty views and GDS byte-identical to the release 1.2
+build, and the bank and link of tag v1.1 were rebuilt through their views.
+
+Open in release 1.2.1: the top's mutant above; flat timing's thin margins
+on the new top (setup +1.8 ps, the top's mean 9.0 and 9.4 ps from the block's
+against 10); the bank's mutant 14 (see release 1.1); gates whose inputs
+switch together, which neither the views nor sign-off count; clock gating of
+idle flops and the clock trees, which were not changed.
+
 Release 1.2
 -----------
 
