@@ -254,7 +254,7 @@ signoff: handoff
 
 own-checks:
 	@status=0; \
-	for target in $(OWN_CHECKS) slvt-final power-sources strap-ends latency-gates xcheck scan-sim ir-share flat-top check-views pin-tables-check; do \
+	for target in $(OWN_CHECKS) slvt-final cell-classes power-sources strap-ends latency-gates xcheck scan-sim ir-share flat-top check-views pin-tables-check; do \
 	  echo "== $$target"; $(MAKE) $$target || { echo "FAILED $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -170,3 +170,29 @@ check-views:
 	  --tech-lef $(TECH_LEF) --cell-lefs $(VIEWS_CELL_LEFS) $(MACRO_LEFS) --macros $(views_macros) \
 	  --tolerance $(VIEWS_TOLERANCE_PS) --only $(VIEWS_ONLY) --levels $(VIEWS_LEVELS) rme_top || status=1; \
 	exit $$status
+
+# CELL CLASSES
+# Placed cells by origin from every level's final DEF, with the rules of
+# scripts/power_breakdown.py, and the block's cells and hold buffers against
+# their limits. The DEFs are read as they are.
+.PHONY: cell-classes
+cell-classes:
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/cell_classes.py $(BUILD) 2>&1 | tee $(CHECKS_OUT)/cell_classes.txt
+
+# HOLD BUFFER CLASSES
+# Where each level's hold buffer chains end (scan input, a flop behind a
+# port, a flop inside, a port), timed at FF and SS on the final layout, for
+# the run records. One line a chain end in HOLD_CLASSES_OUT/LEVEL.tsv.
+HOLD_CLASSES_OUT := $(CHECKS_OUT)/hold_classes
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_CLASSES_OUT)
+	@$(foreach level,rme_bank rme_link,\
+	  $(call flow_env,$(level)) FLOW_CORNERS='SS FF' HOLD_CLASSES_OUT=$(HOLD_CLASSES_OUT)/$(level).tsv \
+	    $(PNR) scripts/hold_classes.tcl > $(HOLD_CLASSES_OUT)/$(level).log 2>&1 || { tail -5 $(HOLD_CLASSES_OUT)/$(level).log; exit 1; }; \
+	  grep -h '^CLASS' $(HOLD_CLASSES_OUT)/$(level).log;)
+	@$(top_env) FLOW_CORNERS='SS FF' HOLD_CLASSES_OUT=$(HOLD_CLASSES_OUT)/rme_top.tsv \
+	  $(PNR) scripts/hold_classes.tcl > $(HOLD_CLASSES_OUT)/rme_top.log 2>&1 || { tail -5 $(HOLD_CLASSES_OUT)/rme_top.log; exit 1; }
+	@grep -h '^CLASS' $(HOLD_CLASSES_OUT)/rme_top.log
