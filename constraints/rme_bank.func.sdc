@@ -21,18 +21,22 @@ set clk_outside [at_mean_arrival clk]
 # REQUEST STATION
 # Requests are launched by the lane launch registers at the west end and pass
 # the combinational station above the bank, so they arrive as late as the far
-# end of a spine span. The bank's input register captures them. A span takes
-# at least 30 ps at FF, so they are held that long; at 0 ps the input queue
-# took most of the bank's hold buffers.
+# end of a spine span. The bank's input register captures them. They are
+# held 60 ps: at 0 ps the input queue took most of the bank's hold buffers,
+# and at 30 ps (until release 1.2.1) still 800 in each bank, where flat
+# timing read at least 56 ps of hold to spare at FF on every path through
+# these pins (102 ps at SS).
 set request_inputs [get_ports {req_valid req_lane req_row req_cmd req_atop req_size req_offset req_tag req_strb req_data}]
 set_input_delay {*}$clk_outside -max 673 $request_inputs
-set_input_delay {*}$clk_outside -min 30 $request_inputs
+set_input_delay {*}$clk_outside -min 60 $request_inputs
 set_output_delay {*}$clk_outside -max 713 [get_ports req_credit]
 set_output_delay {*}$clk_outside -min 0 [get_ports req_credit]
 
 # RESPONSE STATION
+# The grants come from the station's registers, over 94 ps away at FF in
+# flat timing of release 1.2.1.
 set_input_delay {*}$clk_outside -max 200 [get_ports {rsp_gnt_l rsp_gnt_r}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {rsp_gnt_l rsp_gnt_r}]
+set_input_delay {*}$clk_outside -min 30 [get_ports {rsp_gnt_l rsp_gnt_r}]
 set_output_delay {*}$clk_outside -max 713 [get_ports {rsp_ann_l rsp_ann_r rsp_l_tag rsp_l_status rsp_l_data rsp_r_tag rsp_r_status rsp_r_data}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {rsp_ann_l rsp_ann_r rsp_l_tag rsp_l_status rsp_l_data rsp_r_tag rsp_r_status rsp_r_data}]
 

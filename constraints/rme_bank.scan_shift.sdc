@@ -18,7 +18,9 @@ set clk_outside [at_mean_arrival clk]
 set timed_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$clk_outside -max 4000 $timed_inputs
 set_input_delay {*}$clk_outside -min 0 $timed_inputs
-# The request span is the same as in functional mode, so it is held as long.
-set_input_delay {*}$clk_outside -min 30 [get_ports {req_valid req_lane req_row req_cmd req_atop req_size req_offset req_tag req_strb req_data}]
+# The request span and the grants are the same as in functional mode, so
+# they are held as long.
+set_input_delay {*}$clk_outside -min 60 [get_ports {req_valid req_lane req_row req_cmd req_atop req_size req_offset req_tag req_strb req_data}]
+set_input_delay {*}$clk_outside -min 30 [get_ports {rsp_gnt_l rsp_gnt_r}]
 set_output_delay {*}$clk_outside -max 4000 [all_outputs]
 set_output_delay {*}$clk_outside -min 0 [all_outputs]

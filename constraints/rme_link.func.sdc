@@ -22,12 +22,16 @@ set clk_outside [at_mean_arrival clk]
 # These pins face the top's flit ports across a strip with one buffer a
 # port, so the top's 376 ps holds here, counted from the top's mean flop
 # arrival. The top's tree brings this partition's mean 20 ps after the top's
-# at SS and about 5 ps after at FF. Inputs are taken from 30 ps early to 80 ps
+# at SS and about 5 ps after at FF. Inputs are taken from 5 ps early to 80 ps
 # late. Outputs leave 20 ps for that offset and 20 ps for the top's port
 # buffer, and are held 20 ps past the clock; the 80 ps held before the top's
 # clocks were balanced took eight hold buffers on each output.
+# The inputs were held from 30 ps early until release 1.2.1. Flat timing of
+# that release read 41.5 ps of hold to spare at FF on every path through
+# these pins (131 ps at SS), and the receive registers behind them took 2,400
+# hold buffers; the earliest input is now taken 25 ps later.
 set_input_delay {*}$clk_outside -max 456 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
-set_input_delay {*}$clk_outside -min -30 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
+set_input_delay {*}$clk_outside -min -5 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
 set_output_delay {*}$clk_outside -max 416 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
 set_output_delay {*}$clk_outside -min -20 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
 
@@ -43,23 +47,30 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {axi_awready axi_wready axi_b
 # REQUEST PORTS
 # The requests end in the top's ingress queues beside this partition, whose
 # paths from these pins had over 120 ps to spare at 713 ps, so they leave
-# 80 ps of that to the port registers here.
+# 80 ps of that to the port registers here. The credits come back from the
+# queues' registers, over 215 ps away at FF in flat timing of release 1.2.1,
+# so they are held 60 ps.
 set_output_delay {*}$clk_outside -max 633 [get_ports {lreq_* rreq_*} -filter "direction == output"]
 set_output_delay {*}$clk_outside -min 0 [get_ports {lreq_* rreq_*} -filter "direction == output"]
 set_input_delay {*}$clk_outside -max 663 [get_ports {lreq_credit rreq_credit}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {lreq_credit rreq_credit}]
+set_input_delay {*}$clk_outside -min 60 [get_ports {lreq_credit rreq_credit}]
 
 # RESPONSE PORTS
-# The response lanes end here after a span, which takes at least 30 ps at FF.
-# The registers at the pins leave 20 ps of the span's 250 to the top.
+# The response lanes end here after a span. The registers at the pins leave
+# 20 ps of the span's 250 to the top. Their earliest arrival is 70 ps: flat
+# timing of release 1.2.1, with 30 ps here, read at least 63 ps of hold to
+# spare at FF on the paths from the banks' output queues through these pins
+# (143 ps at SS), where the registers behind them took 1,220 hold buffers.
 set_input_delay {*}$clk_outside -max 683 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
-set_input_delay {*}$clk_outside -min 30 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
+set_input_delay {*}$clk_outside -min 70 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
 set_output_delay {*}$clk_outside -max 713 [get_ports rrsp_credit]
 set_output_delay {*}$clk_outside -min 0 [get_ports rrsp_credit]
 
 # CONFIGURATION
+# From the top's control register, over 78 ps away at FF in flat timing of
+# release 1.2.1.
 set_input_delay {*}$clk_outside -max 663 [get_ports {cfg_enable cfg_socket_id}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {cfg_enable cfg_socket_id}]
+set_input_delay {*}$clk_outside -min 30 [get_ports {cfg_enable cfg_socket_id}]
 
 # RESET
 set_input_delay {*}$clk_outside -max 400 [get_ports {rst_n rst_joint_n}]

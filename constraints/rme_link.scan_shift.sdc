@@ -18,7 +18,10 @@ set clk_outside [at_mean_arrival clk]
 set timed_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$clk_outside -max 4000 $timed_inputs
 set_input_delay {*}$clk_outside -min 0 $timed_inputs
-# The response span is the same as in functional mode, so it is held as long.
-set_input_delay {*}$clk_outside -min 30 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
+# The response span, the credits and the configuration come from the same
+# registers as in functional mode, so they are held as long.
+set_input_delay {*}$clk_outside -min 70 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
+set_input_delay {*}$clk_outside -min 60 [get_ports {lreq_credit rreq_credit}]
+set_input_delay {*}$clk_outside -min 30 [get_ports {cfg_enable cfg_socket_id}]
 set_output_delay {*}$clk_outside -max 4000 [all_outputs]
 set_output_delay {*}$clk_outside -min 0 [all_outputs]
