@@ -72,6 +72,31 @@ proc fold {flops strip} {
                  [serpentine [lrange $flops $half end] $strip 0]]
 }
 
+# Flops behind one clock gate are kept together along the walk, as in the
+# partitions: the chain meets a gate's group at its first flop and takes all
+# of it there. The top's ingress entries (gated) lie among the request
+# arbiter's lane registers (ungated), and in serpentine order 1,930 of their
+# shift paths crossed between the two, with the capture clock 46 ps after the
+# launch at FF, and took a hold buffer each. Ungated flops keep the
+# serpentine order.
+proc group_by_gate {insts roots} {
+  set order [list]
+  set groups [dict create]
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" || $net in $roots ? [$inst getName] : [$net getName]}]
+    if {![dict exists $groups $key]} {
+      lappend order $key
+    }
+    dict lappend groups $key $inst
+  }
+  set result [list]
+  foreach key $order {
+    lappend result {*}[dict get $groups $key]
+  }
+  return $result
+}
+
 set core_chains [expr {[llength $scan_chain_ports] - 1}]
 set core_flops [lsort -integer -index 1 $core_flops]
 set total [llength $core_flops]
@@ -82,9 +107,9 @@ set chains [list]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [fold [lrange $core_flops $first $last] $strip]
+  lappend chains [group_by_gate [fold [lrange $core_flops $first $last] $strip] [list $clk_net $register_gate]]
 }
-lappend chains [fold $register_flops $strip]
+lappend chains [group_by_gate [fold $register_flops $strip] [list $clk_net $register_gate]]
 
 proc output_net {inst} {
   set pin [$inst findITerm QN]
