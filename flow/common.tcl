@@ -219,3 +219,23 @@ proc report_electrical {file} {
   close $handle
   puts "ELECTRICAL $misses pins over a slew, capacitance or fanout limit with scan_en free"
 }
+
+# HOLD REPAIR
+# Where the level's settings allow it (hold_delay_cells), hold repair may use
+# the kit's delay cells, which the platform's *xp* pattern bars everywhere
+# else: at FF (Liberty, second slew, least load) HB4xp67 gives 35 ps for
+# 0.102 um2 where BUFx2 gives 14 ps for 0.073 um2. With hold_missed_only the
+# repair pads only the ends under its margin.
+proc repair_hold {args} {
+  if {[llength $::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
+  if {$::hold_missed_only} {
+    hook_repair_hold {*}$args
+  } else {
+    repair_timing -hold {*}$args
+  }
+  if {[llength $::hold_delay_cells]} {
+    set_dont_use $::hold_delay_cells
+  }
+}

@@ -185,14 +185,14 @@ swap_late_clock_gates -placement $setup_margin
 # Hold repair keeps the setup margin in hand. Without it, the input paths
 # that need hold buffers (a minimum input delay of 0 against gated flops)
 # were padded to within 1 ps of setup, and sign-off read -3 to -5 ps.
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # SHIFT PATHS
 # SI pins are timed in both modes, since a constant on SE leaves their hold
 # check in place. With scan_en free the paths from scan_en are timed too, and
 # they get a smaller margin of their own.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 puts [format "STAGE repair at %d s" [expr {[clock seconds] - $stage_start}]]
 

@@ -15,7 +15,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_dont_use [concat $::env(FLOW_DONT_USE) {ICG* DFF* SDF*}]
 
 # TIMING REPAIR ON THE ROUTES
-hook_repair_routed $eco_setup_margin $hold_margin $platform/rcx_patterns.rules
+if {[llength $hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
+hook_repair_routed $eco_setup_margin $hold_margin $platform/rcx_patterns.rules $hold_missed_only
 puts [format "STAGE repair at %d s" [expr {[clock seconds] - $stage_start}]]
 report_corner_slacks
 

@@ -57,8 +57,15 @@ set macro_clock_pins {clk}
 
 # TIMING REPAIR AFTER THE TREE
 # Area is cheap here (the rows are under two thirds full), so setup repair
-# may spend 20% of area on 1% of period.
-set hold_margin 10
+# may spend 20% of area on 1% of period. Hold repair pads only the ends
+# under its margin, with delay cells: the router's default padding of ends
+# that meet the margin left 1,683 hold buffers, most on request and internal
+# paths with over 30 ps to spare at the final layout. Sign-off reads hold
+# within 0.2 ps of the flow's final figure, so the margin is the hold slack
+# that the layout keeps.
+set hold_margin 13
+set hold_missed_only 1
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set shift_hold_margin 3
 set area_per_period 20
 
@@ -70,7 +77,9 @@ set route_adjustment 0.3
 set route_setup_margin 10
 
 # ECO
-set eco_setup_margin 5
+# The routed repair keeps the setup slack of release 1.2.1 (+9.1 ps), since
+# hold repair on the routes takes setup down to this margin.
+set eco_setup_margin 10
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

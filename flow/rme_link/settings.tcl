@@ -54,8 +54,14 @@ set macro_clock_pins {rclk wclk}
 
 # TIMING REPAIR AFTER THE TREE
 # Area is cheap here (the rows are under two thirds full), so setup repair
-# may spend 20% of area on 1% of period.
+# may spend 20% of area on 1% of period. Hold repair keeps the router's
+# default padding of ends that meet the margin, with buffers. The AXI5 inputs
+# need it: padded only to the margin, or with delay cells, the link's views
+# asked the top for up to 16 ps more hold on them, and the top's own padding
+# then cost it its setup there (top hold 1 to 5 ps, or setup 1 to 8 ps).
 set hold_margin 10
+set hold_missed_only 0
+set hold_delay_cells {}
 set shift_hold_margin 3
 set area_per_period 20
 
@@ -67,7 +73,9 @@ set route_adjustment 0.1
 set route_setup_margin 12
 
 # ECO
-set eco_setup_margin 5
+# The routed repair keeps the setup slack of release 1.2.1 (+20.2 ps), since
+# hold repair on the routes takes setup down to this margin.
+set eco_setup_margin 20
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -94,9 +94,15 @@ if {[llength $unexpected]} {
 }
 
 # TIMING REPAIR
-# Repair uses RVT and LVT. SLVT is freed once, where setup still fails.
+# Repair uses RVT and LVT, with a second pass where setup still fails, since
+# a pass can stop a few ps short on one span (-11 ps on u_link/rrsp_data[193]
+# from u_bank3 on one layout). SLVT is freed once, where setup fails after
+# that, and on that layout took 43% of the cells.
 proc repair_setup {margin} {
   repair_timing -setup -setup_margin $margin
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $margin
+  }
   if {[sta::worst_slack_cmd max] < 0 && ![info exists ::slvt_freed]} {
     puts "REPAIR setup still fails, so SLVT is freed for a second pass"
     unset_dont_use *_SL
