@@ -84,8 +84,10 @@ set partition_clock_target {u_bank0 2 u_bank1 2 u_bank2 2 u_bank3 2 u_link 23}
 # in flat timing) and, with weaker buffers after a new placement, 14 to 26 ps
 # early (12.1 ps after). The link is held near its 1.2 figure, since the AXI5
 # inputs reach it with little hold to spare at FF. The sizes are chosen for
-# the least worst distance over both corners.
-set partition_clock_target_ff {u_bank0 -8 u_bank1 -8 u_bank2 -8 u_bank3 -8 u_link 1}
+# the least worst distance over both corners. The banks are held 4 ps
+# later at FF than in 1.2.1: with the partitions' new budgets the top's mean
+# came 10.7 to 11.1 ps after the block's at FF in flat timing.
+set partition_clock_target_ff {u_bank0 -4 u_bank1 -4 u_bank2 -4 u_bank3 -4 u_link 1}
 set partition_clock_step 30
 set partition_clock_tolerance 2.5
 set partition_clock_slew 40
@@ -93,10 +95,16 @@ set partition_clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
 # TIMING REPAIR AFTER THE TREE
 # Flat timing reads hold inside a partition a few ps worse than its views
-# do, so hold gets a margin on top of the SDC's uncertainty.
+# do, so hold gets a margin on top of the SDC's uncertainty. Sign-off reads
+# the top's own clock branches up to 7 ps later than the flow at FF (a long
+# trunk is one lumped segment in its extraction), and the routed repair on
+# the crowded top stops short of its margin, so the margin here is the one
+# that the routed repair aims for, less 2 ps. The shift paths, repaired with
+# scan_en free only here, take nearly the same: at 3 ps, three SE pins missed
+# hold in sign-off's scan_shift mode on one layout.
 set setup_margin 10
-set hold_margin 10
-set shift_hold_margin 3
+set hold_margin 16
+set shift_hold_margin 15
 # The top's own cells are a small share of its area, and repair stopped at
 # a tenth of that per call. On the global routes of the first full run, 100
 # took the worst span from -217 to -78 ps in one pass, where 20 reached -240.
@@ -109,8 +117,9 @@ set route_hold_margin -0.001
 set eco_setup_margin 2
 # Sign-off's own extraction read hold at the ports 5 to 10 ps worse than the
 # flow's (axi_rready into u_link at FF, scan_in into the top's flops at SS),
-# so the routed repair aims further.
-set eco_hold_margin 15
+# and 5 to 7 ps worse on the top's own shift paths, so the routed repair aims
+# further.
+set eco_hold_margin 18
 # On the layouts of the 1.2.1 views the gap at the AXI5 inputs into u_link at
 # FF was 3.4 to 6.6 ps over what the margin covers (sign-off 8.4 and 11.6 ps
 # where the flow read 15.0): the top's flops, where the budgets' reference
