@@ -9,7 +9,9 @@ review of the core-only reset handshake that closes DR-12, and from the flit
 link model that checked it. DR-24 and DR-25 come from a reading of the gated
 macro clocks against the specification by a reader with no part in them.
 DR-26 comes from the hand-off views check, which failed on release 1.2's
-views (run record "Reset arcs of the timing views").
+views (run record "Reset arcs of the timing views"). DR-27 comes from the
+area recovery of release 1.3 (run record "Area recovery"), which moved the
+partitions' input hold budgets and reordered the top's scan chains.
 Cycle
 names are those of the bank pipeline in the plan: a request accepted in A
 reads the SRAM at the end of A, modifies in A+2 and writes back at the end of
@@ -331,6 +333,26 @@ A+3.
        where the view asks more: 1.26 ps at worst on the 1.2 layouts); the
        bank's sign-off fault that moves ``rst_n``'s setup arc by 11 ps and
        sees the check fail
+   * - DR-27
+     - medium
+     - Release 1.3 holds partition inputs only as long as the top's paths
+       into them take at FF: bank requests 60 ps (was 30), grants 30 ps,
+       the link's flit inputs from 5 ps early (was 30 ps early), responses
+       70 ps (was 30), credits 60 ps and configuration 30 ps (were 0). The
+       partitions stop padding those paths, so a top layout whose path into
+       such a pin is shorter (a port buffer sized down, a span with fewer
+       repeaters, a partition clock brought later at FF) misses hold inside
+       the partition, and neither level's own sign-off sees it. The top's
+       scan chains now keep each clock gate's flops together, so a chain
+       crosses between clock subtrees once per gate; a shift path across
+       two subtrees with the capture clock late misses hold.
+     - The budgets are written into the integration notes (section
+       Partition ports) with the flat-timing figure that each rests on; the
+       top's shift paths are repaired with the scan enable free, at 15 ps.
+     - ``make flat-top`` (hold in both modes at FF, every path through the
+       partitions' pins); sign-off's hold in ``scan_shift`` at each level;
+       ``make scan-sim`` (every chain shifted through the final netlists);
+       the gate-level bench runs of sign-off
 
 The same review recomputed the following and found them consistent: the SRAM
 sizes and the two-high stack, pins on every partition edge against the M4 and

@@ -162,3 +162,31 @@ output_ns = [0.0, 0.376]
 [[goal]]
 figure = "power_mw"
 max = 24
+
+# RELEASE 1.3 GOALS
+# Placed cells: the block's 150,000 shared as bank 4 x 23,300, link 34,800
+# and top 22,000. Setup and hold no more than 2 ps under release 1.2.1's;
+# coverage and mutants no lower.
+[[goal]]
+figure = "placed_cells"
+max = 34800
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0182
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0119
+
+[[goal]]
+figure = "lines_percent"
+min = 100.0
+
+[[goal]]
+figure = "branches_percent"
+min = 100.0
+
+[[goal]]
+figure = "mutants_percent"
+min = 100.0
