@@ -37,18 +37,18 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The request inputs are held 30 ps in both modes, since the span is the
-# same; every other port is held 0 ps.
+# The request inputs are held 60 ps and the grants 30 ps in both modes, since
+# the paths from the top are the same; every other port is held 0 ps.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
-input_ns = [0.030, 4.0]
+input_ns = [0.060, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.030, 4.0]
 
 [[timing.port]]
 name = "rst_n"
@@ -63,13 +63,13 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.030, 0.673]
+input_ns = [0.060, 0.673]
 output_ns = [0.0, 0.713]
 
 [[timing.port]]
 name = "rsp_*"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.030, 0.200]
 output_ns = [0.0, 0.713]
 
 [[timing.port]]

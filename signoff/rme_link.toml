@@ -58,12 +58,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The response inputs are held 30 ps in both modes, since the span is the
-# same; every other port is held 0 ps.
+# The response inputs are held 70 ps, the credits 60 ps and the configuration
+# inputs 30 ps in both modes, since the paths from the top are the same; the
+# flit inputs from 5 ps early in functional mode; every other port 0 ps.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
-input_ns = [0.030, 4.0]
+input_ns = [0.070, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
@@ -79,17 +80,17 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "lreq_*"
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.060, 4.0]
 
 [[timing.port]]
 name = "rreq_*"
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.060, 4.0]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.030, 4.0]
 
 [[timing.port]]
 name = "rst_*"
@@ -104,7 +105,7 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "flit_*"
 modes = ["func"]
-input_ns = [-0.030, 0.456]
+input_ns = [-0.005, 0.456]
 output_ns = [-0.020, 0.416]
 
 [[timing.port]]
@@ -116,30 +117,30 @@ output_ns = [0.0, 0.490]
 [[timing.port]]
 name = "lreq_*"
 modes = ["func"]
-input_ns = [0.0, 0.663]
+input_ns = [0.060, 0.663]
 output_ns = [0.0, 0.633]
 
 [[timing.port]]
 name = "rreq_*"
 modes = ["func"]
-input_ns = [0.0, 0.663]
+input_ns = [0.060, 0.663]
 output_ns = [0.0, 0.633]
 
 [[timing.port]]
 name = "lrsp_*"
 modes = ["func"]
-input_ns = [0.030, 0.683]
+input_ns = [0.070, 0.683]
 
 [[timing.port]]
 name = "rrsp_*"
 modes = ["func"]
-input_ns = [0.030, 0.683]
+input_ns = [0.070, 0.683]
 output_ns = [0.0, 0.713]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.663]
+input_ns = [0.030, 0.663]
 
 [[timing.port]]
 name = "rst_n"
