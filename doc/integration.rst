@@ -299,8 +299,15 @@ timing lost 12 ps on ``axi_wvalid`` to derates on both clock paths beyond the
 23 ps of port buffer and wire.
 
 The minimum delays hold a partition's inputs and outputs only as long as the
-top needs. An input at the end of a span is held 30 ps, which a span exceeds
-at FF. The link's flit outputs are held 20 ps, since the top's tree now
+top's paths into them take at FF. From release 1.3 each input's minimum is
+taken from flat timing of release 1.2.1, which read at FF at least this much
+hold to spare on every path through the pins: bank requests 56 ps (now held
+60 ps, was 30), the grants 95 ps (30 ps, was 0), the link's flit inputs
+41.5 ps (held from 5 ps early, was 30 ps early), its response inputs 63 ps
+(70 ps, was 30), its credits 215 ps (60 ps, was 0) and its configuration
+inputs 78 ps (30 ps, was 0). The AXI5 inputs had 11.4 ps and stay at 0. Flat
+timing judges these budgets on every layout (design review DR-27), and the
+run record "Area recovery" gives the hold buffers that they saved. The link's flit outputs are held 20 ps, since the top's tree now
 brings the link's mean flop arrival 23 ps after the top's at SS and 3.1 ps
 after at FF (see Clock). Until release 1.1 inputs at the ends of spans were held
 0 ps and the flit outputs 80 ps, which took most of the partitions' hold
@@ -319,13 +326,13 @@ buffers while the top had 60 ps or more of hold slack on those pins
    * - ``req_*`` but ``req_credit``
      - in
      - 673 ps
-     - 30 ps
+     - 60 ps
      - end of the request span from the lane launch registers through the
        station above the bank
    * - ``rsp_gnt_l``, ``rsp_gnt_r``
      - in
      - 200 ps
-     - 0 ps
+     - 30 ps
      - grant register at the station beside the bank
    * - ``req_credit``, ``rsp_ann_l``, ``rsp_ann_r``
      - out
@@ -365,8 +372,8 @@ buffers while the top had 60 ps or more of hold slack on those pins
    * - ``flit_rx_*``, ``flit_tx_credit``
      - in
      - 456 ps
-     - -30 ps
-     - the top's 376 ps, taken from 30 ps before to 80 ps after the link's
+     - -5 ps
+     - the top's 376 ps, taken from 5 ps before to 80 ps after the link's
        own mean flop arrival
    * - ``flit_tx_*``, ``flit_rx_credit``, ``flit_ready``
      - out
@@ -398,17 +405,17 @@ buffers while the top had 60 ps or more of hold slack on those pins
    * - ``lreq_credit``, ``rreq_credit``
      - in
      - 663 ps
-     - 0 ps
+     - 60 ps
      - end of a span from the west end
    * - ``lrsp_*``, ``rrsp_*``
      - in
      - 683 ps
-     - 30 ps
+     - 70 ps
      - end of the response span, captured by registers at the pins
    * - ``cfg_enable``, ``cfg_socket_id``
      - in
      - 663 ps
-     - 0 ps
+     - 30 ps
      - CTRL register on ``reg_clk`` in the south band, as the end of a span
    * - ``rst_n``, ``rst_joint_n``
      - in
@@ -428,8 +435,8 @@ buffers while the top had 60 ps or more of hold slack on those pins
 
 In ``scan_shift`` every port of both partitions but ``clk``, ``scan_en``
 included, is budgeted at 4.0 ns of the 10 ns period, with a minimum of 0,
-except the bank's request inputs and the link's response inputs, which are
-held 30 ps as in ``func``. Each partition counts its budgets from the mean
+except the bank's request and grant inputs and the link's response, credit
+and configuration inputs, which are held as in ``func``. Each partition counts its budgets from the mean
 arrival at its own registers.
 
 .. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 3f404ef (release 1.2.1))
@@ -448,7 +455,7 @@ arrival at its own registers.
      - 231.1 ps
      - 177.8 ps
 
-The link's flit input budgets hold while the top's mean lies from 30 ps
+The link's flit input budgets hold while the top's mean lies from 5 ps
 before to 80 ps after the link's mean, and its flit outputs are sized for the
 link's mean 20 ps after the top's at SS and held for the top's mean up to
 20 ps after the link's. In the build of commit 3f404ef (release 1.2.1) the

@@ -318,8 +318,69 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - clean in the sampled windows
      - as above
      - Reset arcs of the timing views
+   * - hold buffer classes of release 1.2.1 (``make hold-classes``)
+     - all three
+     - final layouts of release 1.2.1, read only
+     - as in release 1.2.1
+     - 0
+     - as in release 1.2.1
+     - not read
+     - not run
+     - 158,361 over the block, 15,504 hold buffers
+     - Area recovery
+   * - trial E1, partition input hold budgets moved, top scan chains grouped by clock gate
+     - all three
+     - whole layout (trial build), sign-off slack at the top and flat timing
+     - top +17.3, flat +8.4
+     - 0
+     - top +10.4 (FF, ``axi_rready`` into ``u_link``); flat +12.6, top's mean 0.0 / +6.5 ps
+     - not read
+     - not run
+     - 151,097 over the block, 9,764 hold buffers
+     - Area recovery
+   * - trial E2, and delay cells in hold repair at every level
+     - all three
+     - whole layout (trial build)
+     - not read (an AXI5 port buffer at the top became a delay cell)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 149,130 over the block, 8,381 hold buffers
+     - Area recovery
+   * - trial E3, and hold repair only of the ends under a 10 ps margin
+     - all three
+     - whole layout (trial build; one top placement took 43% SLVT)
+     - not read
+     - not read
+     - bank +10.7, link +10.2 at FF (flow)
+     - not read
+     - not run
+     - 143,791 over the block, 3,033 hold buffers
+     - Area recovery
+   * - trial E6, margin 13 ps, top padding only the misses without delay cells
+     - all three
+     - whole layout (trial build), sign-off slack at the top and flat timing
+     - top +16.9, flat +3.5
+     - 0
+     - top +1.3 (FF, ``axi_rready``); flat +4.5
+     - not read
+     - not run
+     - 144,798 over the block, 3,529 hold buffers
+     - Area recovery
+   * - trial X5, release candidate (partitions of trial X1)
+     - all three
+     - whole layout (trial build), sign-off slack and flat timing
+     - bank +28.3 (flow), link +34.5, top +14.4; flat +5.7
+     - 0
+     - bank +13.3 (flow), link +12.6, top +13.5 (``axi_rready``); flat +12.8, top's mean -5.5 / +3.8 ps
+     - not read
+     - not run
+     - bank 23,113, link 34,730, top 21,983 (149,165 over the block, 7,336 hold buffers)
+     - Area recovery
 
-Records (each a file in this folder): Reset arcs of the timing views
+Records (each a file in this folder): Area recovery (area-recovery.rst),
+Reset arcs of the timing views
 (view-reset-arcs.rst), Power recovery (power-recovery.rst),
 Partition clock balance at the top (top-clock-balance.rst), Top IR drop with the partitions' current
 (top-ir-drop.rst), M4 line ends at the bank's strap vias
