@@ -14,17 +14,17 @@ the plan (section Floorplan).
 
 Behaviour at the ports is given in the interface specification, and the
 derivation of sizes and budgets in the plan. Measured figures come from the
-build of commit 3f404ef (release 1.2.1) in ``build/``, or where a table says so
-from the build of commit 23cffd2. The two builds have the same floorplan, pins,
-supply grid and scan chains. Release 1.2 puts every macro clock pin behind a
-clock gate, so its partition layouts and all that was built on them differ
-from those of commit 23cffd2. Release 1.2.1 keeps the partition layouts of
-release 1.2 and changes only their timing views, which now time each input of
-a gate on its own. The top was placed and routed again on the new views, so
-its clock tree and the figures of the top and of both levels together are new,
-while the partitions' own figures are those of release 1.2. Each table names
-the file or the command that gives its figures, so that we can take them again
-from a later build.
+build of commit 54eab35 (release 1.3) in ``build/``, or where a table says so
+from the build of commit 23cffd2. The two builds have the same floorplan, pins
+and supply grid. Release 1.2 puts every macro clock pin behind a clock gate, so
+its partition layouts and all that was built on them differ from those of
+commit 23cffd2. Release 1.3 holds the partitions' inputs for their new minimum
+delays (see Partition ports), lets the bank's hold repair pad only the paths
+under its margin, and keeps the flops behind each of the top's clock gates
+together on its scan chains. All three levels were laid out again, so the
+figures of the partitions, of the top and of both levels together are new.
+Each table names the file or the command that gives its figures, so that we
+can take them again from a later build.
 
 Outline
 -------
@@ -243,7 +243,7 @@ In ``func`` the SDC also gives ``scan_en`` 376 ps and 0 ps. These time its tree
 into every flop and clock gate where the layout flow lifts the constant to
 repair the shift paths.
 
-.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 3f404ef (release 1.2.1))
+.. list-table:: Reference of the budgets in the top's own sign-off, mean rising-edge arrival at the top's own registers (``reference`` lines of ``build/signoff/rme_top/timing/func/CORNER/sta.tsv``, build of commit 54eab35 (release 1.3))
    :header-rows: 1
 
    * - Clock
@@ -251,13 +251,13 @@ repair the shift paths.
      - TT
      - FF
    * - ``clk``
-     - 589.0 ps
-     - 436.2 ps
-     - 345.5 ps
+     - 553.8 ps
+     - 407.8 ps
+     - 322.3 ps
    * - ``reg_clk``
-     - 596.2 ps
-     - 440.6 ps
-     - 348.1 ps
+     - 563.0 ps
+     - 413.5 ps
+     - 326.5 ps
 
 No input reaches an output without a register, because 376 ps on both sides
 of the flit port, or 470 ps on both sides of the AXI5 port, leave no time for
@@ -266,14 +266,15 @@ logic between them.
 Flat timing of both levels (``make flat-top``,
 ``build/rme_top/flat/summary.txt``) counts the same budgets from the mean over
 the registers of both levels and meets every path in both modes (build of
-commit 3f404ef (release 1.2.1)). In ``func`` its worst setup is +1.8 ps at SS,
-on ``axi_wvalid`` into ``u_link``, and +7.4 ps between registers, on a request
-span from ``u_req_arb`` into ``u_bank3``. Its worst hold is +11.4 ps at FF, on
-``axi_rready`` into ``u_link``. The top's own mean lies 9.0 ps before the mean
-over both levels at SS (582.3 against 591.3 ps) and 9.4 ps after it at FF
-(338.0 against 328.6 ps), within the 10 ps that the check allows. Setup
-reports start an input delay at the reference register's late arrival, which
-is 634.7 ps at SS in ``make clock-insertion``.
+commit 54eab35 (release 1.3)). In ``func`` its worst setup is +5.7 ps at SS,
+between registers on a request span from ``u_req_arb`` into ``u_bank3``. Its
+worst hold is +12.8 ps at FF, on ``axi_rready`` into ``u_link``. The top's own
+mean lies 5.5 ps before the mean over both levels at SS (553.5 against
+558.9 ps) and 3.8 ps after it at FF (319.4 against 315.6 ps), within the 10 ps
+that the check allows. Setup reports start an input delay at the reference
+register's late arrival, which is 605.6 ps at SS in the flat reports. The
+register that ``make clock-insertion`` names as the reference at SS has a late
+arrival of 604.2 ps.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -307,10 +308,11 @@ hold to spare on every path through the pins: bank requests 56 ps (now held
 (70 ps, was 30), its credits 215 ps (60 ps, was 0) and its configuration
 inputs 78 ps (30 ps, was 0). The AXI5 inputs had 11.4 ps and stay at 0. Flat
 timing judges these budgets on every layout (design review DR-27), and the
-run record "Area recovery" gives the hold buffers that they saved. The link's flit outputs are held 20 ps, since the top's tree now
-brings the link's mean flop arrival 23 ps after the top's at SS and 3.1 ps
-after at FF (see Clock). Until release 1.1 inputs at the ends of spans were held
-0 ps and the flit outputs 80 ps, which took most of the partitions' hold
+run record "Area recovery" gives the hold buffers that they saved. The link's
+flit outputs are held 20 ps, since the top's tree now brings the link's mean
+flop arrival 15.8 ps after the top's at SS and 2.2 ps after at FF (see Clock).
+Until release 1.1 inputs at the ends of spans were held 0 ps and the flit
+outputs 80 ps, which took most of the partitions' hold
 buffers while the top had 60 ps or more of hold slack on those pins
 (``runs/power-recovery.rst``).
 
@@ -439,7 +441,7 @@ except the bank's request and grant inputs and the link's response, credit
 and configuration inputs, which are held as in ``func``. Each partition counts its budgets from the mean
 arrival at its own registers.
 
-.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 3f404ef (release 1.2.1))
+.. list-table:: Reference of the partitions' budgets (``reference`` lines of ``build/signoff/LEVEL/timing/func/CORNER/sta.tsv``, build of commit 54eab35 (release 1.3))
    :header-rows: 1
 
    * - Level
@@ -447,20 +449,22 @@ arrival at its own registers.
      - TT
      - FF
    * - ``rme_bank``
-     - 309.8 ps
-     - 220.7 ps
-     - 169.4 ps
+     - 308.6 ps
+     - 219.6 ps
+     - 168.7 ps
    * - ``rme_link``
-     - 326.7 ps
-     - 231.1 ps
-     - 177.8 ps
+     - 325.7 ps
+     - 230.3 ps
+     - 177.3 ps
 
-The link's flit input budgets hold while the top's mean lies from 5 ps
-before to 80 ps after the link's mean, and its flit outputs are sized for the
+The link's flit input budgets hold while the flit inputs reach the link's
+pins no earlier than 5 ps before the link's mean, port buffer included, and
+no later than 80 ps after it. Flat timing checks the earliest arrival at FF,
+where it binds. The link's flit outputs are sized for the
 link's mean 20 ps after the top's at SS and held for the top's mean up to
-20 ps after the link's. In the build of commit 3f404ef (release 1.2.1) the
-link's registers come 3.1 ps (FF) to 22.6 ps (SS) after the top's own on
-average, and 12.4 to 13.5 ps after the mean over both levels, and the top's
+20 ps after the link's. In the build of commit 54eab35 (release 1.3) the
+link's registers come 2.2 ps (FF) to 15.8 ps (SS) after the top's own on
+average, and 6.0 to 10.3 ps after the mean over both levels, and the top's
 own timing of the flit ports meets in both modes (see Clock).
 
 Clock
@@ -471,26 +475,27 @@ along the south band and up the channels to the top's registers in both bands
 and to each partition's clock pin, which lies on M5 at the middle of the
 partition's south edge (x = 67.596 um for ``u_link`` and 207.564, 350.556,
 493.548 and 636.540 um for ``u_bank0`` to ``u_bank3`` in the top). The
-buffers that feed one partition pin alone, two in this build, are sized
-after the tree and again on the global routes to come as near as they can
-to their targets at SS and FF. The targets put each bank's mean register
-arrival 2 ps after the top's own at SS and 8 ps before it at FF, and
-``u_link``'s 23 ps and 1 ps after it, since the registers at the two ends of
-every spine span must stay within 30 ps of each other. Inside the partitions the
-SRAM and register-file clock pins come off the tree ahead of the flops, by
-65 ps in the bank and 64 ps in the link at SS on average
-(``build/rme_bank/final/tree.rpt`` and ``build/rme_link/final/tree.rpt``), so
-that the macros' hold is met by the tree.
+buffers that feed one partition pin alone, one for ``u_bank0`` and two for
+each other partition in this build, are sized after the tree and again on the
+global routes to come as near as they can to their targets at SS and FF. The
+targets put each bank's mean register arrival 2 ps after the top's own at SS
+and 4 ps before it at FF, and ``u_link``'s 23 ps and 1 ps after it, since the
+registers at the two ends of every spine span must stay within 30 ps of each
+other. Inside the partitions the SRAM and register-file clock pins come off
+the tree ahead of the flops, by 65 ps in the bank and in the link at SS on
+average (``build/rme_bank/final/tree.rpt`` and
+``build/rme_link/final/tree.rpt``), so that the macros' hold is met by the
+tree.
 
 ``make clock-insertion`` times the flat design (the top's final netlist and
 SPEF with each partition's netlist and SPEF) in ``func`` at SS, TT and FF
 and gives the rising-edge arrival at every register, midway between its
 early and late arrival, counted from the edge at the ``clk`` pin. The SDC's
 driving cell and the wire to the root buffer are inside that count, and the
-root buffer's input sees the edge 20.6 ps after the pin at SS. Skew is the
+root buffer's input sees the edge 4.7 ps after the pin at SS. Skew is the
 spread between the earliest and the latest register of a group.
 
-.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 3f404ef (release 1.2.1))
+.. list-table:: Rising-edge arrival of ``clk`` at the registers, counted from the edge at the pin, mean and skew in ps (``make clock-insertion``, ``build/checks/clock/summary.txt``, build of commit 54eab35 (release 1.3))
    :header-rows: 1
    :widths: 28 10 10 10 10 10 10 10
 
@@ -504,90 +509,90 @@ spread between the earliest and the latest register of a group.
      - FF skew
    * - root buffer input
      -
-     - 20.6
+     - 4.7
      -
-     - 14.0
+     - 3.2
      -
-     - 10.8
+     - 2.6
      -
    * - the top's own, on ``clk``
      - 3,435
-     - 582.2
+     - 553.4
+     - 24.3
+     - 405.4
+     - 19.4
+     - 319.3
      - 19.0
-     - 428.5
-     - 38.6
-     - 337.9
-     - 52.1
    * - the top's own, on ``reg_clk``
      - 57
-     - 589.2
-     - 0.8
-     - 433.1
+     - 558.1
      - 1.0
-     - 341.0
-     - 1.1
+     - 407.8
+     - 0.9
+     - 321.1
+     - 0.9
    * - ``u_link``
      - 11,381
-     - 604.8
-     - 60.0
-     - 437.4
-     - 38.0
-     - 341.0
-     - 29.8
+     - 569.2
+     - 55.2
+     - 411.5
+     - 33.1
+     - 321.5
+     - 27.2
    * - ``u_bank0``
      - 7,799
-     - 587.2
-     - 51.2
-     - 422.2
-     - 30.9
-     - 326.8
-     - 22.5
+     - 553.1
+     - 49.7
+     - 401.2
+     - 30.0
+     - 313.4
+     - 22.2
    * - ``u_bank1``
      - 7,799
-     - 591.5
-     - 51.2
-     - 418.0
-     - 30.9
-     - 318.7
-     - 22.5
+     - 556.0
+     - 49.7
+     - 400.4
+     - 30.0
+     - 310.5
+     - 22.2
    * - ``u_bank2``
      - 7,799
-     - 584.9
-     - 51.2
-     - 419.1
-     - 30.9
-     - 324.3
-     - 22.5
+     - 558.6
+     - 49.7
+     - 403.8
+     - 30.0
+     - 313.8
+     - 22.2
    * - ``u_bank3``
      - 7,799
-     - 586.2
-     - 51.2
-     - 418.3
-     - 30.9
-     - 322.3
-     - 22.5
+     - 555.5
+     - 49.7
+     - 402.7
+     - 30.0
+     - 314.0
+     - 22.2
    * - every flop on ``clk``, both levels
      - 46,012
-     - 591.3
-     - 80.8
-     - 424.5
-     - 64.1
-     - 328.6
-     - 63.6
+     - 558.9
+     - 71.6
+     - 404.6
+     - 41.8
+     - 315.5
+     - 33.7
 
 Counted from the root buffer's input instead, the mean insertion of the top's
-own registers is 561.6 ps at SS, 414.5 ps at TT and 327.1 ps at FF, and that
-of all registers 570.7, 410.5 and 317.8 ps. On average ``u_link``'s registers
-come 3.1 (FF) to 22.6 ps (SS) after the top's own. The banks' come 2.7 to
-9.3 ps after them at SS, and 11.1 to 19.3 ps before them at FF, since the top
-sizes each partition's feed for its targets at both corners
+own registers is 548.6 ps at SS, 402.2 ps at TT and 316.7 ps at FF, and that
+of all registers 554.2, 401.4 and 312.9 ps. On average ``u_link``'s registers
+come 2.2 (FF) to 15.8 ps (SS) after the top's own. The banks' lie from 0.3 ps
+before to 5.2 ps after them at SS, and 5.3 to 8.8 ps before them at FF, since
+the top sizes each partition's feed for its targets at both corners
 (``partition_clock_target`` and ``partition_clock_target_ff`` in
 ``flow/top/settings.tcl``). The means of ``u_link`` and the earliest bank are
-thus 19.9 ps apart at SS (``u_bank2``) and 22.3 ps at FF (``u_bank1``), within
+thus 16.1 ps apart at SS (``u_bank0``) and 11.0 ps at FF (``u_bank1``), within
 the 30 ps that the span budgets assume. The registers on ``reg_clk`` lie within
-7.0 ps of the top's own registers on ``clk``.
+4.7 ps of the top's own registers on ``clk``.
 
-The top's own mean is within 7.7 ps of sign-off's reference (see Port
+The top's own mean is within 3.0 ps of sign-off's reference (see Port
 budgets), which times the partitions from their views.
 
 Register clock
@@ -732,18 +737,18 @@ step with ``clk``. Every flop is a scan flop except the first stage of each
 synchronizer. Chains are stitched by location after placement: the flops of a
 level are split by x into bands of equal count, one chain a band, and each
 chain climbs the west half of its band and comes down the east half, so that
-it starts and ends near the scan pins. In the partitions the flops behind one
+it starts and ends near the scan pins. At every level the flops behind one
 clock gate are kept together. The top's 57 flops on ``reg_clk`` form a chain
 of their own, so that no chain changes clock. ``SDFHx1`` has only an inverted
 output, so a chain of odd length inverts.
 
 ``scan_en`` enters through a port buffer of its own and reaches the flops and
-clock gates of each level through a buffered tree (117 buffers in the top,
+clock gates of each level through a buffered tree (124 buffers in the top,
 327 in each bank and 497 in the link), which ``scan_shift`` times as an input.
 Each ``scan_out`` port of the top keeps its port buffer, driven by the last
 flop of its chain.
 
-.. list-table:: Scan chains (``SCAN`` lines of ``build/LEVEL/place/place.log``, ``build/checks/scan/rme_top/sim.log`` of ``make scan-sim``, build of commit 23cffd2)
+.. list-table:: Scan chains (``SCAN`` lines of ``build/LEVEL/place/place.log``, ``build/checks/scan/rme_top/sim.log`` of ``make scan-sim``, build of commit 54eab35 (release 1.3))
    :header-rows: 1
    :widths: 22 22 30 26
 
@@ -861,7 +866,7 @@ because their drops add: 2.5% for the top (bumps to the partition pins and
 the top's cells) and 0.5% for each partition (its M5 pins to its cells and
 macros).
 
-.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 3f404ef (release 1.2.1))
+.. list-table:: Static IR drop at the workload's power, TT (sign-off ``ir`` of each level, ``build/signoff/LEVEL/report.json`` and ``build/signoff/LEVEL/ir/``, and ``make ir-share``, build of commit 54eab35 (release 1.3))
    :header-rows: 1
 
    * - Level
@@ -870,27 +875,27 @@ macros).
      - Share
      - Fed at
    * - ``rme_top``
-     - 1.980%, 13.9 mV
-     - 1.366%, 9.6 mV
+     - 2.008%, 14.1 mV
+     - 1.272%, 8.9 mV
      - 2.5%
      - 590 and 610 feed points under the bumps
    * - ``rme_bank``
      - 0.145%, 1.01 mV
-     - 0.136%, 0.951 mV
+     - 0.138%, 0.967 mV
      - 0.5%
      - 84 and 85 M5 pin shapes
    * - ``rme_link``
-     - 0.155%, 1.09 mV
+     - 0.153%, 1.07 mV
      - 0.148%, 1.04 mV
      - 0.5%
      - 77 and 83 M5 pin shapes
    * - top and link together
      -
-     - 2.135%
+     - 2.162%
      - 3%
      - ``make ir-share``
 
-The top's run draws the whole block's power, 110 mW (``Total power`` in
+The top's run draws the whole block's power, 108 mW (``Total power`` in
 ``build/signoff/rme_top/ir/VDD.log``). Each partition instance
 counts there with its own run's power, which enters the top's grid at the
 partition's M5 pins, so the top's figure carries the partitions' current
@@ -906,7 +911,7 @@ power that each macro's Liberty view gives at the workload's activity. The
 top's run counts each partition instance at its own run's power
 (``power_mw`` in that level's report), so its total is the block's.
 
-.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 3f404ef (release 1.2.1), with each macro clock gated)
+.. list-table:: Macro power in the partitions' runs (``build/signoff/LEVEL/power/instances.tsv`` and ``macro_power_mw`` in ``build/signoff/LEVEL/report.json``, build of commit 54eab35 (release 1.3), with each macro clock gated)
    :header-rows: 1
 
    * - Macro
@@ -925,7 +930,7 @@ top's run counts each partition instance at its own run's power
      - 4 in ``u_link``
      - 6.52 mW
 
-.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 3f404ef (release 1.2.1))
+.. list-table:: Power of the workload run (``+test=workload``, 4,088 ns at 941 ps, ``func``, TT; sign-off ``power`` of each level, ``build/signoff/LEVEL/report.json``, build of commit 54eab35 (release 1.3))
    :header-rows: 1
 
    * - Level
@@ -934,24 +939,24 @@ top's run counts each partition instance at its own run's power
      - Clock
      - Leakage
    * - ``rme_bank``, each
-     - 18.10 mW
+     - 17.93 mW
      - 11.75 mW
      - 1.88 mW
-     - 0.53 mW
+     - 0.54 mW
    * - ``rme_link``
-     - 20.77 mW
+     - 20.35 mW
      - 6.52 mW
-     - 3.61 mW
-     - 0.53 mW
+     - 3.60 mW
+     - 0.54 mW
    * - ``rme_top``, the block
-     - 110.04 mW
-     - 93.17 mW
-     - 2.14 mW
+     - 107.54 mW
+     - 92.07 mW
+     - 1.82 mW
      - 0.03 mW
    * - the top's own cells
-     - 16.86 mW
+     - 15.46 mW
      - 0
-     - 2.14 mW
+     - 1.82 mW
      - 0.03 mW
 
 The top's own cells are the block's total less the partitions, and clock and
@@ -964,7 +969,7 @@ and the macro figures are estimates.
 What was checked
 ----------------
 
-.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of commit 3f404ef (release 1.2.1), and the own checks that it runs after them)
+.. list-table:: Sign-off of each level (``build/signoff_LEVEL.log`` and ``build/signoff/LEVEL/report.json`` of ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of commit 54eab35 (release 1.3), and the own checks that it runs after them)
    :header-rows: 1
    :widths: 16 20 64
 
@@ -973,7 +978,7 @@ What was checked
      - Notes
    * - ``rme_bank``
      - SIGNOFF PASS, 29 checks
-     - Setup +9.1 ps at SS and hold +13.1 ps at FF in ``func``. The run
+     - Setup +30.3 ps at SS and hold +12.2 ps at FF in ``func``. The run
        wrote its figures to ``runs/signoff.csv``. DRC ran on 36 of 154
        windows.
        Equivalence and RTL comparison with ``scan_en`` = 0 only,
@@ -986,35 +991,38 @@ What was checked
        arc.
    * - ``rme_link``
      - SIGNOFF PASS, 28 checks
-     - Setup +20.2 ps at SS, hold +13.9 ps at FF. DRC ran on 36 of 143
+     - Setup +34.5 ps at SS, hold +12.6 ps at FF. DRC ran on 36 of 143
        windows. 30 of 30 mutants caught. Otherwise as for the bank.
    * - ``rme_top``
      - SIGNOFF PASS, 30 checks
-     - ``levels`` read both partitions' own runs. Setup +16.2 ps at SS, on a span from ``u_bank3`` to ``u_link``,
-       and hold +13.4 ps at FF, on the scan path between two registers of
-       ``u_ingress_l``. The top's static drop with the partitions' current
-       is 1.98% against its 2.5% share. DRC ran on 199 of 994 windows. The
-       partitions are timed from their views and traced to their pins only.
+     - ``levels`` read both partitions' own runs. Setup +14.4 ps at SS, on
+       a request span from ``u_req_arb`` to ``u_bank3``, and hold +13.5 ps
+       at FF, on ``axi_rready`` into ``u_link``. The top's static drop with
+       the partitions' current is 2.01% against its 2.5% share. DRC ran on
+       199 of 994 windows. The partitions are timed from their views and
+       traced to their pins only.
        29 of 30 mutants caught. The survivor holds ``scan_en`` at 1 on one
        of the register-file read clock gates in ``u_link``. The ``faults``
        check saw the bench fail with that gate's ``SE`` pin held at 1.
    * - flat, both levels
      - PASS
-     - every path meets, in ``func`` setup +1.8 ps at SS and hold +11.4 ps
-       at FF, and the top's own mean lies 9.0 ps before the mean over both
-       levels at SS and 9.4 ps after it at FF, within 10 ps (``make
+     - every path meets, in ``func`` setup +5.7 ps at SS and hold +12.8 ps
+       at FF, and the top's own mean lies 5.5 ps before the mean over both
+       levels at SS and 3.8 ps after it at FF, within 10 ps (``make
        flat-top``, ``build/rme_top/flat/summary.txt``)
    * - project checks
      - PASS
      - Supply sources (1,200 feed points, the same in the grid stage and in
        the top's sign-off configuration), scan shift of all 24 chains
        (``build/checks/scan/*/sim.log``), latency on the RTL and the final
-       netlists, unknown outputs, SLVT share, floorplans and channels, M4
-       line ends at supply vias, IR share (2.135% for the top and the link
-       against 3%), flat timing, hand-off views and pin tables passed. The
-       timing views of ``rme_bank`` and ``rme_link`` now differ from their
-       final netlists by at most 0.79 and 1.26 ps, both at SS, against the
-       3 ps that the views check allows (``build/checks/views/``).
+       netlists, unknown outputs, SLVT share, placed cells by class
+       (149,165 over the block against 150,000, and 7,336 hold buffers
+       against 7,750, ``build/checks/cell_classes.txt``), floorplans and
+       channels, M4 line ends at supply vias, IR share (2.162% for the top
+       and the link against 3%), flat timing, hand-off views and pin tables
+       passed. The timing views of ``rme_bank`` and ``rme_link`` differ from
+       their final netlists by at most 0.75 and 1.29 ps, both at SS, against
+       the 3 ps that the views check allows (``build/checks/views/``).
 
 Not checked at any level:
 
