@@ -1,6 +1,97 @@
 Arkab-RME release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 54eab35 (tag v1.3). It keeps release 1.2.1's clock,
+outline, function, pins, pin orders and the top's port budgets, and the
+partitions' abstract LEFs are byte-identical to 1.2.1's. It takes out the
+cells that the layouts did not need: 149,165 cells are placed over the block
+(banks counted four times), against 158,361 in release 1.2.1, and 7,336 of
+them are hold buffers, against 15,504 (run record "Area recovery").
+
+- The partitions' inputs are held only as long as the top's paths into them
+  take at FF, as flat timing of release 1.2.1 read them: bank requests
+  60 ps, grants 30 ps, the link's flit inputs from 5 ps early, responses
+  70 ps, credits 60 ps and configuration 30 ps (integration notes, section
+  Partition ports; design review DR-27). An integrator who places the
+  partitions differently must keep the top's paths into these pins at least
+  that long at FF. Flat timing checks it.
+- The bank's hold repair pads only the ends under its margin, with the
+  kit's delay cells (HB1xp67 to HB4xp67). The link keeps buffers.
+- The top's scan chains keep each clock gate's flops together. The chains'
+  ports and lengths per port are as before, but the order of the flops in
+  them is new, so test patterns must be generated from this release's
+  netlist.
+- The sign-off configurations carry the release's goals: placed cells at
+  each level (bank 23,300, link 34,800, top 22,000), setup and hold no more
+  than 2 ps under release 1.2.1's, coverage and mutants no lower, and the
+  top's workload power at 110.04 mW. ``make cell-classes`` holds the block
+  to 150,000 cells and 7,750 hold buffers and fails on release 1.2.1's
+  build.
+
+We ran ``make signoff SIGNOFF_RECORD=--record`` in a fresh clone of that
+commit with an empty build folder, and then the sign-off of each level with
+the release bars on the same build and the records that the first runs had
+written. Those records are committed unchanged in ``runs/signoff.csv``, and
+the console output of each run in ``runs/LEVEL/signoff.txt`` and
+``runs/LEVEL/release.txt``.
+
+.. list-table:: Whole sign-off of each level, release 1.3 (release 1.2.1 in brackets)
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - Release bars
+     - Setup (SS)
+     - Hold
+     - Static IR drop
+     - Power
+     - Placed cells
+   * - ``rme_bank``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - +30.3 ps (+9.1)
+     - +12.2 ps (+13.1)
+     - 0.15% (0.14%)
+     - 17.93 mW (18.10)
+     - 23,113 (24,476)
+   * - ``rme_link``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - +34.5 ps (+20.2)
+     - +12.6 ps (+13.9)
+     - 0.15% (0.16%)
+     - 20.35 mW (20.77)
+     - 34,730 (36,233)
+   * - ``rme_top``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - +14.4 ps (+16.2)
+     - +13.5 ps (+13.4)
+     - 2.01% (1.98%)
+     - 107.54 mW (110.04), with the partitions
+     - 21,983 (24,224), the top's own
+
+Every own check of ``make signoff`` passed. Flat timing meets every path in
+both modes: func setup +5.7 ps at SS (+1.8 in 1.2.1), hold +12.8 ps at FF,
+with the top's mean 5.5 ps before the block's at SS and 3.8 ps after at FF.
+The hand-off views lie within 1.29 ps of the netlists, latency is 7 cycles
+on every bank and lane, the bench gives 0.994 atomics a cycle, a chain of
+3.0 and a spread of 0, coverage is 100% and the mutants are caught as in
+1.2.1 (bank 30 of 30, link 30 of 30, top 29 of 30). The SLVT share is 5.3%
+(bank), 2.5% (link) and 3.0% (top), and the top and link drop 2.16% together
+against 3%. Release 1.2.1 stays rebuildable: a clean build of tag v1.2.1
+gave final DEFs and GDS byte-identical to its release build at every level.
+
+Open in this release, as listed in the README: the top's surviving mutant on
+a reorder buffer read gate's scan enable (sign-off's mutant runs leave out
+the assertion that catches it), the narrow room of the AXI5 inputs into
+``u_link`` at the top, sign-off's later reading of the top's clock branches,
+which the top's hold margins and the 6 ps port hold guard cover, and the
+items carried from 1.2.1.
+
 Release 1.2.1
 -------------
 

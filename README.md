@@ -24,64 +24,70 @@ their versions and the step each one runs, are listed in `tools/README.rst`.
 
 ## Status
 
-Release 1.2.1 is commit 3f404ef (tag v1.2.1). It keeps release 1.2's partitions, clock,
-outline, pins, pin orders, abstracts and the top's port budgets, and mends
-two things that release 1.2 left open:
+Release 1.3 is commit 54eab35 (tag v1.3). It keeps release 1.2.1's clock,
+outline, pins, pin orders, function and the top's port budgets, and takes
+out the cells that the layouts did not need, each at its cause (run record
+"Area recovery", design review DR-27):
 
-- The partitions' timing views now stand for their netlists as sign-off times
-  them. The view step timed the inputs of a gate that carry one signal as
-  switching together, which put 11.8 ps (bank) and 10.6 ps (link) on
-  `rst_n`'s setup, so the hand-off views check failed. The views are now
-  written with each input timed on its own, and every arc lies within 1.26 ps
-  of the netlists (run record "Reset arcs of the timing views", design review
-  DR-26).
-- The assertion `gated_clock_enabled` in the clock gate wrapper fails when a
-  gated clock rises at an edge before which its enable and scan enable were
-  both low. Sign-off's fault at the top shows it catching release 1.2's
-  surviving mutant in all 12 bench runs.
+- Each partition's inputs are held only as long as the top's paths into them
+  take at FF, as flat timing of release 1.2.1 read them: bank requests 60 ps
+  (was 30), grants 30 ps, the link's flit inputs from 5 ps early (was 30 ps
+  early), its responses 70 ps (was 30), credits 60 ps and configuration
+  30 ps. The integration notes, section Partition ports, give each budget.
+- The bank's hold repair pads only the ends under its 13 ps margin, with the
+  kit's delay cells, where the router's default repair had padded ends that
+  already met it. The link keeps the default padding with buffers, which its
+  AXI5 inputs need at the top. Both partitions' routed repair keeps release
+  1.2.1's setup.
+- The top's scan chains keep each clock gate's flops together, as the
+  partitions' do. In serpentine order they had crossed 1,930 times between
+  gated and ungated flops, each crossing with a hold buffer.
+- The top's hold margins allow for sign-off reading its clock branches up to
+  7 ps later than the flow at FF, and the banks' clocks are held 4 ps later
+  at FF.
 
-The partitions' layouts are those of release 1.2 byte for byte. The top
-reads the views from placement on, so its layout is new: its partition clock
-feeds are now sized for targets at SS and FF, and its routed repair gives the
-data inputs 6 ps more hold, which flat timing and the top's sign-off needed
-on the new placement.
+Cells as placed fell from 158,361 to 149,165 over the block (banks counted
+four times) and hold buffers from 15,504 to 7,336, against goals of 150,000
+and 7,750 (`make cell-classes`). The outline, the partitions' abstract LEFs (byte for byte), pins and pin
+orders are unchanged; the partitions' layouts and timing views are new.
 
 One `make signoff SIGNOFF_RECORD=--record` from a fresh clone of that commit,
 with an empty build folder, built every level and gave SIGNOFF PASS at all
 three: `rme_bank` (29 checks), `rme_link` (28) and `rme_top` (30, DRC and
-LVS among them, and the levels check on the partitions' runs). Every own
-check that it runs after them passed, the hand-off views check included, and
+LVS among them, and the levels check on the partitions' runs). The sign-off
+configurations carry release 1.3's goals (placed cells, setup and hold
+floors, coverage, mutants and the top's power), and every own check that the
+run makes after them passed, the cell classes and hand-off views included.
 `signoff/pending` is empty. The console output is in `runs/LEVEL/signoff.txt`
 and the figures in `runs/signoff.csv`. The sign-off of each level was then
 run again on that build and its records with the release bars (`signoff run
-signoff/NAME.toml --release`, under which an open item fails): SIGNOFF PASS at `rme_bank` (30 checks), `rme_link` (29) and `rme_top` (31),
-console output in `runs/LEVEL/release.txt`. Releases 1.1 (tag v1.1) and 1.2
-(tag v1.2) stay rebuildable: a clean build of tag v1.2 gave final DEFs,
-views and GDS byte-identical to the release 1.2 build, and the bank and link
-of tag v1.1 were rebuilt through their views for the comparison in the run
-record.
+signoff/NAME.toml --release`, under which an open item fails): SIGNOFF PASS
+at `rme_bank` (30 checks), `rme_link` (29) and `rme_top` (31), console output
+in `runs/LEVEL/release.txt`.
+Release 1.2.1 stays rebuildable: a clean build of tag v1.2.1 gave final DEFs
+and GDS byte-identical to the release 1.2.1 build at every level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench `+test=workload`, make signoff of 3f404ef |
-| Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench `+test=chain`, make signoff of 3f404ef |
-| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and on the final netlists of all levels (gate simulation) | `make latency-gates` in make signoff of 3f404ef, `runs/rme_top/latency.txt` |
-| Setup, every mode and corner, extracted | met | bank +9.1 ps, link +20.2 ps, top +16.2 ps (SS); 1.2 gave +9.1, +20.2 and +9.3 | whole sign-off of each level, make signoff of 3f404ef |
-| Hold, every mode and corner, extracted | met | bank +13.1 ps, link +13.9 ps, top +13.4 ps (worst corner); 1.2 gave +13.1, +13.9 and +13.7 | whole sign-off of each level, make signoff of 3f404ef |
-| Flat timing over both levels | met, and the top's mean within 10 ps of the block's | every path met: func setup +1.8 ps at SS (`axi_wvalid` into `u_link`), hold +11.4 ps at FF, scan shift hold +9.5 ps at FF; the top's mean 9.0 ps before the block's at SS and 9.4 ps after at FF | `make flat-top` in make signoff of 3f404ef, `runs/rme_top/flat.txt` |
-| Hand-off views | every arc within 3 ps of the netlist, or 10 ps where the view asks more | bank 0.79 ps, link 1.26 ps at worst (SS); the top's views and its GDS pass too | `make check-views` in make signoff of 3f404ef |
-| SLVT share | at most 25% of cells | bank 3.1%, link 1.1%, top 0.9% of the final cells | `make slvt-final` in make signoff of 3f404ef |
-| Utilization | 53% in each partition | bank 52.95%, link 52.97% at the floorplan | `scripts/check_floorplan.py` in the build of 3f404ef |
-| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 (unchanged since release 1.0) | sign-off goals, make signoff of 3f404ef |
-| Channels between partitions | at most 12 um | 10.368 um | `scripts/check_channels.py` in the build of 3f404ef |
-| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | top floorplan, build of 3f404ef |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage, make signoff of 3f404ef |
-| Mutants | 85% caught, 70% in control | bank 30 of 30 (20 of 20 in control), link 30 of 30 (20 of 20), top 29 of 30 (20 of 20); the top's survivor is listed below | sign-off mutants, make signoff of 3f404ef |
-| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 1.98% (VDD) and 1.37% (VSS) with the partitions' current, bank 0.14%, link 0.16%; top and link together 2.14% | sign-off ir and `make ir-share`, make signoff of 3f404ef |
-| Workload power (within 1% of release 1.2's 111.04 mW; goal 126 mW) | at most 126 mW at the top with the partitions; bank 21, link 24 mW | bank 18.10 mW, link 20.77 mW (both as in 1.2), top's own cells 16.86 mW (17.87 in 1.2), top 110.04 mW with the partitions (111.04) | sign-off power and goals, make signoff of 3f404ef; classes from `scripts/power_breakdown.py` |
-| Cells as placed | about 116,000 cells and 20 SRAM macros (the requirements' estimate) | 158,361 cells and 20 macros in the final layouts (bank 24,476 each, link 36,233, top's own 24,224), from 113,294 in the synthesis netlists (bank 19,788, link 23,315, top 10,827); the difference is hold buffers (15,504), repeaters and repair buffers (20,766), port buffers (7,437) and clock tree cells (5,448), less the logic that repair rebuilt | `scripts/power_breakdown.py` on the build of 3f404ef |
-| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` in make signoff of 3f404ef |
-| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` in make signoff of 3f404ef |
+| Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench `+test=workload`, make signoff of 54eab35 |
+| Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench `+test=chain`, make signoff of 54eab35 |
+| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and on the final netlists of all levels (gate simulation) | `make latency-gates` in make signoff of 54eab35, `runs/rme_top/latency.txt` |
+| Setup, every mode and corner, extracted | met, and no more than 2 ps under release 1.2.1's (goal) | bank +30.3 ps, link +34.5 ps, top +14.4 ps (SS); 1.2.1 gave +9.1, +20.2 and +16.2 | whole sign-off of each level, make signoff of 54eab35 |
+| Hold, every mode and corner, extracted | met, and no more than 2 ps under release 1.2.1's (goal) | bank +12.2 ps, link +12.6 ps, top +13.5 ps (worst corner); 1.2.1 gave +13.1, +13.9 and +13.4 | whole sign-off of each level, make signoff of 54eab35 |
+| Flat timing over both levels | every path met, func setup at least +5 ps at SS (goal), and the top's mean within 10 ps of the block's | every path met: func setup +5.7 ps at SS (`u_req_arb.lane_r_data[111]` into `u_bank3`), hold +12.8 ps at FF (`axi_rready` into `u_link`), scan shift hold +12.8 ps at FF; the top's mean 5.5 ps before the block's at SS and 3.8 ps after at FF; 1.2.1 gave +1.8 ps, -9.0 and +9.4 ps | `make flat-top` in make signoff of 54eab35, `runs/rme_top/flat.txt` |
+| Hand-off views | every arc within 3 ps of the netlist, or 10 ps where the view asks more | bank 0.75 ps, link 1.29 ps at worst (SS); the top's views and its GDS pass too | `make check-views` in make signoff of 54eab35 |
+| SLVT share | at most 25% of cells | bank 5.3%, link 2.5%, top 3.0% of the final cells | `make slvt-final` in make signoff of 54eab35 |
+| Utilization | 53% in each partition | bank 52.95%, link 52.97% at the floorplan | `scripts/check_floorplan.py` in make signoff of 54eab35 |
+| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 (unchanged since release 1.0) | sign-off goals, make signoff of 54eab35 |
+| Channels between partitions | at most 12 um | 10.368 um | `scripts/check_channels.py` in make signoff of 54eab35 |
+| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | top floorplan, make signoff of 54eab35 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage, make signoff of 54eab35 |
+| Mutants | 85% caught, 70% in control, and no lower than release 1.2.1 (goal) | bank 30 of 30 (20 of 20 in control), link 30 of 30 (20 of 20), top 29 of 30 (20 of 20); the top's survivor is listed below | sign-off mutants, make signoff of 54eab35 |
+| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.01% (VDD) and 1.27% (VSS) with the partitions' current, bank 0.15%, link 0.15%; top and link together 2.16% | sign-off ir and `make ir-share`, make signoff of 54eab35 |
+| Workload power | at most 110.04 mW at the top with the partitions (release 1.2.1's figure, goal); bank 21, link 24 mW | bank 17.93 mW, link 20.35 mW, top's own cells 15.46 mW, top 107.54 mW with the partitions (1.2.1: 18.10, 20.77, 16.86 and 110.04); hold buffers draw 0.92 mW of it | sign-off power and goals, make signoff of 54eab35; classes from `scripts/power_breakdown.py` |
+| Cells as placed | at most 150,000 over the block with at most 7,750 hold buffers (goal; the requirements estimate about 116,000) | 149,165 cells and 20 macros in the final layouts (bank 23,113 each, link 34,730, top's own 21,983; 1.2.1: 158,361), from 113,235 in the synthesis netlists; hold buffers 7,336 (15,504), repeaters and repair buffers 20,306 (20,766), port buffers 7,413 (7,437), clock tree cells 5,285 (5,448) | `make cell-classes` and sign-off goals (placed cells per level), make signoff of 54eab35 |
+| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` in make signoff of 54eab35 |
+| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` in make signoff of 54eab35 |
 | Core-only reset of one endpoint | recovered, no request answered twice or lost | handshake passes the flit link model and the bench with two endpoints | `make model` (`link_core_only_reset`), bench `+test=reset_core,reset_stale,sweep_sockets,wrong_source`, `rme_tb_pair +test=reset_peer` |
 
 `LOCK_ENTRIES` is 8, set from trial synthesis at 8, 16 and 32 entries
@@ -98,16 +104,22 @@ Open items and known weaknesses:
   not in them. Sign-off sets the same mutant aside at the bank, whose SRAMs
   have the pin names of a kit RAM, but not at the top, whose register files'
   pins (`rclk`, `ren_in`) are not among the names it knows.
-- Flat timing meets with little to spare on the new top: setup +1.8 ps at SS
-  on `axi_wvalid` into `u_link`, where the inputs' extra hold buffers sit,
-  and the top's mean 9.0 ps before and 9.4 ps after the block's against the
-  10 ps allowed. Against the top's flops, each bank's clock lies 16 to 30 ps
-  further ahead at FF than at SS with every feed size the balancer tried, so
-  the two figures cannot both move away from their limits.
-- The port hold guard of the top's routed repair (6 ps) comes from two
-  layouts on which sign-off read the AXI5 inputs into `u_link` 3.4 and
-  6.6 ps under the flow's figure at FF. It is a margin, not a model of the
-  difference.
+- The top's AXI5 inputs into `u_link` have little room between setup at
+  SS and hold at FF, and the top's layout moves with any change of the
+  partitions' views. Over the trial builds of release 1.3 the top's sign-off
+  setup ran from +0.7 to +23.3 ps and its hold from +1.3 to +13.5 ps, and
+  the release's setup (+14.4 ps) lies 0.2 ps over its floor. A later change
+  of either partition may need another pass at the top (run record "Area
+  recovery").
+- Sign-off reads the top's clock branches up to 7 ps later at FF than the
+  router's timing, and the feed of `u_link` 16.5 ps later on one trial
+  layout: its extraction writes a 136 um M6 run of that clock net as one
+  1,620 ohm segment. The top's hold margins and the port hold guard of its
+  routed repair (6 ps; sign-off read `axi_rready` 4.8 ps under the flow on
+  the release layout) are margins for this, not a model of it.
+- The partitions' input hold budgets rest on the top's paths into their
+  pins (design review DR-27). Flat timing checks them on every layout; the
+  partitions' own sign-off cannot.
 - Neither the views nor sign-off count gates whose inputs carrying one
   signal switch together, which can be later on silicon than the tables say
   (11.5 ps at SS on the worst `rst_n` path of a bank, against its 400 ps
@@ -121,9 +133,11 @@ Open items and known weaknesses:
   within its time limit, so that it counted as a survivor. No bench run can
   tell it apart, since the bench may not reach inside the design.
 - Clock gating of the flops that the workload leaves idle was not added, and
-  the clock trees were not changed: flops and clock trees draw 32.6 mW of the
-  110.0 mW. The link's flit receive registers and the top's scan inputs still
-  end most hold buffer chains (`runs/power-recovery.rst`).
+  the clock trees were not changed. The link still holds 5,120 hold buffers,
+  4,210 of them behind its ports (the AXI5 write data and the flit receive
+  registers), and the repeaters and repair buffers (20,306 over the block,
+  10,198 at the top, most of them setup repair on the spine) were not
+  changed. Lockup latches in the scan chains were not needed.
 - A joint reset of one endpoint while its peers run is not recovered (the
   interface specification, section Core-only reset across the link).
 - The SRAM and register-file views are typical only, so paths that touch
@@ -139,6 +153,7 @@ the clock gates of the macro clock pins, whose reason is the power breakdown
 of release 1.1 (design review DR-24 and DR-25, `runs/power-recovery.rst`).
 Release 1.2.1 adds the assertion `gated_clock_enabled` to the clock gate
 wrapper and changes no logic; its reason is release 1.2's surviving mutant.
+Release 1.3 changes no RTL.
 The landing check runs the coverage of the top's bench from the freeze on.
 
 ## Building
@@ -158,7 +173,8 @@ models need the Debian package `rumur`.
 | `make ci` | the landing check (the test command): function sign-off of the top with mutants and coverage, the latency and unknown-output checks, the bank's flow through placement with its floorplan checks, equivalence of that netlist with the RTL, early sign-off of every level |
 | `make final-bank final-link final-top` | one level to its routed, filled database, GDS and picture |
 | `make flat-top` | flat timing of the top with every partition's netlist and SPEF, both modes at SS and FF |
-| `make own-checks` | SLVT share, supply sources, M4 line ends at strap vias, latency on the RTL and the gate netlists, unknown outputs, scan shift, IR share, flat timing, the hand-off views and the pin tables |
+| `make own-checks` | SLVT share, cells as placed by class against the block's limits, supply sources, M4 line ends at strap vias, latency on the RTL and the gate netlists, unknown outputs, scan shift, IR share, flat timing, the hand-off views and the pin tables |
+| `make hold-classes` | where each level's hold buffer chains end, timed at FF and SS on the final layouts |
 | `make strap-ends` | every M4 signal wire end against the M4 pads of the supply vias in each partition layout |
 | `make check-views` | each partition's abstract against its DEF, its Liberty against its own timing, the assembled GDS |
 | `make latency-gates` | the latency to every bank on the RTL and on the final netlists of every level |
