@@ -84,3 +84,10 @@ proc hook_estimate_rules {rules} {
 proc hook_view_inputs_one_by_one {} {
   set_joint_inputs 0
 }
+
+# Lists the worst late path to each end that has less slack than the bound,
+# with its time split into logic, repeaters and wire and what the best wires
+# would take, one line an end.
+proc hook_report_failing_paths {file scene slack_max} {
+  report_failing_paths -scene $scene -slack_max $slack_max -bits -format tsv -file $file
+}
