@@ -6,7 +6,27 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 LEVELS := rme_bank rme_link rme_top
+
+# SPEED GRADE
+# GRADE selects the core clock period. The default grade builds into build/,
+# every other one into a folder of its own, and the SDCs take the period from
+# the GRADE variable of their environment.
+GRADE ?= 1062
+GRADE_PERIOD_1062 := 941
+GRADE_PERIOD_1200 := 833
+CLK_PERIOD := $(GRADE_PERIOD_$(GRADE))
+ifeq ($(CLK_PERIOD),)
+$(error unknown speed grade $(GRADE); the grades are 1062 and 1200)
+endif
+export GRADE
+ifeq ($(GRADE),1062)
 BUILD := build
+RUNS := runs
+else
+BUILD := build/grade-$(GRADE)
+RUNS := runs/grade-$(GRADE)
+endif
+CLK_PERIOD_NS := $(shell python3 -c 'print($(CLK_PERIOD) / 1000)')
 
 # PDK
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -61,7 +81,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASR
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 SYNTH_CLOCK_GATE_MAX_BITS := 32
 SYNTH_SDC_DIR := /opt/signoff
-SDC_PARTS := constraints/rme_margins.sdc constraints/rme_ports.sdc
+SDC_PARTS := constraints/rme_grade.sdc constraints/rme_margins.sdc constraints/rme_ports.sdc
 
 SYNTH_BLACKBOXES_rme_top := rme_bank rme_link
 # The top reads the partitions' slow timing views, so its synthesis waits for
@@ -90,7 +110,7 @@ SYNTH_RESETS_rme_link := rst_n rst_joint_n
 define synth_job
 $(1)/inputs.sha: FORCE $(SYNTH_MACRO_LIBS_$(2)) | $(LIBS_SS)
 	@mkdir -p $(1)
-	@{ echo '$(2) $(4) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MAX_BITS)$(if $(SYNTH_CLOCK_GATE_EXCEPT_$(2)), $(SYNTH_CLOCK_GATE_EXCEPT_$(2))) $(VT_FLAVOURS) $(SYNTH_BLACKBOXES_$(2))'; \
+	@{ echo '$(2) $(4) grade $(GRADE) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MAX_BITS)$(if $(SYNTH_CLOCK_GATE_EXCEPT_$(2)), $(SYNTH_CLOCK_GATE_EXCEPT_$(2))) $(VT_FLAVOURS) $(SYNTH_BLACKBOXES_$(2))'; \
 	  $(SYNTH_VERSION); \
 	  sha256sum $(3) $(5) $(SDC_PARTS) $(SYNTH_SCRIPT) $(LIBS_SS) $(MACRO_LIBS) $(SYNTH_MACRO_LIBS_$(2)) \
 	    $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(KIT_RC); } | sha256sum > $(1)/inputs.new
@@ -153,7 +173,7 @@ EARLY_INPUT_rme_top ?= $(call early_input,rme_top)
 .PHONY: early $(addprefix early-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*)
+	$(SIGNOFF) run signoff/$*.toml -D grade=$(GRADE) -D build=$(BUILD) --early $(EARLY_INPUT_$*)
 
 # EQUIVALENCE
 # The bank's last flow netlist (after placement, scan stitched) against its
@@ -187,7 +207,7 @@ bench-sim:
 	while read -r plusargs; do \
 	  log=$(BENCH_DIR)/$$(echo $$plusargs | tr -c 'A-Za-z0-9_=\n' '_').log; \
 	  echo "== $$plusargs"; \
-	  $(SIM) -f $(BENCH_DIR)/files.f --top $(call bench_field,top) $$plusargs +period_ns=0.941 < /dev/null > $$log 2>&1 || \
+	  $(SIM) -f $(BENCH_DIR)/files.f --top $(call bench_field,top) $$plusargs +period_ns=$(CLK_PERIOD_NS) < /dev/null > $$log 2>&1 || \
 	    { tail -20 $$log; exit 1; }; \
 	  tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "no BENCH PASS at the end of $$log"; exit 1; }; \
 	  grep -h '^FIGURE' $$log || true; \
@@ -231,6 +251,18 @@ handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS && ls -l */*
 
 # SIGN-OFF
+# A grade other than the default is signed off from design descriptions with
+# its period, written from designs/ into its build folder.
+SIGNOFF_GRADE := -D grade=$(GRADE) -D build=$(BUILD)
+ifneq ($(GRADE),1062)
+GRADE_DESIGNS := $(addprefix $(BUILD)/designs/,$(addsuffix .json,$(LEVELS)))
+$(BUILD)/designs/%.json: designs/%.json
+	@mkdir -p $(@D)
+	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); [c.update(period_ns=$(CLK_PERIOD_NS), target_ns=$(CLK_PERIOD_NS)) for c in d["clocks"]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+endif
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS)
+
 # Every level from its sources to GDS, then one whole sign-off run at a time
 # (each in build/signoff/LEVEL), then the project's own checks. Every step
 # runs even after one fails, and the target fails if any did.
@@ -243,10 +275,11 @@ SIGNOFF_RELEASE ?=
 OWN_CHECKS := $(BUILD)/rme_bank/place/checks.txt $(BUILD)/rme_link/place/checks.txt $(TOP_BUILD)/place/channels.txt
 
 .PHONY: signoff own-checks
-signoff: handoff
+signoff: handoff $(GRADE_DESIGNS)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_GRADE) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff_$$level.log | sed "s/^/$$level: /"; \
 	done; \
 	$(MAKE) own-checks || status=1; \

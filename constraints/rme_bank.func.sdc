@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 941 [get_ports clk]
+source constraints/rme_grade.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 
 source constraints/rme_margins.sdc
 
@@ -25,11 +26,13 @@ set clk_outside [at_mean_arrival clk]
 # held 60 ps: at 0 ps the input queue took most of the bank's hold buffers,
 # and at 30 ps (until release 1.2.1) still 800 in each bank, where flat
 # timing read at least 56 ps of hold to spare at FF on every path through
-# these pins (102 ps at SS).
+# these pins (102 ps at SS). The bank keeps 268 ps of the cycle behind these
+# pins and 228 ps ahead of its outputs at every grade, and the top's spans
+# take the rest.
 set request_inputs [get_ports {req_valid req_lane req_row req_cmd req_atop req_size req_offset req_tag req_strb req_data}]
-set_input_delay {*}$clk_outside -max 673 $request_inputs
+set_input_delay {*}$clk_outside -max [expr {$clk_period - 268}] $request_inputs
 set_input_delay {*}$clk_outside -min 60 $request_inputs
-set_output_delay {*}$clk_outside -max 713 [get_ports req_credit]
+set_output_delay {*}$clk_outside -max [expr {$clk_period - 228}] [get_ports req_credit]
 set_output_delay {*}$clk_outside -min 0 [get_ports req_credit]
 
 # RESPONSE STATION
@@ -37,7 +40,7 @@ set_output_delay {*}$clk_outside -min 0 [get_ports req_credit]
 # flat timing of release 1.2.1.
 set_input_delay {*}$clk_outside -max 200 [get_ports {rsp_gnt_l rsp_gnt_r}]
 set_input_delay {*}$clk_outside -min 30 [get_ports {rsp_gnt_l rsp_gnt_r}]
-set_output_delay {*}$clk_outside -max 713 [get_ports {rsp_ann_l rsp_ann_r rsp_l_tag rsp_l_status rsp_l_data rsp_r_tag rsp_r_status rsp_r_data}]
+set_output_delay {*}$clk_outside -max [expr {$clk_period - 228}] [get_ports {rsp_ann_l rsp_ann_r rsp_l_tag rsp_l_status rsp_l_data rsp_r_tag rsp_r_status rsp_r_data}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {rsp_ann_l rsp_ann_r rsp_l_tag rsp_l_status rsp_l_data rsp_r_tag rsp_r_status rsp_r_data}]
 
 # RESET

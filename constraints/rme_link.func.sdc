@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 941 [get_ports clk]
+source constraints/rme_grade.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 
 source constraints/rme_margins.sdc
 
@@ -49,10 +50,11 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {axi_awready axi_wready axi_b
 # paths from these pins had over 120 ps to spare at 713 ps, so they leave
 # 80 ps of that to the port registers here. The credits come back from the
 # queues' registers, over 215 ps away at FF in flat timing of release 1.2.1,
-# so they are held 60 ps.
-set_output_delay {*}$clk_outside -max 633 [get_ports {lreq_* rreq_*} -filter "direction == output"]
+# so they are held 60 ps. The link keeps 308 ps ahead of the request pins
+# and 278 ps behind the credit pins at every grade.
+set_output_delay {*}$clk_outside -max [expr {$clk_period - 308}] [get_ports {lreq_* rreq_*} -filter "direction == output"]
 set_output_delay {*}$clk_outside -min 0 [get_ports {lreq_* rreq_*} -filter "direction == output"]
-set_input_delay {*}$clk_outside -max 663 [get_ports {lreq_credit rreq_credit}]
+set_input_delay {*}$clk_outside -max [expr {$clk_period - 278}] [get_ports {lreq_credit rreq_credit}]
 set_input_delay {*}$clk_outside -min 60 [get_ports {lreq_credit rreq_credit}]
 
 # RESPONSE PORTS
@@ -61,15 +63,17 @@ set_input_delay {*}$clk_outside -min 60 [get_ports {lreq_credit rreq_credit}]
 # timing of release 1.2.1, with 30 ps here, read at least 63 ps of hold to
 # spare at FF on the paths from the banks' output queues through these pins
 # (143 ps at SS), where the registers behind them took 1,220 hold buffers.
-set_input_delay {*}$clk_outside -max 683 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
+# The link keeps 258 ps behind these pins and 228 ps ahead of the credit at
+# every grade.
+set_input_delay {*}$clk_outside -max [expr {$clk_period - 258}] [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
 set_input_delay {*}$clk_outside -min 70 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
-set_output_delay {*}$clk_outside -max 713 [get_ports rrsp_credit]
+set_output_delay {*}$clk_outside -max [expr {$clk_period - 228}] [get_ports rrsp_credit]
 set_output_delay {*}$clk_outside -min 0 [get_ports rrsp_credit]
 
 # CONFIGURATION
 # From the top's control register, over 78 ps away at FF in flat timing of
-# release 1.2.1.
-set_input_delay {*}$clk_outside -max 663 [get_ports {cfg_enable cfg_socket_id}]
+# release 1.2.1. The link keeps 278 ps behind them at every grade.
+set_input_delay {*}$clk_outside -max [expr {$clk_period - 278}] [get_ports {cfg_enable cfg_socket_id}]
 set_input_delay {*}$clk_outside -min 30 [get_ports {cfg_enable cfg_socket_id}]
 
 # RESET

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 941 [get_ports clk]
+source constraints/rme_grade.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The register clock is the output of the divider's clock gate, which passes
 # every other clk pulse.
@@ -66,6 +67,6 @@ set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 # RESETS
 # rst_n and reg_rst_n are asynchronous at the pins and enter two-flop
 # synchronizers, so they get a one-cycle bound and no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] 941
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] $clk_period
 # Hold is not checked on the asynchronous reset pins.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -2,7 +2,7 @@
 # Each stage reads the previous stage's database and writes its own under
 # build/LEVEL/STAGE, so a change reruns the flow from the stage it touches.
 FLOW_LEVELS := rme_bank rme_link
-FLOW_SDC_PARTS := constraints/rme_margins.sdc constraints/rme_ports.sdc
+FLOW_SDC_PARTS := constraints/rme_grade.sdc constraints/rme_margins.sdc constraints/rme_ports.sdc
 FLOW_MACRO_rme_bank := fakeram_256x64
 FLOW_MACRO_rme_link := fakeregfile_128x64
 

@@ -46,7 +46,7 @@ ir-share:
 # control output once reset has acted, and the same run with one output
 # forced unknown, which must fail.
 XCHECK_OUT := $(CHECKS_OUT)/xcheck
-XCHECK_RUN = $(SIM) -f tb/files.f --top rme_tb +test=latency +period_ns=0.941
+XCHECK_RUN = $(SIM) -f tb/files.f --top rme_tb +test=latency +period_ns=$(CLK_PERIOD_NS)
 
 .PHONY: xcheck
 xcheck:
@@ -175,10 +175,13 @@ check-views:
 # Placed cells by origin from every level's final DEF, with the rules of
 # scripts/power_breakdown.py, and the block's cells and hold buffers against
 # their limits. The DEFs are read as they are.
+# The faster grade may take 165,000 cells; the hold buffers are capped alike.
+CELL_CLASSES_MAX_1062 := 150000
+CELL_CLASSES_MAX_1200 := 165000
 .PHONY: cell-classes
 cell-classes:
 	@mkdir -p $(CHECKS_OUT)
-	python3 scripts/cell_classes.py $(BUILD) 2>&1 | tee $(CHECKS_OUT)/cell_classes.txt
+	python3 scripts/cell_classes.py $(BUILD) --max-cells $(CELL_CLASSES_MAX_$(GRADE)) --max-hold 7750 2>&1 | tee $(CHECKS_OUT)/cell_classes.txt
 
 # HOLD BUFFER CLASSES
 # Where each level's hold buffer chains end (scan input, a flop behind a

@@ -1,18 +1,15 @@
-include = "signoff/rme_link.limits.toml"
-design = "designs/rme_link.json"
+include = ["signoff/rme_link.limits.toml", "signoff/grade/rme_link.$grade.toml"]
+
+# SPEED GRADE
+# -D grade=1200 -D build=build/grade-1200 signs off the 833 ps grade.
+[vars]
+grade = "1062"
+build = "build"
 
 [files]
-synth = "build/rme_link/synth/synth.v"
-def = "build/rme_link/final/final.def"
-gds = "build/rme_link/final/rme_link.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rme_link.func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/rme_link.scan_shift.sdc"]
+synth = "$build/rme_link/synth/synth.v"
+def = "$build/rme_link/final/final.def"
+gds = "$build/rme_link/final/rme_link.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -51,143 +48,3 @@ reason = "header bits 36 to 34 are sent as zero and not read"
 what = "unread_input"
 names = ["lrsp_tag[7]", "lrsp_tag[8]"]
 reason = "a local response's tag is the requester's reorder buffer entry in its low seven bits; the two upper bits of the shared tag width are not read"
-
-# PORT BUDGETS
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# The response inputs are held 70 ps, the credits 60 ps and the configuration
-# inputs 30 ps in both modes, since the paths from the top are the same; the
-# flit inputs from 5 ps early in functional mode; every other port 0 ps.
-[[timing.port]]
-name = "*"
-modes = ["scan_shift"]
-input_ns = [0.070, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "flit_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "axi_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "lreq_*"
-modes = ["scan_shift"]
-input_ns = [0.060, 4.0]
-
-[[timing.port]]
-name = "rreq_*"
-modes = ["scan_shift"]
-input_ns = [0.060, 4.0]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["scan_shift"]
-input_ns = [0.030, 4.0]
-
-[[timing.port]]
-name = "rst_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "flit_*"
-modes = ["func"]
-input_ns = [-0.005, 0.456]
-output_ns = [-0.020, 0.416]
-
-[[timing.port]]
-name = "axi_*"
-modes = ["func"]
-input_ns = [0.0, 0.505]
-output_ns = [0.0, 0.490]
-
-[[timing.port]]
-name = "lreq_*"
-modes = ["func"]
-input_ns = [0.060, 0.663]
-output_ns = [0.0, 0.633]
-
-[[timing.port]]
-name = "rreq_*"
-modes = ["func"]
-input_ns = [0.060, 0.663]
-output_ns = [0.0, 0.633]
-
-[[timing.port]]
-name = "lrsp_*"
-modes = ["func"]
-input_ns = [0.070, 0.683]
-
-[[timing.port]]
-name = "rrsp_*"
-modes = ["func"]
-input_ns = [0.070, 0.683]
-output_ns = [0.0, 0.713]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.030, 0.663]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "rst_joint_n"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.376]
-output_ns = [0.0, 0.376]
-
-# WORKLOAD POWER
-# The link partition's share of the block's 126 mW goal, macro figures included
-[[goal]]
-figure = "power_mw"
-max = 24
-
-# RELEASE 1.3 GOALS
-# Placed cells: the block's 150,000 shared as bank 4 x 23,300, link 34,800
-# and top 22,000. Setup and hold no more than 2 ps under release 1.2.1's;
-# coverage and mutants no lower.
-[[goal]]
-figure = "placed_cells"
-max = 34800
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0182
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0119
-
-[[goal]]
-figure = "lines_percent"
-min = 100.0
-
-[[goal]]
-figure = "branches_percent"
-min = 100.0
-
-[[goal]]
-figure = "mutants_percent"
-min = 100.0
