@@ -353,6 +353,32 @@ A+3.
        partitions' pins); sign-off's hold in ``scan_shift`` at each level;
        ``make scan-sim`` (every chain shifted through the final netlists);
        the gate-level bench runs of sign-off
+   * - DR-28
+     - medium
+     - At 833 ps the AXI5 handshakes reached deep into the link. On release
+       1.3's RTL, ``axi_rready`` ran through the R return's stage-1 move to
+       the reorder buffer's read enables and the clock gates of the stage-1
+       registers, whose clocks come early, and missed by 30.9 ps at the
+       link's global route (8 ends) and by 73.7 ps at the top's, where the
+       link's view asked 22.3 ps after its clock pin and the top padded the
+       port for hold. ``axi_wvalid`` (24.4 ps) and ``axi_bready`` (5.2 ps)
+       missed at the top the same way, through the write buffer's storage
+       enables and the B return's pointer step. A fix that registers a
+       ready must keep every beat in order, keep VALID up until READY, and
+       cost no cycle.
+     - R and B each get a skid register behind their output registers. The
+       master's ready loads only those registers; stage 1 and the B
+       pointers move on while the skid register is empty, and a beat that
+       finds the output registers held waits there and leaves first. The
+       AW, W and AR buffers write their free slot every cycle
+       (``STORE_WHEN_FREE``), since ready is registered and a push never
+       finds the buffer full, so a valid reaches only the pointers and the
+       count. Latency and throughput are unchanged.
+     - The bench with random ``axi_rready`` and ``axi_bready`` and its AXI5
+       checks (every run on RTL and the gate-level runs of sign-off); the
+       link's global route at 833 ps went to +10.3 ps with the AXI5 ports
+       at +10.3 ps, and the top's AXI5 ports to +0.4 to +4.4 ps (run record
+       "Speed grade")
 
 The same review recomputed the following and found them consistent: the SRAM
 sizes and the two-high stack, pins on every partition edge against the M4 and

@@ -80,7 +80,7 @@ module rme_link_axi_slave
   wire w_push = axi_wvalid & axi_wready;
   wire ar_push = axi_arvalid & axi_arready;
 
-  rme_link_fifo #(.WIDTH(AW_W), .DEPTH(2)) u_aw_buffer (
+  rme_link_fifo #(.WIDTH(AW_W), .DEPTH(2), .STORE_WHEN_FREE(1'b1)) u_aw_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (aw_push),
@@ -91,7 +91,7 @@ module rme_link_axi_slave
     .count     (aw_count)
   );
 
-  rme_link_fifo #(.WIDTH(W_W), .DEPTH(2)) u_w_buffer (
+  rme_link_fifo #(.WIDTH(W_W), .DEPTH(2), .STORE_WHEN_FREE(1'b1)) u_w_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (w_push),
@@ -102,7 +102,7 @@ module rme_link_axi_slave
     .count     (w_count)
   );
 
-  rme_link_fifo #(.WIDTH(AR_W), .DEPTH(2)) u_ar_buffer (
+  rme_link_fifo #(.WIDTH(AR_W), .DEPTH(2), .STORE_WHEN_FREE(1'b1)) u_ar_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (ar_push),

@@ -1,7 +1,8 @@
 // Synchronous FIFO with registered occupancy for the link partition's buffers.
 module rme_link_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit STORE_WHEN_FREE = 1'b0    // write the free slot every cycle, pushed or not
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -44,8 +45,12 @@ module rme_link_fifo #(
   end
 
   // STORAGE
+  // A port's valid then reaches only the pointers and the count, never the storage enables,
+  // which stand behind clock gates that are clocked early.
+  wire store = STORE_WHEN_FREE ? count != COUNT_W'(DEPTH) : push;
+
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (store) begin
       entries[write_pointer] <= push_data;
     end
   end

@@ -233,12 +233,22 @@ module rme_link_rob
   // read is issued only when stage 1 is empty or moves on in this cycle. Every answer other
   // than OKAY carries zero data, so the word is dropped on the status alone. That covers the
   // beats refused here and the swept entries, whose word is never written.
+  // The master's ready loads only the R registers. Stage 1 moves on while the skid register
+  // is empty, and a beat that finds the R registers held waits there and goes out first.
   logic [3:0] s1_id;
   logic [1:0] s1_status;
   logic       s1_last;
   logic       s1_zero;
 
-  wire s1_move = s1_valid & (!axi_rvalid | axi_rready);
+  logic              r_skid_valid;
+  logic [3:0]        r_skid_id;
+  logic [1:0]        r_skid_resp;
+  logic              r_skid_last;
+  logic [DATA_W-1:0] r_skid_data;
+
+  wire              s1_move = s1_valid & !r_skid_valid;
+  wire              r_free = !axi_rvalid | axi_rready;
+  wire [DATA_W-1:0] s1_data = s1_zero ? '0 : ram_read_data;
 
   assign r_space = !s1_valid | s1_move;
 
@@ -248,6 +258,7 @@ module rme_link_rob
       r_pointer <= '0;
       r_select <= ENTRIES'(1);
       s1_valid <= 1'b0;
+      r_skid_valid <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
       if (alloc_valid) begin
@@ -258,7 +269,12 @@ module rme_link_rob
         r_select <= {r_select[ENTRIES-2:0], r_select[ENTRIES-1]};
       end
       s1_valid <= r_issue | (s1_valid & !s1_move);
-      if (s1_move) begin
+      if (r_skid_valid) begin
+        r_skid_valid <= !axi_rready;
+      end else begin
+        r_skid_valid <= s1_move & !r_free;
+      end
+      if (r_skid_valid | s1_move) begin
         axi_rvalid <= 1'b1;
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;
@@ -275,24 +291,38 @@ module rme_link_rob
     end
   end
 
+  // The skid register copies stage 1 whenever it is empty, so its enable is a register's.
   always_ff @(posedge clk) begin
-    if (s1_move) begin
-      axi_rid <= s1_id;
-      axi_rresp <= s1_status;
-      axi_rlast <= s1_last;
-      axi_rdata <= s1_zero ? '0 : ram_read_data;
+    if (s1_valid & !r_skid_valid) begin
+      r_skid_id <= s1_id;
+      r_skid_resp <= s1_status;
+      r_skid_last <= s1_last;
+      r_skid_data <= s1_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_skid_valid ? axi_rready : s1_move & r_free) begin
+      axi_rid <= r_skid_valid ? r_skid_id : s1_id;
+      axi_rresp <= r_skid_valid ? r_skid_resp : s1_status;
+      axi_rlast <= r_skid_valid ? r_skid_last : s1_last;
+      axi_rdata <= r_skid_valid ? r_skid_data : s1_data;
     end
   end
 
   // B RETURN
   // Beats of a write burst retire one per cycle and keep the worst status, and the last
-  // beat sends the single B.
+  // beat sends the single B. As on R, the master's ready loads only the B registers, and a
+  // B that finds them held waits in a skid register.
   logic [1:0] b_worst;
+  logic       b_skid_valid;
+  logic [3:0] b_skid_id;
+  logic [1:0] b_skid_resp;
 
   wire       b_empty = b_pointer == alloc_pointer;
   wire [1:0] b_merged = (b_status > b_worst) ? b_status : b_worst;
-  wire       b_space = !axi_bvalid | axi_bready;
-  wire       b_emit = !b_empty & b_done & b_last & b_space;
+  wire       b_free = !axi_bvalid | axi_bready;
+  wire       b_emit = !b_empty & b_done & b_last & !b_skid_valid;
   wire       b_merge = !b_empty & b_done & !b_last;
   wire       b_step = !b_empty & (!b_has | b_merge | b_emit);
 
@@ -301,6 +331,7 @@ module rme_link_rob
       b_pointer <= '0;
       b_select <= ENTRIES'(1);
       b_worst <= RESP_OKAY;
+      b_skid_valid <= 1'b0;
       axi_bvalid <= 1'b0;
     end else begin
       if (b_step) begin
@@ -312,7 +343,12 @@ module rme_link_rob
       end else if (b_merge) begin
         b_worst <= b_merged;
       end
-      if (b_emit) begin
+      if (b_skid_valid) begin
+        b_skid_valid <= !axi_bready;
+      end else begin
+        b_skid_valid <= b_emit & !b_free;
+      end
+      if (b_skid_valid | b_emit) begin
         axi_bvalid <= 1'b1;
       end else if (axi_bready) begin
         axi_bvalid <= 1'b0;
@@ -321,9 +357,16 @@ module rme_link_rob
   end
 
   always_ff @(posedge clk) begin
-    if (b_emit) begin
-      axi_bid <= b_id;
-      axi_bresp <= b_merged;
+    if (!b_skid_valid) begin
+      b_skid_id <= b_id;
+      b_skid_resp <= b_merged;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_skid_valid ? axi_bready : b_emit & b_free) begin
+      axi_bid <= b_skid_valid ? b_skid_id : b_id;
+      axi_bresp <= b_skid_valid ? b_skid_resp : b_merged;
     end
   end
 
