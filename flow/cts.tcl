@@ -175,7 +175,9 @@ set_opt_config -area_per_period $area_per_period
 repair_timing -setup -setup_margin $setup_margin
 if {[sta::worst_slack_cmd max] < 0} {
   puts "REPAIR setup still fails, so SLVT is freed for a second pass"
+  # Freeing SLVT must not free its fractional-drive cells, which stay barred.
   unset_dont_use *_SL
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
   repair_timing -setup -setup_margin $setup_margin
 }
 

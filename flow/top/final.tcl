@@ -33,6 +33,9 @@ report_corner_slacks final
 report_clock_tree $reports/tree.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths_hold.rpt
+# The worst slow-corner path to each endpoint, for the path classes
+report_checks -path_delay max -scenes SS -group_path_count 2000 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/setup_paths.rpt
+hook_report_failing_paths $reports/setup_split.tsv SS 50
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_design_area > $reports/area.rpt
 puts [format "STAGE final done in %d s" [expr {[clock seconds] - $stage_start}]]

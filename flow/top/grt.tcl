@@ -61,7 +61,9 @@ for {set round 2} {$round <= $route_repair_rounds && [sta::worst_slack_cmd max] 
   set before [sta::worst_slack_cmd max]
   hook_begin_trial
   if {$round == 2} {
+    # Freeing SLVT must not free its fractional-drive cells, which stay barred.
     unset_dont_use *_SL
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
   }
   route_round "round $round"
   set gained [expr {[sta::worst_slack_cmd max] > $before}]
@@ -96,6 +98,9 @@ report_corner_slacks repaired
 report_clock_tree $reports/tree.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/paths_hold.rpt
+# The worst slow-corner path to each endpoint, for the path classes
+report_checks -path_delay max -scenes SS -group_path_count 2000 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/setup_paths.rpt
+hook_report_failing_paths $reports/setup_split.tsv SS 50
 report_design_area > $reports/area.rpt
 
 save_stage grt

@@ -105,7 +105,9 @@ proc repair_setup {margin} {
   }
   if {[sta::worst_slack_cmd max] < 0 && ![info exists ::slvt_freed]} {
     puts "REPAIR setup still fails, so SLVT is freed for a second pass"
+    # Freeing SLVT must not free its fractional-drive cells, which stay barred.
     unset_dont_use *_SL
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
     set ::slvt_freed 1
     repair_timing -setup -setup_margin $margin
   }
