@@ -115,10 +115,14 @@ module rme_link_axi_slave
 
   // READY REGISTERS
   // Ready is registered, so it is raised only when the buffer will have room for one more
-  // transfer after this cycle's push and pop.
-  wire [1:0] aw_count_next = aw_count + 2'(aw_push) - 2'(aw_pop);
-  wire [1:0] w_count_next = w_count + 2'(w_push) - 2'(w_pop);
-  wire [1:0] ar_count_next = ar_count + 2'(ar_push) - 2'(ar_pop);
+  // transfer after this cycle's push and pop. The count after the pop is set up first, and
+  // the push picks the answer.
+  wire [1:0] aw_count_popped = aw_count - 2'(aw_pop);
+  wire [1:0] w_count_popped = w_count - 2'(w_pop);
+  wire [1:0] ar_count_popped = ar_count - 2'(ar_pop);
+  wire       aw_room = aw_push ? aw_count_popped == 2'd0 : aw_count_popped < 2'd2;
+  wire       w_room = w_push ? w_count_popped == 2'd0 : w_count_popped < 2'd2;
+  wire       ar_room = ar_push ? ar_count_popped == 2'd0 : ar_count_popped < 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,9 +130,9 @@ module rme_link_axi_slave
       axi_wready <= 1'b0;
       axi_arready <= 1'b0;
     end else begin
-      axi_awready <= cfg_enable & (aw_count_next < 2'd2);
-      axi_wready <= w_count_next < 2'd2;
-      axi_arready <= cfg_enable & (ar_count_next < 2'd2);
+      axi_awready <= cfg_enable & aw_room;
+      axi_wready <= w_room;
+      axi_arready <= cfg_enable & ar_room;
     end
   end
 

@@ -22,7 +22,11 @@ module rme_link_fifo #(
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count_next;
 
-  assign count_next = count + COUNT_W'(push) - COUNT_W'(pop);
+  // The next count with and without a push is set up first, and push picks one, so that a
+  // port's valid meets a single multiplexer ahead of the count registers.
+  wire [COUNT_W-1:0] count_popped = count - COUNT_W'(pop);
+
+  assign count_next = push ? count_popped + COUNT_W'(1) : count_popped;
   assign head = entries[read_pointer];
 
   // POINTERS
@@ -40,7 +44,7 @@ module rme_link_fifo #(
         read_pointer <= read_pointer + POINTER_W'(1);
       end
       count <= count_next;
-      not_empty <= count_next != '0;
+      not_empty <= push | (count_popped != '0);
     end
   end
 

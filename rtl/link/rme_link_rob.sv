@@ -301,13 +301,32 @@ module rme_link_rob
     end
   end
 
+  // The R registers load every cycle. Their next contents for a taken beat and for a held
+  // one are both set up from registers, and the master's ready only picks one of them, so it
+  // meets a single multiplexer ahead of each register.
+  wire r_load_taken = r_skid_valid | s1_move;
+  wire r_load_held = s1_move & !axi_rvalid;
+
+  wire [3:0]        r_taken_id = r_skid_valid ? r_skid_id : s1_id;
+  wire [1:0]        r_taken_resp = r_skid_valid ? r_skid_resp : s1_status;
+  wire              r_taken_last = r_skid_valid ? r_skid_last : s1_last;
+  wire [DATA_W-1:0] r_taken_data = r_skid_valid ? r_skid_data : s1_data;
+
+  wire [3:0]        r_next_taken_id = r_load_taken ? r_taken_id : axi_rid;
+  wire [1:0]        r_next_taken_resp = r_load_taken ? r_taken_resp : axi_rresp;
+  wire              r_next_taken_last = r_load_taken ? r_taken_last : axi_rlast;
+  wire [DATA_W-1:0] r_next_taken_data = r_load_taken ? r_taken_data : axi_rdata;
+
+  wire [3:0]        r_next_held_id = r_load_held ? s1_id : axi_rid;
+  wire [1:0]        r_next_held_resp = r_load_held ? s1_status : axi_rresp;
+  wire              r_next_held_last = r_load_held ? s1_last : axi_rlast;
+  wire [DATA_W-1:0] r_next_held_data = r_load_held ? s1_data : axi_rdata;
+
   always_ff @(posedge clk) begin
-    if (r_skid_valid ? axi_rready : s1_move & r_free) begin
-      axi_rid <= r_skid_valid ? r_skid_id : s1_id;
-      axi_rresp <= r_skid_valid ? r_skid_resp : s1_status;
-      axi_rlast <= r_skid_valid ? r_skid_last : s1_last;
-      axi_rdata <= r_skid_valid ? r_skid_data : s1_data;
-    end
+    axi_rid <= axi_rready ? r_next_taken_id : r_next_held_id;
+    axi_rresp <= axi_rready ? r_next_taken_resp : r_next_held_resp;
+    axi_rlast <= axi_rready ? r_next_taken_last : r_next_held_last;
+    axi_rdata <= axi_rready ? r_next_taken_data : r_next_held_data;
   end
 
   // B RETURN
@@ -363,11 +382,17 @@ module rme_link_rob
     end
   end
 
+  // As on R, the master's ready only picks between two next contents of the B registers.
+  wire       b_load_taken = b_skid_valid | b_emit;
+  wire       b_load_held = b_emit & !axi_bvalid;
+  wire [3:0] b_next_taken_id = b_load_taken ? (b_skid_valid ? b_skid_id : b_id) : axi_bid;
+  wire [1:0] b_next_taken_resp = b_load_taken ? (b_skid_valid ? b_skid_resp : b_merged) : axi_bresp;
+  wire [3:0] b_next_held_id = b_load_held ? b_id : axi_bid;
+  wire [1:0] b_next_held_resp = b_load_held ? b_merged : axi_bresp;
+
   always_ff @(posedge clk) begin
-    if (b_skid_valid ? axi_bready : b_emit & b_free) begin
-      axi_bid <= b_skid_valid ? b_skid_id : b_id;
-      axi_bresp <= b_skid_valid ? b_skid_resp : b_merged;
-    end
+    axi_bid <= axi_bready ? b_next_taken_id : b_next_held_id;
+    axi_bresp <= axi_bready ? b_next_taken_resp : b_next_held_resp;
   end
 
   // CHECKS
