@@ -30,18 +30,26 @@ set clk_outside [at_mean_arrival clk]
 # The inputs were held from 30 ps early until release 1.2.1. Flat timing of
 # that release read 41.5 ps of hold to spare at FF on every path through
 # these pins (131 ps at SS), and the receive registers behind them took 2,400
-# hold buffers; the earliest input is now taken 25 ps later.
+# hold buffers; the earliest input is now taken 25 ps later. The outputs
+# leave the top 24 ps more (440 ps): in flat timing at 833 ps the gated
+# transmit registers here launched 118 ps after the block's reference
+# register, and the top's port paths from these pins missed by 9 ps.
 set_input_delay {*}$clk_outside -max 456 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
 set_input_delay {*}$clk_outside -min -5 [get_ports {flit_rx_valid flit_rx_vc flit_rx_hdr flit_rx_strb flit_rx_data flit_tx_credit}]
-set_output_delay {*}$clk_outside -max 416 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
+set_output_delay {*}$clk_outside -max 440 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
 set_output_delay {*}$clk_outside -min -20 [get_ports {flit_rx_credit flit_tx_valid flit_tx_vc flit_tx_hdr flit_tx_strb flit_tx_data flit_ready}]
 
 # AXI5
-# Inputs leave the top its 470 ps, 23 ps for the port buffer and the wire
-# across the north band, and 12 ps that the top's own timing of axi_wvalid
-# lost to derates on the two clock paths.
-set_input_delay {*}$clk_outside -max 505 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
-set_input_delay {*}$clk_outside -min 0 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
+# Inputs leave the top its 470 ps, 50 ps for the port buffer and the wire
+# across the north band (48 ps at SS on the 833 ps layouts, where 505 ps
+# left the AXI5 inputs 5 to 12 ps short in flat timing), and 12 ps that the
+# top's own timing of axi_wvalid lost to derates on the two clock paths.
+# They come at least 10 ps late:
+# the top's port buffer and wire took 12.6 to 25 ps at FF on the 833 ps
+# layout, and at 0 ps the hold buffers that the R registers took here cost
+# the AXI5 inputs 79 ps at SS in flat timing (run record "Speed grade").
+set_input_delay {*}$clk_outside -max 532 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
+set_input_delay {*}$clk_outside -min 10 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
 set_output_delay {*}$clk_outside -max 490 [get_ports {axi_awready axi_wready axi_b* axi_arready axi_r*} -filter "direction == output"]
 set_output_delay {*}$clk_outside -min 0 [get_ports {axi_awready axi_wready axi_b* axi_arready axi_r*} -filter "direction == output"]
 

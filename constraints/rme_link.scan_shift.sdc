@@ -23,5 +23,7 @@ set_input_delay {*}$clk_outside -min 0 $timed_inputs
 set_input_delay {*}$clk_outside -min 70 [get_ports {lrsp_* rrsp_*} -filter "direction == input"]
 set_input_delay {*}$clk_outside -min 60 [get_ports {lreq_credit rreq_credit}]
 set_input_delay {*}$clk_outside -min 30 [get_ports {cfg_enable cfg_socket_id}]
+# The AXI5 inputs pass the same port buffer as in functional mode.
+set_input_delay {*}$clk_outside -min 10 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
 set_output_delay {*}$clk_outside -max 4000 [all_outputs]
 set_output_delay {*}$clk_outside -min 0 [all_outputs]

@@ -54,13 +54,14 @@ set macro_clock_pins {rclk wclk}
 
 # TIMING REPAIR AFTER THE TREE
 # Area is cheap here (the rows are under two thirds full), so setup repair
-# may spend 20% of area on 1% of period. Hold repair keeps the router's
-# default padding of ends that meet the margin, with buffers. The AXI5 inputs
-# need it: padded only to the margin, or with delay cells, the link's views
-# asked the top for up to 16 ps more hold on them, and the top's own padding
-# then cost it its setup there (top hold 1 to 5 ps, or setup 1 to 8 ps).
-set hold_margin 10
-set hold_missed_only 0
+# may spend 20% of area on 1% of period. Hold repair pads only the ends that
+# miss the margin, with buffers. The router's default padding went 26 ps past
+# the margin on the ports' flops (1,460 buffers at 941 ps). At 16 ps flat
+# timing still reads hold inside the link 9 ps or more at FF, where it reads
+# about 12 ps worse than the link's own timing on the flit and write buffer
+# ports (run record "Speed grade").
+set hold_margin 16
+set hold_missed_only 1
 set hold_delay_cells {}
 set shift_hold_margin 3
 set area_per_period 20

@@ -16,9 +16,10 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The response inputs are held 70 ps, the credits 60 ps and the configuration
-# inputs 30 ps in both modes, since the paths from the top are the same; the
-# flit inputs from 5 ps early in functional mode; every other port 0 ps.
+# The response inputs are held 70 ps, the credits 60 ps, the configuration
+# inputs 30 ps and the AXI5 inputs 10 ps in both modes, since the paths from
+# the top are the same; the flit inputs from 5 ps early in functional mode;
+# every other port 0 ps.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
@@ -33,7 +34,7 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "axi_*"
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.010, 4.0]
 
 [[timing.port]]
 name = "lreq_*"
@@ -64,12 +65,12 @@ input_ns = [0.0, 4.0]
 name = "flit_*"
 modes = ["func"]
 input_ns = [-0.005, 0.456]
-output_ns = [-0.020, 0.416]
+output_ns = [-0.020, 0.440]
 
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
-input_ns = [0.0, 0.505]
+input_ns = [0.010, 0.532]
 output_ns = [0.0, 0.490]
 
 [[timing.port]]
@@ -122,21 +123,21 @@ output_ns = [0.0, 0.376]
 figure = "power_mw"
 max = 24
 
-# RELEASE 1.3 GOALS
-# Placed cells: the block's 150,000 shared as bank 4 x 23,300, link 34,800
-# and top 22,000. Setup and hold no more than 2 ps under release 1.2.1's;
-# coverage and mutants no lower.
+# RELEASE 2.0 GOALS
+# Release 1.3's cell goals: the block's 150,000 shared as bank 4 x 23,300,
+# link 34,800 and top 22,000. Setup and hold at least 5 ps; coverage and
+# mutants no lower than release 1.3's.
 [[goal]]
 figure = "placed_cells"
 max = 34800
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0182
+min = 0.005
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0119
+min = 0.005
 
 [[goal]]
 figure = "lines_percent"

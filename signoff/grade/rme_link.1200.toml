@@ -17,9 +17,10 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The response inputs are held 70 ps, the credits 60 ps and the configuration
-# inputs 30 ps in both modes, since the paths from the top are the same; the
-# flit inputs from 5 ps early in functional mode; every other port 0 ps.
+# The response inputs are held 70 ps, the credits 60 ps, the configuration
+# inputs 30 ps and the AXI5 inputs 10 ps in both modes, since the paths from
+# the top are the same; the flit inputs from 5 ps early in functional mode;
+# every other port 0 ps.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
@@ -34,7 +35,7 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "axi_*"
 modes = ["scan_shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.010, 4.0]
 
 [[timing.port]]
 name = "lreq_*"
@@ -65,12 +66,12 @@ input_ns = [0.0, 4.0]
 name = "flit_*"
 modes = ["func"]
 input_ns = [-0.005, 0.456]
-output_ns = [-0.020, 0.416]
+output_ns = [-0.020, 0.440]
 
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
-input_ns = [0.0, 0.505]
+input_ns = [0.010, 0.532]
 output_ns = [0.0, 0.490]
 
 [[timing.port]]
