@@ -78,21 +78,21 @@ command = "make check-views VIEWS_LEVELS=rme_bank VIEWS_ONLY=liberty"
 says = "rst_n setup_fall"
 needs = ["$build/rme_bank/abstract/rme_bank_ss.lib", "$build/rme_bank/abstract/rme_bank_tt.lib", "$build/rme_bank/abstract/rme_bank_ff.lib", "$build/rme_bank/abstract/rme_bank.v", "$build/rme_bank/abstract/rme_bank.spef", "$build/rme_bank/abstract/rme_bank.lef", "$build/rme_bank/final/final.v", "$build/rme_bank/final/rme_bank.spef", "$build/rme_bank/final/final.def"]
 
-# RELEASE 1.3 GOALS
-# Placed cells: the block's 150,000 shared as bank 4 x 23,300, link 34,800
-# and top 22,000. Setup and hold no more than 2 ps under release 1.2.1's;
-# coverage and mutants no lower.
+# RELEASE 2.0 GOALS
+# Release 1.3's cell goals: the block's 150,000 shared as bank 4 x 23,300,
+# link 34,800 and top 22,000. Setup and hold at least 5 ps; coverage and
+# mutants no lower than release 1.3's.
 [[goal]]
 figure = "placed_cells"
 max = 23300
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0071
+min = 0.005
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0111
+min = 0.005
 
 [[goal]]
 figure = "lines_percent"

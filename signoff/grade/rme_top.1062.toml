@@ -34,21 +34,21 @@ output_ns = [0.0, 4.0]
 figure = "power_mw"
 max = 110.04
 
-# RELEASE 1.3 GOALS
-# Placed cells: the block's 150,000 shared as bank 4 x 23,300, link 34,800
-# and top 22,000. Setup and hold no more than 2 ps under release 1.2.1's;
-# coverage and mutants no lower.
+# RELEASE 2.0 GOALS
+# Release 1.3's cell goals: the block's 150,000 shared as bank 4 x 23,300,
+# link 34,800 and top 22,000. Setup and hold at least 5 ps; coverage and
+# mutants no lower than release 1.3's.
 [[goal]]
 figure = "placed_cells"
 max = 22000
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0142
+min = 0.005
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0114
+min = 0.005
 
 [[goal]]
 figure = "lines_percent"
