@@ -292,6 +292,29 @@ own-checks:
 	done; \
 	exit $$status
 
+# RECORDS
+# The console output of one make signoff, each level's stage excerpts and
+# final picture, and the top's flat timing and latency table, into runs/
+# (runs/grade-GRADE/ for a grade other than the default). RECORD_NOTE names
+# the run in the files' first lines.
+RECORD_NOTE ?= make signoff of commit $(shell git rev-parse --short HEAD)
+.PHONY: records
+records:
+	@for level in $(LEVELS); do \
+	  mkdir -p $(RUNS)/$$level; \
+	  cp $(BUILD)/signoff_$$level.log $(RUNS)/$$level/signoff.txt; \
+	  BUILD=$(BUILD) scripts/flow_excerpt.sh $$level > $(RUNS)/$$level/flow.txt; \
+	  cp $(BUILD)/$$level/final/final.png $(RUNS)/$$level/final.png; \
+	done
+	@{ echo "# Flat timing of rme_top with every partition's netlist and SPEF (make flat-top, scripts/flat_timing.tcl), $(RECORD_NOTE), period $(CLK_PERIOD) ps"; \
+	  echo "# Port budgets count from the mean flop arrival over every register of the assembled block (interface specification, section Port timing). Each verdict also holds the top's own mean to within 10 ps of the block's."; \
+	  echo; cat $(BUILD)/rme_top/flat/summary.txt; } > $(RUNS)/rme_top/flat.txt
+	@{ echo "# Uncontended read latency to each bank at the u_link boundary, in clk cycles, from the request valid"; \
+	  echo "# on u_link's lreq or rreq port to the response valid on its lrsp or rrsp port. Limit 10 cycles, equal"; \
+	  echo "# on every bank of a lane. $(RECORD_NOTE)."; \
+	  echo; cat $(CHECKS_OUT)/latency/latency.txt; } > $(RUNS)/rme_top/latency.txt
+	@ls -l $(RUNS)/*/
+
 # SLVT share of every level's final layout, repair and fill included.
 .PHONY: slvt-final
 slvt-final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.odb)
