@@ -31,57 +31,9 @@ report_corner_slacks guarded
 
 # SLACK FOR POWER
 # The repairs before routing free SLVT once setup fails, and leave about half
-# of the cells SLVT against a cap of 25%. Cells with slack to spare go back
-# to LVT, whose cells have the same footprint and pins, so no wire moves. A
-# pass that lowers setup below the margin is undone. repair_timing
-# -recover_power gave nothing back here once setup was met.
-proc slvt_cells {} {
-  set cells [list]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![string match clk* $name]
-        && ![string match *clock_delay* $name]} {
-      lappend cells $name
-    }
-  }
-  return $cells
-}
-
-proc cell_slack {name} {
-  set worst 1e9
-  foreach pin [get_pins -quiet $name/*] {
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-set total [llength [[ord::get_db_block] getInsts]]
-foreach threshold $vt_recovery_thresholds {
-  set before [expr {1e12 * [sta::worst_slack_cmd max]}]
-  set swapped [list]
-  foreach name [slvt_cells] {
-    if {[cell_slack $name] > $threshold} {
-      set master [get_property [get_cells $name] ref_name]
-      replace_cell [get_cells $name] [regsub {_SL$} $master _L]
-      lappend swapped [list $name $master]
-    }
-  }
-  set worst [expr {1e12 * [sta::worst_slack_cmd max]}]
-  if {$worst < $eco_setup_margin && $worst < $before - 0.05} {
-    foreach entry $swapped {
-      replace_cell [get_cells [lindex $entry 0]] [lindex $entry 1]
-    }
-    puts [format "VT %d cells with over %.0f ps to LVT took setup to %.1f ps, undone" [llength $swapped] $threshold $worst]
-    break
-  }
-  puts [format "VT %d cells with over %.0f ps to LVT, setup %.1f ps, %d SLVT cells left" [llength $swapped] $threshold $worst [llength [slvt_cells]]]
-}
+# of the cells SLVT against a cap of 25%. repair_timing -recover_power gave
+# nothing back here once setup was met.
+recover_vt $vt_recovery_thresholds $eco_setup_margin
 report_corner_slacks recovered
 
 # TIMING REPAIR ON THE ROUTES

@@ -214,6 +214,12 @@ route_round "round 1" $route_setup_margin
 for {set round 2} {$round <= $route_repair_rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
   route_round "round $round" $route_setup_margin -skip_buffer_removal -skip_size_down
 }
+# Where SLVT was freed, the cells with slack to spare on the global routes go
+# back to LVT here already: one 941 ps layout ended placement with 31% SLVT
+# after a response span had read -95 ps on the estimates.
+if {[info exists ::slvt_freed]} {
+  recover_vt $vt_recovery_thresholds $route_setup_margin
+}
 global_connect
 puts [format "STAGE global route at %d s" [expr {[clock seconds] - $stage_start}]]
 timing_summary $timing_handle repaired

@@ -99,11 +99,14 @@ set partition_clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 # the top's own clock branches up to 7 ps later than the flow at FF (a long
 # trunk is one lumped segment in its extraction), and the routed repair on
 # the crowded top stops short of its margin, so the margin here is the one
-# that the routed repair aims for, less 2 ps. The shift paths, repaired with
-# scan_en free only here, take nearly the same: at 3 ps, three SE pins missed
-# hold in sign-off's scan_shift mode on one layout.
+# that the routed repair aims for, less 2 ps. Since the link pads only its
+# misses, both are 5 ps lower than in release 1.3, and sign-off still read
+# 7.7 ps of hold at 941 ps (run record "Speed grade"). The shift paths,
+# repaired with scan_en free only here, keep 15 ps: at 10 ps flat timing
+# read the register inputs 6.8 ps short in scan_shift at FF on one 833 ps
+# layout, where the register clock comes 64 ps after the reference.
 set setup_margin 10
-set hold_margin 16
+set hold_margin 11
 set shift_hold_margin 15
 # The top's own cells are a small share of its area, and repair stopped at
 # a tenth of that per call. On the global routes of the first full run, 100
@@ -115,19 +118,16 @@ set route_hold_margin -0.001
 
 # ECO
 set eco_setup_margin 2
-# Sign-off's own extraction read hold at the ports 5 to 10 ps worse than the
-# flow's (axi_rready into u_link at FF, scan_in into the top's flops at SS),
-# and 5 to 7 ps worse on the top's own shift paths, so the routed repair aims
-# further.
-set eco_hold_margin 18
-# On the layouts of the 1.2.1 views the gap at the AXI5 inputs into u_link at
-# FF was 3.4 to 6.6 ps over what the margin covers (sign-off 8.4 and 11.6 ps
-# where the flow read 15.0): the top's flops, where the budgets' reference
-# register sits, are clocked relatively earlier against the partitions' pins
-# in sign-off's timing. The routed repair reads each data input's earliest
-# arrival this much sooner than the SDC gives; the final stage and sign-off
-# read the SDC as it is.
-set eco_port_hold_guard 6
+# Sign-off's own extraction read hold at the ports up to 5 ps worse than the
+# flow's (axi_rready into u_link at FF), so the routed repair aims further.
+set eco_hold_margin 13
+# The routed repair can read each data input's earliest arrival this much
+# sooner than the SDC gives, for a gap between the flow's hold at the AXI5
+# inputs into u_link and sign-off's. Release 1.3 took 6 ps with an 18 ps
+# margin (gap 4.8 ps on axi_rready). The 13 ps margin now covers that gap
+# alone, and the 6 ps guard had left a 35 ps hold buffer on axi_rready,
+# the worst setup path at 941 ps in sign-off (+5.8 ps) and flat timing.
+set eco_port_hold_guard 0
 # SLVT cells whose slack is over each figure in turn go back to LVT.
 set vt_recovery_thresholds {200 100 60 40 25}
 
