@@ -30,7 +30,7 @@ SCAN_PARTITIONS ?= netlist
 scan-sim: $(addprefix scan-sim-,$(LEVEL))
 
 $(addprefix scan-sim-,rme_bank rme_link rme_top): scan-sim-%:
-	python3 scripts/scan_sim.py --level $* --sim '$(SIM)' --partitions $(SCAN_PARTITIONS) --out $(CHECKS_OUT)/scan/$*
+	python3 scripts/scan_sim.py --level $* --build $(BUILD) --sim '$(SIM)' --partitions $(SCAN_PARTITIONS) --out $(CHECKS_OUT)/scan/$*
 
 # IR DROP SHARE
 IR_REPORT_rme_top ?= $(BUILD)/signoff/rme_top/report.json

@@ -210,9 +210,9 @@ def flow_lengths(log):
     return lengths
 
 
-def default_netlist(level):
-    placed = pathlib.Path(f"build/{level}/place/placed.v")
-    final = pathlib.Path(f"build/{level}/final/final.v")
+def default_netlist(level, build="build"):
+    placed = pathlib.Path(f"{build}/{level}/place/placed.v")
+    final = pathlib.Path(f"{build}/{level}/final/final.v")
     if final.exists() and (not placed.exists() or final.stat().st_mtime >= placed.stat().st_mtime):
         return final
     return placed
@@ -360,6 +360,7 @@ def main():
     parser.add_argument("--partitions", choices=["netlist", "blackbox"], default="netlist",
                         help="at the top, the partitions as their netlists or as empty boxes")
     parser.add_argument("--out", default=None)
+    parser.add_argument("--build", default="build", help="build folder with LEVEL/place and LEVEL/final")
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--period-ns", type=float, default=10.0)
     parser.add_argument("--seed", type=int, default=20261)
@@ -367,10 +368,10 @@ def main():
     args = parser.parse_args()
 
     level = args.level
-    out = pathlib.Path(args.out or f"build/checks/scan/{level}")
+    out = pathlib.Path(args.out or f"{args.build}/checks/scan/{level}")
     out.mkdir(parents=True, exist_ok=True)
-    netlist = pathlib.Path(args.netlist) if args.netlist else default_netlist(level)
-    log = pathlib.Path(args.log or f"build/{level}/place/place.log")
+    netlist = pathlib.Path(args.netlist) if args.netlist else default_netlist(level, args.build)
+    log = pathlib.Path(args.log or f"{args.build}/{level}/place/place.log")
     problems = []
     for path in [netlist, log] + [pathlib.Path(model) for model in MACRO_MODELS]:
         if not path.exists():
@@ -395,8 +396,8 @@ def main():
         ports = list(TOP_CHAINS)
         if args.partitions == "netlist":
             for partition in PARTITIONS:
-                path = default_netlist(partition)
-                part_log = pathlib.Path(f"build/{partition}/place/place.log")
+                path = default_netlist(partition, args.build)
+                part_log = pathlib.Path(f"{args.build}/{partition}/place/place.log")
                 if not path.exists() or not part_log.exists():
                     print(f"SCAN FAIL: {path} or {part_log} not found")
                     return 1
