@@ -373,12 +373,37 @@ A+3.
        AW, W and AR buffers write their free slot every cycle
        (``STORE_WHEN_FREE``), since ready is registered and a push never
        finds the buffer full, so a valid reaches only the pointers and the
-       count. Latency and throughput are unchanged.
+       count. Each R and B register and each buffer count then takes its
+       next value from a multiplexer that the ready or the valid selects
+       last, between two values set up from registers. Latency and
+       throughput are unchanged.
      - The bench with random ``axi_rready`` and ``axi_bready`` and its AXI5
        checks (every run on RTL and the gate-level runs of sign-off); the
        link's global route at 833 ps went to +10.3 ps with the AXI5 ports
        at +10.3 ps, and the top's AXI5 ports to +0.4 to +4.4 ps (run record
        "Speed grade")
+   * - DR-29
+     - medium
+     - At 833 ps flat timing read the link's AXI5 inputs 5 to 12 ps short
+       and its flit outputs 9 ps short, where the link's own timing had
+       slack: the top's AXI5 port buffer and wire took 48 ps at SS against
+       the 23 ps that the link's budget left it, and the link's gated flit
+       transmit registers launched 118 ps after the block's reference. The
+       link now leaves the AXI5 inputs 532 ps outside (was 505) and the
+       flit outputs 440 ps (was 416), and takes the AXI5 inputs to come at
+       least 10 ps after its mean clock arrival (was 0), on the top's port
+       buffer and wire of 12.6 to 25 ps at FF on one 833 ps layout. It pads
+       hold only where an end misses 16 ps, and the top's tree and routed
+       repairs aim 5 ps lower (11 and 13 ps). A top whose AXI5 port buffer
+       is sized down or moved next to ``u_link`` brings an AXI5 input in
+       sooner than 10 ps and misses hold inside the link, which neither
+       level's own sign-off sees.
+     - The budgets are written into the integration notes (section
+       Partition ports) with the figures they rest on. The shift paths at
+       the top keep their 15 ps.
+     - ``make flat-top`` (setup at SS and hold at FF in both modes through
+       every AXI5 and flit pin); sign-off's hold at each level in both
+       modes; ``make cell-classes``
 
 The same review recomputed the following and found them consistent: the SRAM
 sizes and the two-high stack, pins on every partition edge against the M4 and

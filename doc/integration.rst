@@ -295,9 +295,12 @@ Where the partitions' own timing had slack on a port and the top's had
 little, the budget moved some of it to the top: the bank's request inputs
 (673 ps) and the link's response inputs (683 ps), captured by registers at
 the pins, and the link's request outputs (633 ps), which end in the ingress
-queues beside it. The link's AXI5 inputs take 505 ps, since the top's own
+queues beside it. The link's AXI5 inputs take 532 ps, since the top's own
 timing lost 12 ps on ``axi_wvalid`` to derates on both clock paths beyond the
-23 ps of port buffer and wire.
+50 ps of port buffer and wire (48 ps at SS on the 833 ps layouts; 505 ps until
+release 1.3). Its flit outputs take 440 ps (416 until release 1.3), since its
+gated transmit registers launch late against the block's reference (design
+review DR-29).
 
 The minimum delays hold a partition's inputs and outputs only as long as the
 top's paths into them take at FF. From release 1.3 each input's minimum is
@@ -306,7 +309,8 @@ hold to spare on every path through the pins: bank requests 56 ps (now held
 60 ps, was 30), the grants 95 ps (30 ps, was 0), the link's flit inputs
 41.5 ps (held from 5 ps early, was 30 ps early), its response inputs 63 ps
 (70 ps, was 30), its credits 215 ps (60 ps, was 0) and its configuration
-inputs 78 ps (30 ps, was 0). The AXI5 inputs had 11.4 ps and stay at 0. Flat
+inputs 78 ps (30 ps, was 0). The AXI5 inputs had 11.4 ps then and stayed at
+0 until release 2.0, which holds them 10 ps (design review DR-29). Flat
 timing judges these budgets on every layout (design review DR-27), and the
 run record "Area recovery" gives the hold buffers that they saved. The link's
 flit outputs are held 20 ps, since the top's tree now brings the link's mean
@@ -315,6 +319,47 @@ Until release 1.1 inputs at the ends of spans were held 0 ps and the flit
 outputs 80 ps, which took most of the partitions' hold
 buffers while the top had 60 ps or more of hold slack on those pins
 (``runs/power-recovery.rst``).
+
+Both speed grades use the same SDCs, which take the period from the grade
+(``GRADE`` of make, ``constraints/rme_grade.sdc``). The chip's port budgets
+stay in ps, and each partition keeps its own share of the cycle in ps, so the
+top's spans give up the whole 108 ps of the 833 ps grade. Minimum delays,
+scan-mode budgets, the flit, AXI5, reset and scan budgets and the grants are
+the same at both grades.
+
+.. list-table:: Partition budgets that follow the period (max, ps)
+   :header-rows: 1
+
+   * - Ports
+     - Kept inside
+     - 941 ps grade
+     - 833 ps grade
+   * - bank ``req_*`` inputs
+     - 268 ps
+     - 673
+     - 565
+   * - bank ``req_credit`` and response outputs
+     - 228 ps
+     - 713
+     - 605
+   * - link ``lreq_*`` and ``rreq_*`` outputs
+     - 308 ps
+     - 633
+     - 525
+   * - link ``lreq_credit``, ``rreq_credit`` and ``cfg_*`` inputs
+     - 278 ps
+     - 663
+     - 555
+   * - link ``lrsp_*`` and ``rrsp_*`` inputs
+     - 258 ps
+     - 683
+     - 575
+   * - link ``rrsp_credit`` output
+     - 228 ps
+     - 713
+     - 605
+
+The tables below give the 941 ps grade.
 
 .. list-table:: ``rme_bank`` in ``func`` (its SDC and sign-off limits)
    :header-rows: 1
@@ -379,16 +424,18 @@ buffers while the top had 60 ps or more of hold slack on those pins
        own mean flop arrival
    * - ``flit_tx_*``, ``flit_rx_credit``, ``flit_ready``
      - out
-     - 416 ps
+     - 440 ps
      - -20 ps
-     - the top's 376 ps, 20 ps for the top's port buffer and 20 ps for the
-       link's mean lying after the top's at SS; held 20 ps
+     - the top's 376 ps, 20 ps for the top's port buffer, 20 ps for the
+       link's mean lying after the top's at SS and 24 ps for its gated
+       transmit registers; held 20 ps
    * - ``axi_*``
      - in
-     - 505 ps
-     - 0 ps
-     - the top's 470 ps, 23 ps across the north band and 12 ps of the top's
-       clock-path derates
+     - 532 ps
+     - 10 ps
+     - the top's 470 ps, 50 ps for the port buffer and the wire across the
+       north band and 12 ps of the top's clock-path derates; held 10 ps by
+       the top's port buffer and wire
    * - ``axi_*``
      - out
      - 490 ps

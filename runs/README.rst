@@ -378,8 +378,58 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - not run
      - bank 23,113, link 34,730, top 21,983 (149,165 over the block, 7,336 hold buffers)
      - Area recovery
+   * - trial T1, release 1.3's RTL and scripts at 833 ps
+     - all three
+     - partitions to their views, top through global route
+     - bank +28.7, link -30.9, top -73.7 (global route, flow)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not counted
+     - Speed grade
+   * - trial T4, link skid registers, fractional-drive SLVT barred, 833 ps
+     - all three
+     - whole layout (trial build), sign-off slack
+     - bank +40.3, link +7.1, top +8.3
+     - 0
+     - bank +13.0, link +10.4, top +12.6
+     - not read
+     - not run
+     - not counted
+     - Speed grade
+   * - trial T6, spine resistance scaled at placement, 833 ps
+     - top
+     - whole layout (trial build)
+     - top -139.4 (flow)
+     - not read
+     - top +17.3 (flow)
+     - not read
+     - not run
+     - 156,237 over the block
+     - Speed grade
+   * - trial T14, release candidate, 941 ps
+     - all three
+     - whole layout (trial build), sign-off slack and flat timing
+     - bank +30.3, link +41.5, top +18.9; flat +18.3
+     - 0
+     - bank +12.2, link +13.9, top +8.1; flat +6.9
+     - not read
+     - not run
+     - bank 23,113, link 34,628, top 20,934 (148,014 over the block, 5,301 hold buffers)
+     - Speed grade
+   * - trial T14, release candidate, 833 ps
+     - all three
+     - whole layout (trial build), sign-off slack and flat timing
+     - bank +40.3, link +13.7, top +11.7; flat +2.7
+     - 0
+     - bank +13.0, link +14.9, top +4.0; flat +6.8
+     - not read
+     - not run
+     - bank 24,145, link 34,755, top 21,370 (152,705 over the block, 5,273 hold buffers)
+     - Speed grade
 
-Records (each a file in this folder): Area recovery (area-recovery.rst),
+Records (each a file in this folder): Speed grade (speed-grade.rst), Area recovery (area-recovery.rst),
 Reset arcs of the timing views
 (view-reset-arcs.rst), Power recovery (power-recovery.rst),
 Partition clock balance at the top (top-clock-balance.rst), Top IR drop with the partitions' current
@@ -398,4 +448,4 @@ detailed routing (top-routing.rst), Top level from placement to GDS
 (flow.txt, from scripts/flow_excerpt.sh), its layout picture and the console
 output of its whole sign-off (signoff.txt) and of its run with the release
 bars (release.txt); the top's also holds its flat
-timing (flat.txt).
+timing (flat.txt). The 833 ps grade's records are in grade-1200/ alike.

@@ -21,14 +21,15 @@ def cell_of(pin):
 def bank_class(path):
     pins = path["pins"]
     start, end = path["start"], path["end"]
+    accept = any(re.match(r"u_(lock_table|scheduler)\.", cell_of(pin)) for pin in pins)
     if re.search(r"u_sram\..*u_ram", start):
         return "SRAM read and write"
-    if any(re.match(r"u_(lock_table|scheduler)\.", cell_of(pin)) for pin in pins):
-        return "lock lookup and accept"
     if re.search(r"u_sram\..*u_ram", end):
-        return "SRAM read and write"
+        return "lock lookup and accept" if accept else "SRAM read and write"
     if any(cell_of(pin).startswith("u_atomic.") for pin in pins):
         return "atomic unit"
+    if accept:
+        return "lock lookup and accept"
     return port_or_unit(path)
 
 
