@@ -53,8 +53,14 @@ foreach inst [$block getInsts] {
 # OUTLINE
 set core_height [expr {$die_height - 2 * $core_inset}]
 set needed [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_width [snap_up [expr {$needed / $core_height}] $outline_grid]
-set die_width [expr {$core_width + 2 * $core_inset}]
+# A partition whose outline is fixed in its settings keeps it, and its
+# utilization follows the netlist.
+if {[info exists die_width]} {
+  set core_width [expr {$die_width - 2 * $core_inset}]
+} else {
+  set core_width [snap_up [expr {$needed / $core_height}] $outline_grid]
+  set die_width [expr {$core_width + 2 * $core_inset}]
+}
 set core_llx $core_inset
 set core_lly $core_inset
 set core_urx [expr {$die_width - $core_inset}]

@@ -7,6 +7,9 @@
 set utilization 0.53
 set utilization_tolerance 0.01
 set die_height 105.84
+# The outline is release 1.0's, from 53% of that netlist, so that every
+# release and speed grade drops into the same slot.
+set die_width 132.624
 set core_inset 2.16
 set outline_grid 0.432
 
