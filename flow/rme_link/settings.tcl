@@ -67,7 +67,10 @@ set macro_clock_pins {rclk wclk}
 set hold_margin 16
 set hold_missed_only 1
 set hold_delay_cells {}
-set shift_hold_margin 3
+# The shift paths, repaired with scan_en free, take 8 ps: at 3 ps sign-off
+# read scan_en at one SE pin 0.7 ps short in scan_shift at FF at 833 ps,
+# once the link was laid out in its release 1.0 outline.
+set shift_hold_margin 8
 set area_per_period 20
 
 # ROUTING
