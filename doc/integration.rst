@@ -534,6 +534,14 @@ average (``build/rme_bank/final/tree.rpt`` and
 ``build/rme_link/final/tree.rpt``), so that the macros' hold is met by the
 tree.
 
+At the 833 ps grade the same tree and targets serve. Flat timing of the
+candidate build of commit 8b30ea8 (trial T16) put the mean register arrival
+over the block at 524.2 ps at SS and 297.0 ps at FF, with the top's own mean
+2.5 ps before it at SS and 5.4 ps after it at FF (941 ps grade on the same
+commit: 453.7 and 260.8 ps, 3.7 ps before and 4.6 ps after). The uncontended
+read latency is 7 cycles to every bank at both grades, since no register was
+added. The per-group table below is release 1.3's.
+
 ``make clock-insertion`` times the flat design (the top's final netlist and
 SPEF with each partition's netlist and SPEF) in ``func`` at SS, TT and FF
 and gives the rising-edge arrival at every register, midway between its

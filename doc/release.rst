@@ -1,6 +1,28 @@
 Arkab-RME release notes
 =======================
 
+Release 2.0 (candidate)
+-----------------------
+
+Release 2.0 adds an 833 ps speed grade (1.2 GHz, ``GRADE=1200``) beside the
+941 ps grade, from one tree. It is not released yet: the clean ``make
+signoff`` of each grade, the release bars of both grades and the tag are
+still to run. The candidate is commit 8b30ea8.
+
+- Both grades drop into the same slot: outline, partition outlines,
+  channels, pins, pin orders, SRAM placement and layers are release 1.3's,
+  and the partitions' abstract LEFs are byte-identical to it.
+- The chip's port budgets are the same in ps at both grades. The
+  partitions' budgets that follow the period are given in the integration
+  notes, section Partition ports. The link's AXI5 inputs now take 532 ps
+  outside and are held 10 ps, and its flit outputs take 440 ps, at both
+  grades (design review DR-29).
+- The link's AXI5 R and B returns have skid registers, and its AW, W and AR
+  buffers write their free slot every cycle (DR-28). AXI5 behaviour,
+  latency and throughput are unchanged. The link then fills 54.36% of its
+  core, against the 53% of the requirements.
+- Latency stays 7 cycles at both grades.
+
 Release 1.3
 -----------
 

@@ -302,6 +302,19 @@ it was run. Cells and hold buffers are ``make cell-classes`` over the block.
      - 941: +18.3 / +6.9, shift +6.9; 833: +2.7 / +11.6, shift +6.8
      - 148,014, 5,301 (941); 152,705, 5,273 (833)
 
+   * - T15, T14 with the partitions in release 1.0's outlines
+     - 941 and 833
+     - not read
+     - 833 link: hold -0.7 ps in ``scan_shift`` at FF (stopped release run)
+     - 941: -2.4 / -2.2, the top's mean 12.2 and 16.5 ps off; 833: +3.6 / +0.9
+     - 148,590 (941); 151,129 (833)
+   * - T16, T15 with the link's shift paths repaired to 8 ps (commit 8b30ea8)
+     - 941 and 833
+     - link: 941 +34.2, 833 +24.6
+     - link: 941 +9.2, 833 +12.2
+     - 941: +3.3 / +6.8, shift +6.8; 833: +4.3 / +6.4, shift +6.4
+     - 147,399, 5,828 (941); 151,400, 5,211 (833)
+
 The bank's layout is the same in every trial of a grade, and the link's from
 T13 on. Every trial's setup and hold met at each level in sign-off where
 they were read; the flow's final slacks are in the stage logs of the builds.
@@ -316,3 +329,8 @@ Not done
 - The placement estimate of the spine was not changed (trial T6).
 - No spine stage was added: the 833 ps grade keeps release 1.3's latency
   of 7 cycles.
+- In T15 the 941 ps top's tree left the banks 12 to 20 ps late at SS and 16
+  to 24 ps early at FF against the top's own registers, which no sizing of
+  their feed buffers can mend at both corners; T16 came out within 5 ps.
+  The cause was not found, and the top's timing still moves with each
+  change of the link's views.

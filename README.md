@@ -5,7 +5,8 @@ accelerator. It holds a 32 KB slice of the socket's synchronization memory in
 four banks, serves it to local agents over a 256-bit AXI5 slave with atomic
 transactions and to remote sockets over a 256-bit credited flit interface, and
 forwards local requests aimed at other sockets over the same link. It is built
-in ASAP7 at 941 ps (1.0625 GHz) as a top level, `rme_top`, with two hardened
+in ASAP7 at 941 ps (1.0625 GHz), and at 833 ps (1.2 GHz) as a faster speed
+grade from the same sources, as a top level, `rme_top`, with two hardened
 partitions: the link partition `rme_link` (AXI5 slave, packetizer, flit
 transmit and receive, a 128-entry reorder buffer over four register files),
 placed once, and the bank partition `rme_bank` (input queue, a lock table of
@@ -23,6 +24,71 @@ tools that synthesize, place and route, simulate and check equivalence, with
 their versions and the step each one runs, are listed in `tools/README.rst`.
 
 ## Status
+
+### Release 2.0 candidate: two speed grades
+
+Main carries the 833 ps grade (`GRADE=1200`, 1.2 GHz) beside the default
+941 ps grade, from the same RTL, constraints and scripts. The candidate is
+commit 8b30ea8. Release 2.0 is not signed off yet: the clean `make signoff`
+of each grade with `--record`, the release bars at every level of both
+grades and the tag are still to run (`signoff/pending`). The figures below
+come from trial builds of that commit in the working build folders (run
+record "Speed grade", trials T14 to T16), not from a sign-off run of a
+fresh clone.
+
+- The chip's port budgets stay in ps (flit 376, AXI5 470, AXI4-Lite
+  847 ps), and each partition keeps its share of the cycle in ps, so the
+  top's spans give up the 108 ps. The SDCs take the period from the grade
+  (`constraints/rme_grade.sdc`); the integration notes, section Partition
+  ports, give the budgets of both grades.
+- At 833 ps release 1.3 failed at the AXI5 handshakes into `u_link` (link
+  -30.9 ps, top -73.7 ps at global route) and on one request span at the
+  top (-22.9 ps). The link now has skid registers on R and B, its AXI5
+  buffers write their free slot every cycle, and each ready or valid
+  selects the last multiplexer ahead of its registers (design review
+  DR-28). Its AXI5 inputs leave the top 532 ps and are held 10 ps, and its
+  flit outputs leave 440 ps (DR-29). No spine stage was needed, so latency
+  stays 7 cycles at both grades.
+- Both partitions keep release 1.0's outlines and their abstract LEFs are
+  byte-identical to release 1.3's. The link then fills 54.36% of its core
+  at the floorplan, against 53% (listed open).
+- The link pads hold only where an end misses 16 ps, and its shift paths to
+  8 ps; the top's tree and routed repairs aim 5 ps lower than in 1.3, and
+  its routed repair no longer moves the port arrivals earlier.
+
+| Figure | 941 ps grade | 833 ps grade | Run |
+|---|---|---|---|
+| Period (`period_ns`) | 0.941 | 0.833 | trial sign-off runs of each level |
+| Setup, sign-off, bank / link / top | +30.3 / +34.2 / +18.9 ps | +40.3 / +24.6 / +11.7 ps | bank and top: trial T14; link: T16 |
+| Hold, sign-off, bank / link / top | +12.2 / +9.2 / +8.1 ps | +13.0 / +12.2 / +4.0 ps | as above |
+| Flat timing, func setup SS / hold FF, shift hold FF | +3.3 / +6.8 / +6.8 ps, every path met; the top's mean 3.7 ps before the block's at SS, 4.6 after at FF | +4.3 / +6.4 / +6.4 ps, every path met; 2.5 before, 5.4 after | `make flat-top`, T16 |
+| Cells as placed over the block (banks x4) | 147,399 (bank 23,113, link 35,164, top 19,783); 1.3: 149,165 | 151,400 (bank 23,820, link 34,120, top 22,000) | `make cell-classes`, T16 |
+| Hold buffers | 5,828 (327 / 4,339 / 181); 1.3: 7,336 | 5,211 (253 / 3,565 / 634) | `make cell-classes`, T16 |
+| Repeaters and repair buffers | 18,586 | 25,887 | `make cell-classes`, T16 |
+| Link power | 21.22 mW (goal 24) | 23.24 mW (goal 27.1) | sign-off power, T13 (941) and the stopped release run of c517075 (833) |
+
+What the faster grade costs against 941 ps on these trials: 4,001 more
+cells (+2.7%), of them 7,301 more repeaters and repair buffers and 617
+fewer hold buffers, and 2.0 mW more in the link. The top's workload power,
+the SLVT shares and the bank's power at 833 ps were not read on the
+candidate; they come with the release runs.
+
+Open for release 2.0 (`signoff/pending`):
+
+- The clean `make signoff` of each grade, the release bars and tag v2.0.
+  One such run of the previous candidate (c517075) gave SIGNOFF PASS at the
+  bank at 833 ps and failed the link's hold in `scan_shift` at FF by
+  0.7 ps, which 8b30ea8 mends.
+- The link's utilization, 54.36% against 53%, with the outline held.
+- Flat func setup at 941 ps, +3.3 ps against release 1.3's goal of +5 ps;
+  the top's layout still moves with each change of the link's views
+  (trials T13 +3.0, T14 +18.3, T16 +3.3 ps).
+- Not done: moving the link's port capture clock gates earlier (about 880
+  fewer hold buffers, estimated), repairing the long clock run to `u_link`
+  (tried, and flat shift hold then failed), and the spine's placement
+  estimate (tried, and the top lost 139 ps).
+
+### Release 1.3
 
 Release 1.3 is commit 54eab35 (tag v1.3). It keeps release 1.2.1's clock,
 outline, pins, pin orders, function and the top's port budgets, and takes
@@ -154,6 +220,7 @@ of release 1.1 (design review DR-24 and DR-25, `runs/power-recovery.rst`).
 Release 1.2.1 adds the assertion `gated_clock_enabled` to the clock gate
 wrapper and changes no logic; its reason is release 1.2's surviving mutant.
 Release 1.3 changes no RTL.
+Release 2.0 changes the link's AXI5 return and buffers (design review DR-28, from the 833 ps trial's path classes in the run record "Speed grade").
 The landing check runs the coverage of the top's bench from the freeze on.
 
 ## Building
@@ -167,6 +234,7 @@ models need the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
+| `make GRADE=1200 ...` | any target below at the 833 ps grade, in `build/grade-1200`; records in `runs/grade-1200` |
 | `make` | every level from its sources to GDS, and its hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) gathered in `build/handoff` |
 | `make signoff` | the same build, then the whole sign-off of each level, one at a time, and the project's own checks (`make own-checks`) |
 | `make signoff SIGNOFF_RECORD=--record` | the same, writing each level's figures to `runs/signoff.csv`; `SIGNOFF_RELEASE=--release` applies the release bars instead, which compare with that record |
@@ -174,6 +242,7 @@ models need the Debian package `rumur`.
 | `make final-bank final-link final-top` | one level to its routed, filled database, GDS and picture |
 | `make flat-top` | flat timing of the top with every partition's netlist and SPEF, both modes at SS and FF |
 | `make own-checks` | SLVT share, cells as placed by class against the block's limits, supply sources, M4 line ends at strap vias, latency on the RTL and the gate netlists, unknown outputs, scan shift, IR share, flat timing, the hand-off views and the pin tables |
+| `make records` | the console output, stage excerpts, pictures, flat timing and latency of the last make signoff into `runs/` |
 | `make hold-classes` | where each level's hold buffer chains end, timed at FF and SS on the final layouts |
 | `make strap-ends` | every M4 signal wire end against the M4 pads of the supply vias in each partition layout |
 | `make check-views` | each partition's abstract against its DEF, its Liberty against its own timing, the assembled GDS |
