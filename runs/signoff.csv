@@ -14,6 +14,21 @@ rme_bank,setup_slack_ns,0.03034
 rme_bank,synth_cells,19784
 rme_bank,timed_endpoints,41450
 rme_bank,wire_length_um,175850
+rme_bank-1200,bench_chain_cycles_per_atomic,3
+rme_bank-1200,bench_read_latency_spread_cycles,0
+rme_bank-1200,bench_remote_atomics_per_cycle,0.994
+rme_bank-1200,cell_area_um2,4480.54
+rme_bank-1200,core_area_um2,13025.4
+rme_bank-1200,die_area_um2,14036.9
+rme_bank-1200,excepted_endpoints,0
+rme_bank-1200,exceptions,1
+rme_bank-1200,hold_slack_ns,0.010342
+rme_bank-1200,period_ns,0.833
+rme_bank-1200,power_mw,19.1539
+rme_bank-1200,setup_slack_ns,0.051327
+rme_bank-1200,synth_cells,19862
+rme_bank-1200,timed_endpoints,41450
+rme_bank-1200,wire_length_um,179243
 rme_link,bench_chain_cycles_per_atomic,3
 rme_link,bench_read_latency_spread_cycles,0
 rme_link,bench_remote_atomics_per_cycle,0.994
@@ -29,6 +44,21 @@ rme_link,setup_slack_ns,0.034482
 rme_link,synth_cells,23311
 rme_link,timed_endpoints,61343
 rme_link,wire_length_um,365303
+rme_link-1200,bench_chain_cycles_per_atomic,3
+rme_link-1200,bench_read_latency_spread_cycles,0
+rme_link-1200,bench_remote_atomics_per_cycle,0.994
+rme_link-1200,cell_area_um2,6542.25
+rme_link-1200,core_area_um2,12411.4
+rme_link-1200,die_area_um2,13396.8
+rme_link-1200,excepted_endpoints,0
+rme_link-1200,exceptions,1
+rme_link-1200,hold_slack_ns,0.012166
+rme_link-1200,period_ns,0.833
+rme_link-1200,power_mw,23.236
+rme_link-1200,setup_slack_ns,0.024607
+rme_link-1200,synth_cells,24409
+rme_link-1200,timed_endpoints,62728
+rme_link-1200,wire_length_um,372582
 rme_top,bench_chain_cycles_per_atomic,3
 rme_top,bench_read_latency_spread_cycles,0
 rme_top,bench_remote_atomics_per_cycle,0.994
@@ -45,3 +75,19 @@ rme_top,setup_slack_ns,0.014399
 rme_top,synth_cells,10763
 rme_top,timed_endpoints,24199
 rme_top,wire_length_um,986414
+rme_top-1200,bench_chain_cycles_per_atomic,3
+rme_top-1200,bench_read_latency_spread_cycles,0
+rme_top-1200,bench_remote_atomics_per_cycle,0.994
+rme_top-1200,cell_area_um2,3243.35
+rme_top-1200,core_area_um2,94127.5
+rme_top-1200,die_area_um2,95792.7
+rme_top-1200,excepted_endpoints,40
+rme_top-1200,exceptions,7
+rme_top-1200,hold_slack_ns,0.007547
+rme_top-1200,max_delays_ns,5.833
+rme_top-1200,period_ns,0.833
+rme_top-1200,power_mw,118.206
+rme_top-1200,setup_slack_ns,0.007479
+rme_top-1200,synth_cells,10761
+rme_top-1200,timed_endpoints,24199
+rme_top-1200,wire_length_um,987695
