@@ -750,8 +750,8 @@ Registers behind the synchronizers have synchronous resets.
      - keeps dividing
 
 Data outputs (``flit_tx_data``, ``axi_rdata``, ``csr_rdata`` and the rest)
-have no reset. They keep their last value while their valid is low, and are
-unknown after power-up until the first transfer.
+are defined only while their valid is high. They may change while it is low,
+and are unknown after power-up until the first transfer.
 
 Order at power-up:
 
@@ -762,8 +762,9 @@ Order at power-up:
    receives the endpoint's whole receive credit as 8 pulses of
    ``flit_rx_credit = 2'b11``.
 #. Wait for the AXI4-Lite readies, then write SOCKET_ID and ENABLE in CTRL.
-   SOCKET_ID may change only while ENABLE is 0 and no AXI5 request is
-   outstanding.
+   SOCKET_ID is written in every endpoint of the link before ENABLE is set in
+   any of them. SOCKET_ID may change only while ENABLE is 0 and no AXI5
+   request is outstanding.
 
 Every endpoint of a link, and its link controller, must take the power-up
 reset together, with both pins of every endpoint asserted at once. A joint

@@ -508,7 +508,9 @@ Bursts
 INCR bursts of any length (``AxLEN`` 0 to 255) and any size up to the bus
 width (``AxSIZE`` 0 to 5) are served. Beat ``k`` of a burst addresses
 ``start`` for ``k = 0`` and ``align(start, 2^AxSIZE) + k * 2^AxSIZE`` after
-that, as in AXI. Each beat is one request to the word that holds its address.
+that, as in AXI. The same incrementing addresses decide the DECERR beats of a
+refused FIXED or WRAP burst. Each beat is one request to the word that holds
+its address.
 
 - A write beat writes the bytes set in ``WSTRB``. The slave passes the
   strobes as given, without masking them with the beat's address, so the
@@ -613,16 +615,17 @@ Credits
 
 - The endpoint has 8 receive buffer entries per channel. It pulses
   ``flit_rx_credit[vc]`` once for each entry it frees. A request-channel entry
-  is freed when its request enters the remote request path to the banks. A
-  response-channel entry is freed when its response fills the reorder buffer
-  or is discarded, which never waits for anything but a local response in the
-  same cycle.
+  is freed when its request enters the remote request path to the banks, or on
+  arrival, when the packet is discarded for its epoch, also behind a NOTICE
+  that waits. A response-channel entry is freed when its response fills the
+  reorder buffer or is discarded, which never waits for anything but a local
+  response in the same cycle.
 - The link controller sends a flit on a channel only while it holds a credit
   for it. A flit sent without a credit is a protocol error, and the
-  endpoint's behaviour after it is not specified. To keep one flit per cycle
-  the controller must send the flit on a returned credit within 4 cycles of
-  the cycle in which it sees the pulse (derived in the plan, section Credit
-  loops).
+  endpoint's behaviour after it is not specified. The controller may send on
+  a credit from the cycle in which its pulse is on ``flit_rx_credit``, and
+  must send within 4 cycles of it to keep one flit per cycle (derived in the
+  plan, section Credit loops).
 - The endpoint's transmit credit counters are zero after reset. It sends on a
   channel only while it holds a credit for it, and gains one for each pulse of
   ``flit_tx_credit[vc]``. The earliest flit on a returned credit is on
@@ -944,9 +947,10 @@ Reset of one domain
    * - Requests in flight
      - Every request inside the endpoint is dropped. AXI5 requests already
        accepted get no response, so the AXI5 master must be reset with the
-       core domain. Remote requests taken from the flit interface get no
-       response packet, and their requesters complete them with SLVERR when
-       the reset notice arrives
+       core domain, from the assertion of ``rst_n`` until ``flit_ready`` has
+       fallen and risen again. Remote requests taken from the flit interface
+       get no response packet, and their requesters complete them with SLVERR
+       when the reset notice arrives
      - Not affected. Accepted AXI5 bursts complete
    * - Ports that stop
      - ``flit_ready`` low, ``axi_awready``, ``axi_wready`` and
@@ -955,7 +959,9 @@ Reset of one domain
      - ``csr_awready``, ``csr_wready`` and ``csr_arready`` low,
        ``csr_bvalid`` and ``csr_rvalid`` low. A register access in progress is
        dropped, so the AXI4-Lite master must be reset with the register
-       domain
+       domain. An assertion of ``reg_rst_n`` reaches the ``csr_*`` readies
+       within 6 ``clk`` cycles, and the master stays in reset at least that
+       long and until the pin is released
    * - Registers
      - CTRL keeps its value. STATUS reads 0. The counters read 0
      - ENABLE is cleared, so the AXI5 slave stops accepting new addresses
@@ -1109,8 +1115,10 @@ Messages
        in answer to its sender
      - Once after each core-only reset, from the first cycle in which
        ``flit_ready`` is high and a request credit is held, ahead of every
-       request of A, and ahead of the next request after a NOTICE that it
-       answers. It carries the sender's own epoch.
+       request of A, and ahead of the next request packet to any socket after
+       a NOTICE that it answers. It carries the sender's own epoch. A NOTICE
+       owed in answer when a core-only reset comes may be sent after the
+       reset's notices, and its receiver takes it as a repeat.
    * - ACK
      - response
      - each peer (B) that takes the NOTICE
@@ -1137,6 +1145,9 @@ The endpoint that was reset
   socket it discards every response from that socket and issues no request to
   it. A beat for that socket waits in the issue stage and holds back the beats
   behind it, as a beat without a credit does.
+- The notices and the wait after a core-only reset cover every socket other
+  than the current ``SOCKET_ID``, so a later change of ``SOCKET_ID`` sends the
+  notice to the former own socket and waits for it.
 - An ACK from a socket ends the wait for it only while A waits for that socket
   and the ACK's notice epoch equals A's own epoch. Every other ACK is
   discarded. An ACK sets no epoch: the epoch learned for a socket comes only

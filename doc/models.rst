@@ -118,7 +118,7 @@ Each endpoint has:
 - a ROB of 2 entries. The master issues remote requests only, into any free entry, so a tag is used again as soon as its entry is free. An entry completes with OKAY (an answer) or SLVERR (a sweep), and the master takes completed entries in any order;
 - a receive buffer and a credit count per channel;
 - one service stage standing for the remote request path and the banks. A request whose epoch field equals the endpoint's own epoch enters it, another is discarded, and the answer leaves with a response credit and the endpoint's own epoch;
-- the NOTICE rule. A NOTICE at the head of the request buffer is taken (sweep, learned epoch, end of the wait), stays there and holds back the requests behind it until the service stage is empty, and is then freed as its ACK is sent;
+- the NOTICE rule. A NOTICE at the head of the request buffer is taken (sweep, learned epoch, end of the wait), stays there and holds back the requests behind it until the service stage is empty, and is then freed as its ACK is sent. Requests behind it that are discarded for their epoch wait there too, whereas the RTL drops them on arrival and returns their credit;
 - the transmitter's priority: no request or NOTICE is sent while an answer or an ACK holds a credit. The NOTICE due after a reset goes ahead of every request.
 
 The controller keeps a FIFO per source and channel, which is also its receive buffer for that source, and forwards its head when it holds a receive credit of the destination and the destination's ``flit_ready`` is high. While an endpoint's ``flit_ready`` is low, the controller discards every flit that it holds for it or that is sent to it, and holds no credit for it. Credits are returned in the step that frees their entry, so credit pulses in flight are left to ``link.m``. When ``flit_ready`` rises, the endpoint's whole receive credit and the controller's free entries for it are returned at once.

@@ -666,6 +666,13 @@ The accept logic follows these rules.
 - Lock entries hold the whole request (about 320 bits), which makes
   ``LOCK_ENTRIES`` the bank's area parameter.
 
+Port protocol. ``req_lane`` is 0 for lane L and 1 for lane R. The sender holds
+4 input-queue credits after reset, and the bank pulses none then.
+``req_credit`` pulses once for each input entry freed. A grant (``rsp_gnt_l``
+or ``rsp_gnt_r`` high in a cycle) takes the head of that lane's output queue,
+whose response is on ``rsp_l_*`` or ``rsp_r_*`` in that cycle. The earliest
+grant for a response is in the cycle after its announce.
+
 Throughput. Each atomic takes two port cycles. At 0.9 remote atomics per cycle
 spread over four banks, a bank sees 0.225 atomics per cycle and its port is
 busy 45% of the time. A stream to one bank alone is limited to 0.5 atomics per
