@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=chain",
       "+test=latency",
-      "+test=reset_core,reset_stale,sweep_sockets,wrong_source",
+      "+test=reset_core,reset_stale,sweep_sockets,wrong_source,reset_pulse",
       "+test=reset_reg",
       "+test=errors",
       "+test=credits",

@@ -1374,6 +1374,136 @@ module rme_tb #(parameter bit PAIR = 1'b0);
       fail("test_mode did not take the two synchronizer stages out of the core reset path");
   endtask
 
+  // ONE-CYCLE CORE RESET AROUND A REMOTE ANSWER
+  // A pulse on rst_n that covers one clk edge holds the partitions in reset for a single cycle, and a
+  // bank's answer to a remote request can be on lane R in exactly that cycle. The pulse is swept over
+  // the cycles after a remote read, a remote atomic or both reach the endpoint, each offset from an idle
+  // link. A request that the reset drops must get no response packet, the endpoint must acknowledge the
+  // NOTICEs that the sockets send after its reset, every credit must come back, and traffic to and from
+  // every socket must then pass.
+  localparam int PULSE_OFFSETS = 12;       // cycles from the request's arrival to the fall at the pin
+  localparam int PULSE_READ = 0;
+  localparam int PULSE_ATOMIC = 1;
+  localparam int PULSE_BOTH = 2;
+  localparam int PULSE_TRAFFIC_WORD = 900;
+
+  function automatic string pulse_name(int kind);
+    if (kind == PULSE_READ)
+      return "read";
+    if (kind == PULSE_ATOMIC)
+      return "atomic";
+    return "read and atomic";
+  endfunction
+
+  task automatic pulse_traffic(int base);
+    for (int step = 1; step < SOCKETS; step++) begin
+      remote_source = other_socket(step);
+      remote_read(base + step);
+      remote_write(base + 4 + step, random_data(STREAM_TEST), '1);
+      remote_random_atomic(base + 8 + step);
+      axi_read(4'(step), address_of(other_socket(step), base + step, 0), 8'd0, 3'd5, BURST_INCR);
+      stage_beat(random_data(STREAM_TEST), '1);
+      axi_write(4'(4 + step), address_of(other_socket(step), base + 4 + step, 0), 8'd0, 3'd5, BURST_INCR);
+    end
+    remote_source = -1;
+    axi_read(4'd8, address_of(int'(own_socket), base + 12, 0), 8'd0, 3'd5, BURST_INCR);
+    drain("traffic after a reset pulse");
+  endtask
+
+  // The read and the atomic come from two sockets and go to two banks, so that both answers take lane R
+  // in neighbouring cycles.
+  task automatic pulse_case(int kind, int offset, int row, output int answered);
+    int requests;
+    int responses;
+    int downs;
+    int acks;
+    int waited;
+    answered = 0;
+    drain("before a reset pulse");
+    requests = remote_requests;
+    responses = remote_responses;
+    downs = link_downs;
+    acks = acks_seen[0];
+
+    remote_source = other_socket(1 + offset % 3);
+    if (kind != PULSE_ATOMIC)
+      remote_read(word_at(row, offset % 4));
+    remote_source = other_socket(1 + (offset + 1) % 3);
+    if (kind != PULSE_READ)
+      remote_atomic(OP_ADD, 2'd3, 5'd0, word_at(row, (offset + 1) % 4), 256'(offset + 1));
+    remote_source = -1;
+
+    // The pin is driven at falling edges, so that the pulse covers exactly one rising edge whatever the
+    // order of the processes at that edge.
+    @(negedge clk);
+    waited = 0;
+    while (remote_requests == requests && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (remote_requests == requests) begin
+      fail($sformatf("reset pulse after a remote %s: the request did not reach the endpoint", pulse_name(kind)));
+      return;
+    end
+    repeat (offset) @(negedge clk);
+    core_reset_on = 1;
+    @(negedge clk);
+    core_reset_on = 0;
+
+    // handshake
+    waited = 0;
+    while (link_downs == downs && waited < 20) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (link_downs == downs)
+      fail("reset pulse: flit_ready did not fall after a pulse of one cycle");
+    wait_link_up("reset pulse");
+    wait_handshake("reset pulse");
+    waited = 0;
+    while (acks_seen[0] - acks < 3 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (acks_seen[0] - acks != 3)
+      fail($sformatf("reset pulse %0d cycles after a remote %s: the endpoint acknowledged %0d of the 3 NOTICEs sent to it after its reset",
+                     offset, pulse_name(kind), acks_seen[0] - acks));
+    answered = remote_responses - responses;
+
+    pulse_traffic(PULSE_TRAFFIC_WORD);
+    exact_transmit_credits(PULSE_TRAFFIC_WORD + 16);
+  endtask
+
+  task automatic run_reset_pulse();
+    power_up(2'd3);
+    fill_words(0, WORDS);
+    drain("fill");
+    for (int kind = PULSE_READ; kind <= PULSE_BOTH; kind++) begin
+      string outcomes;
+      bit dropped_seen;
+      bit answered_seen;
+      outcomes = "";
+      dropped_seen = 0;
+      answered_seen = 0;
+      for (int offset = 0; offset < PULSE_OFFSETS; offset++) begin
+        int answered;
+        pulse_case(kind, offset, kind * PULSE_OFFSETS + offset, answered);
+        outcomes = {outcomes, $sformatf("%0d", answered)};
+        if (answered == 0)
+          dropped_seen = 1;
+        if (answered == ((kind == PULSE_BOTH) ? 2 : 1))
+          answered_seen = 1;
+      end
+      $display("one-cycle core reset after a remote %s, answers before the reset at offsets 0 to %0d: %s", pulse_name(kind),
+               PULSE_OFFSETS - 1, outcomes);
+
+      // Both outcomes show that the sweep spans the answer's passage through lane R.
+      if (!dropped_seen || !answered_seen)
+        fail($sformatf("reset pulse after a remote %s: the sweep did not reach from dropped requests to answered ones",
+                       pulse_name(kind)));
+    end
+  endtask
+
   // STALE ANSWERS
   // An answer held in the link while the endpoint is reset reaches it after the reset. The endpoint
   // allocates the answer's reorder buffer entry again, for a read to a third socket whose answer is held
@@ -3634,7 +3764,7 @@ module rme_tb #(parameter bit PAIR = 1'b0);
     split_tests();
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "chain", "latency", "reset_core", "reset_reg", "errors", "credits", "dr_cases", "random", "vectors", "lock_table", "rob_status", "reset_stale", "reset_peer",
-                                  "sweep_sockets", "wrong_source"})) begin
+                                  "sweep_sockets", "wrong_source", "reset_pulse"})) begin
         fail($sformatf("unknown test %s", test_list[i]));
         finish_bench();
       end
@@ -3824,6 +3954,17 @@ module rme_tb #(parameter bit PAIR = 1'b0);
     if (turn >= 0) begin
       take_turn(turn);
       run_wrong_source();
+      conclude();
+    end
+  end
+
+  initial begin
+    int turn;
+    tick(2);
+    turn = turn_of("reset_pulse");
+    if (turn >= 0) begin
+      take_turn(turn);
+      run_reset_pulse();
       conclude();
     end
   end

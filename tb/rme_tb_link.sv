@@ -255,11 +255,12 @@ module rme_tb_link
   // tags rotate over every source socket and index
   int tag_next = 0;
 
-  function automatic int free_tag();
+  function automatic int free_tag(int source);
     for (int i = 0; i < TAGS; i++) begin
       int tag;
       tag = (tag_next + i) % TAGS;
-      if (socket_modeled(tag / 128) && !socket_waiting[tag / 128][0] && !remote_tag_busy[tag])
+      if (socket_modeled(tag / 128) && (source < 0 || tag / 128 == source) && !socket_waiting[tag / 128][0]
+          && !remote_tag_busy[tag])
         return tag;
     end
     return -1;
@@ -1018,7 +1019,7 @@ module rme_tb_link
   endfunction
 
   function automatic bit request_ready();
-    return remote_queue.size() > 0 && free_tag() >= 0 && rate_account >= remote_rate_den
+    return remote_queue.size() > 0 && free_tag(remote_queue[0].source) >= 0 && rate_account >= remote_rate_den
         && cycle > last_request + remote_queue[0].gap;
   endfunction
 
@@ -1027,9 +1028,9 @@ module rme_tb_link
     int tag;
     remote_request_t request;
     logic [2:0] epoch;
-    tag = free_tag();
-    if (remote_queue.size() == 0 || tag < 0 || rate_account < remote_rate_den || cycle <= last_request + remote_queue[0].gap)
+    if (!request_ready())
       return;
+    tag = free_tag(remote_queue[0].source);
     request = remote_queue.pop_front();
     epoch = (request.epoch >= 0) ? 3'(request.epoch) : socket_learned[tag / 128][0];
     if (epoch != endpoint_epoch[0] && !request.outcome.stale) begin

@@ -298,6 +298,7 @@ package rme_tb_pkg;
     logic [255:0] data;
     int gap;                               // idle request cycles before this flit
     int epoch;                             // epoch field to send, or -1 for the one the socket learned
+    int source;                            // socket that sends it, or -1 for the next in turn
     remote_expect_t outcome;
   } remote_request_t;
 
@@ -656,6 +657,7 @@ package rme_tb_pkg;
   bit hold_ack_to [ENDPOINTS];             // the same for an ACK
   bit hold_peer_credit [2];                // credits to the second endpoint withheld
   bit link_restart = 0;                    // clears the controller, as at a joint reset of every endpoint
+  int remote_source = -1;                  // remote requests issued while set come from this socket
 
   // seen by the controller, per endpoint
   bit handshake_on [ENDPOINTS];            // after a core-only reset, until every other socket answered
@@ -798,6 +800,7 @@ package rme_tb_pkg;
       request.data = data;
       request.gap = gap;
       request.epoch = epoch;
+      request.source = remote_source;
       request.outcome = outcome;
       if (first)
         remote_queue.push_front(request);
@@ -1221,6 +1224,7 @@ package rme_tb_pkg;
       stray_socket = -1;
       duplicate_answers = 0;
       stray_ack_epoch = -1;
+      remote_source = -1;
       link_restart = 1;
     endfunction
 
