@@ -708,7 +708,10 @@ Resets
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer on ``clk``, so ``clk`` must run while a reset is
 asserted and a pulse must cover at least one rising edge of ``clk``.
-Registers behind the synchronizers have synchronous resets.
+Registers behind the synchronizers have synchronous resets. Every register
+that holds a valid, a credit or a count is reset, so a pulse of one edge
+drops every request as a longer one does, and nothing that was in flight
+between the levels enters after it.
 
 .. list-table:: Each reset alone in this build (interface specification, section Clocks and resets, and the RTL of this build)
    :header-rows: 1

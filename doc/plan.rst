@@ -414,8 +414,12 @@ Clocks, resets and modes
   derates everywhere. Setup is signed off at SS, 0.63 V, 100 C and hold also
   at FF.
 - Every flop that is reset has a synchronous reset, because no ASAP7 scan
-  flop has an asynchronous one. Data registers that are qualified by a valid
-  bit have no reset.
+  flop has an asynchronous one. Every valid, credit and count is reset, the
+  valid flops that capture the response lanes at the link's pins included,
+  while data registers that are qualified by a valid bit need no reset. A
+  reset that covers one ``clk`` edge therefore drops everything taken before
+  that edge, even where a sender in another level still drives a valid
+  through the reset cycle.
 - The divider's phase flop is reset to 0, with the gate held open, only while
   both synchronized resets are asserted, so ``reg_clk`` keeps dividing through
   a reset of either domain alone. ``reg_phase`` is the gate's enable register,

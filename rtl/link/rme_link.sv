@@ -161,10 +161,9 @@ module rme_link
 
   // RESPONSE INPUT REGISTERS
   // These flops capture the response lanes, which cross the die in one cycle and reach the
-  // pins late, so no gate may sit between pin and flop. The data flops load every cycle and
-  // the valid flops have no reset. The top releases its response stations and this partition
-  // from reset in the same cycle and holds both lanes idle meanwhile, so the valid flops read
-  // 0 when the reset ends.
+  // pins late, so only the valid flops have a gate ahead of them. The valid flops are reset:
+  // a reset of one cycle ends at the edge that loads them, while the top's response station
+  // may still hold a grant taken before the reset, and that answer must not enter.
   logic               lrsp_input_valid;
   logic [ROB_W-1:0]   lrsp_input_tag;
   logic [1:0]         lrsp_input_status;
@@ -175,11 +174,19 @@ module rme_link
   logic [DATA_W-1:0]  rrsp_input_data;
 
   always_ff @(posedge clk) begin
-    lrsp_input_valid <= lrsp_valid;
+    if (!rst_n) begin
+      lrsp_input_valid <= 1'b0;
+      rrsp_input_valid <= 1'b0;
+    end else begin
+      lrsp_input_valid <= lrsp_valid;
+      rrsp_input_valid <= rrsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     lrsp_input_tag <= lrsp_tag[ROB_W-1:0];
     lrsp_input_status <= lrsp_status;
     lrsp_input_data <= lrsp_data;
-    rrsp_input_valid <= rrsp_valid;
     rrsp_input_tag <= rrsp_tag;
     rrsp_input_status <= rrsp_status;
     rrsp_input_data <= rrsp_data;
