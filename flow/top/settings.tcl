@@ -49,10 +49,8 @@ set spine_span 50.0
 set spine_layers M4-M7
 set repeater_distance 120.0
 # The placement estimate leaves out the climbs between the bands' cells and
-# the M6 tracks over the partitions, which the global route shows, and the
-# repair on the route times the nets that it changes by placement.
+# the M6 tracks over the partitions, which the global route shows.
 set placement_setup_margin 150
-set route_setup_margin 150
 set route_repair_rounds 3
 
 # SCAN
@@ -112,6 +110,10 @@ set shift_hold_margin 15
 # a tenth of that per call. On the global routes of the first full run, 100
 # took the worst span from -217 to -78 ps in one pass, where 20 reached -240.
 set area_per_period 100
+# The repairs on the global routes, in placement's rounds and after the
+# tree, aim for the goals' setup floor of 5 ps. The nets that they change
+# are timed by placement until routed again, and the routed repair and the
+# ECO close what detailed routing then takes.
 set route_setup_margin 5
 set route_adjustment 0.3
 set route_hold_margin -0.001
