@@ -1142,6 +1142,27 @@ def check_signoff(report, config_path, build, top_abstracts):
         report.fail(f"{config_path}: {error}")
         report.add()
         return
+    # The paths name the configuration's [vars] as $NAME, with this run's
+    # build folder for $build as sign-off's -D build gives it, and the
+    # environment for the rest.
+    variables = {name: str(value) for name, value in config.get("vars", {}).items()}
+    variables["build"] = build
+
+    def expand(path):
+        if not path:
+            return path, None
+        unknown = []
+
+        def value(match):
+            name = match.group(1) or match.group(2)
+            if name in variables:
+                return variables[name]
+            if name in os.environ:
+                return os.environ[name]
+            unknown.append(name)
+            return match.group(0)
+        return re.sub(r"\$\{(\w+)\}|\$(\w+)", value, path), unknown
+
     entries = {entry.get("name"): entry for entry in config.get("macro", [])}
     rows = []
     for level in PARTITIONS:
@@ -1156,12 +1177,15 @@ def check_signoff(report, config_path, build, top_abstracts):
         for key in SIGNOFF_CORNERS:
             found[f"lib.{key}"] = (entry.get("lib") or {}).get(key)
         for key, path in wanted.items():
-            good = bool(found[key]) and os.path.realpath(found[key]) == os.path.realpath(path) and os.path.isfile(path)
-            rows.append([level, key, found[key], "yes" if good else "NO"])
+            expanded, unknown = expand(found[key])
+            if unknown:
+                report.fail(f"{level} {key} is {found[key]}, whose ${', $'.join(unknown)} the configuration does not set")
+            good = bool(expanded) and not unknown and os.path.realpath(expanded) == os.path.realpath(path) and os.path.isfile(path)
+            rows.append([level, key, found[key], expanded, "yes" if good else "NO"])
             if not good:
-                report.fail(f"{level} {key} is {found[key]}, not the hand-off view {path}")
-        rows.append([level, "gds", entry.get("gds"), "-"])
-    report.table(["macro", "field", "path", "hand-off view"], rows)
+                report.fail(f"{level} {key} is {found[key]} ({expanded}), not the hand-off view {path}")
+        rows.append([level, "gds", entry.get("gds"), expand(entry.get("gds"))[0], "-"])
+    report.table(["macro", "field", "path", "expanded", "hand-off view"], rows)
     report.add()
     report.add("The top's layout copies of the views against the hand-off views")
     rows = []
