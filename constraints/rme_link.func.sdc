@@ -49,7 +49,8 @@ set_output_delay {*}$clk_outside -min -20 [get_ports {flit_rx_credit flit_tx_val
 # layout, and at 0 ps the hold buffers that the R registers took here cost
 # the AXI5 inputs 79 ps at SS in flat timing (run record "Speed grade").
 set_input_delay {*}$clk_outside -max 532 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
-set_input_delay {*}$clk_outside -min 10 [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
+set axi_input_min 10
+set_input_delay {*}$clk_outside -min $axi_input_min [get_ports {axi_aw* axi_w* axi_bready axi_ar* axi_rready} -filter "direction == input"]
 set_output_delay {*}$clk_outside -max 490 [get_ports {axi_awready axi_wready axi_b* axi_arready axi_r*} -filter "direction == output"]
 set_output_delay {*}$clk_outside -min 0 [get_ports {axi_awready axi_wready axi_b* axi_arready axi_r*} -filter "direction == output"]
 

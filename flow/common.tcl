@@ -220,6 +220,22 @@ proc report_electrical {file} {
   puts "ELECTRICAL $misses pins over a slew, capacitance or fanout limit with scan_en free"
 }
 
+# PORT HOLD GUARD
+# A level may give some inputs more hold than its SDC asks (port_hold_guard
+# ps on port_hold_guard_ports, settings.tcl) for the span of a hold repair:
+# their earliest arrival moves that much sooner against the same reference,
+# and the latest stays.
+proc guard_port_hold {on} {
+  if {![info exists ::port_hold_guard] || $::port_hold_guard == 0} {
+    return
+  }
+  set guard [expr {$on ? $::port_hold_guard : 0}]
+  set_input_delay {*}$::clk_outside -min [expr {$::axi_input_min - $guard}] [get_ports $::port_hold_guard_ports]
+  if {$on} {
+    puts "HOLD inputs $::port_hold_guard_ports repaired $guard ps sooner than the SDC gives"
+  }
+}
+
 # HOLD REPAIR
 # Where the level's settings allow it (hold_delay_cells), hold repair may use
 # the kit's delay cells, which the platform's *xp* pattern bars everywhere

@@ -187,7 +187,9 @@ swap_late_clock_gates -placement $setup_margin
 # Hold repair keeps the setup margin in hand. Without it, the input paths
 # that need hold buffers (a minimum input delay of 0 against gated flops)
 # were padded to within 1 ps of setup, and sign-off read -3 to -5 ps.
+guard_port_hold 1
 repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
+guard_port_hold 0
 
 # SHIFT PATHS
 # SI pins are timed in both modes, since a constant on SE leaves their hold

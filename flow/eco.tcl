@@ -18,7 +18,9 @@ set_dont_use [concat $::env(FLOW_DONT_USE) {ICG* DFF* SDF*}]
 if {[llength $hold_delay_cells]} {
   unset_dont_use $hold_delay_cells
 }
+guard_port_hold 1
 hook_repair_routed $eco_setup_margin $hold_margin $platform/rcx_patterns.rules $hold_missed_only
+guard_port_hold 0
 puts [format "STAGE repair at %d s" [expr {[clock seconds] - $stage_start}]]
 report_corner_slacks
 

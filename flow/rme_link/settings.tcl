@@ -66,6 +66,13 @@ set macro_clock_pins {rclk wclk}
 # ports (run record "Speed grade").
 set hold_margin 16
 set hold_missed_only 1
+# The AXI5 handshake inputs take 25 ps more hold here than their budget
+# asks. axi_rready sets the select of the 256 R data registers, the top's
+# worst setup path, and the late-clocked registers among its ends made the
+# top pad the port net itself (16 ps at FF, 34 ps at SS) for hold. Padded
+# here, each end gets its own buffer where its setup allows.
+set port_hold_guard 25
+set port_hold_guard_ports {axi_rready axi_bready axi_awvalid axi_wvalid axi_arvalid}
 set hold_delay_cells {}
 # The shift paths, repaired with scan_en free, take 8 ps: at 3 ps sign-off
 # read scan_en at one SE pin 0.7 ps short in scan_shift at FF at 833 ps,
