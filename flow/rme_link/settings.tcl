@@ -70,9 +70,14 @@ set hold_missed_only 1
 # asks. axi_rready sets the select of the 256 R data registers, the top's
 # worst setup path, and the late-clocked registers among its ends made the
 # top pad the port net itself (16 ps at FF, 34 ps at SS) for hold. Padded
-# here, each end gets its own buffer where its setup allows.
+# here, each end gets its own buffer where its setup allows. At 833 ps the
+# valids keep their budget: padded, axi_arvalid left the AR buffer's count
+# 0.5 ps of setup.
 set port_hold_guard 25
 set port_hold_guard_ports {axi_rready axi_bready axi_awvalid axi_wvalid axi_arvalid}
+if {$::env(GRADE) == 1200} {
+  set port_hold_guard_ports {axi_rready axi_bready}
+}
 set hold_delay_cells {}
 # The shift paths, repaired with scan_en free, take 8 ps: at 3 ps sign-off
 # read scan_en at one SE pin 0.7 ps short in scan_shift at FF at 833 ps,
