@@ -222,17 +222,22 @@ proc report_electrical {file} {
 
 # PORT HOLD GUARD
 # A level may give some inputs more hold than its SDC asks (port_hold_guard
-# ps on port_hold_guard_ports, settings.tcl) for the span of a hold repair:
+# ps on port_hold_guard_ports, or on port_hold_guard_ports_GRADE where the
+# grade has its own list, settings.tcl) for the span of a hold repair:
 # their earliest arrival moves that much sooner against the same reference,
 # and the latest stays.
 proc guard_port_hold {on} {
   if {![info exists ::port_hold_guard] || $::port_hold_guard == 0} {
     return
   }
+  set ports $::port_hold_guard_ports
+  if {[info exists ::env(GRADE)] && [info exists ::port_hold_guard_ports_$::env(GRADE)]} {
+    set ports [set ::port_hold_guard_ports_$::env(GRADE)]
+  }
   set guard [expr {$on ? $::port_hold_guard : 0}]
-  set_input_delay {*}$::clk_outside -min [expr {$::axi_input_min - $guard}] [get_ports $::port_hold_guard_ports]
+  set_input_delay {*}$::clk_outside -min [expr {$::axi_input_min - $guard}] [get_ports $ports]
   if {$on} {
-    puts "HOLD inputs $::port_hold_guard_ports repaired $guard ps sooner than the SDC gives"
+    puts "HOLD inputs $ports repaired $guard ps sooner than the SDC gives"
   }
 }
 

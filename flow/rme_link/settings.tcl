@@ -75,9 +75,7 @@ set hold_missed_only 1
 # 0.5 ps of setup.
 set port_hold_guard 25
 set port_hold_guard_ports {axi_rready axi_bready axi_awvalid axi_wvalid axi_arvalid}
-if {$::env(GRADE) == 1200} {
-  set port_hold_guard_ports {axi_rready axi_bready}
-}
+set port_hold_guard_ports_1200 {axi_rready axi_bready}
 set hold_delay_cells {}
 # The shift paths, repaired with scan_en free, take 8 ps: at 3 ps sign-off
 # read scan_en at one SE pin 0.7 ps short in scan_shift at FF at 833 ps,
