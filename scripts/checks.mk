@@ -199,3 +199,16 @@ hold-classes:
 	@$(top_env) FLOW_CORNERS='SS FF' HOLD_CLASSES_OUT=$(HOLD_CLASSES_OUT)/rme_top.tsv \
 	  $(PNR) scripts/hold_classes.tcl > $(HOLD_CLASSES_OUT)/rme_top.log 2>&1 || { tail -5 $(HOLD_CLASSES_OUT)/rme_top.log; exit 1; }
 	@grep -h '^CLASS' $(HOLD_CLASSES_OUT)/rme_top.log
+
+# IDLE MUTANT
+# The bank mutant that the sign-off leaves alive holds pick_valid ||
+# replay_valid at 1 in the scheduler's candidate, so the stage A+1 payload
+# and the SRAM clocks run while nothing is accepted. It is proved equal to the
+# RTL at every output and at every SRAM pin while that SRAM is enabled.
+IDLE_MUTANT_OUT := $(CHECKS_OUT)/idle_mutant
+IDLE_MUTANT_CPU ?= 600
+
+.PHONY: idle-mutant
+idle-mutant:
+	python3 scripts/prove_idle_mutant.py --yosys $(YOSYS) --cpu-limit $(IDLE_MUTANT_CPU) --out $(IDLE_MUTANT_OUT) \
+	  --replace 'pick_valid || replay_valid || in_valid' "1'b1 || in_valid"
