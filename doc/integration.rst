@@ -535,12 +535,13 @@ average (``build/rme_bank/final/tree.rpt`` and
 tree.
 
 At the 833 ps grade the same tree and targets serve. Flat timing of the
-candidate build of commit 8b30ea8 (trial T16) put the mean register arrival
-over the block at 524.2 ps at SS and 297.0 ps at FF, with the top's own mean
-2.5 ps before it at SS and 5.4 ps after it at FF (941 ps grade on the same
-commit: 453.7 and 260.8 ps, 3.7 ps before and 4.6 ps after). The uncontended
-read latency is 7 cycles to every bank at both grades, since no register was
-added. The per-group table below is release 1.3's.
+release 2.0 builds (``make signoff`` of commit 0ded6e0 at each grade) put the
+mean register arrival over the block at 497.4 ps at SS and 283.1 ps at FF at
+833 ps, with the top's own mean 0.6 ps before it at SS and 1.8 ps after it at
+FF, and at 565.1 and 316.5 ps at 941 ps, with the top's mean 2.7 and 3.6 ps
+after it. The uncontended read latency is 7 cycles to every bank at both
+grades, since no register was added. The per-group table below is release
+1.3's and was not taken again on the release 2.0 builds.
 
 ``make clock-insertion`` times the flat design (the top's final netlist and
 SPEF with each partition's netlist and SPEF) in ``func`` at SS, TT and FF

@@ -32,18 +32,18 @@ rme_bank-1200,wire_length_um,179243
 rme_link,bench_chain_cycles_per_atomic,3
 rme_link,bench_read_latency_spread_cycles,0
 rme_link,bench_remote_atomics_per_cycle,0.994
-rme_link,cell_area_um2,6455.18
+rme_link,cell_area_um2,6556.17
 rme_link,core_area_um2,12411.4
 rme_link,die_area_um2,13396.8
 rme_link,excepted_endpoints,0
 rme_link,exceptions,1
-rme_link,hold_slack_ns,0.012627
+rme_link,hold_slack_ns,0.010832
 rme_link,period_ns,0.941
-rme_link,power_mw,20.3534
-rme_link,setup_slack_ns,0.034482
-rme_link,synth_cells,23311
-rme_link,timed_endpoints,61343
-rme_link,wire_length_um,365303
+rme_link,power_mw,21.4267
+rme_link,setup_slack_ns,0.025769
+rme_link,synth_cells,24469
+rme_link,timed_endpoints,62728
+rme_link,wire_length_um,371542
 rme_link-1200,bench_chain_cycles_per_atomic,3
 rme_link-1200,bench_read_latency_spread_cycles,0
 rme_link-1200,bench_remote_atomics_per_cycle,0.994
@@ -62,19 +62,19 @@ rme_link-1200,wire_length_um,372582
 rme_top,bench_chain_cycles_per_atomic,3
 rme_top,bench_read_latency_spread_cycles,0
 rme_top,bench_remote_atomics_per_cycle,0.994
-rme_top,cell_area_um2,3083
+rme_top,cell_area_um2,3352.58
 rme_top,core_area_um2,94127.5
 rme_top,die_area_um2,95792.7
 rme_top,excepted_endpoints,40
 rme_top,exceptions,7
-rme_top,hold_slack_ns,0.013519
+rme_top,hold_slack_ns,0.00817
 rme_top,max_delays_ns,5.941
 rme_top,period_ns,0.941
-rme_top,power_mw,107.536
-rme_top,setup_slack_ns,0.014399
-rme_top,synth_cells,10763
+rme_top,power_mw,109.796
+rme_top,setup_slack_ns,0.023237
+rme_top,synth_cells,10751
 rme_top,timed_endpoints,24199
-rme_top,wire_length_um,986414
+rme_top,wire_length_um,979772
 rme_top-1200,bench_chain_cycles_per_atomic,3
 rme_top-1200,bench_read_latency_spread_cycles,0
 rme_top-1200,bench_remote_atomics_per_cycle,0.994
