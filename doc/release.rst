@@ -1,13 +1,12 @@
 Arkab-RME release notes
 =======================
 
-Release 2.0 (candidate)
------------------------
+Release 2.0
+-----------
 
-Release 2.0 adds an 833 ps speed grade (1.2 GHz, ``GRADE=1200``) beside the
-941 ps grade, from one tree. It is not released yet: the clean ``make
-signoff`` of each grade, the release bars of both grades and the tag are
-still to run. The candidate is commit 8b30ea8.
+Release 2.0 is commit 0ded6e0, not yet tagged. It adds an 833 ps speed grade
+(1.2 GHz, ``GRADE=1200``) beside the 941 ps grade, from one tree, and mends
+a fault of a one-cycle core reset.
 
 - Both grades drop into the same slot: outline, partition outlines,
   channels, pins, pin orders, SRAM placement and layers are release 1.3's,
@@ -21,7 +20,65 @@ still to run. The candidate is commit 8b30ea8.
   buffers write their free slot every cycle (DR-28). AXI5 behaviour,
   latency and throughput are unchanged. The link then fills 54.36% of its
   core, against the 53% of the requirements.
+- The valid flops that capture the response lanes at the link's pins are
+  reset. Without it, a core reset pulse that covers one ``clk`` edge while a
+  bank's answer to a remote request was on lane R let that answer out after
+  the reset, and the link hung (run record "One-cycle core reset"). The
+  bench's ``reset_pulse`` run sweeps that case. The interface specification
+  now states how long the AXI5 and AXI4-Lite masters must stay in reset.
+- The link's hold repair gives the AXI5 ready inputs (and at 941 ps the
+  address and write valids) 25 ps more hold than their budget, so that the
+  top no longer pads those port nets.
 - Latency stays 7 cycles at both grades.
+
+We ran ``make signoff SIGNOFF_RECORD=--record`` at each grade in a fresh
+clone of that commit with an empty build folder. The console output is in
+``runs/LEVEL/signoff.txt`` (941 ps) and ``runs/grade-1200/LEVEL/signoff.txt``
+(833 ps), and the figures of the passing runs in ``runs/signoff.csv``. The
+release is not signed off: the bank at 941 ps failed its mutant goal, a
+limit of sign-off's own proof, and the top's levels check with it, and the
+release bars were not run (README, section Status).
+
+.. list-table:: Whole sign-off of each level, release 2.0 (941 ps, then 833 ps)
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff``
+     - Setup (SS)
+     - Hold
+     - Static IR drop
+     - Power
+     - Placed cells
+   * - ``rme_bank``
+     - FAIL on goals (mutants 29 of 30); SIGNOFF PASS, 29 checks
+     - +30.3 ps; +51.3 ps
+     - +12.2 ps; +10.3 ps
+     - 0.15%; 0.15%
+     - 17.93 mW; 19.15 mW
+     - 23,113; 23,820
+   * - ``rme_link``
+     - SIGNOFF PASS, 28 checks; SIGNOFF PASS, 28 checks
+     - +25.8 ps; +12.8 ps
+     - +10.8 ps; +14.7 ps
+     - 0.20%; 0.24%
+     - 21.43 mW; 23.39 mW
+     - 34,659; 34,957
+   * - ``rme_top``
+     - FAIL on levels (the bank's report), 29 checks pass; SIGNOFF PASS, 30 checks
+     - +23.2 ps; +5.2 ps
+     - +8.2 ps; +5.4 ps
+     - 2.12%; 2.41%
+     - 109.80 mW with the partitions; 119.56 mW
+     - 21,204, the top's own; 21,776
+
+Every own check of both runs passed but the link's utilization at the
+floorplan (54.39% against 53%). At 941 ps flat timing meets every path in
+both modes: func setup +12.4 ps at SS, hold +12.1 ps at FF, with the top's
+mean 2.7 ps after the block's at SS and 3.6 ps after at FF. At 833 ps it meets every path too: func setup +0.8 ps at SS, hold +4.2 ps at FF, the top's mean 0.6 ps before the block's at SS and 1.8 ps after at FF.
+Latency is 7 cycles on every bank and lane at both grades, the bench gives
+0.994 atomics a cycle and a chain of 3.0, and coverage is 100% at every
+level. ``make idle-mutant`` proves the bank's surviving mutant equal to the
+RTL.
 
 Release 1.3
 -----------

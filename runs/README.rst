@@ -428,8 +428,38 @@ is built. Area is the standard-cell area after the stage, without the SRAMs.
      - not run
      - bank 24,145, link 34,755, top 21,370 (152,705 over the block, 5,273 hold buffers)
      - Speed grade
+   * - reset fix, first layout, 941 ps
+     - link and top
+     - whole layout (trial build), sign-off slack and flat timing
+     - link +28.0, top +13.1; flat -0.1
+     - flat -0.1
+     - link +15.2, top -3.2 (``axi_rready``); flat -2.3
+     - not read
+     - not run
+     - not counted
+     - One-cycle core reset
+   * - make signoff of 0ded6e0, 941 ps, clean clone
+     - all three
+     - whole sign-off of each level and the own checks
+     - bank +30.3, link +25.8, top +23.2; flat +12.4
+     - 0
+     - bank +12.2, link +10.8, top +8.2; flat +12.1
+     - none reported
+     - clean in the sampled windows
+     - bank 23,113, link 34,659, top 21,204 (148,315 over the block, 5,498 hold buffers)
+     - One-cycle core reset
+   * - make signoff of 0ded6e0, 833 ps, clean clone
+     - all three
+     - whole sign-off of each level and the own checks
+     - bank +51.3, link +12.8, top +5.2; flat +0.8
+     - 0
+     - bank +10.3, link +14.7, top +5.4; flat +4.2
+     - none reported
+     - clean in the sampled windows
+     - bank 23,820, link 34,957, top 21,776 (152,013 over the block, 5,620 hold buffers)
+     - One-cycle core reset
 
-Records (each a file in this folder): Speed grade (speed-grade.rst), Area recovery (area-recovery.rst),
+Records (each a file in this folder): One-cycle core reset (reset-pulse.rst), Speed grade (speed-grade.rst), Area recovery (area-recovery.rst),
 Reset arcs of the timing views
 (view-reset-arcs.rst), Power recovery (power-recovery.rst),
 Partition clock balance at the top (top-clock-balance.rst), Top IR drop with the partitions' current
@@ -446,6 +476,7 @@ Port budgets and the mean flop arrival (port-budget-timing.rst), Top-level
 detailed routing (top-routing.rst), Top level from placement to GDS
 (rme_top/layout.rst). Each level's folder holds its stage excerpt
 (flow.txt, from scripts/flow_excerpt.sh), its layout picture and the console
-output of its whole sign-off (signoff.txt) and of its run with the release
-bars (release.txt); the top's also holds its flat
+output of its whole sign-off (signoff.txt, release 2.0's make signoff) and
+of its run with the release bars (release.txt, release 1.3's; release 2.0's
+were not run); the top's also holds its flat
 timing (flat.txt). The 833 ps grade's records are in grade-1200/ alike.

@@ -47,18 +47,18 @@ rme_link,wire_length_um,371542
 rme_link-1200,bench_chain_cycles_per_atomic,3
 rme_link-1200,bench_read_latency_spread_cycles,0
 rme_link-1200,bench_remote_atomics_per_cycle,0.994
-rme_link-1200,cell_area_um2,6542.25
+rme_link-1200,cell_area_um2,6589.2
 rme_link-1200,core_area_um2,12411.4
 rme_link-1200,die_area_um2,13396.8
 rme_link-1200,excepted_endpoints,0
 rme_link-1200,exceptions,1
-rme_link-1200,hold_slack_ns,0.012166
+rme_link-1200,hold_slack_ns,0.014704
 rme_link-1200,period_ns,0.833
-rme_link-1200,power_mw,23.236
-rme_link-1200,setup_slack_ns,0.024607
-rme_link-1200,synth_cells,24409
+rme_link-1200,power_mw,23.3857
+rme_link-1200,setup_slack_ns,0.012762
+rme_link-1200,synth_cells,24538
 rme_link-1200,timed_endpoints,62728
-rme_link-1200,wire_length_um,372582
+rme_link-1200,wire_length_um,378590
 rme_top,bench_chain_cycles_per_atomic,3
 rme_top,bench_read_latency_spread_cycles,0
 rme_top,bench_remote_atomics_per_cycle,0.994
@@ -78,16 +78,16 @@ rme_top,wire_length_um,979772
 rme_top-1200,bench_chain_cycles_per_atomic,3
 rme_top-1200,bench_read_latency_spread_cycles,0
 rme_top-1200,bench_remote_atomics_per_cycle,0.994
-rme_top-1200,cell_area_um2,3243.35
+rme_top-1200,cell_area_um2,3534.02
 rme_top-1200,core_area_um2,94127.5
 rme_top-1200,die_area_um2,95792.7
 rme_top-1200,excepted_endpoints,40
 rme_top-1200,exceptions,7
-rme_top-1200,hold_slack_ns,0.007547
+rme_top-1200,hold_slack_ns,0.005372
 rme_top-1200,max_delays_ns,5.833
 rme_top-1200,period_ns,0.833
-rme_top-1200,power_mw,118.206
-rme_top-1200,setup_slack_ns,0.007479
-rme_top-1200,synth_cells,10761
+rme_top-1200,power_mw,119.562
+rme_top-1200,setup_slack_ns,0.005201
+rme_top-1200,synth_cells,10765
 rme_top-1200,timed_endpoints,24199
-rme_top-1200,wire_length_um,987695
+rme_top-1200,wire_length_um,972505

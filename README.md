@@ -25,136 +25,110 @@ their versions and the step each one runs, are listed in `tools/README.rst`.
 
 ## Status
 
-### Release 2.0 candidate: two speed grades
+### Release 2.0: two speed grades, not signed off
 
 Main carries the 833 ps grade (`GRADE=1200`, 1.2 GHz) beside the default
-941 ps grade, from the same RTL, constraints and scripts. The candidate is
-commit 8b30ea8. `make GRADE=1200 signoff SIGNOFF_RECORD=--record` of a clean clone of it gave SIGNOFF PASS at `rme_bank-1200` (29 checks; setup +51.3 ps, hold +10.3 ps, 19.15 mW), `rme_link-1200` (28; +24.6, +12.2 ps, 23.24 mW) and `rme_top-1200` (30; +7.5, +7.5 ps, 118.21 mW with the partitions, goal 125), console output in `runs/grade-1200/LEVEL/signoff.txt`; its own checks failed the link's utilization and the views check, whose script does not expand `$build` in the top's configuration. Release 2.0 is not signed off yet: the clean `make signoff`
-of each grade with `--record`, the release bars at every level of both
-grades and the tag are still to run (`signoff/pending`). The figures below
-come from trial builds of that commit in the working build folders (run
-record "Speed grade", trials T14 to T16), not from a sign-off run of a
-fresh clone.
+941 ps grade, from the same RTL, constraints and scripts. The release
+candidate is commit 0ded6e0; the commits after it add the own check
+`make idle-mutant`, documents and records. One `make signoff
+SIGNOFF_RECORD=--record` of a fresh clone of it at each grade gave SIGNOFF
+PASS at every level at 833 ps. At 941 ps it gave SIGNOFF PASS at the link,
+failed the bank only on its mutant goal, where sign-off's own proof gave up
+under load, and failed the top only through the bank's report. Every own
+check passed at both grades but the link's utilization. The release is not
+signed off: those two items stay open (`signoff/pending`), and the release
+bars and tag v2.0 were not run.
+
+| Level | 941 ps, make signoff of 0ded6e0 | 833 ps, make signoff of 0ded6e0 |
+|---|---|---|
+| `rme_bank` | SIGNOFF FAIL: 28 checks pass, goals fail on mutants (29 of 30, goal 30); setup +30.3 ps, hold +12.2 ps, 17.93 mW | SIGNOFF PASS, 29 checks; setup +51.3 ps, hold +10.3 ps, 19.15 mW (goal 23.7) |
+| `rme_link` | SIGNOFF PASS, 28 checks; setup +25.8 ps, hold +10.8 ps, 21.43 mW | SIGNOFF PASS, 28 checks; setup +12.8 ps, hold +14.7 ps, 23.39 mW (goal 27.1) |
+| `rme_top` | SIGNOFF FAIL: 29 checks pass, levels fails on the bank's report; setup +23.2 ps, hold +8.2 ps, 109.80 mW with the partitions (goal 110.04) | SIGNOFF PASS, 30 checks; setup +5.2 ps, hold +5.4 ps, 119.56 mW with the partitions (goal 125) |
+
+The console output is in `runs/LEVEL/signoff.txt` (941 ps) and
+`runs/grade-1200/LEVEL/signoff.txt` (833 ps), and the figures of the passing
+runs in `runs/signoff.csv`. The bank's layout and figures are release 1.3's
+at 941 ps.
 
 - The chip's port budgets stay in ps (flit 376, AXI5 470, AXI4-Lite
   847 ps), and each partition keeps its share of the cycle in ps, so the
   top's spans give up the 108 ps. The SDCs take the period from the grade
   (`constraints/rme_grade.sdc`); the integration notes, section Partition
   ports, give the budgets of both grades.
-- At 833 ps release 1.3 failed at the AXI5 handshakes into `u_link` (link
-  -30.9 ps, top -73.7 ps at global route) and on one request span at the
-  top (-22.9 ps). The link now has skid registers on R and B, its AXI5
-  buffers write their free slot every cycle, and each ready or valid
-  selects the last multiplexer ahead of its registers (design review
+- At 833 ps release 1.3 failed at the AXI5 handshakes into `u_link` and on
+  one request span at the top. The link now has skid registers on R and B,
+  its AXI5 buffers write their free slot every cycle, and each ready or
+  valid selects the last multiplexer ahead of its registers (design review
   DR-28). Its AXI5 inputs leave the top 532 ps and are held 10 ps, and its
   flit outputs leave 440 ps (DR-29). No spine stage was needed, so latency
-  stays 7 cycles at both grades.
-- Both partitions keep release 1.0's outlines and their abstract LEFs are
-  byte-identical to release 1.3's. The link then fills 54.36% of its core
-  at the floorplan, against 53% (listed open).
-- The link pads hold only where an end misses 16 ps, and its shift paths to
-  8 ps; the top's tree and routed repairs aim 5 ps lower than in 1.3, and
-  its routed repair no longer moves the port arrivals earlier.
+  stays 7 cycles at both grades (run record "Speed grade").
+- The link's response-lane valid flops are reset, so that a core reset of
+  one `clk` edge drops every request (run record "One-cycle core reset").
+  Its hold repair gives the AXI5 ready inputs, and at 941 ps the address and
+  write valids, 25 ps more hold than their budget, so that the top no longer
+  pads those port nets.
+- Both partitions keep release 1.0's outlines, and their abstract LEFs are
+  byte-identical to release 1.3's. The link then fills 54.39% of its core at
+  the floorplan, against 53% (listed open).
 
-| Figure | 941 ps grade | 833 ps grade | Run |
-|---|---|---|---|
-| Period (`period_ns`) | 0.941 | 0.833 | trial sign-off runs of each level |
-| Setup, sign-off, bank / link / top | +30.3 / +34.2 / +18.9 ps | +40.3 / +24.6 / +11.7 ps | bank and top: trial T14; link: T16 |
-| Hold, sign-off, bank / link / top | +12.2 / +9.2 / +8.1 ps | +13.0 / +12.2 / +4.0 ps | as above |
-| Flat timing, func setup SS / hold FF, shift hold FF | +3.3 / +6.8 / +6.8 ps, every path met; the top's mean 3.7 ps before the block's at SS, 4.6 after at FF | +4.3 / +6.4 / +6.4 ps, every path met; 2.5 before, 5.4 after | `make flat-top`, T16 |
-| Cells as placed over the block (banks x4) | 147,399 (bank 23,113, link 35,164, top 19,783); 1.3: 149,165 | 151,400 (bank 23,820, link 34,120, top 22,000) | `make cell-classes`, T16 |
-| Hold buffers | 5,828 (327 / 4,339 / 181); 1.3: 7,336 | 5,211 (253 / 3,565 / 634) | `make cell-classes`, T16 |
-| Repeaters and repair buffers | 18,586 | 25,887 | `make cell-classes`, T16 |
-| Link power | 21.22 mW (goal 24) | 23.24 mW (goal 27.1) | sign-off power, T13 (941) and the stopped release run of c517075 (833) |
+| Target | Limit | 941 ps | 833 ps | Run |
+|---|---|---|---|---|
+| Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | 0.994 | sign-off bench `+test=workload` |
+| Chain to one word | at most 4 cycles per atomic | 3.0 | 3.0 | sign-off bench `+test=chain` |
+| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and the final netlists | 7 cycles, the same | `make latency-gates`, `runs/rme_top/latency.txt` and `runs/grade-1200/rme_top/latency.txt` |
+| Setup, every mode and corner, extracted | met; at 941 ps at least +5 ps (goal) | bank +30.3, link +25.8, top +23.2 ps (SS) | bank +51.3, link +12.8, top +5.2 ps | whole sign-off of each level |
+| Hold, every mode and corner, extracted | met; at 941 ps at least +5 ps (goal) | bank +12.2, link +10.8, top +8.2 ps (FF) | bank +10.3, link +14.7, top +5.4 ps | whole sign-off of each level |
+| Flat timing over both levels | every path met, the top's mean within 10 ps of the block's; at 941 ps func setup at least +5 ps (goal) | func setup +12.4 ps at SS, hold +12.1 ps at FF, shift hold +6.4 ps; the top's mean 2.7 ps after the block's at SS and 3.6 ps after at FF | func setup +0.8 ps at SS, hold +4.2 ps at FF; the top's mean 0.6 ps before the block's at SS and 1.8 ps after at FF | `make flat-top`, `runs/rme_top/flat.txt` and `runs/grade-1200/rme_top/flat.txt` |
+| Hand-off views | every arc within 3 ps of the netlist, or 10 ps where the view asks more; the top's configuration names them | PASS: bank 0.75 ps, link 1.23 ps at worst (SS); the top's views, configuration and GDS pass too | PASS: bank 0.66 ps, link 0.96 ps at worst (SS); the top's too | `make check-views` |
+| SLVT share | at most 25% of cells | bank 5.3%, link 3.1%, top 0.1% | bank 7.4%, link 9.4%, top 1.1% | `make slvt-final` |
+| Utilization | 53% in each partition | bank 52.95%, link 54.39% (fails, open) | the same outlines and netlists' area | `scripts/check_floorplan.py` |
+| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 (unchanged since release 1.0) | the same | sign-off goals |
+| Channels between partitions | at most 12 um | 10.368 um | the same | `scripts/check_channels.py` |
+| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | the same | top floorplan |
+| Coverage | 90% of lines and branches | 100% of lines and branches at every level | 100% at every level | sign-off coverage |
+| Mutants | 85% caught, 70% in control; no lower than release 1.3 (goal) | bank 29 of 30 (20 of 20 in control; the survivor is proved equal by `make idle-mutant`), link 30 of 30, top 29 of 30 | bank 30 of 30, link 30 of 30, top 29 of 30 | sign-off mutants |
+| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.12%, bank 0.15%, link 0.20%; top and link together 2.32% | top 2.41%, bank 0.15%, link 0.24%; top and link 2.65% | sign-off ir and `make ir-share` |
+| Workload power | 941 ps: at most 110.04 mW at the top with the partitions (goal); 833 ps: top 125, bank 23.7, link 27.1 mW (goals) | bank 17.93, link 21.43, top 109.80 mW with the partitions | bank 19.15, link 23.39, top 119.56 mW with the partitions | sign-off power |
+| Cells as placed | at most 150,000 (941 ps) or 165,000 (833 ps) over the block with at most 7,750 hold buffers | 148,315 (bank 23,113 each, link 34,659, top's own 21,204); hold buffers 5,498, repeaters and repair buffers 19,382, port buffers 7,412, clock tree cells 5,369 | 152,013 (bank 23,820, link 34,957, top 21,776); hold buffers 5,620, repeaters and repair buffers 25,955 | `make cell-classes` |
+| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | the same chains shift | `make scan-sim` |
+| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | none | `make xcheck` |
+| Core-only reset of one endpoint | recovered, no request answered twice or lost | handshake passes the flit link model and the bench with two endpoints; a one-cycle reset drops every request on lane R | on the same RTL | `make model` (`link_core_only_reset`), bench `+test=reset_core,reset_stale,sweep_sockets,wrong_source,reset_pulse`, `rme_tb_pair +test=reset_peer` |
 
-What the faster grade costs against 941 ps on these trials: 4,001 more
-cells (+2.7%), of them 7,301 more repeaters and repair buffers and 617
-fewer hold buffers, and 2.0 mW more in the link. The top's workload power,
-the SLVT shares and the bank's power at 833 ps were not read on the
-candidate; they come with the release runs.
+What the 833 ps grade costs against 941 ps, both from the make signoff of
+0ded6e0: 3,698 more cells as placed (+2.5%), of them 6,573 more repeaters
+and repair buffers and 122 more hold buffers, 1,194 fewer clock tree cells
+and 1,828 fewer logic cells; 9.76 mW more at the top with the partitions
+(119.56 against 109.80 mW), of which 1.22 mW in each bank and 1.96 mW in the
+link; and SLVT shares of 7.4%, 9.4% and 1.1% against 5.3%, 3.1% and 0.1%
+(bank, link, top).
 
 Open for release 2.0 (`signoff/pending`):
 
-- The clean `make signoff` of each grade, the release bars and tag v2.0.
-  One such run of the previous candidate (c517075) gave SIGNOFF PASS at the
-  bank at 833 ps and failed the link's hold in `scan_shift` at FF by
-  0.7 ps, which 8b30ea8 mends.
-- The link's utilization, 54.36% against 53%, with the outline held.
-- Flat func setup at 941 ps, +3.3 ps against release 1.3's goal of +5 ps;
-  the top's layout still moves with each change of the link's views
-  (trials T13 +3.0, T14 +18.3, T16 +3.3 ps).
-- Not done: moving the link's port capture clock gates earlier (about 880
-  fewer hold buffers, estimated), repairing the long clock run to `u_link`
-  (tried, and flat shift hold then failed), and the spine's placement
-  estimate (tried, and the top lost 139 ps).
+- The bank's goal of 30 caught mutants of 30 at 941 ps. Sign-off's proof
+  that mutant 15 (`rme_bank_scheduler.sv:199`, `pick_valid || replay_valid`
+  stuck at 1) changes only idle SRAM pins gives up after 14 CPU seconds. In
+  the 941 ps run, made while other layouts loaded the machine, it gave up
+  and the mutant counted as a survivor; the 833 ps run of the same commit
+  set it aside, as the runs of release 1.3 and of commit 8b30ea8 did. The
+  mutant changes no output: `make idle-mutant` proves it equal to the RTL at
+  every output and at every SRAM pin while that SRAM is enabled (PASS in
+  197 s), and the same check fails a mutant that holds `s1_valid`'s input
+  at 0. This stands as a `tool:` row; the top's levels check failed with it.
+- The link's utilization, 54.39% against 53%, with the outline held.
+- The release bars of both grades and tag v2.0, which the open rows would
+  fail.
 
 ### Release 1.3
 
-Release 1.3 is commit 54eab35 (tag v1.3). It keeps release 1.2.1's clock,
-outline, pins, pin orders, function and the top's port budgets, and takes
-out the cells that the layouts did not need, each at its cause (run record
-"Area recovery", design review DR-27):
-
-- Each partition's inputs are held only as long as the top's paths into them
-  take at FF, as flat timing of release 1.2.1 read them: bank requests 60 ps
-  (was 30), grants 30 ps, the link's flit inputs from 5 ps early (was 30 ps
-  early), its responses 70 ps (was 30), credits 60 ps and configuration
-  30 ps. The integration notes, section Partition ports, give each budget.
-- The bank's hold repair pads only the ends under its 13 ps margin, with the
-  kit's delay cells, where the router's default repair had padded ends that
-  already met it. The link keeps the default padding with buffers, which its
-  AXI5 inputs need at the top. Both partitions' routed repair keeps release
-  1.2.1's setup.
-- The top's scan chains keep each clock gate's flops together, as the
-  partitions' do. In serpentine order they had crossed 1,930 times between
-  gated and ungated flops, each crossing with a hold buffer.
-- The top's hold margins allow for sign-off reading its clock branches up to
-  7 ps later than the flow at FF, and the banks' clocks are held 4 ps later
-  at FF.
-
-Cells as placed fell from 158,361 to 149,165 over the block (banks counted
-four times) and hold buffers from 15,504 to 7,336, against goals of 150,000
-and 7,750 (`make cell-classes`). The outline, the partitions' abstract LEFs (byte for byte), pins and pin
-orders are unchanged; the partitions' layouts and timing views are new.
-
-One `make signoff SIGNOFF_RECORD=--record` from a fresh clone of that commit,
-with an empty build folder, built every level and gave SIGNOFF PASS at all
-three: `rme_bank` (29 checks), `rme_link` (28) and `rme_top` (30, DRC and
-LVS among them, and the levels check on the partitions' runs). The sign-off
-configurations carry release 1.3's goals (placed cells, setup and hold
-floors, coverage, mutants and the top's power), and every own check that the
-run makes after them passed, the cell classes and hand-off views included.
-`signoff/pending` is empty. The console output is in `runs/LEVEL/signoff.txt`
-and the figures in `runs/signoff.csv`. The sign-off of each level was then
-run again on that build and its records with the release bars (`signoff run
-signoff/NAME.toml --release`, under which an open item fails): SIGNOFF PASS
-at `rme_bank` (30 checks), `rme_link` (29) and `rme_top` (31), console output
-in `runs/LEVEL/release.txt`.
-Release 1.2.1 stays rebuildable: a clean build of tag v1.2.1 gave final DEFs
-and GDS byte-identical to the release 1.2.1 build at every level.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Remote atomics per cycle, distinct words | at least 0.9 | 0.994 (lowest of strides 1, 2, 4, 16, 128 and random) | sign-off bench `+test=workload`, make signoff of 54eab35 |
-| Chain to one word | at most 4 cycles per atomic | 3.0 | sign-off bench `+test=chain`, make signoff of 54eab35 |
-| Uncontended read latency | at most 10 cycles, equal for every bank | 7 cycles to every bank on both lanes, on the RTL and on the final netlists of all levels (gate simulation) | `make latency-gates` in make signoff of 54eab35, `runs/rme_top/latency.txt` |
-| Setup, every mode and corner, extracted | met, and no more than 2 ps under release 1.2.1's (goal) | bank +30.3 ps, link +34.5 ps, top +14.4 ps (SS); 1.2.1 gave +9.1, +20.2 and +16.2 | whole sign-off of each level, make signoff of 54eab35 |
-| Hold, every mode and corner, extracted | met, and no more than 2 ps under release 1.2.1's (goal) | bank +12.2 ps, link +12.6 ps, top +13.5 ps (worst corner); 1.2.1 gave +13.1, +13.9 and +13.4 | whole sign-off of each level, make signoff of 54eab35 |
-| Flat timing over both levels | every path met, func setup at least +5 ps at SS (goal), and the top's mean within 10 ps of the block's | every path met: func setup +5.7 ps at SS (`u_req_arb.lane_r_data[111]` into `u_bank3`), hold +12.8 ps at FF (`axi_rready` into `u_link`), scan shift hold +12.8 ps at FF; the top's mean 5.5 ps before the block's at SS and 3.8 ps after at FF; 1.2.1 gave +1.8 ps, -9.0 and +9.4 ps | `make flat-top` in make signoff of 54eab35, `runs/rme_top/flat.txt` |
-| Hand-off views | every arc within 3 ps of the netlist, or 10 ps where the view asks more | bank 0.75 ps, link 1.29 ps at worst (SS); the top's views and its GDS pass too | `make check-views` in make signoff of 54eab35 |
-| SLVT share | at most 25% of cells | bank 5.3%, link 2.5%, top 3.0% of the final cells | `make slvt-final` in make signoff of 54eab35 |
-| Utilization | 53% in each partition | bank 52.95%, link 52.97% at the floorplan | `scripts/check_floorplan.py` in make signoff of 54eab35 |
-| Outline goals | bank 14,180, link 13,450, top 97,000 um2 | bank 14,037, link 13,397, top 95,793 um2 (unchanged since release 1.0) | sign-off goals, make signoff of 54eab35 |
-| Channels between partitions | at most 12 um | 10.368 um | `scripts/check_channels.py` in make signoff of 54eab35 |
-| Die aspect | about 5:1 | 703.9 x 136.1 um, 5.17:1 | top floorplan, make signoff of 54eab35 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at every level | sign-off coverage, make signoff of 54eab35 |
-| Mutants | 85% caught, 70% in control, and no lower than release 1.2.1 (goal) | bank 30 of 30 (20 of 20 in control), link 30 of 30 (20 of 20), top 29 of 30 (20 of 20); the top's survivor is listed below | sign-off mutants, make signoff of 54eab35 |
-| Static IR drop | 2.5% top, 0.5% per partition, 3% in all | top 2.01% (VDD) and 1.27% (VSS) with the partitions' current, bank 0.15%, link 0.15%; top and link together 2.16% | sign-off ir and `make ir-share`, make signoff of 54eab35 |
-| Workload power | at most 110.04 mW at the top with the partitions (release 1.2.1's figure, goal); bank 21, link 24 mW | bank 17.93 mW, link 20.35 mW, top's own cells 15.46 mW, top 107.54 mW with the partitions (1.2.1: 18.10, 20.77, 16.86 and 110.04); hold buffers draw 0.92 mW of it | sign-off power and goals, make signoff of 54eab35; classes from `scripts/power_breakdown.py` |
-| Cells as placed | at most 150,000 over the block with at most 7,750 hold buffers (goal; the requirements estimate about 116,000) | 149,165 cells and 20 macros in the final layouts (bank 23,113 each, link 34,730, top's own 21,983; 1.2.1: 158,361), from 113,235 in the synthesis netlists; hold buffers 7,336 (15,504), repeaters and repair buffers 20,306 (20,766), port buffers 7,413 (7,437), clock tree cells 5,285 (5,448) | `make cell-classes` and sign-off goals (placed cells per level), make signoff of 54eab35 |
-| Scan shift | every chain shifts | 24 chains at the top, 4 in each partition | `make scan-sim` in make signoff of 54eab35 |
-| Unknown outputs | no control output unknown after reset | none in four states; an injected unknown is caught | `make xcheck` in make signoff of 54eab35 |
-| Core-only reset of one endpoint | recovered, no request answered twice or lost | handshake passes the flit link model and the bench with two endpoints | `make model` (`link_core_only_reset`), bench `+test=reset_core,reset_stale,sweep_sockets,wrong_source`, `rme_tb_pair +test=reset_peer` |
+Release 1.3 is commit 54eab35 (tag v1.3). It kept release 1.2.1's clock,
+outline, pins, function and the top's port budgets, took out the cells that
+the layouts did not need (149,165 cells as placed over the block against
+158,361, and 7,336 hold buffers against 15,504; run record "Area
+recovery"), and was signed off at every level, release bars included. The
+release note (`doc/release.rst`) gives its figures.
+Tag v1.3 stays in the repository; a clean rebuild of it was started in this
+release's work but stopped to keep the machine free for the sign-off runs,
+so its byte-for-byte reproduction was not checked again.
 
 `LOCK_ENTRIES` is 8, set from trial synthesis at 8, 16 and 32 entries
 (`make trial-bank`), which comes nearest the planned 21,000 placed cells per
@@ -172,17 +146,15 @@ Open items and known weaknesses:
   pins (`rclk`, `ren_in`) are not among the names it knows.
 - The top's AXI5 inputs into `u_link` have little room between setup at
   SS and hold at FF, and the top's layout moves with any change of the
-  partitions' views. Over the trial builds of release 1.3 the top's sign-off
-  setup ran from +0.7 to +23.3 ps and its hold from +1.3 to +13.5 ps, and
-  the release's setup (+14.4 ps) lies 0.2 ps over its floor. A later change
-  of either partition may need another pass at the top (run record "Area
-  recovery").
+  partitions' views. On the first layout of the reset fix the top failed
+  hold by 3.2 ps on `axi_rready`; the link's hold guard on its AXI5 ready
+  inputs mended it (run record "One-cycle core reset"), but a later change
+  of either partition may need another pass at the top.
 - Sign-off reads the top's clock branches up to 7 ps later at FF than the
   router's timing, and the feed of `u_link` 16.5 ps later on one trial
   layout: its extraction writes a 136 um M6 run of that clock net as one
-  1,620 ohm segment. The top's hold margins and the port hold guard of its
-  routed repair (6 ps; sign-off read `axi_rready` 4.8 ps under the flow on
-  the release layout) are margins for this, not a model of it.
+  1,620 ohm segment. The top's hold margins are margins for this, not a
+  model of it.
 - The partitions' input hold budgets rest on the top's paths into their
   pins (design review DR-27). Flat timing checks them on every layout; the
   partitions' own sign-off cannot.
@@ -191,21 +163,28 @@ Open items and known weaknesses:
   (11.5 ps at SS on the worst `rst_n` path of a bank, against its 400 ps
   budget). The partitions are closed with the router's timing, which counts
   them (design review DR-26).
-- The bank's mutant 14 (`rme_bank_scheduler.sv`, `pick_valid ||
+- The bank's mutant 15 (`rme_bank_scheduler.sv`, `pick_valid ||
   replay_valid` stuck at 1 in the candidate logic) changes no output: it
-  only loads the idle stage A+1 registers (and now also opens the SRAM
-  clocks). Sign-off has proved it so or set it aside in the runs so far, but
-  in the release-bar runs of releases 1.0 and 1.1 its proof was not decided
-  within its time limit, so that it counted as a survivor. No bench run can
-  tell it apart, since the bench may not reach inside the design.
+  only loads the idle stage A+1 registers and runs the SRAM clocks. No bench
+  run can tell it apart, since the bench may not reach inside the design.
+  Sign-off proved it so or set it aside in the runs of earlier releases,
+  but left it a survivor in the release-bar runs of 1.0 and 1.1 and in
+  release 2.0's runs (listed open above); `make idle-mutant` proves it
+  equal.
 - Clock gating of the flops that the workload leaves idle was not added, and
-  the clock trees were not changed. The link still holds 5,120 hold buffers,
-  4,210 of them behind its ports (the AXI5 write data and the flit receive
-  registers), and the repeaters and repair buffers (20,306 over the block,
-  10,198 at the top, most of them setup repair on the spine) were not
+  the clock trees were not changed. The link holds 3,792 hold buffers at
+  941 ps, most of them behind its ports (the AXI5 write data and the flit
+  receive registers), and the repeaters and repair buffers (19,382 over the
+  block, 9,321 at the top, most of them setup repair on the spine) were not
   changed. Lockup latches in the scan chains were not needed.
 - A joint reset of one endpoint while its peers run is not recovered (the
   interface specification, section Core-only reset across the link).
+- The bench's `reset_pulse` run checks a one-cycle core reset against
+  answers on lane R only. A stale answer on lane L after such a reset (a
+  local read in flight) writes a reorder-buffer entry that is allocated
+  again before the AXI5 master can see it, so no bench check tells the old
+  RTL from the fixed one there; a probe inside the design saw the stale
+  write on the old RTL and none on the fixed one.
 - The SRAM and register-file views are typical only, so paths that touch
   them are estimates at SS and FF, and so is the macros' clock power.
 
@@ -220,7 +199,7 @@ of release 1.1 (design review DR-24 and DR-25, `runs/power-recovery.rst`).
 Release 1.2.1 adds the assertion `gated_clock_enabled` to the clock gate
 wrapper and changes no logic; its reason is release 1.2's surviving mutant.
 Release 1.3 changes no RTL.
-Release 2.0 changes the link's AXI5 return and buffers (design review DR-28, from the 833 ps trial's path classes in the run record "Speed grade").
+Release 2.0 changes the link's AXI5 return and buffers (design review DR-28, from the 833 ps trial's path classes in the run record "Speed grade"), and resets the valid flops that capture the response lanes at the link's pins, whose reason is the bench's failing `reset_pulse` run (run record "One-cycle core reset").
 The landing check runs the coverage of the top's bench from the freeze on.
 
 ## Building
