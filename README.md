@@ -222,6 +222,7 @@ models need the Debian package `rumur`.
 | `make flat-top` | flat timing of the top with every partition's netlist and SPEF, both modes at SS and FF |
 | `make own-checks` | SLVT share, cells as placed by class against the block's limits, supply sources, M4 line ends at strap vias, latency on the RTL and the gate netlists, unknown outputs, scan shift, IR share, flat timing, the hand-off views and the pin tables |
 | `make records` | the console output, stage excerpts, pictures, flat timing and latency of the last make signoff into `runs/` |
+| `make idle-mutant` | proves the bank's mutant 15, which sign-off may leave a survivor, equal to the RTL at every output and every enabled SRAM pin (outside `make own-checks`) |
 | `make hold-classes` | where each level's hold buffer chains end, timed at FF and SS on the final layouts |
 | `make strap-ends` | every M4 signal wire end against the M4 pads of the supply vias in each partition layout |
 | `make check-views` | each partition's abstract against its DEF, its Liberty against its own timing, the assembled GDS |
